@@ -1,0 +1,196 @@
+Carrollite-GDMA design review
+=============================
+
+The plan was reviewed against the requirements before design work, from the
+requirements and the plan alone. Each finding is a case worked through the
+plan that fails, and the plan was fixed for each of them without easing
+a requirement. R1 to R8 came from the first review, and R9 to R14 from a
+second review of the fixed plan. The fixes are now part of Carrollite-GDMA
+specification and Carrollite-GDMA interface.
+
+Each finding is covered by a run of the top-level testbench (workload,
+shapes, faults, invalidate, ereset, mreset, rreset, backpressure, window,
+ring or latency) or by one of the two protocol models, which ``make model``
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - covered yet
+   * - R1
+     - A shared-TLB entry tagged with the 20-bit PASID needs at least 68
+       bits (valid, 29-bit tag, PASID and a physical page of 18 bits or
+       more), which a 64-bit way cannot hold. Dropping the PASID lets two
+       processes that map one virtual address share a translation, and
+       halving the entries loses half the TLB.
+     - serious
+     - A 16-entry context table maps each PASID to a 4-bit context number,
+       which tags both TLBs. An entry is 63 bits (valid 1, tag 29, context 4,
+       physical page 28, read 1). A number is reused only after its entries
+       are invalidated.
+     - invalidate: two contexts map one virtual page to different frames and
+       are interleaved, then the context table fills and a number is reused
+       after release
+     - not yet run
+   * - R2
+     - Tiles were numbered from 0 in each gather, so each gather started in
+       buffer 0. Back-to-back gathers of 256 indices ran at 512 bits per
+       cycle, and a short last tile was sent as 256 beats with stale rows of
+       an older tile or another context.
+     - serious
+     - One running tile counter across gathers chooses the buffer. A tile of
+       r rows ends at beat 8 x ceil(r/8) - 1 with ``tile_tlast``,
+       ``tile_tkeep`` clears the lanes with no row in the last slot, and
+       ``tile_tuser`` carries the tag and row count.
+     - shapes: back-to-back one-tile gathers at full rate, and gathers of 1,
+       7, 100 and 257 indices with beat count, last, keep and the absence of
+       stale data checked
+     - not yet run
+   * - R3
+     - With one ID per row, the memory could return a row of tile t+1 ahead
+       of the last row of tile t, which then waited behind it in the in-order
+       R FIFO. About 16 cycles were lost per tile (964 bits per cycle). A
+       registered release or completion path lost another 1 to 4 cycles per
+       tile, which cannot be recovered.
+     - serious
+     - All reads of a lane use one ID, so data return in issue order.
+       Completion and release are signalled early by the depth of their
+       pipelines, each lane has a write FIFO at the top, and 32 outstanding
+       reads cover the memory latency.
+     - workload: ``FIGURE row_bits_per_cycle`` of 1,024 with a memory model
+       whose latency varies. latency: the memory model at its largest
+       latency setting.
+     - not yet run
+   * - R4
+     - After a fault on a row of tile 4, a lane filled tile 5 and issued
+       tile 6, whose data reached the head of the R FIFO while buffer 0 still
+       held the incomplete tile 4. The FIFO filled, ``rready`` stayed low,
+       the replayed row could not return, and the block hung.
+     - serious
+     - A row of tile u is issued only when tile u-2 is complete in the lane.
+       Replay reads the oldest tile first.
+     - faults: one row faults in mid-stream and is replayed after a delay,
+       with data and single writes of each slot checked.
+       ``model/lane_pipeline.m``: the same case for deadlock.
+     - not yet run
+   * - R5
+     - A reset of one domain cleared only its half of each asynchronous
+       FIFO. After an ``eclk`` reset the ``mclk`` side issued stale AR
+       entries again, and their returns filled new rows with wrong data. An
+       ``mclk`` or ``rclk`` reset failed the same way, and the ring ran a
+       command left over from before its reset.
+     - serious
+     - A reset of one domain resets both halves of each crossing it takes
+       part in, and the port holds valid and ready low until a handshake
+       shows both halves out of reset. After an ``eclk`` reset the ``mclk``
+       side drains outstanding returns by a count of its own. After an ``mclk``
+       reset the ``eclk`` side retires outstanding rows as failed, for replay.
+     - ereset, mreset, rreset: each reset alone in mid-traffic and an access
+       in the first cycle after it ends, with no stale read issued and no row
+       written twice
+     - not yet run
+   * - R6
+     - An invalidate could complete while a walk for the same page was in
+       flight. The walk then returned the old translation, which filled the
+       TLBs after the page was unmapped, and the lane read a freed frame. A
+       hit already in the miss pipeline raced in the same way.
+     - serious
+     - Each lookup and walk carries the invalidate epoch in which it
+       started, and a response from an older epoch is not installed. The
+       invalidate completes only after all earlier lookups and walks
+       have returned.
+     - invalidate: an invalidate while a walk for the page is outstanding,
+       and while a hit is in the miss pipeline. ``model/messages.m``.
+     - not yet run
+   * - R7
+     - Dealing by list position, with each lane tied to its pseudo-channel,
+       worked only if each shard held the whole table, so each table was
+       stored eight times.
+     - moderate
+     - The index at position p is a row number within shard p mod 8, and
+       software builds its lists that way. A null index reads nothing and
+       gives a row of zeros, so shards of unequal length can be padded.
+     - shapes: lists with null indices, and a check that lane L reads only
+       addresses of shard L
+     - not yet run
+   * - R8
+     - Freeing a window entry as soon as its open rows reached zero made
+       scattered rows translate again each time. The requirements promise
+       full rate whenever a lane's open gathers span no more pages than the
+       window has entries.
+     - moderate
+     - An entry keeps its translation after its rows are written, and
+       entries are reused least recently used first.
+     - window: a workload that spans ``WINDOW_ENTRIES`` pages a lane at full
+       rate, and one with more pages, in which the rate falls without a hang
+     - not yet run
+   * - R9
+     - Tiles were complete when enough words were counted. Two rows of a tile
+       each returned two good beats and then an error, leaving 8 words
+       written. A replay of one page added 8 words, and the count reached the
+       total while the other row was still missing.
+     - serious
+     - A row is counted only on ``stg_row_done``, which marks word 7 of a row
+       whose 8 words are all good.
+     - faults: this case. ``model/lane_pipeline.m``.
+     - not yet run
+   * - R10
+     - Replay read again rows whose reads were still in flight. The duplicate
+       data arrived after the buffer had moved on and corrupted a later tile.
+     - serious
+     - Each row slot has an issued bit beside its completion bit, and replay
+       reads only the rows with both bits clear.
+     - faults: a replay while reads on the faulted page are outstanding.
+       ``model/lane_pipeline.m``.
+     - not yet run
+   * - R11
+     - A lookup started during an invalidate's sweep hit the old entry in a
+       set that the sweep had not reached. It carried the new epoch, so the
+       old translation was installed and outlived the invalidate.
+     - serious
+     - While the sweep runs, a lookup on the invalidated context or page is
+       taken as a miss and sent to the walk port.
+     - invalidate: lookups on the context during the sweep.
+       ``model/messages.m``.
+     - not yet run
+   * - R12
+     - After an ``eclk`` reset, old translations survived in the shared-TLB
+       SRAMs and served a new PASID given the same context number. A walk
+       response from before the reset was taken as the answer to a new walk
+       with the same ID.
+     - serious
+     - After ``erst_n`` the 128 sets are cleared before any lookup, and the
+       walk port sends a sync and discards all responses until the sync is
+       answered, before any walk.
+     - ereset: a new PASID on a reused context number after the reset, and
+       a walk response held back across it
+     - not yet run
+   * - R13
+     - Early release and completion signals were unsafe when the tile stream
+       or the memory stalled. A release sent ahead let a writer overwrite
+       words not yet read, and an early completion let the reader read words
+       not yet written.
+     - serious
+     - Release is made inside the staging unit that performs the reads. The
+       tile reader reads only with output space reserved. Completion is
+       signalled early only when all remaining words are in the write FIFO
+       and will be written within the read latency.
+     - backpressure: ``tile_tready`` stalls at each point of a tile.
+       latency: memory stalls at the end of a tile.
+     - not yet run
+   * - R14
+     - An ``eclk`` reset withdrew ``ARVALID`` from a running memory
+       controller, which AXI does not allow.
+     - serious
+     - The AR register, the count of outstanding reads and the R drain are
+       reset by ``mrst_n`` only. A read presented when ``erst_n`` asserts is
+       held until accepted, and its returns are discarded.
+     - ereset: ``erst_n`` while ``memL_arvalid`` is high and
+       ``memL_arready`` is low, with AXI stability checked
+     - not yet run

@@ -1,0 +1,720 @@
+Carrollite-GDMA specification
+=============================
+
+Carrollite-GDMA gathers 128-byte embedding rows for the matrix engines of an
+inference accelerator. You send a descriptor and a list of 32-bit row indices
+on the index stream. The block deals the indices to eight lanes, each lane
+translates its row addresses and reads the rows from its HBM3E
+pseudo-channel, and the rows are collected in staging SRAMs at the top. Each
+finished 32 KB tile leaves on the 1,024-bit tile stream. The ports, registers
+and their behaviour are specified in Carrollite-GDMA interface, and this page
+does not repeat them.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). It is a top level that holds eight placed copies of one hardened lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - planned cells
+     - SRAMs
+     - signal layers
+   * - lane
+     - ``gdma_lane``
+     - 8 (``u_lane0`` to ``u_lane7``)
+     - 27,000 each
+     - none
+     - M1 to M6
+   * - top
+     - ``gdma``
+     - 1
+     - 18,000 of its own
+     - 16 ``fakeram_256x128``, 4 ``fakeram7_128x64``
+     - M1 to M7
+
+Data flow
+---------
+
+A gather is one packet on the index stream. The dealer sends the index at list
+position p to lane p mod 8, together with a tile header for each tile of the
+gather. Tiles are numbered by one running counter across gathers, and tile n
+uses staging buffer n mod 2 in all lanes.
+
+Each lane contains the units below, in the order in which a row passes
+through them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - index queue
+     - takes dealt indices and keeps the indices of the two tiles in
+       staging, for replay
+   * - address generator
+     - forms the 48-bit virtual row address with a pipelined multiply
+   * - micro-TLB
+     - 16 entries, fully associative, 4 KB pages, tagged with a 4-bit
+       context number
+   * - coalescing window
+     - ``WINDOW_ENTRIES`` entries, one per open page, matched against each
+       row and merged or allocated in one cycle
+   * - read issue
+     - one 4-beat AXI4 read per row, all on one ID, with an issue-order FIFO
+       that holds each row's tile and slot
+   * - memory port
+     - the ``mclk`` side of the read port, with asynchronous FIFOs for AR
+       and R
+   * - staging writer
+     - splits each 256-bit beat into two 128-bit words for the staging port
+   * - completion tracker
+     - a completion bit and an issued bit for each row slot of the two
+       tiles in staging, the fault records and replay
+   * - lane registers
+     - status, fault and counter registers behind the register port
+
+A window entry holds the virtual page, the context number, the physical page
+once it is known, a state (translating, ready or faulted) and a count of open
+rows. A row is open from the cycle it enters the window until its last word
+is written to staging. A row whose page matches an entry joins that entry. A
+row on a new page takes a free entry, or else the least recently used entry
+with no open rows, and starts a micro-TLB lookup. When all entries have open
+rows, the lane stops taking indices.
+
+A lane accepts the header of tile u only when its rows of tile u-2 have all
+been written. The data of an issued row can then be written as soon as
+they reach the head of the in-order R FIFO, so a row held back by a fault
+does not block the rows behind it.
+
+At the top, each lane has a staging unit in the channel between its two
+staging SRAMs. The staging unit holds a short write FIFO fed from the lane by
+credits, writes the buffers, and performs the reads that the tile reader
+asks for. A row is counted into its buffer only on ``stg_row_done``. The tile
+reader starts a tile when all lanes have counted the rows that the tile
+gives it, and reads word address k of all eight lanes together as beat k.
+
+Throughput
+----------
+
+The target of 1,024 bits per ``eclk`` cycle is 128 bytes, one row per cycle
+for the block. The rates below follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - load at full rate
+     - derivation
+   * - lane
+     - one row every 8 cycles
+     - 8 lanes share one row per cycle
+   * - pseudo-channel read data bus
+     - 4 of 8 cycles
+     - a row is 4 beats of 256 bits, which is half the channel's peak
+   * - lane staging port (``stg_``)
+     - one word per cycle
+     - a row is 8 words of 128 bits in 8 cycles
+   * - staging SRAMs of a lane
+     - both busy on each cycle
+     - 128 bits written plus 128 bits read per cycle, against 2 single-port
+       SRAMs of 128 bits
+   * - tile stream
+     - one beat per cycle
+     - a tile is 256 beats, and each lane fills its 32 rows in 256 cycles
+   * - index stream
+     - one beat in 8 cycles, plus a descriptor per gather
+     - a beat carries one index for each lane
+
+One ``fakeram_256x128`` holds 256 words of 128 bits, which is 32 rows, so it
+holds one lane's share of a 256-row tile. Two of them per lane
+double-buffer the tiles.
+
+The staging has no spare bandwidth, so a cycle lost on either side cannot be
+made up. Three rules keep both SRAMs busy in steady state:
+
+* Each lane keeps enough reads outstanding that its next word is waiting when
+  its buffer is released (see Outstanding reads).
+* All reads of a lane use one ID. The data return in issue order, and a
+  row of the next tile cannot arrive ahead of the last row of the current
+  one.
+* Tile completion is signalled early by the depth of the pipeline that
+  carries it, so the tile reader can start a tile in the cycle after its last
+  word is written. Buffer release is made inside the staging unit that
+  performs the reads, so a writer can write a buffer in the cycle after its
+  last read.
+
+Two conditions keep these signals safe when the tile stream or the memory
+stalls, because a read could otherwise overtake its write, or a write its
+read.
+
+* The tile reader asks for an SRAM read only when its output stage has space
+  reserved for the beat. A stall on ``tile_tready`` then stops the reads, and
+  the release follows the reads actually made.
+* Completion is signalled early only when all the words still missing from
+  the tile are already in the write FIFO and will be written within the read
+  latency.
+
+A lane can send a staging word on each cycle only if each credit returns
+within 8 cycles of its word, because it holds 8 credits. The loop through the
+port registers at both ends and the write FIFO must close within those 8
+cycles.
+
+The testbench measures the throughput over a sustained workload, from the
+first tile beat to the last, and prints it as
+``FIGURE row_bits_per_cycle``. The pass mark is 1,024.
+
+Outstanding reads
+-----------------
+
+At one row every 8 cycles, a lane needs L / 8 reads in flight to cover a
+round-trip latency of L cycles. A lane keeps at most 32 reads outstanding,
+which covers 32 x 8 = 256 cycles. The guaranteed full-rate bound is a
+round-trip latency of 200 cycles at the memory port. The remaining
+56 cycles are left for the two asynchronous crossings, the staging write and
+variation in the latency. The issue-order FIFO therefore has 32 entries.
+
+Coalescing window
+-----------------
+
+``WINDOW_ENTRIES`` is the parameter that moves the lane's size most. It is
+planned at 24 and may be set from 16 to 32. It is set once, after the first
+synthesis, to the value that brings the lane nearest 27,000 cells.
+
+An entry holds about 80 flops (virtual page 36 bits, context 4, physical page
+28, state 2, open-row count 7 and its age for the least recently used choice)
+and a 40-bit comparator. This is roughly 250 cells (estimate), so the range of
+16 to 32 moves a lane by about 2,000 cells either way from 24. The open-row
+count needs 7 bits because a lane has at most 64 open rows, its share of the
+two tiles in staging.
+
+An entry keeps its translation after its rows are written, and is reused
+least recently used first. Full rate therefore holds while a lane's open
+gathers span no more pages than the window has entries. With more pages than
+that, entries are taken back and rows wait on lookups, so the rate falls. The
+lane cannot deadlock, because an entry frees once its rows are written.
+
+The match-and-allocate step is a single-cycle loop through all entries. It
+uses most of the period and most of the SLVT allowance of the lane.
+
+Translation
+-----------
+
+A micro-TLB entry holds a valid bit, the virtual page (36 bits), the context
+number (4) and the physical page (28), 69 bits in all. Only translations with
+read permission are filled. The micro-TLB has 16 entries, so it holds
+1,104 flops.
+
+A micro-TLB miss goes to the shared TLB at the top. The shared TLB has 512
+entries in 4 ways of 128 sets, one ``fakeram7_128x64`` for each way. The set
+index is bits 6:0 of the virtual page, and the tag is the remaining 29 bits.
+The top maps each PASID to a 4-bit context number in a 16-entry context
+table, and both TLBs are tagged with that number, which keeps an entry within
+one 64-bit word.
+
+.. list-table:: Shared-TLB entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - valid
+   * - 29:1
+     - tag (virtual page bits 35:7)
+   * - 33:30
+     - context number
+   * - 61:34
+     - physical page (physical address bits 39:12)
+   * - 62
+     - read permitted
+   * - 63
+     - unused, written 0
+
+A context number is reused only after all its entries have been invalidated.
+A shared-TLB miss becomes a walk request on the walk port, and the response
+fills the shared TLB and the micro-TLB or reports a fault.
+
+A micro-TLB miss that hits the shared TLB returns in 7 cycles without
+contention. The path crosses the lane boundary twice around the SRAM read.
+
+.. list-table:: Miss path
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - work
+   * - 1
+     - lane
+     - micro-TLB miss registered at the lane's north edge
+   * - 2
+     - top
+     - request carried to the shared TLB and registered
+   * - 3
+     - top
+     - round-robin arbitration over 8 lanes and the fill port, SRAM address
+       set up
+   * - 4
+     - top
+     - SRAM read and 4-way tag compare, hit registered
+   * - 5
+     - top
+     - response carried toward the lane and registered
+   * - 6
+     - lane
+     - response registered at the lane's north edge
+   * - 7
+     - lane
+     - micro-TLB filled and window entry made ready
+
+Cycles 2 and 5 carry the longest single-cycle wires of the block, from the
+shared TLB to lanes 0 and 7. This is why the shared TLB sits in the centre
+(see Floorplan).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - what it clocks
+   * - ``eclk``
+     - port ``eclk``, from the SoC PLL
+     - 1.0 ns
+     - everything not listed below
+   * - ``hclk``
+     - ``eclk`` divided by 2 in the top, generated on the output pin of the
+       divider's gate (``u_hclk_gate`` in ``gdma_clock_div2``)
+     - 2.0 ns
+     - the walk-port logic of the shared TLB
+   * - ``walk_clk``
+     - ``hclk`` forwarded, generated on the output port ``walk_clk``
+     - 2.0 ns
+     - the IOMMU side of the walk port
+   * - ``mclk``
+     - port ``mclk``, from the HBM3E controllers
+     - 1.0 ns, asynchronous to ``eclk``
+     - the memory ports of the lanes
+   * - ``rclk``
+     - port ``rclk``
+     - 5.0 ns, asynchronous
+     - the register ring
+
+``hclk`` and ``eclk`` are timed both ways as synchronous clocks. ``eclk``
+crosses to ``mclk`` and to ``rclk`` only through the synchronizer and FIFO
+wrappers, and each such crossing is bounded by ``set_max_delay`` of 1.0 ns
+on the data path.
+
+.. list-table:: Uncertainty
+   :header-rows: 1
+
+   * - clock
+     - setup
+     - hold
+   * - ``eclk``, ``mclk``
+     - 30 ps
+     - 10 ps
+   * - ``hclk``, ``walk_clk``
+     - 60 ps
+     - 10 ps
+   * - ``rclk``
+     - 150 ps
+     - 10 ps
+
+All modes and corners are timed with a 5% early and late derate on cells and
+nets. The SRAMs have a typical view only, so they take 10%, and any figure
+that rests on their timing is an estimate. Timing is checked at SS, TT and
+FF, flat across the hierarchy.
+
+Clock trees
+^^^^^^^^^^^
+
+Insertion delay is measured from the block's clock pin to the flop or SRAM
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - ``eclk`` and ``mclk`` insertion delay
+     - 590 ps
+   * - ``hclk`` insertion delay
+     - 700 ps
+   * - skew within a lane
+     - 80 ps
+   * - skew across the block
+     - 100 ps
+
+These limits match the trees of the HBM controllers and the matrix fabric.
+The estimate at planning is 430 to 545 ps of ``eclk`` insertion at lane
+flops, which leaves little room. ``hclk`` starts at the divider output, one
+flop and one gate behind ``eclk``, so it arrives late against ``eclk`` and
+paths from ``eclk`` into ``hclk`` need hold padding. The walk-port logic is
+placed in the west band beside the divider, so that those paths stay few and
+short.
+The staging SRAM clock pins also arrive late against the lanes, and their 10%
+derate adds to the hold margin needed at their inputs.
+
+Floorplan
+---------
+
+Rows flow north, from the memory ports through the lanes and the staging to
+the tile stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - south strip, about 6 um
+     - memory-port buffers between the die edge and the lanes
+   * - lane row
+     - eight lanes of 53 x 160 um, lane 0 at the west, in channels of 12 um
+       or less, each copy R0 or MY and not rotated
+   * - staging row
+     - each lane's two ``fakeram_256x128`` side by side above it, pin edges
+       facing the lane's staging channel between them
+   * - shared-TLB cluster
+     - the four ``fakeram7_128x64`` in a 2 x 2 cluster above the staging
+       pairs of lanes 3 and 4, with the lookup and fill logic
+   * - west band
+     - dealer, walk port, ``hclk`` divider, ring stops, reset synchronizers
+       and scan ports
+   * - north band
+     - tile reader output registers, each lane's 128 bits straight above its
+       staging pair
+
+Sizes
+^^^^^
+
+The estimates take an average ASAP7 cell of about 0.18 um\ :sup:`2`. A lane
+of 27,000 cells is then about 4,900 um\ :sup:`2` of cells, which needs about
+8,450 um\ :sup:`2` at 58% utilization. A lane of 53 x 160 um
+(8,480 um\ :sup:`2`) meets this with the required 1:3 outline.
+
+The die follows from 52% utilization at the top, counting lanes and SRAMs as
+blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um\ :sup:`2`)
+   * - 8 lanes of 53 x 160 um
+     - 67,840
+   * - 16 ``fakeram_256x128`` of 16.72 x 84.0 um
+     - 22,472
+   * - 4 ``fakeram7_128x64`` of 16.72 x 21.6 um
+     - 1,445
+   * - 18,000 top cells at 0.18 um\ :sup:`2`
+     - 3,240
+   * - total
+     - 94,997
+   * - die at 52%
+     - about 182,700, so about 550 x 330 um
+
+Across, the lane row takes 8 x 53 + 7 x 12 = 508 um, and the west band takes
+the remaining 40 um or so. Up the die, the south strip (6 um), the lanes
+(160 um) and the staging row (84 um) leave about 80 um for the halos, the
+shared-TLB cluster (about 45 um tall) and the north band. Two staging SRAMs take
+33.4 um of a lane's 53 um, which leaves about 19.6 um between them for the
+staging unit. The die size is an estimate until the first synthesis.
+
+The fakeram macros block M1 to M4 and have all their pins on one edge in M4,
+so each pair is placed with one copy mirrored and the pin edges facing the
+logic that drives them. Lane-to-top signals run up the channels and over the
+SRAMs on M5 to M7. The stock tap placement leaves rows narrower than about
+14 um beside a macro without taps, so the floorplan script places the taps in
+the 12 um channels itself, or blocks those rows.
+
+Pins
+^^^^
+
+Ports of the top are placed as follows:
+
+* index stream, walk port, register ring, scan, ``rclk`` and the resets on the
+  west edge
+* tile stream on the north edge, each lane's 128 bits above its staging pair
+* memory port of lane L on the south edge, under lane L
+* ``eclk`` and ``mclk`` on the south edge, midway along the lane row
+
+A lane has 316 pins on its south edge (the memory port) and 432 on its north
+edge. Placed on alternate M5 tracks (0.096 um), they take 30.3 um and
+41.5 um of the 53 um edge.
+
+Port budgets
+------------
+
+A budget counts from the mean clock arrival at the registers, except the
+walk port, which counts from the ``walk_clk`` pin. The minimum delay is 0 at
+all ports. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+5 fF.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input and output delay
+   * - index stream (``idx_``)
+     - ``eclk``
+     - 450 ps
+   * - tile stream (``tile_``)
+     - ``eclk``
+     - 500 ps
+   * - memory ports (``memL_``)
+     - ``mclk``
+     - 400 ps
+   * - walk port (``walk_``)
+     - ``walk_clk``
+     - 1.0 ns
+   * - register ring (``ring_``)
+     - ``rclk``
+     - 2.5 ns
+   * - scan (``scan_``), in shift mode
+     - clock of each chain
+     - 4.0 ns (the tester strobes at 40% of the shift period)
+
+The lane's budgets come from the top's floorplan. Lane ports are
+registered at both ends.
+
+.. list-table:: Lane ports
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay
+     - left inside the lane
+   * - north-edge ports (``idx_``, ``tlb_``, ``stg_``, ``reg_``, ``top_active``,
+       ``lane_active``, ``scan_``)
+     - ``eclk``, and ``mclk`` for scan chain 3
+     - 600 ps
+     - 400 - 30 = 370 ps
+   * - memory port (``mem_``)
+     - ``mclk``
+     - 450 ps
+     - 1,000 - 450 - 30 = 520 ps
+
+The 1.0 ns cycle of a north-edge path is split as 600 ps at the top and
+400 ps in the lane. The top's 600 ps covers its register's clock-to-output,
+up to about 250 um of wire on M5 to M7 with repeaters (lane 0 or lane 7 to
+the near side of the shared-TLB cluster), and a margin for skew. The lane
+keeps 400 ps less the 30 ps uncertainty for its path between pin and
+register. The memory port's 450 ps is the top's 400 ps plus 50 ps for the
+buffers in the south strip.
+
+Paths from the west band to lanes far from it (the dealer and the ring stops
+to lanes 4 to 7) are longer than 250 um, so the top gives them a register
+stage on the way. The valid/ready and request/response protocols of those
+ports absorb the extra cycle. The ``tlb_`` ports take no extra stage, because
+the miss path is fixed at 7 cycles.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail in total. Because the drops of the two
+levels add, the budget is shared as 1% in each lane and 2% at the top. The
+drop analysis takes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeram7_128x64``, 70 mW for the 20 macros. Most of it sits in the staging
+row, 8 mW above each lane.
+
+The lane's power grid stays on M6 and below, and the top reaches the lane's
+supply pins with M7 straps. The top's supplies are fed at bump sites on a
+regular pitch, not over each strap.
+
+Area and cell budgets
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - lane
+     - top
+   * - starting utilization
+     - 58%
+     - 52%
+   * - hold buffers and delay cells, share of standard-cell area on the
+       routed database
+     - 8%, about 390 um\ :sup:`2`
+     - 10%, about 320 um\ :sup:`2`
+   * - SLVT share of cells
+     - 25%, about 6,750 cells
+     - 25%, about 4,500 cells
+   * - cells (estimate)
+     - 27,000
+     - 18,000 of its own, 234,000 with the lanes
+
+The hold-buffer areas are taken from the estimated cell areas above. Hold
+costs data-path area against these caps, mostly on shift paths that have no
+logic between flops and on paths into ``hclk`` and the SRAMs.
+
+.. list-table:: Cell counts at first synthesis
+   :header-rows: 1
+
+   * - level
+     - planned
+     - measured
+   * - ``gdma_lane``, one copy
+     - 27,000
+     -
+   * - ``gdma``, own logic
+     - 18,000
+     -
+   * - ``gdma`` with eight lanes
+     - 234,000
+     -
+   * - ``WINDOW_ENTRIES``
+     - 24
+     -
+
+The measured column is filled from the synthesis reports by the flow, and
+the estimates on this page are then replaced by the measured figures.
+
+Faults and replay
+-----------------
+
+For each of the two tiles in staging, a lane keeps a completion bit and an
+issued bit for each row slot. The issued bit is set when the row's read is
+issued and cleared when the read fails. The completion bit is set when the row
+is written with ``stg_row_done``. A failed row therefore has both bits
+clear.
+
+A translation fault leaves the row in its window entry, in the faulted state.
+Rows that later arrive for the same page join the entry, so one fault is
+reported once. On a replay, the lane looks up each faulted page again, and
+reads again only the rows whose two bits are both clear, oldest tile first.
+A row whose read is still in flight is therefore not read twice, and its
+late data cannot land in a buffer that has since moved on to a later
+tile.
+
+An AXI error response and the loss of reads on an ``mclk`` reset fail rows
+in the same way, and replay reads them again.
+
+Invalidate
+----------
+
+Each lookup and walk carries the invalidate epoch in which it started, and a
+response from an older epoch is not installed, so its entry translates again.
+The epoch is one bit wide, because an invalidate completes only after all
+lookups and walks of the previous epoch has returned, and a second command is
+ignored while one is busy.
+
+A context invalidate sweeps all 128 sets of the shared TLB and clears the
+matching ways. A lookup on the invalidated context or page that is made while
+the sweep runs is treated as a miss, even where it would hit a set that the
+sweep has not reached yet. Such a hit would carry the new epoch and would
+otherwise be installed. The sweep and the lanes' ``tlb_inv_done`` together
+decide when ``INV_STATUS.done`` is set.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - domains
+     - crossings it takes part in
+   * - ``erst_n``
+     - ``eclk``, ``hclk``
+     - ``eclk`` to ``mclk`` in each lane, ``eclk`` to ``rclk`` at the top,
+       lane to top
+   * - ``mrst_n``
+     - ``mclk``
+     - ``eclk`` to ``mclk`` in each lane
+   * - ``rrst_n``
+     - ``rclk``
+     - ``eclk`` to ``rclk`` at the top
+
+Each reset is asynchronous at the pin and is synchronized in each partition
+that uses it. Registers reset synchronously from their domain's synchronizer,
+because no ASAP7 scan flop has an asynchronous reset. Each reset is also
+synchronized into the other domain of each crossing it takes part in, and
+resets both halves of that crossing. The port behind a crossing holds its
+valid and ready low until a handshake shows both halves out of reset. Between
+lane and top, that handshake is ``top_active`` and ``lane_active``. The rules
+that you see at the ports are in Carrollite-GDMA interface, Clocks and
+resets.
+
+The memory port is the one exception to resetting both halves. Its AR output
+register, its count of outstanding reads and its R drain are reset by
+``mrst_n`` only. An ``erst_n`` alone would otherwise withdraw ``ARVALID`` from
+a running memory controller. A read presented when ``erst_n`` asserts is
+therefore held until it is accepted, and the returns of all reads issued are
+counted off and discarded. After an ``mrst_n`` alone, the ``eclk`` side
+retires all outstanding reads as failed.
+
+After ``erst_n``, the shared TLB clears all 128 sets before any lookup, and
+the walk port completes its sync before any walk. Without the clear, old
+translations would survive in the SRAMs and serve a new PASID that is given
+the same context number. Without the sync, a response to a walk sent before
+the reset could be taken as the answer to a new walk with the same ID.
+
+Scan and modes
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC name
+     - conditions
+   * - functional
+     - ``func``
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+   * - scan shift
+     - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1, all clock ports at 10 ns,
+       ``hclk`` taken from ``eclk`` through the divider's bypass
+
+Clock gates are ICG cells behind a wrapper, with ``scan_en`` on their test
+enable. The reset synchronizers hold all registers out of reset while
+``scan_mode`` is high.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - ``eclk``
+     - ``hclk``
+     - ``mclk``
+     - ``rclk``
+     - total
+   * - lane
+     - 3
+     - 0
+     - 1
+     - 0
+     - 4
+   * - top, own flops
+     - 4
+     - 1
+     - 0
+     - 1
+     - 6
+
+The top's ports carry 8 x 4 + 6 = 38 chains. A chain holds about 2,500 flops
+and shifts in 25 us at 100 MHz. A chain holds flops of one clock only and
+does not end on the first stage of a synchronizer. Where a chain leaves a lane,
+or passes from one top-level domain's flops to another's, it goes through a
+lockup latch. Chains are stitched by location after the first global
+placement, which keeps shift paths short.
+
+Verification
+------------
+
+The top-level testbench is written from this page and Carrollite-GDMA
+interface, by someone other than the RTL's author, and is self-checking. It
+tests the lane where it stands. Each reset is tested alone in mid-traffic,
+with an access in the first cycle after it ends. The replay and invalidate
+rules are model-checked before the window RTL is written, in one model of
+the messages (``model/messages.m``) and one of the lane pipeline, cycle by
+cycle (``model/lane_pipeline.m``). Neither model has been run yet. What they
+find, and what they leave out, will be recorded here. The runs that cover
+each review finding are listed in Carrollite-GDMA design review.
