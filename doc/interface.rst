@@ -54,14 +54,20 @@ domain takes part in. While a domain is in reset, no port of that domain
 accepts a transfer, with the two exceptions below that keep a running
 partner's handshakes legal.
 
-* A master port (``tile_``, ``walk_req_``, ``memL_ar``) that is presenting a
-  transfer when its reset asserts keeps presenting it, with the same payload,
-  until it is accepted, and then starts no new transfer until the reset has
-  ended.
+* A master port whose partner is not reset by ``erst_n`` (``tile_``,
+  ``walk_req_`` and ``memL_ar``) and that is presenting a transfer when
+  ``erst_n`` asserts keeps presenting it, with the same payload, until it is
+  accepted, and then starts no new transfer until the reset has ended. A tile
+  cut short in this way ends without ``tile_tlast``, and the receiver must
+  drop it.
 * During ``erst_n`` alone, each memory port keeps ``memL_rready`` high and
-  discards the returns of every read that it had issued, counting them off by
-  ``memL_rlast``. It presents a new read only when that count is zero and both
-  domains are out of reset.
+  discards the returns of every read that it had issued, a read still being
+  presented at the reset included, counting them off by ``memL_rlast``. It
+  presents a new read only when that count is zero and both domains are out
+  of reset.
+* ``mrst_n`` resets the memory ports together with the memory controllers
+  that drive them, so ``memL_arvalid`` and ``memL_rready`` are low while it is
+  asserted, and a read that was being presented is dropped and failed.
 
 After ``mrst_n`` alone, every read that had not fully returned is retired as
 failed. Its row is reported (cause 3 in the lane's fault record) and is read
@@ -221,7 +227,8 @@ in that slot are cleared, and those bytes of ``tile_tdata`` are zero.
    * - 25
      - last tile of the gather
 
-``tile_tuser`` is constant over the beats of a tile. A tile whose rows are
+``tile_tuser`` is constant over the beats of a tile. ``tile_tvalid`` may be
+low between the beats of a tile. A tile whose rows are
 waiting for a replay is held, and the tiles behind it wait in order.
 
 Memory ports
@@ -276,7 +283,8 @@ lane L carry the prefix ``memL_``.
    * - ``memL_rresp``
      - 2
      - in
-     - response; SLVERR (2) and DECERR (3) fail the row
+     - response; OKAY (0) and EXOKAY (1) are good, SLVERR (2) and DECERR (3)
+       fail the row
    * - ``memL_rlast``
      - 1
      - in
@@ -628,7 +636,7 @@ Where requests meet
        page up again; the invalidate completes after that response
    * - invalidate while a hit is in the miss pipeline
      - the hit is returned as a retry and the lane looks the page up again
-   * - lookup during an invalidate's sweep, on the invalidated context
+   * - lookup during an invalidate's sweep, on the invalidated context or page
      - taken as a shared-TLB miss and sent to the walk port
    * - a lane writes and the tile reader reads one staging buffer
      - cannot happen: a buffer is written only after the reader has issued
@@ -644,11 +652,38 @@ Where requests meet
    * - ``rrst_n`` alone in mid-traffic
      - a request being served is dropped without a response
 
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``scan_mode``
+     - 1
+     - in
+     - 1 in scan shift; holds every reset off and clocks ``hclk`` from ``eclk``
+   * - ``scan_en``
+     - 1
+     - in
+     - 1 in scan shift; opens every clock gate
+   * - ``scan_in``, ``scan_out``
+     - 38
+     - in, out
+     - chain ``4L + c`` is chain c of lane L (chains 0 to 2 on ``eclk``,
+       chain 3 on ``mclk``); chains 32 to 35 are the top's ``eclk`` chains,
+       36 its ``hclk`` chain and 37 its ``rclk`` chain
+
+Both are 0 in functional operation. Scan shift runs every clock at 10 ns.
+
 Lane partition ports
 --------------------
 
-``gdma_lane`` has its memory port on the south edge and all other ports on the
-north edge. Every output is driven from a register and every input is
+``gdma_lane`` has its memory port, its clocks and its resets on the south
+edge and all other ports on the north edge. Every output is driven from a register and every input is
 registered on entry, except ``top_active`` and ``lane_active``, which are
 registers on both sides. All ports are on ``eclk`` except the memory port
 (``mclk``) and the scan ports.
