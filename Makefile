@@ -1,0 +1,109 @@
+# Carrollite-GDMA build
+
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS PLATFORM_DIR
+
+# Synthesis settings
+# DFFHQx4 has no scan twin, so every flop maps to DFFHQNx1, and the xp and x1p cells are barred by the platform.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQNx1* DHLx* DLLx* SDF*
+SYNTH_VTS = LVT RVT SLVT
+SYNTH_EFFORT = medium
+SYNTH_LEAK_PRICE = 0.04
+SLVT_LIMIT_PCT = 25
+
+# Pictures come from the open layout tool, which reads DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+include tools/flow.mk
+-include mk/*.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all FORCE
+
+# Content stamps
+# A stamp is rewritten only when the content of its inputs changes, so a stage
+# reruns on a real edit and not on a fresh checkout or a touched file.
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "stamp: $$@ changed"; fi
+endef
+
+FORCE:
+
+# Lane
+LANE_RTL = rtl/gdma_lane.v $(sort $(filter-out rtl/gdma_lane.v,$(wildcard rtl/gdma_lane_*.v))) \
+           $(wildcard rtl/gdma_async_fifo.v) rtl/gdma_sync.v rtl/gdma_reset_sync.v rtl/gdma_clock_gate.v
+LANE_SDC = constraints/gdma_lane.func.sdc
+LANE_SYNTH = build/synth-lane
+LANE_BUILD = build/lane
+LANE_SETTINGS = flow/platform.tcl flow/lane/settings.tcl
+LANE_CORNERS = SS TT FF
+LANE_VIEWS = $(LANE_BUILD)/views/gdma_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views/gdma_lane_$(corner).lib)
+
+.PHONY: synth-lane floorplan-lane place-lane views-lane early-lane design-lane check-floorplan-lane picture-lane
+synth-lane: $(LANE_SYNTH)/gdma_lane.v
+floorplan-lane: $(LANE_BUILD)/pdn.odb
+place-lane: $(LANE_BUILD)/place.odb
+views-lane: $(LANE_VIEWS)
+picture-lane: $(LANE_BUILD)/lane_placed.png
+
+# Synthesize the lane
+$(eval $(call content_stamp,$(LANE_SYNTH)/inputs.sha,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE) $(SYNTH_VTS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(LANE_SYNTH)/gdma_lane.v: $(LANE_SYNTH)/inputs.sha
+	DESIGN_TOP=gdma_lane SYNTH_DIR=$(LANE_SYNTH) RTL_FILES="$(LANE_RTL)" SYNTH_SDC=$(LANE_SDC) \
+	SYNTH_EXTRA_LIBS="" SYNTH_BLACKBOXES="" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_VTS="$(SYNTH_VTS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	$(SYNTHESIZE) > $(LANE_SYNTH)/synth.log 2>&1 || { tail -20 $(LANE_SYNTH)/synth.log; exit 1; }
+	@grep "^synth:" $(LANE_SYNTH)/synth.log
+
+# Lay out the lane
+LANE_LAYOUT_ENV = BUILD_DIR=$(LANE_BUILD) NETLIST=$(LANE_SYNTH)/gdma_lane.v SDC_FILE=$(LANE_SDC)
+
+$(eval $(call content_stamp,$(LANE_BUILD)/floorplan.sha,$(LANE_SYNTH)/gdma_lane.v $(LANE_SDC) $(LANE_SETTINGS) flow/lane/floorplan.tcl flow/lane/pins.tcl,))
+$(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/floorplan.sha
+	$(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/floorplan.tcl > $(LANE_BUILD)/floorplan.log 2>&1 || { tail -20 $(LANE_BUILD)/floorplan.log; exit 1; }
+	@grep -E "^(floorplan|pins):" $(LANE_BUILD)/floorplan.log
+
+$(eval $(call content_stamp,$(LANE_BUILD)/pdn.sha,$(LANE_BUILD)/floorplan.odb $(LANE_SETTINGS) flow/lane/pdn.tcl,))
+$(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/pdn.sha
+	$(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/pdn.tcl > $(LANE_BUILD)/pdn.log 2>&1 || { tail -20 $(LANE_BUILD)/pdn.log; exit 1; }
+	@grep -E "^pdn:" $(LANE_BUILD)/pdn.log
+
+$(eval $(call content_stamp,$(LANE_BUILD)/place.sha,$(LANE_BUILD)/pdn.odb $(LANE_SDC) $(LANE_SETTINGS) flow/lane/place.tcl flow/lane/pins.tcl flow/lane/scan.tcl,))
+$(LANE_BUILD)/place.odb: $(LANE_BUILD)/place.sha
+	$(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/place.tcl > $(LANE_BUILD)/place.log 2>&1 || { tail -20 $(LANE_BUILD)/place.log; exit 1; }
+	@grep -E "^(scan|place):|^(tns|wns|worst)" $(LANE_BUILD)/place.log
+
+# Write the lane views for the top
+# The views' constraints leave out the port drivers, which would add the slow driver's delay to every arc.
+$(LANE_BUILD)/views.sdc: $(LANE_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(eval $(call content_stamp,$(LANE_BUILD)/views.sha,$(LANE_BUILD)/place.odb $(LANE_BUILD)/views.sdc $(LANE_SETTINGS) flow/lane/views.tcl,))
+$(LANE_BUILD)/views/gdma_lane_%.lib: $(LANE_BUILD)/views.sha
+	CORNER=$* VIEW_SDC=$(LANE_BUILD)/views.sdc $(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/views.tcl > $(LANE_BUILD)/views_$*.log 2>&1 || { tail -20 $(LANE_BUILD)/views_$*.log; exit 1; }
+	@grep -E "^views:" $(LANE_BUILD)/views_$*.log
+$(LANE_BUILD)/views/gdma_lane.lef: $(LANE_BUILD)/views/gdma_lane_SS.lib
+
+# Draw the placed lane
+$(LANE_BUILD)/lane_placed.png: $(LANE_BUILD)/place.odb flow/picture.tcl
+	DEF_FILE=$(LANE_BUILD)/place.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(LANE_BUILD)/picture.log 2>&1 || { tail -20 $(LANE_BUILD)/picture.log; exit 1; }
+
+# Check the lane against its floorplan and scan targets
+check-floorplan-lane: $(LANE_BUILD)/place.odb
+	python3 scripts/check_lane_floorplan.py --floorplan $(LANE_BUILD)/floorplan.def --placed $(LANE_BUILD)/place.def \
+	  --chains $(LANE_BUILD)/scan_chains.rpt --settings flow/lane/settings.tcl --platform $(PLATFORM_DIR)
+
+# Sign off the lane's constraints and taps before routing
+early-lane: $(LANE_BUILD)/place.odb
+	signoff run signoff/gdma_lane.toml --early $(LANE_BUILD)/place.def --out build/signoff-early-lane
+
+design-lane:
+	signoff run signoff/gdma_lane.toml --only lock,design --out build/signoff-design-lane
+
+ALL += $(LANE_VIEWS) $(LANE_BUILD)/lane_placed.png
+all: $(ALL)

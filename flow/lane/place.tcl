@@ -1,0 +1,53 @@
+# Lane placement
+
+source flow/platform.tcl
+source flow/lane/settings.tcl
+source flow/lane/scan.tcl
+set out $::env(BUILD_DIR)
+read_db $out/pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Swap in the scan flops
+scan_swap $block $scan_twins scan_en
+global_connect
+
+# Place once without the pins
+global_placement -skip_io -density $place_density
+
+# Place the pins near their logic
+source flow/lane/pins.tcl
+
+# Stitch the scan chains
+scan_stitch $block $scan_chains $sync_first_stage $out/scan_chains.rpt
+
+# Place with timing
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Repair slew, load and fanout
+repair_design
+report_net scan_en
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report slow-corner timing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} -digits 1 > $out/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/place_hold.rpt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Save the placement
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v
+puts "place: written $out/place.odb"
