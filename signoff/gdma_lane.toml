@@ -9,6 +9,27 @@ sdc = ["constraints/gdma_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/gdma_lane.shift.sdc"]
 
+# Port budgets from the top's floorplan, both edges registered
+[[timing.port]]
+name = ["idx_*", "tlb_*", "stg_*", "reg_*", "top_active", "lane_active", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+# The top's 400 ps plus 50 ps for the buffers of its south strip
+[[timing.port]]
+name = ["mem_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# Shift paths carry no logic
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Scan is added in the layout
 [[inserted]]
 hold = { scan_en = 0 }
