@@ -1,0 +1,131 @@
+# Top functional mode
+
+# Define eclk
+create_clock -name eclk -period 1000 [get_ports eclk]
+set_clock_uncertainty -setup 30 [get_clocks eclk]
+set_clock_uncertainty -hold 10 [get_clocks eclk]
+
+# Divide eclk into hclk
+# The divided clock is defined on the divider's AO22 output and not on its register, because the tree builder
+# crashes on a generated clock at a register output.
+create_generated_clock -name hclk -source [get_ports eclk] -divide_by 2 [get_pins *u_hclk_gate/Y]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# Forward hclk on walk_clk
+# hclk leaves on walk_clk with the walk port, so the IOMMU side is a clock generated on the output port.
+create_generated_clock -name walk_clk -source [get_pins *u_hclk_gate/Y] -divide_by 1 [get_ports walk_clk]
+set_clock_uncertainty -setup 60 [get_clocks walk_clk]
+set_clock_uncertainty -hold 10 [get_clocks walk_clk]
+
+# Define mclk
+create_clock -name mclk -period 1000 [get_ports mclk]
+set_clock_uncertainty -setup 30 [get_clocks mclk]
+set_clock_uncertainty -hold 10 [get_clocks mclk]
+
+# Define rclk
+create_clock -name rclk -period 5000 [get_ports rclk]
+set_clock_uncertainty -setup 150 [get_clocks rclk]
+set_clock_uncertainty -hold 10 [get_clocks rclk]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Derate the SRAMs
+# The SRAMs have a typical view only, so their delays carry 10% each way in place of the 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+
+# Set the scan controls
+# Functional mode holds both scan controls low, so the scan muxes pass D, resets are live and hclk is divided.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Count budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set eclk_arrival [at_mean_arrival eclk]
+set hclk_arrival [at_mean_arrival hclk]
+set mclk_arrival [at_mean_arrival mclk]
+set rclk_arrival [at_mean_arrival rclk]
+
+# Time the index stream
+set index_inputs [get_ports -filter "direction == input" idx_*]
+set_input_delay {*}$eclk_arrival -max 450 $index_inputs
+set_input_delay {*}$eclk_arrival -min 0 $index_inputs
+set_output_delay {*}$eclk_arrival -max 450 [get_ports idx_tready]
+set_output_delay {*}$eclk_arrival -min 0 [get_ports idx_tready]
+
+# Time the tile stream
+set tile_outputs [get_ports -filter "direction == output" tile_*]
+set_input_delay {*}$eclk_arrival -max 500 [get_ports tile_tready]
+set_input_delay {*}$eclk_arrival -min 0 [get_ports tile_tready]
+set_output_delay {*}$eclk_arrival -max 500 $tile_outputs
+set_output_delay {*}$eclk_arrival -min 0 $tile_outputs
+
+# Time the memory ports
+set memory_inputs [get_ports -filter "direction == input" mem*]
+set memory_outputs [get_ports -filter "direction == output" mem*]
+set_input_delay {*}$mclk_arrival -max 400 $memory_inputs
+set_input_delay {*}$mclk_arrival -min 0 $memory_inputs
+set_output_delay {*}$mclk_arrival -max 400 $memory_outputs
+set_output_delay {*}$mclk_arrival -min 0 $memory_outputs
+
+# Time the walk port
+# The IOMMU times the port from the walk_clk pin, so these delays are taken against walk_clk itself and not
+# against the mean arrival of hclk.
+set walk_inputs [get_ports -filter "direction == input" walk_*]
+set walk_outputs [get_ports {walk_req_valid walk_req_data[*] walk_rsp_ready}]
+set_input_delay -clock walk_clk -max 1000 $walk_inputs
+set_input_delay -clock walk_clk -min 0 $walk_inputs
+set_output_delay -clock walk_clk -max 1000 $walk_outputs
+set_output_delay -clock walk_clk -min 0 $walk_outputs
+
+# Time the register ring
+set ring_inputs [get_ports -filter "direction == input" ring_*]
+set ring_outputs [get_ports -filter "direction == output" ring_*]
+set_input_delay {*}$rclk_arrival -max 2500 $ring_inputs
+set_input_delay {*}$rclk_arrival -min 0 $ring_inputs
+set_output_delay {*}$rclk_arrival -max 2500 $ring_outputs
+set_output_delay {*}$rclk_arrival -min 0 $ring_outputs
+
+# Time scan data on each chain's clock
+# Bits 4L to 4L+3 belong to lane L, whose chain 3 is on mclk. Bits 32 to 35 are the top's eclk chains, 36 its
+# hclk chain and 37 its rclk chain.
+set scan_eclk_bits {}
+set scan_mclk_bits {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend scan_eclk_bits [expr {4 * $lane}] [expr {4 * $lane + 1}] [expr {4 * $lane + 2}]
+  lappend scan_mclk_bits [expr {4 * $lane + 3}]
+}
+lappend scan_eclk_bits 32 33 34 35
+foreach {clock arrival bits} [list eclk $eclk_arrival $scan_eclk_bits mclk $mclk_arrival $scan_mclk_bits \
+                                 hclk $hclk_arrival {36} rclk $rclk_arrival {37}] {
+  set scan_inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
+  set scan_outputs [get_ports [lmap bit $bits { string cat scan_out\[ $bit \] }]]
+  set_input_delay {*}$arrival -max 300 $scan_inputs
+  set_input_delay {*}$arrival -min 0 $scan_inputs
+  set_output_delay {*}$arrival -max 300 $scan_outputs
+  set_output_delay {*}$arrival -min 0 $scan_outputs
+}
+
+# Bound the resets
+# erst_n, mrst_n and rrst_n are asynchronous at the pins and reach only reset synchronizers, in the top and in
+# every lane, so each path is bounded to one eclk period and has no hold check.
+set reset_ports [get_ports {erst_n mrst_n rrst_n}]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports ;# the synchronizers take the release at any phase
+
+# Bound the eclk and rclk crossings
+# The register ring reaches the top's eclk logic only through synchronizer and handshake wrappers. Each path is
+# bounded to one eclk period so that a request and its data arrive within a cycle of each other, and hold is
+# not checked between the unrelated clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks eclk] -to [get_clocks rclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks eclk] ;# the same bound back
+set_false_path -hold -from [get_clocks eclk] -to [get_clocks rclk] ;# unrelated clocks, no hold check
+set_false_path -hold -from [get_clocks rclk] -to [get_clocks eclk] ;# unrelated clocks, no hold check
