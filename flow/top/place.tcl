@@ -1,0 +1,63 @@
+# Top placement
+
+source flow/platform.tcl
+source flow/top/settings.tcl
+source flow/top/scan.tcl
+set out $::env(BUILD_DIR)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+read_db $out/pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Swap in the scan flops and latch the lane chains
+scan_swap $block $scan_twins scan_en
+lane_lockups $block $lane_chain_clocks $lockup_master
+global_connect
+
+# Buffer the ports
+# Every switching port gets its own buffer, and the memory ports' buffers fill the south strip.
+buffer_ports -inputs -outputs
+global_connect
+
+# Place once for the scan order
+global_placement -skip_io -density $place_density
+
+# Stitch the top's own chains
+scan_stitch $block $scan_chains $sync_first_stage $out/scan_chains.rpt
+global_connect
+
+# Place with timing
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Repair slew, load and fanout
+repair_design
+report_net scan_en
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report slow-corner timing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} -digits 1 > $out/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/place_hold.rpt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Save the placement
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v
+puts "place: written $out/place.odb"

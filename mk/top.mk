@@ -1,0 +1,63 @@
+# Top level
+
+TOP_RTL = $(filter-out rtl/gdma_lane%.v,$(sort $(wildcard rtl/*.v)))
+TOP_SDC = constraints/gdma.func.sdc
+TOP_SYNTH = build/synth-top
+TOP_BUILD = build/top
+TOP_SETTINGS = flow/platform.tcl flow/top/settings.tcl
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                 $(LANE_BUILD)/views/gdma_lane.lef
+TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                 $(LANE_BUILD)/views/gdma_lane_SS.lib
+
+.PHONY: synth-top floorplan-top place-top early-top picture-top check-floorplan-top
+synth-top: $(TOP_SYNTH)/gdma.v
+floorplan-top: $(TOP_BUILD)/pdn.odb
+place-top: $(TOP_BUILD)/place.odb
+picture-top: doc/figures/top_placed.png
+
+# Synthesize the top with the lanes as hardened blocks
+$(eval $(call content_stamp,$(TOP_SYNTH)/inputs.sha,$(TOP_RTL) $(TOP_SDC) $(LANE_VIEWS) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE) $(SYNTH_VTS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(TOP_SYNTH)/gdma.v: $(TOP_SYNTH)/inputs.sha
+	DESIGN_TOP=gdma SYNTH_DIR=$(TOP_SYNTH) RTL_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_EXTRA_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES="" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_VTS="$(SYNTH_VTS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	$(SYNTHESIZE) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	@grep "^synth:" $(TOP_SYNTH)/synth.log
+
+# Lay out the top
+TOP_LAYOUT_ENV = BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_SYNTH)/gdma.v SDC_FILE=$(TOP_SDC) \
+                 MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)"
+
+$(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha,$(TOP_SYNTH)/gdma.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_MACRO_LEFS) flow/top/floorplan.tcl,))
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
+	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -20 $(TOP_BUILD)/floorplan.log; exit 1; }
+	@grep -E "^floorplan:" $(TOP_BUILD)/floorplan.log
+
+$(eval $(call content_stamp,$(TOP_BUILD)/pdn.sha,$(TOP_BUILD)/floorplan.odb $(TOP_SETTINGS) flow/top/pdn.tcl,))
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha
+	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || { tail -20 $(TOP_BUILD)/pdn.log; exit 1; }
+	@grep -E "^pdn:" $(TOP_BUILD)/pdn.log
+
+$(eval $(call content_stamp,$(TOP_BUILD)/place.sha,$(TOP_BUILD)/pdn.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl,))
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha
+	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
+	@grep -E "^(scan|place):|^(tns|wns|worst)" $(TOP_BUILD)/place.log
+
+# Draw the placed top
+# The picture in doc/figures is a copy of this one.
+$(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/place.odb flow/top/picture.tcl
+	DEF_FILE=$(TOP_BUILD)/place.def IMAGE=$@ MACRO_LEFS="$(TOP_MACRO_LEFS)" $(PICTURE) flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+doc/figures/top_placed.png: $(TOP_BUILD)/top_placed.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Check the top against its floorplan and scan targets
+check-floorplan-top: $(TOP_BUILD)/place.odb
+	python3 scripts/check_top_floorplan.py --floorplan $(TOP_BUILD)/floorplan.def --placed $(TOP_BUILD)/place.def \
+	  --chains $(TOP_BUILD)/scan_chains.rpt --settings flow/top/settings.tcl
+
+# Sign off the top's constraints and taps before routing
+early-top: $(TOP_BUILD)/place.odb
+	signoff run signoff/gdma.toml --early $(TOP_BUILD)/place.def --out build/signoff-early-top
+
