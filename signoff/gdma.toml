@@ -1,0 +1,51 @@
+# Carrollite-GDMA top
+include = "signoff/gdma.limits.toml"
+design = "designs/gdma.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gdma.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gdma.shift.sdc"]
+
+# Hardened lane, eight copies
+[[macro]]
+name = "gdma_lane"
+lef = "build/lane/views/gdma_lane.lef"
+lib = { slow = "build/lane/views/gdma_lane_SS.lib", typical = "build/lane/views/gdma_lane_TT.lib", fast = "build/lane/views/gdma_lane_FF.lib" }
+
+# Staging buffers, two per lane
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# Shared-TLB ways
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# Scan chains and lockup latches
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched and the lane chains latched after the first placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["erst_n", "mrst_n", "rrst_n"]
+modes = ["func"]
+reason = "outside reset pins, each synchronized in the top and in every lane that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["erst_n", "mrst_n", "rrst_n"]
+modes = ["shift"]
+reason = "scan_mode holds every synchronized reset released while the chains shift"
+
+[files]
+synth = "build/synth-top/gdma.v"
+def = "build/top/place.def"
