@@ -48,7 +48,7 @@ synth-lane: $(LANE_SYNTH)/gdma_lane.v
 floorplan-lane: $(LANE_BUILD)/pdn.odb
 place-lane: $(LANE_BUILD)/place.odb
 views-lane: $(LANE_VIEWS)
-picture-lane: $(LANE_BUILD)/lane_placed.png
+picture-lane: doc/figures/lane_placed.png
 
 # Synthesize the lane
 $(eval $(call content_stamp,$(LANE_SYNTH)/inputs.sha,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE) $(SYNTH_VTS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
@@ -90,8 +90,12 @@ $(LANE_BUILD)/views/gdma_lane_%.lib: $(LANE_BUILD)/views.sha
 $(LANE_BUILD)/views/gdma_lane.lef: $(LANE_BUILD)/views/gdma_lane_SS.lib
 
 # Draw the placed lane
+# The picture in doc/figures is a copy of this one.
 $(LANE_BUILD)/lane_placed.png: $(LANE_BUILD)/place.odb flow/picture.tcl
 	DEF_FILE=$(LANE_BUILD)/place.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(LANE_BUILD)/picture.log 2>&1 || { tail -20 $(LANE_BUILD)/picture.log; exit 1; }
+doc/figures/lane_placed.png: $(LANE_BUILD)/lane_placed.png
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Check the lane against its floorplan and scan targets
 check-floorplan-lane: $(LANE_BUILD)/place.odb

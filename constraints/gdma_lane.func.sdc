@@ -57,3 +57,23 @@ set_output_delay {*}$mclk_arrival -min 0 $memory_outputs
 # erst_n and mrst_n are asynchronous at the pins and reach only reset synchronizers, so each path is bounded to one period and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {erst_n mrst_n}]
 set_false_path -hold -from [get_ports {erst_n mrst_n}]
+
+# Clock crossings
+# eclk and mclk are asynchronous and meet only at synchronizer first stages and at the words of the
+# asynchronous FIFOs, which are found by their u_write_active synchronizer.
+set first_stages [get_pins *.stage1*/D]
+set async_words {}
+foreach flag [get_cells *.u_write_active.stage1*] {
+  regsub {\.u_write_active\..*} [get_full_name $flag] {} fifo
+  set async_words [concat $async_words [get_cells $fifo.storage*]]
+}
+
+# A first stage samples the other clock, so its input is bounded to one period and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {eclk mclk}] -to $first_stages
+# The synchronizer resolves what a hold check would guard.
+set_false_path -hold -from [get_clocks {eclk mclk}] -to $first_stages
+
+# A FIFO word is read in the other clock only once its write pointer has passed a synchronizer, so it is bounded to one period and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from $async_words
+# The word is stable for two cycles of the reading clock before it is read.
+set_false_path -hold -from $async_words

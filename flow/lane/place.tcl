@@ -5,14 +5,15 @@ source flow/lane/settings.tcl
 source flow/lane/scan.tcl
 set out $::env(BUILD_DIR)
 read_db $out/pdn.odb
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Swap in the scan flops
+# The constraints are read after the swap, because their exceptions name the flops that it replaces.
 scan_swap $block $scan_twins scan_en
 global_connect
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
 
 # Place once without the pins
 global_placement -skip_io -density $place_density
@@ -22,6 +23,9 @@ source flow/lane/pins.tcl
 
 # Stitch the scan chains
 scan_stitch $block $scan_chains $sync_first_stage $out/scan_chains.rpt
+
+# Buffer the ports
+buffer_ports
 
 # Place with timing
 global_placement -timing_driven -density $place_density
@@ -40,6 +44,8 @@ estimate_parasitics -placement
 # Report slow-corner timing
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} -digits 1 > $out/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/place_hold.rpt
+report_checks -path_delay max -from [get_clocks eclk] -to [get_clocks mclk] -group_path_count 5 -digits 1 > $out/place_crossings.rpt
+report_checks -path_delay max -from [get_clocks mclk] -to [get_clocks eclk] -group_path_count 5 -digits 1 >> $out/place_crossings.rpt
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1

@@ -110,7 +110,7 @@ proc scan_stitch {block chains first_stage_pattern report} {
   }
   puts "scan: [dict size $follows] synchronizer first stages kept ahead of their second stages"
 
-  # Share each clock's flops among its chains by strips of x
+  # Share each clock's flops among its chains by strips of x, counting a synchronizer pair as two
   set counts {}
   foreach {chain clock} $chains {
     dict incr counts $clock
@@ -126,12 +126,21 @@ proc scan_stitch {block chains first_stage_pattern report} {
       lappend units [list {*}[centre $inst] $inst]
     }
     set units [lsort -integer -index 0 $units]
-    set size [expr {int(ceil([llength $units] / double($strips)))}]
+    set total [llength [dict get $flops $clock]]
     set strip 0
+    set taken 0
+    set next 0
     foreach {chain chain_clock} $chains {
       if {$chain_clock ne $clock} continue
-      dict set members $chain [lrange $units [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
       incr strip
+      set share {}
+      while {$next < [llength $units] && ($taken < $total * $strip / $strips || $strip == $strips)} {
+        set unit [lindex $units $next]
+        incr next
+        lappend share $unit
+        incr taken [expr {[dict exists $follows [lindex $unit 2]] ? 2 : 1}]
+      }
+      dict set members $chain $share
     }
   }
 
