@@ -1,6 +1,23 @@
 {
   "top": "gdma_lane",
-  "files": ["rtl/gdma_lane.v", "rtl/gdma_sync.v", "rtl/gdma_reset_sync.v", "rtl/gdma_clock_gate.v"],
+  "files": [
+    "rtl/gdma_lane.v",
+    "rtl/gdma_lane_address.v",
+    "rtl/gdma_lane_completion.v",
+    "rtl/gdma_lane_counter.v",
+    "rtl/gdma_lane_fifo.v",
+    "rtl/gdma_lane_index_queue.v",
+    "rtl/gdma_lane_memory_port.v",
+    "rtl/gdma_lane_micro_tlb.v",
+    "rtl/gdma_lane_read_issue.v",
+    "rtl/gdma_lane_registers.v",
+    "rtl/gdma_lane_staging_writer.v",
+    "rtl/gdma_lane_window.v",
+    "rtl/gdma_async_fifo.v",
+    "rtl/gdma_sync.v",
+    "rtl/gdma_reset_sync.v",
+    "rtl/gdma_clock_gate.v"
+  ],
   "inc": [],
   "clocks": [
     {"port": "eclk", "period_ns": 1.0, "target_ns": 1.0},
