@@ -96,7 +96,8 @@ set_output_delay {*}$rclk_arrival -min 0 $ring_outputs
 
 # Time scan data on each chain's clock
 # Bits 4L to 4L+3 belong to lane L, whose chain 3 is on mclk. Bits 32 to 35 are the top's eclk chains, 36 its
-# hclk chain and 37 its rclk chain.
+# hclk chain and 37 its rclk chain. Nothing samples scan data in this mode, so the ports only have to settle
+# within the cycle, and their delays are zero.
 set scan_eclk_bits {}
 set scan_mclk_bits {}
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -108,10 +109,8 @@ foreach {clock arrival bits} [list eclk $eclk_arrival $scan_eclk_bits mclk $mclk
                                  hclk $hclk_arrival {36} rclk $rclk_arrival {37}] {
   set scan_inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
   set scan_outputs [get_ports [lmap bit $bits { string cat scan_out\[ $bit \] }]]
-  set_input_delay {*}$arrival -max 300 $scan_inputs
-  set_input_delay {*}$arrival -min 0 $scan_inputs
-  set_output_delay {*}$arrival -max 300 $scan_outputs
-  set_output_delay {*}$arrival -min 0 $scan_outputs
+  set_input_delay {*}$arrival 0 $scan_inputs
+  set_output_delay {*}$arrival 0 $scan_outputs
 }
 
 # Bound the resets
