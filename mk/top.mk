@@ -55,7 +55,7 @@ doc/figures/top_placed.png: $(TOP_BUILD)/top_placed.png
 # Check the top against its floorplan and scan targets
 check-floorplan-top: $(TOP_BUILD)/place.odb
 	python3 scripts/check_top_floorplan.py --floorplan $(TOP_BUILD)/floorplan.def --placed $(TOP_BUILD)/place.def \
-	  --chains $(TOP_BUILD)/scan_chains.rpt --settings flow/top/settings.tcl
+	  --chains $(TOP_BUILD)/scan_chains.rpt --settings flow/top/settings.tcl --lef $(TOP_MACRO_LEFS) --platform $(PLATFORM_DIR)
 
 # Sign off the top's constraints and taps before routing
 early-top: $(TOP_BUILD)/place.odb

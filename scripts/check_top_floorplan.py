@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_lane_floorplan import Checker, CheckError, core_box, follow, read_def, read_lef_macros  # noqa: E402
+from check_lane_floorplan import Checker, CheckError, core_box, read_def, read_lef_macros  # noqa: E402
 
 LANES = 8
 WEST_PORTS = ("idx_*", "walk_*", "ring_*", "scan_*", "rclk", "erst_n", "mrst_n", "rrst_n")
@@ -233,6 +233,27 @@ def index_pins(design, macros):
     return inputs, readers, outputs
 
 
+def follow(design, macros, readers, outputs, net, out_net):
+    """Scan inputs and the scan output reached from a net through cells of one input and one output"""
+    found = []
+    reaches_port = False
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or net is None:
+            continue
+        seen.add(net)
+        reaches_port = reaches_port or net == out_net
+        for owner, pin in readers.get(net, []):
+            pins = macros[design["components"][owner]["master"]]["pins"]
+            if pin == "SI":
+                found.append(owner)
+            elif list(pins.values()).count("INPUT") == 1 and len(outputs.get(owner, {})) == 1:
+                pending.extend(outputs[owner].values())
+    return found, reaches_port
+
+
 def clock_of(design, macros, inputs, net):
     """The clock port or the divided clock behind a clock pin, through buffers, inverters and gates"""
     for _ in range(24):
@@ -282,7 +303,7 @@ def check_top_chains(checker, design, macros, settings, chains_path, inputs, rea
         clocks = set()
         ends = False
         while net is not None:
-            found, ends = follow(design, readers, outputs, net, out_net)
+            found, ends = follow(design, macros, readers, outputs, net, out_net)
             if len(found) != 1 or found[0] in order:
                 break
             order.append(found[0])
@@ -322,7 +343,7 @@ def check_lane_chains(checker, design, macros, settings, inputs, readers, output
             if lane_in is None or port_in is None:
                 wrong.append(f"lane {lane} chain {chain}: scan input unconnected")
                 continue
-            _, reaches = follow(design, readers, outputs, port_in, lane_in)
+            _, reaches = follow(design, macros, readers, outputs, port_in, lane_in)
             if not reaches:
                 wrong.append(f"scan_in[{bit}] does not reach {lane_name}/scan_in[{chain}]")
             lane_out = outputs.get(lane_name, {}).get(f"scan_out[{chain}]")
@@ -333,7 +354,7 @@ def check_lane_chains(checker, design, macros, settings, inputs, readers, output
                 continue
             latch = latches[0]
             port_out = design["pins"].get(f"scan_out[{bit}]", {}).get("net")
-            _, reaches = follow(design, readers, outputs, outputs.get(latch, {}).get("Q"), port_out)
+            _, reaches = follow(design, macros, readers, outputs, outputs.get(latch, {}).get("Q"), port_out)
             if not reaches:
                 wrong.append(f"{latch} does not drive scan_out[{bit}]")
             latch_clock = clock_of(design, macros, inputs, inputs[latch].get("CLK"))

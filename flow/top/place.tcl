@@ -13,24 +13,25 @@ foreach lib $::env(MACRO_LIBS) {
 read_db $out/pdn.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Swap in the scan flops and latch the lane chains
+# Swap in the scan flops
 scan_swap $block $scan_twins scan_en
-lane_lockups $block $lane_chain_clocks $lockup_master
-global_connect
-
-# Buffer the ports
-# Every switching port gets its own buffer, and the memory ports' buffers fill the south strip.
-buffer_ports -inputs -outputs
 global_connect
 
 # Place once for the scan order
 global_placement -skip_io -density $place_density
 
-# Stitch the top's own chains
+# Stitch the top's own chains and latch the lane chains
 scan_stitch $block $scan_chains $sync_first_stage $out/scan_chains.rpt
+lane_lockups $block $lane_chain_clocks $lockup_master
+
+# Buffer the ports
+# Every switching port gets its own buffer, scan ports included, and the memory ports' buffers fill the
+# south strip.
+buffer_ports -inputs -outputs
 global_connect
 
 # Place with timing
@@ -39,6 +40,11 @@ estimate_parasitics -placement
 
 # Repair slew, load and fanout
 repair_design
+
+# Repair setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 report_net scan_en
 
 # Legalize

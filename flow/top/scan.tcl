@@ -3,7 +3,9 @@
 source flow/lane/scan.tcl
 
 # Put a lockup latch where each lane chain leaves its lane
-# The latch is open while the chain's clock is low, so a lane's last flop and the tester can never race.
+# The latch is open while the chain's clock is low, so a lane's last flop and the tester can never race. It
+# carries no dont_touch, so that repair can buffer the long wire behind it. Latches are on the dont-use list,
+# so repair cannot swap it for another cell.
 proc lane_lockups {block chain_clocks master} {
   set db [$block getDataBase]
   set latch_master [$db findMaster $master]
@@ -24,7 +26,6 @@ proc lane_lockups {block chain_clocks master} {
       [$latch findITerm D] connect $inner
       [$latch findITerm Q] connect $net
       [$latch findITerm CLK] connect [[$block findBTerm $clock] getNet]
-      set_dont_touch [$latch getName]
       incr added
     }
   }
