@@ -60,20 +60,36 @@ set_false_path -hold -from [get_ports {erst_n mrst_n}]
 
 # Clock crossings
 # eclk and mclk are asynchronous and meet only at synchronizer first stages and at the words of the
-# asynchronous FIFOs, which are found by their u_write_active synchronizer.
-set first_stages [get_pins *.stage1*/D]
-set async_words {}
+# asynchronous FIFOs, which are found by their u_write_active synchronizer. Each is bounded in the
+# direction of its crossing alone.
+set fifos {}
 foreach flag [get_cells *.u_write_active.stage1*] {
   regsub {\.u_write_active\..*} [get_full_name $flag] {} fifo
-  set async_words [concat $async_words [get_cells $fifo.storage*]]
+  lappend fifos $fifo
 }
+foreach {clock other} {eclk mclk mclk eclk} {
+  set clocked {}
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set clocked [get_full_name $cell] 1
+  }
+  set first_stages {}
+  foreach cell [get_cells *.stage1*] {
+    if {[dict exists $clocked [get_full_name $cell]]} { lappend first_stages [get_pins [get_full_name $cell]/D] }
+  }
+  set words {}
+  foreach fifo $fifos {
+    foreach cell [get_cells $fifo.storage*] {
+      if {[dict exists $clocked [get_full_name $cell]]} { lappend words $cell }
+    }
+  }
 
-# A first stage samples the other clock, so its input is bounded to one period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {eclk mclk}] -to $first_stages
-# The synchronizer resolves what a hold check would guard.
-set_false_path -hold -from [get_clocks {eclk mclk}] -to $first_stages
+  # A first stage samples the other clock, so its input is bounded to one period and has no hold check.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $other] -to $first_stages
+  # The synchronizer resolves what a hold check would guard.
+  set_false_path -hold -from [get_clocks $other] -to $first_stages
 
-# A FIFO word is read in the other clock only once its write pointer has passed a synchronizer, so it is bounded to one period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from $async_words
-# The word is stable for two cycles of the reading clock before it is read.
-set_false_path -hold -from $async_words
+  # A FIFO word is read in the other clock only once its write pointer has passed a synchronizer, so it is bounded to one period and has no hold check.
+  set_max_delay 1000 -ignore_clock_latency -from $words -to [get_clocks $other]
+  # The word is stable for two cycles of the reading clock before it is read.
+  set_false_path -hold -from $words -to [get_clocks $other]
+}
