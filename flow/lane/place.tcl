@@ -38,6 +38,12 @@ report_net scan_en
 # Legalize
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+
+# Repair setup by sizing and buffering
+# Hold waits for the clock tree, which sets the skews that it depends on.
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -48,6 +54,7 @@ report_checks -path_delay max -from [get_clocks eclk] -to [get_clocks mclk] -gro
 report_checks -path_delay max -from [get_clocks mclk] -to [get_clocks eclk] -group_path_count 5 -digits 1 >> $out/place_crossings.rpt
 report_tns -digits 1
 report_wns -digits 1
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
