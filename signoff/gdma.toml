@@ -10,6 +10,56 @@ sdc = ["constraints/gdma.func.sdc"]
 name = "shift"
 sdc = ["constraints/gdma.shift.sdc"]
 
+# The walk port counts from its forwarded clock at the walk_clk pin
+[[timing.port]]
+name = ["walk_*"]
+against = "pin"
+
+# Scan data, the project's own budgets: none in functional mode, where nothing samples them, and the
+# tester's 40% of the shift period in shift mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their functional budgets while the chains shift
+[[timing.port]]
+name = ["idx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["tile_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["mem*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["walk_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # Hardened lane, eight copies
 [[macro]]
 name = "gdma_lane"
