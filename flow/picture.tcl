@@ -7,4 +7,5 @@ foreach flavour {R L SL} {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 600 $::env(IMAGE)
+# Draw the cells and pins, without the power grid that would cover them
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -1,0 +1,65 @@
+lane-03: setup miss on the address adder
+========================================
+
+The lane RTL at 909877e (new counters and FIFO fill logic) placed with a
+setup miss at the slow corner::
+
+  tns max -25.0
+  wns max -11.3
+  Startpoint: u_address.product_base[18]$_DFFE_PP_
+  Endpoint: u_address.row_address[36]$_DFFE_PP_
+  162.8 v u_address.product_base[18]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)  14.9 fF, slew 178.9
+
+Cause
+-----
+
+The three failing endpoints are bits 36, 39 and 40 of the row address. Stage 3
+of the address generator adds three 41-bit words in one cycle
+(``product_base + product_low + {product_high, 9'b0}``), which synthesis
+builds as a row of full adders followed by a carry network. The path spends
+163 ps in the clock-to-output of a one-strength scan flop that drives 15 fF
+of full-adder inputs, and 530 ps in the adder itself. The next paths
+(+4 to +18 ps) run from ``index_pitch`` through the 32 x 9 partial product of
+stage 2 into ``product_low``. Placement only repaired slew and load, so
+nothing sized the flop.
+
+Fix
+---
+
+Setup repair by sizing and buffering now follows legalization in the
+placement script (commit 51a46f7)::
+
+  [INFO RSZ-0051] Resized 12732 instances: 1350 up, 0 up match, 1350 down, 10032 VT
+
+The Vt swaps added 541 LVT and 350 SLVT cells net, and the worst path moved
+to the stage 2 partial product (``index_pitch[2]`` to ``product_low[33]``,
++39.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - cells
+     - cell area (um2)
+     - SLVT
+   * - lane-03
+     - -11.3
+     - -25.0
+     - 35,874
+     - 6,030
+     - 3.5%
+   * - lane-04
+     - +39.9
+     - 0.0
+     - 36,131
+     - 6,062
+     - 4.5%
+
+The address generator remains the tightest logic of the lane. Splitting the stage 3 sum
+into a lower half whose carry is registered, or adding ``product_base`` to the
+upper partial product one stage earlier, would give it back about 150 ps.
+The early sign-off of lane-04 passed (lock, placement, exceptions,
+constrained and sdc). Hold (-11 ps with ideal clocks) is left to the clock
+tree stage, and routing overflow and DRC were not measured.
