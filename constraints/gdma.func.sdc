@@ -98,19 +98,21 @@ set_output_delay {*}$rclk_arrival -min 0 $ring_outputs
 # Bits 4L to 4L+3 belong to lane L, whose chain 3 is on mclk. Bits 32 to 35 are the top's eclk chains, 36 its
 # hclk chain and 37 its rclk chain. Nothing samples scan data in this mode, so the ports only have to settle
 # within the cycle, and their delays are zero.
-set scan_eclk_bits {}
-set scan_mclk_bits {}
+# A lane chain leaves through a lockup latch that opens on the falling edge, so its scan output is timed
+# from that edge to the next one.
+set scan_chains {}
 for {set lane 0} {$lane < 8} {incr lane} {
-  lappend scan_eclk_bits [expr {4 * $lane}] [expr {4 * $lane + 1}] [expr {4 * $lane + 2}]
-  lappend scan_mclk_bits [expr {4 * $lane + 3}]
+  foreach chain {0 1 2 3} clock {eclk eclk eclk mclk} {
+    lappend scan_chains [expr {4 * $lane + $chain}] $clock -clock_fall
+  }
 }
-lappend scan_eclk_bits 32 33 34 35
-foreach {clock arrival bits} [list eclk $eclk_arrival $scan_eclk_bits mclk $mclk_arrival $scan_mclk_bits \
-                                 hclk $hclk_arrival {36} rclk $rclk_arrival {37}] {
-  set scan_inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
-  set scan_outputs [get_ports [lmap bit $bits { string cat scan_out\[ $bit \] }]]
+lappend scan_chains 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
+foreach {bit clock edge} $scan_chains {
+  set arrival [set ${clock}_arrival]
+  set scan_inputs [get_ports "scan_in\[$bit\]"]
+  set scan_outputs [get_ports "scan_out\[$bit\]"]
   set_input_delay {*}$arrival 0 $scan_inputs
-  set_output_delay {*}$arrival 0 $scan_outputs
+  set_output_delay {*}$arrival {*}$edge 0 $scan_outputs
 }
 
 # Bound the resets
