@@ -37,6 +37,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after the first global placement"
 
+# Memory port FIFOs between eclk and mclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_memory_port.u_*_fifo.write_gray*", "u_memory_port.u_*_fifo.read_gray*",
+        "u_memory_port.u_*_fifo.write_active*", "u_memory_port.u_*_fifo.read_active*"]
+reason = "Gray pointers and active flags of the asynchronous FIFOs, each through a two-stage gdma_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_memory_port.u_*_fifo.storage*"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -44,13 +56,10 @@ from = ["erst_n", "mrst_n"]
 modes = ["func"]
 reason = "each reset is synchronized by gdma_reset_sync in every domain that it resets"
 
-[[crossing]]
-scheme = "other"
-from = ["erst_n", "mrst_n"]
-modes = ["shift"]
-reason = "scan_mode holds every synchronized reset off while the chains shift"
+[vars]
+stage = "final"
 
 [files]
 synth = "build/synth-lane/gdma_lane.v"
-def = "build/lane/final.def"
+def = "build/lane/$stage.def"
 gds = "build/lane/final.gds"
