@@ -76,8 +76,9 @@ lost, and every translation is discarded. ``idx_tready`` rises again once the
 block is ready, and the block accepts an index beat in the first cycle in
 which ``idx_tready`` is high. The shared TLB clears its 128 sets, and the walk
 port sends a sync request, before the first translation after the reset is
-looked up (see Walk port). After ``rrst_n`` alone, a ring request in flight
-inside the block is dropped and no response is sent for it.
+looked up (see Walk port). After ``rrst_n`` alone, a ring request being served
+inside the block is dropped and no response is sent for it. Ring flits keep
+passing through during ``rrst_n`` (see Register ring).
 
 Index stream
 ------------
@@ -444,16 +445,24 @@ block's node number on the ring.
      - ``error``
      - set in a response to a busy node or an unmapped address
    * - 63
-     - reserved
-     - 0
+     - ``retry``
+     - set with ``error`` when the request was not taken (busy or in reset);
+       the requester sends it again
 
 The block takes a request flit whose node equals ``ring_node`` off the ring
 and later inserts its response, with ``response`` set and the other fields
 copied, into the first empty ring cycle. A write response echoes the write
 data. The block serves one request at a time. A request that arrives while
 one is being served is answered at once, in the same ring cycle, with
-``error`` set. Reads of unmapped addresses return 0 with ``error`` set, and
+``error`` and ``retry`` set. Reads of unmapped addresses return 0 with ``error`` set, and
 writes to them are ignored with ``error`` set.
+
+The ring's pass-through stage is never reset, so flits keep moving while
+``rrst_n`` is asserted and no flit is lost. A request to this block that
+arrives while the register side cannot take it (during ``rrst_n`` or
+``erst_n``, and until both halves of the crossing between ``rclk`` and
+``eclk`` are out of reset, at most 8 ``rclk`` cycles after the later reset
+ends) is answered at once with ``error`` and ``retry`` set, as when busy.
 
 Registers
 ^^^^^^^^^
