@@ -104,10 +104,10 @@ check-floorplan-lane: $(LANE_BUILD)/place.odb
 
 # Sign off the lane's constraints and taps before routing
 early-lane: $(LANE_BUILD)/place.odb
-	signoff run signoff/gdma_lane.toml --early $(LANE_BUILD)/place.def --out build/signoff-early-lane
+	signoff run -j $(THREADS) signoff/gdma_lane.toml --early $(LANE_BUILD)/place.def --out build/signoff-early-lane
 
 design-lane:
-	signoff run signoff/gdma_lane.toml --only lock,design --out build/signoff-design-lane
+	signoff run -j $(THREADS) signoff/gdma_lane.toml --only lock,design --out build/signoff-design-lane
 
 ALL += $(LANE_VIEWS) $(LANE_BUILD)/lane_placed.png
 all: $(ALL)
