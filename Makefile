@@ -35,7 +35,7 @@ FORCE:
 
 # Lane
 LANE_RTL = rtl/gdma_lane.v $(sort $(filter-out rtl/gdma_lane.v,$(wildcard rtl/gdma_lane_*.v))) \
-           $(wildcard rtl/gdma_async_fifo.v) rtl/gdma_sync.v rtl/gdma_reset_sync.v rtl/gdma_clock_gate.v
+           rtl/gdma_async_fifo.v rtl/gdma_sync.v rtl/gdma_reset_sync.v rtl/gdma_clock_gate.v
 LANE_SDC = constraints/gdma_lane.func.sdc
 LANE_SYNTH = build/synth-lane
 LANE_BUILD = build/lane

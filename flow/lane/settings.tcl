@@ -31,8 +31,8 @@ set top_layer M6
 # Scan
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chains {0 eclk 1 eclk 2 eclk 3 mclk}
-set sync_first_stage {*.stage1$_DFF_P_}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQNx1* DHLx* DLLx*}
+set sync_first_stage {*.stage1*}
 
 # Placement
 set place_density 0.65
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQNx1* DHLx* DLLx*}
