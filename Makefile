@@ -100,7 +100,7 @@ doc/figures/lane_placed.png: $(LANE_BUILD)/lane_placed.png
 # Check the lane against its floorplan and scan targets
 check-floorplan-lane: $(LANE_BUILD)/place.odb
 	python3 scripts/check_lane_floorplan.py --floorplan $(LANE_BUILD)/floorplan.def --placed $(LANE_BUILD)/place.def \
-	  --chains $(LANE_BUILD)/scan_chains.rpt --settings flow/lane/settings.tcl --platform $(PLATFORM_DIR)
+	  --chains $(LANE_BUILD)/scan_chains.rpt --settings flow/lane/settings.tcl --platform $(PLATFORM_DIR) --slvt-limit $(SLVT_LIMIT_PCT)
 
 # Sign off the lane's constraints and taps before routing
 early-lane: $(LANE_BUILD)/place.odb

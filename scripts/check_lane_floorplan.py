@@ -165,6 +165,15 @@ def check_utilization(checker, design, macros, settings, row_height):
                    f"die {width:.3f} x {height:.3f} um, height over width {aspect:.2f}")
 
 
+def check_slvt(checker, design, limit_pct):
+    flavours = [component["master"].rsplit("_", 1)[-1] for component in design["components"].values()
+                if not component["master"].startswith("TAPCELL")]
+    if not flavours:
+        raise CheckError("no cells")
+    share = 100.0 * flavours.count("SL") / len(flavours)
+    checker.report(share <= limit_pct, f"SLVT {share:.1f}% of {len(flavours)} cells (limit {limit_pct:g}%)")
+
+
 def check_pins(checker, design, settings):
     south_patterns = settings["south_ports"].split()
     x0, y0, x1, y1 = design["die"]
@@ -354,6 +363,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", default="signoff/gdma_lane.limits.toml")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    parser.add_argument("--slvt-limit", type=float, default=25.0)
     args = parser.parse_args()
 
     checker = Checker()
@@ -371,6 +381,7 @@ def main():
         check_pins(checker, placed, settings)
         check_layers(checker, placed, settings, args.limits)
         check_keepouts(checker, placed)
+        check_slvt(checker, placed, args.slvt_limit)
         check_chains(checker, placed, macros, settings, args.chains)
     except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL: check could not run: {error!r}")
