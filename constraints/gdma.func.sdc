@@ -43,6 +43,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # Functional mode holds both scan controls low, so the scan muxes pass D, resets are live and hclk is divided.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
+# Hold the lanes' constant request fields
+# Each lane ties these memory-port outputs, which its timing view cannot show: the address is 128-byte
+# aligned, and every read is a burst of four 32-byte beats (arlen 3, arsize 5, arburst INCR).
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_case_analysis 0 [get_ports "mem${lane}_araddr\[6:0\] mem${lane}_arlen\[7:2\] mem${lane}_arsize\[1\] mem${lane}_arburst\[1\]"] ;# tied low
+  set_case_analysis 1 [get_ports "mem${lane}_arlen\[1:0\] mem${lane}_arsize\[2\] mem${lane}_arsize\[0\] mem${lane}_arburst\[0\]"] ;# tied high
+}
+
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -53,6 +61,7 @@ set eclk_arrival [at_mean_arrival eclk]
 set hclk_arrival [at_mean_arrival hclk]
 set mclk_arrival [at_mean_arrival mclk]
 set rclk_arrival [at_mean_arrival rclk]
+set walk_arrival [at_mean_arrival walk_clk]
 
 # Time the index stream
 set index_inputs [get_ports -filter "direction == input" idx_*]
@@ -77,14 +86,14 @@ set_output_delay {*}$mclk_arrival -max 400 $memory_outputs
 set_output_delay {*}$mclk_arrival -min 0 $memory_outputs
 
 # Time the walk port
-# The IOMMU times the port from the walk_clk pin, so these delays are taken against walk_clk itself and not
-# against the mean arrival of hclk.
+# The IOMMU times the port from the walk_clk pin. walk_clk clocks no register here, so its mean arrival is
+# the pin itself, and the delays count from there and not from the hclk registers.
 set walk_inputs [get_ports -filter "direction == input" walk_*]
 set walk_outputs [get_ports {walk_req_valid walk_req_data[*] walk_rsp_ready}]
-set_input_delay -clock walk_clk -max 1000 $walk_inputs
-set_input_delay -clock walk_clk -min 0 $walk_inputs
-set_output_delay -clock walk_clk -max 1000 $walk_outputs
-set_output_delay -clock walk_clk -min 0 $walk_outputs
+set_input_delay {*}$walk_arrival -max 1000 $walk_inputs
+set_input_delay {*}$walk_arrival -min 0 $walk_inputs
+set_output_delay {*}$walk_arrival -max 1000 $walk_outputs
+set_output_delay {*}$walk_arrival -min 0 $walk_outputs
 
 # Time the register ring
 set ring_inputs [get_ports -filter "direction == input" ring_*]
@@ -96,8 +105,8 @@ set_output_delay {*}$rclk_arrival -min 0 $ring_outputs
 
 # Time scan data on each chain's clock
 # Bits 4L to 4L+3 belong to lane L, whose chain 3 is on mclk. Bits 32 to 35 are the top's eclk chains, 36 its
-# hclk chain and 37 its rclk chain. Nothing samples scan data in this mode, so the ports only have to settle
-# within the cycle, and their delays are zero.
+# hclk chain and 37 its rclk chain. Nothing samples scan data in this mode, so the ports keep only a
+# token budget of 100 ps.
 # A lane chain leaves through a lockup latch that opens on the falling edge, so its scan output is timed
 # from that edge to the next one.
 set scan_chains {}
@@ -111,8 +120,10 @@ foreach {bit clock edge} $scan_chains {
   set arrival [set ${clock}_arrival]
   set scan_inputs [get_ports "scan_in\[$bit\]"]
   set scan_outputs [get_ports "scan_out\[$bit\]"]
-  set_input_delay {*}$arrival 0 $scan_inputs
-  set_output_delay {*}$arrival {*}$edge 0 $scan_outputs
+  set_input_delay {*}$arrival -max 100 $scan_inputs
+  set_input_delay {*}$arrival -min 0 $scan_inputs
+  set_output_delay {*}$arrival {*}$edge -max 100 $scan_outputs
+  set_output_delay {*}$arrival {*}$edge -min 0 $scan_outputs
 }
 
 # Bound the resets

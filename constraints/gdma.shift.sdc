@@ -34,6 +34,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # Set the scan controls
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
 
+# Hold the lanes' constant request fields
+# Each lane ties these memory-port outputs, which its timing view cannot show: the address is 128-byte
+# aligned, and every read is a burst of four 32-byte beats (arlen 3, arsize 5, arburst INCR).
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_case_analysis 0 [get_ports "mem${lane}_araddr\[6:0\] mem${lane}_arlen\[7:2\] mem${lane}_arsize\[1\] mem${lane}_arburst\[1\]"] ;# tied low
+  set_case_analysis 1 [get_ports "mem${lane}_arlen\[1:0\] mem${lane}_arsize\[2\] mem${lane}_arsize\[0\] mem${lane}_arburst\[0\]"] ;# tied high
+}
+
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -44,6 +52,7 @@ set eclk_arrival [at_mean_arrival eclk]
 set hclk_arrival [at_mean_arrival hclk]
 set mclk_arrival [at_mean_arrival mclk]
 set rclk_arrival [at_mean_arrival rclk]
+set walk_arrival [at_mean_arrival walk_clk]
 
 # Time scan data on each chain's clock
 # Bits 4L to 4L+3 belong to lane L, whose chain 3 is on mclk. Bits 32 to 35 are the top's eclk chains, 36 its
@@ -90,10 +99,10 @@ set_output_delay {*}$mclk_arrival -min 0 $memory_outputs
 
 set walk_inputs [get_ports -filter "direction == input" walk_*]
 set walk_outputs [get_ports {walk_req_valid walk_req_data[*] walk_rsp_ready}]
-set_input_delay -clock walk_clk -max 1000 $walk_inputs
-set_input_delay -clock walk_clk -min 0 $walk_inputs
-set_output_delay -clock walk_clk -max 1000 $walk_outputs
-set_output_delay -clock walk_clk -min 0 $walk_outputs
+set_input_delay {*}$walk_arrival -max 1000 $walk_inputs
+set_input_delay {*}$walk_arrival -min 0 $walk_inputs
+set_output_delay {*}$walk_arrival -max 1000 $walk_outputs
+set_output_delay {*}$walk_arrival -min 0 $walk_outputs
 
 set ring_inputs [get_ports -filter "direction == input" ring_*]
 set ring_outputs [get_ports -filter "direction == output" ring_*]

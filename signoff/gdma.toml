@@ -10,18 +10,13 @@ sdc = ["constraints/gdma.func.sdc"]
 name = "shift"
 sdc = ["constraints/gdma.shift.sdc"]
 
-# The walk port counts from its forwarded clock at the walk_clk pin
-[[timing.port]]
-name = ["walk_*"]
-against = "pin"
-
-# Scan data, the project's own budgets: none in functional mode, where nothing samples them, and the
-# tester's 40% of the shift period in shift mode
+# Scan data, the project's own budgets: a token 100 ps in functional mode, where nothing samples them, and
+# the tester's 40% of the shift period in shift mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
