@@ -61,5 +61,11 @@ The address generator remains the tightest logic of the lane. Splitting the stag
 into a lower half whose carry is registered, or adding ``product_base`` to the
 upper partial product one stage earlier, would give it back about 150 ps.
 The early sign-off of lane-04 passed (lock, placement, exceptions,
-constrained and sdc). Hold (-11 ps with ideal clocks) is left to the clock
-tree stage, and routing overflow and DRC were not measured.
+constrained and sdc), and so did the crossing check on its placed netlist.
+A trial global route of lane-04 on M2 to M6, with the platform's 25%
+adjustment, ended with no overflow::
+
+  Total          1116530        407844           36.53%             0 /  0 /  0
+
+Hold (-11 ps with ideal clocks) is left to the clock tree stage, and DRC was
+not measured.
