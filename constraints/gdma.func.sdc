@@ -109,14 +109,14 @@ set_output_delay {*}$rclk_arrival -min 0 $ring_outputs
 # token budget of 100 ps.
 # A lane chain leaves through a lockup latch that opens on the falling edge, so its scan output is timed
 # from that edge to the next one.
-set scan_chains {}
+set scan_ports {}
 for {set lane 0} {$lane < 8} {incr lane} {
   foreach chain {0 1 2 3} clock {eclk eclk eclk mclk} {
-    lappend scan_chains [expr {4 * $lane + $chain}] $clock -clock_fall
+    lappend scan_ports [expr {4 * $lane + $chain}] $clock -clock_fall
   }
 }
-lappend scan_chains 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
-foreach {bit clock edge} $scan_chains {
+lappend scan_ports 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
+foreach {bit clock edge} $scan_ports {
   set arrival [set ${clock}_arrival]
   set scan_inputs [get_ports "scan_in\[$bit\]"]
   set scan_outputs [get_ports "scan_out\[$bit\]"]
