@@ -346,9 +346,15 @@ def check_lane_chains(checker, design, macros, settings, inputs, readers, output
             _, reaches = follow(design, macros, readers, outputs, port_in, lane_in)
             if not reaches:
                 wrong.append(f"scan_in[{bit}] does not reach {lane_name}/scan_in[{chain}]")
-            lane_out = outputs.get(lane_name, {}).get(f"scan_out[{chain}]")
-            latches = [owner for owner, pin in readers.get(lane_out, [])
-                       if design["components"][owner]["master"] == latch_master and pin == "D"]
+            latches = []
+            pending = [outputs.get(lane_name, {}).get(f"scan_out[{chain}]")]
+            while pending:
+                for owner, pin in readers.get(pending.pop(), []):
+                    master = design["components"][owner]["master"]
+                    if master == latch_master and pin == "D":
+                        latches.append(owner)
+                    elif list(macros[master]["pins"].values()).count("INPUT") == 1 and len(outputs.get(owner, {})) == 1:
+                        pending.extend(outputs[owner].values())
             if len(latches) != 1:
                 wrong.append(f"{lane_name}/scan_out[{chain}] feeds {len(latches)} lockup latches")
                 continue

@@ -24,4 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 1200 $::env(IMAGE)
+# Draw the cells without names, taps or fill
+# Cells narrower than about two pixels are left out of a picture, so the die is drawn at 0.25 um a pixel.
+save_image -resolution 0.25 -display_option {Misc/Instances/Names false} -display_option {Instances/Physical/* false} \
+  -display_option {Instances/StdCells/* true} $::env(IMAGE)

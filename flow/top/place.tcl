@@ -60,6 +60,18 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
+
+# Count the cells beside the blocks
+set cells 0
+set cell_area 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "place: %d cells, %.0f um2 beside the blocks" $cells $cell_area]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Save the placement

@@ -9,15 +9,20 @@ set utilization 0.52
 set site asap7sc7p5t
 set core_margin 1.08
 set south_strip 6.0
-set lane_gap 16.0
 set staging_gap 5.0
 set way_gap 1.0
-set north_band 14.0
 set channel_limit 12.0
 set macro_step 0.432
 set macro_halo 2.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+
+# Gap above the lanes and north band
+# The top's own logic sits around each lane's staging pair and the shared TLB, and the west band needs only
+# about 1,000 um2 for the dealer, walk port, ring stop and registers. So the whitespace of the 52% die goes
+# into these two bands rather than the west band, which keeps the west-edge ports close to the lanes.
+set lane_gap 30.0
+set north_band 24.0
 
 # Pins
 set horizontal_pin_layer M4
