@@ -3,3 +3,9 @@ lane-01,2026-12-22,lane,place,30.4,0.0,-11.4,,,6003,35386
 lane-02,2026-12-22,lane,place,50.8,0.0,-9.4,,,6004,35284
 lane-03,2026-12-22,lane,place,-11.3,-25.0,-11.0,,,6030,35874
 lane-04,2026-12-22,lane,place,39.9,0.0,-11.0,0,,6062,36131
+top-01,2026-12-22,top,place,-348.1,-189649.3,,,,,
+top-02,2026-12-22,top,place,-820.1,-14524.0,27.1,,,,
+top-03,2026-12-22,top,place,-136.9,-402.8,23.0,,,12557,95091
+top-04,2026-12-22,top,place,-248.9,-16119.5,4.8,,,14880,119206
+top-05,2026-12-22,top,place,-53.0,-2654.8,25.0,,,14777,119616
+top-06,2026-12-22,top,place,-66.4,-10459.2,22.7,,,14696,118249
