@@ -56,10 +56,20 @@ to the stage 2 partial product (``index_pitch[2]`` to ``product_low[33]``,
      - 36,131
      - 6,062
      - 4.5%
+   * - lane-05
+     - +65.0
+     - 0.0
+     - 36,156
+     - 6,094
+     - 3.8%
 
-The address generator remains the tightest logic of the lane. Splitting the stage 3 sum
-into a lower half whose carry is registered, or adding ``product_base`` to the
-upper partial product one stage earlier, would give it back about 150 ps.
+The RTL then split the row address sum into two stages with a registered
+lower carry (bbfaf1f), and lane-05 placed it with +65.0 ps. Its worst paths
+are now the stage 2 partial products (``index_pitch`` to ``product_low`` and
+``product_high``, +65 to +68 ps), where one decoded pitch bit drives 35
+partial-product gates ahead of a full-adder tree. The fault-record read in
+``u_registers`` (+75 ps) and the window's match-and-count update of
+``open_rows`` (+77 ps) follow.
 The early sign-off of lane-04 passed (lock, placement, exceptions,
 constrained and sdc), and so did the crossing check on its placed netlist.
 A trial global route of lane-04 on M2 to M6, with the platform's 25%
