@@ -5,10 +5,21 @@ TOP_SDC = constraints/gdma.func.sdc
 TOP_SYNTH = build/synth-top
 TOP_BUILD = build/top
 TOP_SETTINGS = flow/platform.tcl flow/top/settings.tcl
+TOP_LANE_VIEWS = build/lane/views/gdma_lane.lef $(foreach corner,SS TT FF,build/lane/views/gdma_lane_$(corner).lib)
 TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
-                 $(LANE_BUILD)/views/gdma_lane.lef
+                 build/lane/views/gdma_lane.lef
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
-                 $(LANE_BUILD)/views/gdma_lane_SS.lib
+                 build/lane/views/gdma_lane_SS.lib
+
+# Record a stage's inputs by content
+# This file is read before the Makefile defines its own stamp rule, so the top keeps a copy of it, which
+# likewise rewrites a stamp only when the content of its inputs changes.
+define top_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "stamp: $$@ changed"; fi
+endef
 
 .PHONY: synth-top floorplan-top place-top early-top picture-top check-floorplan-top
 synth-top: $(TOP_SYNTH)/gdma.v
@@ -17,7 +28,7 @@ place-top: $(TOP_BUILD)/place.odb
 picture-top: doc/figures/top_placed.png
 
 # Synthesize the top with the lanes as hardened blocks
-$(eval $(call content_stamp,$(TOP_SYNTH)/inputs.sha,$(TOP_RTL) $(TOP_SDC) $(LANE_VIEWS) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE) $(SYNTH_VTS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(eval $(call top_stamp,$(TOP_SYNTH)/inputs.sha,$(TOP_RTL) $(TOP_SDC) $(TOP_LANE_VIEWS) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE) $(SYNTH_VTS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
 $(TOP_SYNTH)/gdma.v: $(TOP_SYNTH)/inputs.sha
 	DESIGN_TOP=gdma SYNTH_DIR=$(TOP_SYNTH) RTL_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_EXTRA_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES="" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_VTS="$(SYNTH_VTS)" \
@@ -29,17 +40,17 @@ $(TOP_SYNTH)/gdma.v: $(TOP_SYNTH)/inputs.sha
 TOP_LAYOUT_ENV = BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_SYNTH)/gdma.v SDC_FILE=$(TOP_SDC) \
                  MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)"
 
-$(eval $(call content_stamp,$(TOP_BUILD)/floorplan.sha,$(TOP_SYNTH)/gdma.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_MACRO_LEFS) flow/top/floorplan.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/floorplan.sha,$(TOP_SYNTH)/gdma.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_MACRO_LEFS) flow/top/floorplan.tcl,))
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
 	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -20 $(TOP_BUILD)/floorplan.log; exit 1; }
 	@grep -E "^floorplan:" $(TOP_BUILD)/floorplan.log
 
-$(eval $(call content_stamp,$(TOP_BUILD)/pdn.sha,$(TOP_BUILD)/floorplan.odb $(TOP_SETTINGS) flow/top/pdn.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/pdn.sha,$(TOP_BUILD)/floorplan.odb $(TOP_SETTINGS) flow/top/pdn.tcl,))
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha
 	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || { tail -20 $(TOP_BUILD)/pdn.log; exit 1; }
 	@grep -E "^pdn:" $(TOP_BUILD)/pdn.log
 
-$(eval $(call content_stamp,$(TOP_BUILD)/place.sha,$(TOP_BUILD)/pdn.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/place.sha,$(TOP_BUILD)/pdn.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl,))
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha
 	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
 	@grep -E "^(scan|place):|^(tns|wns|worst)" $(TOP_BUILD)/place.log
