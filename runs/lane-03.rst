@@ -70,12 +70,14 @@ are now the stage 2 partial products (``index_pitch`` to ``product_low`` and
 partial-product gates ahead of a full-adder tree. The fault-record read in
 ``u_registers`` (+75 ps) and the window's match-and-count update of
 ``open_rows`` (+77 ps) follow.
-The early sign-off of lane-04 passed (lock, placement, exceptions,
+
+The early sign-off of lane-04 and lane-05 passed (lock, placement, exceptions,
 constrained and sdc), and so did the crossing check on its placed netlist.
 A trial global route of lane-04 on M2 to M6, with the platform's 25%
-adjustment, ended with no overflow::
+adjustment, ended with no overflow, and so did that of lane-05 (37.0% of the
+tracks)::
 
   Total          1116530        407844           36.53%             0 /  0 /  0
 
-Hold (-11 ps with ideal clocks) is left to the clock tree stage, and DRC was
+Hold (-9 to -11 ps with ideal clocks) is left to the clock tree stage, and DRC was
 not measured.
