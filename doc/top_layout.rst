@@ -1,0 +1,219 @@
+Carrollite-GDMA top layout
+==========================
+
+The top level places the eight hardened lanes in a row along the south edge,
+each lane's two staging SRAMs above it and the shared TLB's four ways above
+lanes 3 and 4. Rows flow north, from the memory ports through the lanes and
+the staging to the tile stream. This page tells you how the top is built up to
+placement and how its sizes follow from the netlist. The targets are those of
+Carrollite-GDMA specification, section Floorplan.
+
+.. figure:: figures/top_placed.png
+   :width: 100%
+
+   The placed top (run top-06). Lanes are blue, SRAMs green and the top's own
+   cells grey. Taps and supply straps are left out.
+
+Building
+--------
+
+The top is synthesized with the lanes as hardened blocks, so you need the
+lane's abstract and timing views first. Make builds them when they are out of
+date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make synth-top``
+     - ``build/synth-top/gdma.v``, against the lane's slow view
+   * - ``make floorplan-top``
+     - ``build/top/floorplan.odb`` and ``pdn.odb``: die, blocks, taps, pins and
+       power grid
+   * - ``make place-top``
+     - ``build/top/place.odb`` and ``place.def``, with the scan chains stitched
+       and slow-corner reports ``place_setup.rpt`` and ``place_hold.rpt``
+   * - ``make check-floorplan-top``
+     - holds the placed top to its floorplan and scan targets
+   * - ``make early-top``
+     - the early sign-off run on the placed top
+   * - ``make picture-top``
+     - ``doc/figures/top_placed.png``
+
+The scripts are in ``flow/top``, with every size and layer in
+``flow/top/settings.tcl``.
+
+Floorplan
+---------
+
+The floorplan script finds the lanes and SRAMs by their cell names. It reads
+the lane number from the first number in an instance name and the staging
+buffer from the last one, and it stops if it does not find eight lanes, eight
+staging pairs and four TLB ways.
+
+The die height is the stack of bands below, in whole rows of 0.27 um. The
+gap above the lanes and the north band take the whitespace of the die,
+because the top's own logic sits around the staging pairs and the shared TLB,
+while the west band holds only about 1,000 um\ :sup:`2` of cells.
+
+.. list-table:: Bands from south to north (first synthesis)
+   :header-rows: 1
+
+   * - band
+     - height (um)
+   * - south strip, with the core margin, for the memory-port buffers
+     - 6.21
+   * - lanes
+     - 166.86
+   * - gap above the lanes
+     - 30.24
+   * - staging SRAMs
+     - 84.24
+   * - gap below the shared TLB
+     - 5.13
+   * - shared TLB, two ways and a row between
+     - 44.28
+   * - north band, for the tile stream's output registers
+     - 24.03
+   * - core margin
+     - 1.08
+   * - die
+     - 362.07
+
+The width follows from 52% utilization, counting the lanes and SRAMs as
+blocks and the taps of a first pass.
+
+.. list-table:: Area at the first floorplan
+   :header-rows: 1
+
+   * - item
+     - area (um\ :sup:`2`)
+   * - 8 lanes of 55.73 x 166.86 um
+     - 74,390
+   * - 16 ``fakeram_256x128`` and 4 ``fakeram7_128x64``
+     - 23,916
+   * - top cells after synthesis
+     - 8,955
+   * - taps
+     - 836
+   * - core at 52%, 359.91 um high
+     - 207,880, so 577.6 um wide
+
+Lanes step by 67.392 um, a whole number of both the site (0.054 um) and the
+M5 track pitch (0.048 um), so every copy keeps its pins on the top's tracks.
+The channels between lanes are then 11.66 um, under the 12 um limit, and the
+east strip matches them. The west band takes the rest of the width, 38.45 um,
+and the die is 579.74 x 362.07 um.
+
+Each staging pair sits at the edges of its lane, buffer 0 mirrored, so that
+both pin edges face the staging channel of about 22 um between them. The TLB
+ways form two columns, the west one mirrored, with one channel width between
+them, centred over the channel between lanes 3 and 4. Rows keep 2 um from
+every block. The tap cell also serves as the endcap, so every short row piece
+in a channel has a tap at both of its ends.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge and place
+     - layer
+   * - ``tile_tdata`` and ``tile_tkeep`` of lane L
+     - north, above lane L
+     - M5
+   * - other ``tile_`` ports
+     - north, within 20 um of the centre of the lane row
+     - M5
+   * - ``memL_``
+     - south, under lane L
+     - M5
+   * - ``eclk``, ``mclk``
+     - south, in the channel between lanes 3 and 4
+     - M5
+   * - ``walk_``
+     - west, level with the shared TLB
+     - M4
+   * - ``idx_``
+     - west, from the middle of the lanes to the staging row
+     - M4
+   * - ``ring_``, ``rclk``, ``rrst_n``
+     - west, above the south strip
+     - M4
+   * - ``scan_``, ``erst_n``, ``mrst_n``
+     - west, lowest
+     - M4
+
+Power grid
+----------
+
+The top's grid has M1 and M2 rails, M5 and M6 straps of the lane's pitch
+(5.4 um) and M7 straps of 0.544 um every 10.8 um, which are the top's supply
+pins. The M7 straps cross every lane and reach its M6 straps. The M5 straps
+cross every SRAM and reach its M4 pins. Vias between M6 and M7 are spaced
+0.34 by 0.08 um, because the stock arrays break the V6 spacing rule.
+
+Scan
+----
+
+Placement swaps every top flop for its scan twin, places once, and then
+stitches the top's chains by location. Each lane chain leaves the lane
+through a lockup latch (``DLLx1``) on the chain's own clock, which the top
+adds between the lane's ``scan_out`` pin and the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``scan_in`` and ``scan_out``
+     - chains
+     - flops (top-06)
+   * - 4L to 4L+2
+     - lane L, ``eclk``
+     - inside the lane
+   * - 4L+3
+     - lane L, ``mclk``
+     - inside the lane
+   * - 32 to 35
+     - top, ``eclk``
+     - 4,726 or 4,727 each
+   * - 36
+     - top, ``hclk``
+     - 103
+   * - 37
+     - top, ``rclk``
+     - 176
+
+Placement
+---------
+
+After the first placement has ordered the chains, the ports are buffered and
+the cells are placed again, driven by timing. Slew, load and fanout are then
+repaired, setup is repaired by sizing and buffering, and the cells are
+legalized. Timing is reported at the slow corner with the
+functional mode's derates and uncertainties and ideal clocks.
+
+.. list-table:: First placed top (run top-06)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells beside the blocks, taps included
+     - 118,249
+   * - their area
+     - 14,696 um\ :sup:`2`
+   * - worst setup slack
+     - -66.4 ps
+   * - total negative slack
+     - -10.46 ns
+   * - worst hold slack, ideal clocks
+     - +22.7 ps
+   * - global-route overflow
+     - 0
+
+Only the paths from ``tile_tready`` fail. After its 500 ps budget it selects
+the shift of the 1,024-bit output FIFO, whose slices lie over the whole north
+band. These figures rest on the lane's views of its placed database and on
+typical-only SRAM views, so they are estimates.
