@@ -11,6 +11,7 @@
     "rtl/gdma_lane.v",
     "rtl/gdma_lane_address.v",
     "rtl/gdma_lane_completion.v",
+    "rtl/gdma_lane_counter.v",
     "rtl/gdma_lane_fifo.v",
     "rtl/gdma_lane_index_queue.v",
     "rtl/gdma_lane_memory_port.v",
