@@ -11,7 +11,7 @@ Carrollite-GDMA specification, section Floorplan.
 .. figure:: figures/top_placed.png
    :width: 100%
 
-   The placed top (run top-06). Lanes are blue, SRAMs green and the top's own
+   The placed top (run top-07). Lanes are blue, SRAMs green and the top's own
    cells grey. Taps and supply straps are left out.
 
 Building
@@ -57,7 +57,7 @@ gap above the lanes and the north band take the whitespace of the die,
 because the top's own logic sits around the staging pairs and the shared TLB,
 while the west band holds only about 1,000 um\ :sup:`2` of cells.
 
-.. list-table:: Bands from south to north (first synthesis)
+.. list-table:: Bands from south to north (run top-07)
    :header-rows: 1
 
    * - band
@@ -65,7 +65,7 @@ while the west band holds only about 1,000 um\ :sup:`2` of cells.
    * - south strip, with the core margin, for the memory-port buffers
      - 6.21
    * - lanes
-     - 166.86
+     - 167.40
    * - gap above the lanes
      - 30.24
    * - staging SRAMs
@@ -79,7 +79,7 @@ while the west band holds only about 1,000 um\ :sup:`2` of cells.
    * - core margin
      - 1.08
    * - die
-     - 362.07
+     - 362.61
 
 The width follows from 52% utilization, counting the lanes and SRAMs as
 blocks and the taps of a first pass.
@@ -89,25 +89,25 @@ blocks and the taps of a first pass.
 
    * - item
      - area (um\ :sup:`2`)
-   * - 8 lanes of 55.73 x 166.86 um
-     - 74,390
+   * - 8 lanes of 56.16 x 167.40 um
+     - 75,210
    * - 16 ``fakeram_256x128`` and 4 ``fakeram7_128x64``
      - 23,916
    * - top cells after synthesis
-     - 8,955
+     - 8,938
    * - taps
-     - 836
-   * - core at 52%, 359.91 um high
-     - 207,880, so 577.6 um wide
+     - 837
+   * - core at 52%, 360.45 um high
+     - 209,425, so 581.0 um wide
 
-Lanes step by 67.392 um, a whole number of both the site (0.054 um) and the
+Lanes step by 67.824 um, a whole number of both the site (0.054 um) and the
 M5 track pitch (0.048 um), so every copy keeps its pins on the top's tracks.
 The channels between lanes are then 11.66 um, under the 12 um limit, and the
 east strip matches them. The west band takes the rest of the width, 38.45 um,
-and the die is 579.74 x 362.07 um.
+and the die is 583.20 x 362.61 um.
 
 Each staging pair sits at the edges of its lane, buffer 0 mirrored, so that
-both pin edges face the staging channel of about 22 um between them. The TLB
+both pin edges face the staging channel of 22.7 um between them. The TLB
 ways form two columns, the west one mirrored, with one channel width between
 them, centred over the channel between lanes 3 and 4. Rows keep 2 um from
 every block. The tap cell also serves as the endcap, so every short row piece
@@ -169,7 +169,7 @@ adds between the lane's ``scan_out`` pin and the port.
 
    * - bits of ``scan_in`` and ``scan_out``
      - chains
-     - flops (top-06)
+     - flops (top-07)
    * - 4L to 4L+2
      - lane L, ``eclk``
      - inside the lane
@@ -178,13 +178,13 @@ adds between the lane's ``scan_out`` pin and the port.
      - inside the lane
    * - 32 to 35
      - top, ``eclk``
-     - 4,726 or 4,727 each
+     - 4,724 or 4,725 each
    * - 36
      - top, ``hclk``
-     - 103
+     - 104
    * - 37
      - top, ``rclk``
-     - 176
+     - 171
 
 Placement
 ---------
@@ -195,25 +195,26 @@ repaired, setup is repaired by sizing and buffering, and the cells are
 legalized. Timing is reported at the slow corner with the
 functional mode's derates and uncertainties and ideal clocks.
 
-.. list-table:: First placed top (run top-06)
+.. list-table:: Placed top (run top-07)
    :header-rows: 1
 
    * - figure
      - value
    * - cells beside the blocks, taps included
-     - 118,249
+     - 116,925
    * - their area
-     - 14,696 um\ :sup:`2`
+     - 14,624 um\ :sup:`2`
    * - worst setup slack
-     - -66.4 ps
+     - -14.5 ps
    * - total negative slack
-     - -10.46 ns
+     - -0.29 ns
    * - worst hold slack, ideal clocks
-     - +22.7 ps
+     - +23.9 ps
    * - global-route overflow
      - 0
 
 Only the paths from ``tile_tready`` fail. After its 500 ps budget it selects
 the shift of the 1,024-bit output FIFO, whose slices lie over the whole north
-band. These figures rest on the lane's views of its placed database and on
+band. Timed on the global routes, the worst path is the shared TLB's
+virtual page register (-57.9 ps). These figures rest on the lane's views of its placed database and on
 typical-only SRAM views, so they are estimates.

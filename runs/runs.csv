@@ -10,3 +10,4 @@ top-04,2026-12-22,top,place,-248.9,-16119.5,4.8,,,14880,119206
 top-05,2026-12-22,top,place,-53.0,-2654.8,25.0,,,14777,119616
 top-06,2026-12-22,top,place,-66.4,-10459.2,22.7,0,,14696,118249
 lane-05,2026-12-22,lane,place,65.0,0.0,-9.5,0,,6094,36156
+top-07,2026-12-22,top,place,-14.5,-293.3,23.9,0,,14624,116925

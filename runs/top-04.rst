@@ -78,3 +78,11 @@ on the global routes, the worst path moves to the shared-TLB SRAM address
 Not checked: hold (clocks are ideal), the fast corner, and any path inside
 a lane, which the lane's view of its placed, unrouted database stands for.
 The SRAMs have a typical view only.
+
+Later
+-----
+
+With the top RTL of 8f230d4 and the lane's 56.16 x 167.40 um views, the same
+scripts gave a 583.20 x 362.61 um die and -14.5 ps at placement (top-07),
+still on tile_tready alone. Timed on the global routes it is -57.9 ps, at
+the shared TLB's virtual page register.
