@@ -141,14 +141,12 @@ foreach pass {1 2} {
   # Place the shared TLB above lanes 3 and 4
   # Ways 0 and 1 form the west column, mirrored, and ways 2 and 3 the east one, so that every pin edge faces the
   # lookup logic in the channel between the columns.
-  set tlb_channel $channel
-  set tlb_centre [expr {$lane_x0 + 4 * $lane_pitch - $channel / 2}]
-  set west_x [expr {$tlb_centre - $tlb_channel / 2 - $way_width}]
-  set west_x [expr {floor($west_x / $site_width) * $site_width}]
-  set east_x [expr {$west_x + $way_width + $tlb_channel}]
+  set row_centre [expr {$lane_x0 + 4 * $lane_pitch - $channel / 2}]
+  set west_x [expr {floor(($row_centre - $channel / 2 - $way_width) / $site_width) * $site_width}]
+  set east_x [expr {$west_x + $way_width + $channel}]
   foreach way $tlb_ways column {0 0 1 1} level {0 1 0 1} {
     set x [expr {$column ? $east_x : $west_x}]
-    set y [expr {$tlb_y + $level * ([rows $way_height] + $way_gap)}]
+    set y [expr {$tlb_y + $level * ([rows $way_height] + [rows $way_gap])}]
     place_macro -macro_name [$way getName] -location [list $x $y] -orientation [expr {$column ? "R0" : "MY"}]
   }
 
@@ -187,11 +185,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set_io_pin_constraint -pin_names $word -region top:$x0-$x1
   set_io_pin_constraint -pin_names [get_ports mem${lane}_*] -region bottom:$x0-$x1
 }
-set centre [expr {$lane_x0 + 4 * $lane_pitch - $channel / 2}]
 set_io_pin_constraint -pin_names [get_ports {tile_tvalid tile_tready tile_tlast tile_tuser*}] \
-  -region top:[expr {$centre - 20}]-[expr {$centre + 20}]
+  -region top:[expr {$row_centre - 20}]-[expr {$row_centre + 20}]
 set_io_pin_constraint -pin_names [get_ports {eclk mclk}] \
-  -region bottom:[expr {$centre - $channel / 2}]-[expr {$centre + $channel / 2}]
+  -region bottom:[expr {$row_centre - $channel / 2}]-[expr {$row_centre + $channel / 2}]
 set_io_pin_constraint -pin_names [get_ports {walk_*}] -region left:[expr {$tlb_y - 40}]-[expr {$die_height - 10}]
 set_io_pin_constraint -pin_names [get_ports {idx_*}] -region left:[expr {$lane_y + 60}]-[expr {$tlb_y - 40}]
 set_io_pin_constraint -pin_names [get_ports {ring_* rclk rrst_n}] -region left:[expr {$lane_y + 10}]-[expr {$lane_y + 60}]

@@ -45,13 +45,15 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
-report_net scan_en
 
 # Legalize
 detailed_placement
 improve_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Report the scan enable's buffer tree
+report_net scan_en
 
 # Report slow-corner timing
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} -digits 1 > $out/place_setup.rpt
