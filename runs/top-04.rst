@@ -68,7 +68,7 @@ In top-06 only the tile_tready paths fail. The hub paths gained 220 ps
 (+167 ps from lane 7, +76 ps from the ring stop). tile_tready spends about
 490 ps after its budget in 14 buffers that carry the select 270 um each way
 from the centre, so no placement closes it. It needs a registered ready in
-the tile reader, which has been asked for.
+the tile reader.
 
 A global route of top-06 converged with no overflow, its tightest spot at
 118% of what detailed routing can fill (0.8% of the die above 100%). Timed
