@@ -15,7 +15,7 @@ SLVT_LIMIT_PCT = 25
 # Pictures come from the open layout tool, which reads DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-include tools/flow.mk
+include tools/flow.mk tools/equiv.mk
 -include mk/*.mk
 
 .DEFAULT_GOAL := all
@@ -43,7 +43,8 @@ LANE_SETTINGS = flow/platform.tcl flow/lane/settings.tcl
 LANE_CORNERS = SS TT FF
 LANE_VIEWS = $(LANE_BUILD)/views/gdma_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views/gdma_lane_$(corner).lib)
 
-.PHONY: synth-lane floorplan-lane place-lane views-lane early-lane design-lane check-floorplan-lane picture-lane
+.PHONY: synth-lane floorplan-lane gpl-lane place-lane views-lane early-lane design-lane check-floorplan-lane picture-lane \
+        check-floorplan-lane-gpl test-flow-checks equiv-lane
 synth-lane: $(LANE_SYNTH)/gdma_lane.v
 floorplan-lane: $(LANE_BUILD)/pdn.odb
 place-lane: $(LANE_BUILD)/place.odb
@@ -72,10 +73,34 @@ $(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/pdn.sha
 	$(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/pdn.tcl > $(LANE_BUILD)/pdn.log 2>&1 || { tail -20 $(LANE_BUILD)/pdn.log; exit 1; }
 	@grep -E "^pdn:" $(LANE_BUILD)/pdn.log
 
-$(eval $(call content_stamp,$(LANE_BUILD)/place.sha,$(LANE_BUILD)/pdn.odb $(LANE_SDC) $(LANE_SETTINGS) flow/lane/place.tcl flow/lane/pins.tcl flow/lane/scan.tcl,))
+$(eval $(call content_stamp,$(LANE_BUILD)/gpl.sha,$(LANE_BUILD)/pdn.odb $(LANE_SETTINGS) flow/lane/global_place.tcl flow/lane/pins.tcl flow/lane/scan.tcl,))
+$(LANE_BUILD)/gpl.odb: $(LANE_BUILD)/gpl.sha
+	$(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/global_place.tcl > $(LANE_BUILD)/gpl.log 2>&1 || { tail -20 $(LANE_BUILD)/gpl.log; exit 1; }
+	@grep -E "^(scan|gpl):" $(LANE_BUILD)/gpl.log
+
+$(eval $(call content_stamp,$(LANE_BUILD)/place.sha,$(LANE_BUILD)/gpl.odb $(LANE_SDC) $(LANE_SETTINGS) flow/lane/place.tcl,))
 $(LANE_BUILD)/place.odb: $(LANE_BUILD)/place.sha
 	$(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/place.tcl > $(LANE_BUILD)/place.log 2>&1 || { tail -20 $(LANE_BUILD)/place.log; exit 1; }
-	@grep -E "^(scan|place):|^(tns|wns|worst)" $(LANE_BUILD)/place.log
+	@grep -E "^place:|^(tns|wns|worst)" $(LANE_BUILD)/place.log
+
+# Check the first placement against its constraints, macros and supplies
+LANE_MODES_SDC = $(LANE_SDC) constraints/gdma_lane.shift.sdc
+gpl-lane: $(LANE_BUILD)/gpl.odb
+	@for sdc in $(LANE_MODES_SDC); do \
+	  log=$(LANE_BUILD)/gpl_check_$$(basename $$sdc .sdc | sed 's/.*\.//').log; \
+	  DB_FILE=$(LANE_BUILD)/gpl.odb SDC_FILE=$$sdc $(LAYOUT) flow/check_placed.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^check:|^  " $$log; \
+	  [ $$status -eq 0 ] || { echo "gpl-lane: FAIL with $$sdc, see $$log"; exit 1; }; \
+	done
+
+# Show that each check fails on a bad input
+test-flow-checks: $(LANE_BUILD)/gpl.odb
+	DB_FILE=$(LANE_BUILD)/gpl.odb LAYOUT="$(LAYOUT)" scripts/test_flow_checks.sh
+
+# Prove the first placement equal to the RTL
+# Scan is held off, and the scan outputs, which the RTL ties to 0, are left out on both sides.
+equiv-lane: $(LANE_BUILD)/gpl.odb
+	$(call prove_equivalence,$(LANE_BUILD)/equiv,gdma_lane,$(LANE_RTL),$(LANE_BUILD)/gpl.v,$(LANE_SYNTH)/stages,eclk mclk,scan_out,scan_en)
 
 # Write the lane views for the top
 # The views' constraints leave out the port drivers, which would add the slow driver's delay to every arc.
@@ -98,9 +123,12 @@ doc/figures/lane_placed.png: $(LANE_BUILD)/lane_placed.png
 	cp $< $@
 
 # Check the lane against its floorplan and scan targets
+LANE_FLOORPLAN_CHECK = python3 scripts/check_lane_floorplan.py --floorplan $(LANE_BUILD)/floorplan.def \
+  --chains $(LANE_BUILD)/scan_chains.rpt --settings flow/lane/settings.tcl --platform $(PLATFORM_DIR) --slvt-limit $(SLVT_LIMIT_PCT)
 check-floorplan-lane: $(LANE_BUILD)/place.odb
-	python3 scripts/check_lane_floorplan.py --floorplan $(LANE_BUILD)/floorplan.def --placed $(LANE_BUILD)/place.def \
-	  --chains $(LANE_BUILD)/scan_chains.rpt --settings flow/lane/settings.tcl --platform $(PLATFORM_DIR) --slvt-limit $(SLVT_LIMIT_PCT)
+	$(LANE_FLOORPLAN_CHECK) --placed $(LANE_BUILD)/place.def
+check-floorplan-lane-gpl: $(LANE_BUILD)/gpl.odb
+	$(LANE_FLOORPLAN_CHECK) --placed $(LANE_BUILD)/gpl.def
 
 # Sign off the lane's constraints and taps before routing
 early-lane: $(LANE_BUILD)/place.odb

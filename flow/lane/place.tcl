@@ -2,27 +2,14 @@
 
 source flow/platform.tcl
 source flow/lane/settings.tcl
-source flow/lane/scan.tcl
 set out $::env(BUILD_DIR)
-read_db $out/pdn.odb
-set block [ord::get_db_block]
+read_db $out/gpl.odb
 
-# Swap in the scan flops
-# The constraints are read after the swap, because their exceptions name the flops that it replaces.
-scan_swap $block $scan_twins scan_en
-global_connect
+# Read the constraints
+# They name the scan flops, which are swapped in by the global placement stage.
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-
-# Place once without the pins
-global_placement -skip_io -density $place_density
-
-# Place the pins near their logic
-source flow/lane/pins.tcl
-
-# Stitch the scan chains
-scan_stitch $block $scan_chains $sync_first_stage $out/scan_chains.rpt
 
 # Buffer the ports
 buffer_ports
