@@ -1,0 +1,79 @@
+#!/bin/bash
+# Integration steps
+set -u
+log_dir=build/ci
+mkdir -p "$log_dir"
+threads=${THREADS:-8}
+steps=(${CI_STEPS:?CI_STEPS must list the steps})
+passed=0
+failed=0
+failures=""
+start_all=$(date +%s)
+
+run_step() {
+  local name="$1"
+  shift
+  local start=$(date +%s)
+  echo "ci: [$((passed + failed + 1))/${#steps[@]}] $name: $*"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED in $(( $(date +%s) - start )) s, last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Run the sign-off command and accept only a partial verdict with nothing failed
+# A run limited by --only or --early ends at best in SIGNOFF PARTIAL, and exit 0 also covers OPEN.
+signoff_step() {
+  local out="$1"
+  shift
+  signoff run -j "$threads" "$@" --out "$out" 2>&1 | tee "$out.txt"
+  local status=${PIPESTATUS[0]}
+  local verdict=$(grep -E '^SIGNOFF [A-Z]+' "$out.txt" | tail -1 | cut -d' ' -f2)
+  if [ "$status" -ne 0 ] || [ "$verdict" != PARTIAL ]; then
+    echo "ci: sign-off ended in '${verdict:-no verdict}' with exit $status"
+    return 1
+  fi
+  python3 - "$out/report.json" <<'EOF'
+import json
+import sys
+
+try:
+    with open(sys.argv[1]) as handle:
+        report = json.load(handle)
+    states = {name: check["status"] for name, check in report["checks"].items()}
+except (OSError, ValueError, KeyError, TypeError) as error:
+    print(f"ci: sign-off report unreadable: {error!r}")
+    sys.exit(1)
+bad = sorted(name for name, state in states.items() if state not in ("pass", "n/a"))
+if report.get("verdict") != "PARTIAL" or bad or not states:
+    print(f"ci: sign-off report has verdict {report.get('verdict')}, checks not passed: {' '.join(bad) or 'none'}")
+    sys.exit(1)
+print(f"ci: {len(states)} sign-off checks passed or not applicable")
+EOF
+}
+
+# Compare the project with its locked files
+lock_step() {
+  signoff lock 2>&1 | tee "$log_dir/lock.txt"
+  [ "${PIPESTATUS[0]}" -eq 0 ] && grep -qx "LOCK PASS" "$log_dir/lock.txt"
+}
+
+for step in "${steps[@]}"; do
+  case "$step" in
+    lock)        run_step lock lock_step ;;
+    design-top)  run_step design-top signoff_step "$log_dir/signoff-design-top" signoff/gdma.toml --only "${CI_TOP_CHECKS:?}" ;;
+    design-lane) run_step design-lane signoff_step "$log_dir/signoff-design-lane" signoff/gdma_lane.toml --only lock,design ;;
+    early-lane)  run_step early-lane signoff_step "$log_dir/signoff-early-lane" signoff/gdma_lane.toml --early "${CI_LANE_DEF:?}" ;;
+    early-top)   run_step early-top signoff_step "$log_dir/signoff-early-top" signoff/gdma.toml --early "${CI_TOP_NETLIST:?}" ;;
+    *)           run_step "$step" make --no-print-directory "$step" ;;
+  esac
+done
+
+echo "ci: $(( $(date +%s) - start_all )) s in all, failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
