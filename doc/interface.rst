@@ -377,8 +377,9 @@ The block keeps at most 8 walks outstanding, each under its own walk ID, and
 the IOMMU may answer them in any order. A response whose fault bit is set, or
 whose read bit is clear, is a translation fault. A sync request asks the IOMMU
 to answer every earlier request first and then the sync itself. After
-``erst_n``, the block sends a sync request with walk ID 0 before any walk, and
-discards every walk response until the sync response arrives. ``walk_rsp_ready``
+``erst_n``, the block sends a sync request with walk ID 0, and sends no walk
+until the sync response has arrived. It discards every walk response from the
+reset until the sync response. Lookups go on meanwhile, and their walks wait. ``walk_rsp_ready``
 is low while ``erst_n`` is asserted.
 
 Register ring
