@@ -13,3 +13,5 @@ lanes, and sends them out as 32 KB tiles on a 1,024-bit AXI4-Stream.
    interface
    integration
    design_review
+   models
+   lane_layout
