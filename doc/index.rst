@@ -15,3 +15,4 @@ lanes, and sends them out as 32 KB tiles on a 1,024-bit AXI4-Stream.
    design_review
    models
    lane_layout
+   top_layout

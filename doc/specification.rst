@@ -717,7 +717,7 @@ rules are model-checked before the window RTL is written, in one model of
 the messages (``model/messages.m``) and one of the lane pipeline, cycle by
 cycle (``model/lane_pipeline.m``). ``make model`` runs both. Their sizes,
 results, the rules that their writer had to decide and what they leave out
-are in Carrollite-GDMA protocol models. One rule came from them: after
+are in Protocol models. One rule came from them: after
 ``erst_n`` no walk is sent until the walk port's sync has been answered. The
 runs that cover each review finding are listed in Carrollite-GDMA design
 review.
