@@ -30,9 +30,14 @@ checkout or a touched file rebuilds nothing.
    * - ``make floorplan-lane``
      - ``build/lane/floorplan.odb`` and ``pdn.odb``: die, rows, taps, pins and
        power grid
+   * - ``make gpl-lane``
+     - ``build/lane/gpl.odb``, ``gpl.def`` and ``gpl.v`` after the scan swap,
+       the first global placement, pin placement and stitching, checked
+       against both modes' constraints as the CI guide describes
    * - ``make place-lane``
-     - ``build/lane/place.odb`` and ``place.def``, with scan stitched, and the
-       slow-corner reports ``place_setup.rpt`` and ``place_hold.rpt``
+     - ``build/lane/place.odb`` and ``place.def``, placed with timing from
+       ``gpl.odb``, and the slow-corner reports ``place_setup.rpt`` and
+       ``place_hold.rpt``
    * - ``make views-lane``
      - ``build/lane/views/gdma_lane.lef`` and one Liberty view for each of the
        SS, TT and FF corners
