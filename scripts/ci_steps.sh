@@ -3,6 +3,7 @@
 set -u
 log_dir=build/ci
 mkdir -p "$log_dir"
+rm -f "$log_dir/summary.txt"
 threads=${THREADS:-8}
 steps=(${CI_STEPS:?CI_STEPS must list the steps})
 passed=0
@@ -75,5 +76,5 @@ for step in "${steps[@]}"; do
 done
 
 echo "ci: $(( $(date +%s) - start_all )) s in all, failed steps:${failures:- none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
 [ "$failed" -eq 0 ]
