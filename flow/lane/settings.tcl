@@ -17,7 +17,7 @@ set tap_distance 25
 
 # Pins
 set pin_layer M5
-set south_ports {mem_* mclk mrst_n}
+set south_ports {mem_* mclk mrst_n eclk erst_n}
 set clock_ports {eclk mclk}
 
 # Power grid
