@@ -68,7 +68,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "gdma_tb",
+    "files": [
+      "tb/gdma_model.sv",
+      "tb/gdma_memory.sv",
+      "tb/gdma_iommu.sv",
+      "tb/gdma_ring.sv",
+      "tb/gdma_index_driver.sv",
+      "tb/gdma_tile_sink.sv",
+      "tb/gdma_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=shapes",
+      "+test=faults",
+      "+test=invalidate",
+      "+test=ereset",
+      "+test=mreset",
+      "+test=rreset",
+      "+test=backpressure",
+      "+test=window",
+      "+test=ring",
+      "+test=latency"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [

@@ -20,17 +20,91 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "eclk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "mclk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "eclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "mclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "erst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "mrst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "erst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gdma_tb",
+    "files": [
+      "rtl/gdma_clock_div2.v",
+      "rtl/gdma_context_table.v",
+      "rtl/gdma_dealer.v",
+      "rtl/gdma_fifo.v",
+      "rtl/gdma_invalidate.v",
+      "rtl/gdma_registers.v",
+      "rtl/gdma_ring_stop.v",
+      "rtl/gdma_shared_tlb.v",
+      "rtl/gdma_sram_128x64.v",
+      "rtl/gdma_sram_256x128.v",
+      "rtl/gdma_staging.v",
+      "rtl/gdma_tile_reader.v",
+      "rtl/gdma_walk_port.v",
+      "rtl/gdma_walk_queue.v",
+      "rtl/gdma.v",
+      "tb/gdma_model.sv",
+      "tb/gdma_memory.sv",
+      "tb/gdma_iommu.sv",
+      "tb/gdma_ring.sv",
+      "tb/gdma_index_driver.sv",
+      "tb/gdma_tile_sink.sv",
+      "tb/gdma_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=shapes",
+      "+test=faults",
+      "+test=invalidate",
+      "+test=ereset",
+      "+test=mreset",
+      "+test=rreset",
+      "+test=backpressure",
+      "+test=window",
+      "+test=ring",
+      "+test=latency"
+    ],
+    "instance": "dut.u_lane0"
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/lane/settings.tcl", "sdc": ["constraints/gdma_lane.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lane/settings.tcl",
+    "sdc": [
+      "constraints/gdma_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

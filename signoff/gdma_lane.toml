@@ -59,6 +59,15 @@ reason = "each reset is synchronized by gdma_reset_sync in every domain that it 
 [vars]
 stage = "final"
 
+# Memories of the top, simulated with the lane where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
 [files]
 synth = "build/synth-lane/gdma_lane.v"
 def = "build/lane/$stage.def"
