@@ -11,7 +11,7 @@ Carrollite-GDMA specification, section Floorplan.
 .. figure:: figures/top_placed.png
    :width: 100%
 
-   The placed top (run top-07). Lanes are blue, SRAMs green and the top's own
+   The placed top (run top-09). Lanes are blue, SRAMs green and the top's own
    cells grey. Taps and supply straps are left out.
 
 Building
@@ -57,7 +57,7 @@ gap above the lanes and the north band take the whitespace of the die,
 because the top's own logic sits around the staging pairs and the shared TLB,
 while the west band holds only about 1,000 um\ :sup:`2` of cells.
 
-.. list-table:: Bands from south to north (run top-07)
+.. list-table:: Bands from south to north (run top-09)
    :header-rows: 1
 
    * - band
@@ -94,17 +94,17 @@ blocks and the taps of a first pass.
    * - 16 ``fakeram_256x128`` and 4 ``fakeram7_128x64``
      - 23,916
    * - top cells after synthesis
-     - 8,938
+     - 8,910
    * - taps
      - 837
    * - core at 52%, 360.45 um high
-     - 209,425, so 581.0 um wide
+     - 209,371, so 580.9 um wide
 
 Lanes step by 67.824 um, a whole number of both the site (0.054 um) and the
 M5 track pitch (0.048 um), so every copy keeps its pins on the top's tracks.
 The channels between lanes are then 11.66 um, under the 12 um limit, and the
-east strip matches them. The west band takes the rest of the width, 38.45 um,
-and the die is 583.20 x 362.61 um.
+east strip matches them. The west band takes the rest of the width, 38.29 um,
+and the die is 583.04 x 362.61 um.
 
 Each staging pair sits at the edges of its lane, buffer 0 mirrored, so that
 both pin edges face the staging channel of 22.7 um between them. The TLB
@@ -169,7 +169,7 @@ adds between the lane's ``scan_out`` pin and the port.
 
    * - bits of ``scan_in`` and ``scan_out``
      - chains
-     - flops (top-07)
+     - flops (top-09)
    * - 4L to 4L+2
      - lane L, ``eclk``
      - inside the lane
@@ -178,7 +178,7 @@ adds between the lane's ``scan_out`` pin and the port.
      - inside the lane
    * - 32 to 35
      - top, ``eclk``
-     - 4,724 or 4,725 each
+     - 4,734 or 4,735 each
    * - 36
      - top, ``hclk``
      - 104
@@ -195,26 +195,27 @@ repaired, setup is repaired by sizing and buffering, and the cells are
 legalized. Timing is reported at the slow corner with the
 functional mode's derates and uncertainties and ideal clocks.
 
-.. list-table:: Placed top (run top-07)
+.. list-table:: Placed top (run top-09)
    :header-rows: 1
 
    * - figure
      - value
    * - cells beside the blocks, taps included
-     - 116,925
+     - 116,921
    * - their area
-     - 14,624 um\ :sup:`2`
+     - 14,582 um\ :sup:`2`
    * - worst setup slack
-     - -14.5 ps
+     - -50.7 ps
    * - total negative slack
-     - -0.29 ns
+     - -4.95 ns
    * - worst hold slack, ideal clocks
-     - +23.9 ps
+     - +25.7 ps
    * - global-route overflow
      - 0
 
 Only the paths from ``tile_tready`` fail. After its 500 ps budget it selects
 the shift of the 1,024-bit output FIFO, whose slices lie over the whole north
-band. Timed on the global routes, the worst path is the shared TLB's
-virtual page register (-57.9 ps). These figures rest on the lane's views of its placed database and on
+band, and its slack has moved between -15 and -66 ps from one netlist to the
+next. Timed on the global routes, the worst path is the register hub's
+response from the lanes (-103.5 ps). These figures rest on the lane's views of its placed database and on
 typical-only SRAM views, so they are estimates.
