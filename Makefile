@@ -11,9 +11,13 @@ SYNTH_VTS = LVT RVT SLVT
 SYNTH_EFFORT = medium
 SYNTH_LEAK_PRICE = 0.04
 SLVT_LIMIT_PCT = 25
+HOLD_AREA_LIMIT_PCT = 8
 
 # Pictures come from the open layout tool, which reads DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# The GDS is merged by the layout viewer
+GDS_MERGE = klayout -zz -r
 
 include tools/flow.mk tools/equiv.mk
 -include mk/*.mk
@@ -136,6 +140,62 @@ early-lane: $(LANE_BUILD)/place.odb
 
 design-lane:
 	signoff run -j $(THREADS) signoff/gdma_lane.toml --only lock,design --out build/signoff-design-lane
+
+# Build the clock tree, route and write the final views
+LANE_LATE_SETTINGS = flow/lane/corners.tcl flow/lane/settings.tcl flow/lane/route_settings.tcl
+LANE_ROUTED = route
+.PHONY: cts-lane route-lane final-lane signoff-lane clock-report-lane hold-area-lane picture-routed-lane
+cts-lane: $(LANE_BUILD)/cts.odb
+route-lane: $(LANE_BUILD)/route.odb
+final-lane: $(LANE_BUILD)/final.gds
+picture-routed-lane: doc/figures/lane_routed.png
+
+$(eval $(call content_stamp,$(LANE_BUILD)/cts.sha,$(LANE_BUILD)/place.odb $(LANE_SDC) $(LANE_LATE_SETTINGS) flow/lane/cts.tcl,))
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.sha
+	$(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/cts.tcl > $(LANE_BUILD)/cts.log 2>&1 || { tail -20 $(LANE_BUILD)/cts.log; exit 1; }
+	@grep -E "^cts:|^(tns|wns|worst)" $(LANE_BUILD)/cts.log
+
+$(eval $(call content_stamp,$(LANE_BUILD)/grt.sha,$(LANE_BUILD)/cts.odb $(LANE_SDC) $(LANE_LATE_SETTINGS) flow/lane/global_route.tcl,))
+$(LANE_BUILD)/grt.odb: $(LANE_BUILD)/grt.sha
+	$(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/global_route.tcl > $(LANE_BUILD)/grt.log 2>&1 || { tail -20 $(LANE_BUILD)/grt.log; exit 1; }
+	@grep -E "^grt:|^(tns|wns|worst)|GRT-9038|^Total " $(LANE_BUILD)/grt.log
+
+$(eval $(call content_stamp,$(LANE_BUILD)/route.sha,$(LANE_BUILD)/grt.odb $(LANE_SDC) $(LANE_LATE_SETTINGS) flow/lane/route.tcl,))
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.sha
+	$(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/route.tcl > $(LANE_BUILD)/route.log 2>&1 || { tail -20 $(LANE_BUILD)/route.log; exit 1; }
+	@grep -E "^route:|Number of violations|ANT-000[12]|DPL-0001" $(LANE_BUILD)/route.log | tail -5
+
+$(eval $(call content_stamp,$(LANE_BUILD)/final.sha,$(LANE_BUILD)/$(LANE_ROUTED).odb $(LANE_SDC) $(LANE_LATE_SETTINGS) flow/lane/final.tcl,$(LANE_ROUTED)))
+$(LANE_BUILD)/final.def: $(LANE_BUILD)/final.sha
+	ROUTED_STAGE=$(LANE_ROUTED) $(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/final.tcl > $(LANE_BUILD)/final.log 2>&1 || { tail -20 $(LANE_BUILD)/final.log; exit 1; }
+	@grep -E "^final:|^(tns|wns|worst)" $(LANE_BUILD)/final.log
+
+# Merge the cells' layouts into the routed DEF
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/lane/gds.py
+	DEF_FILE=$< GDS_FILE=$@ $(GDS_MERGE) flow/lane/gds.py > $(LANE_BUILD)/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/gds.log; exit 1; }
+	@grep -E "^gds:" $(LANE_BUILD)/gds.log
+
+# Measure the trees and cell shares on the routed lane
+clock-report-lane: $(LANE_BUILD)/final.def
+	@for corner in $(LANE_CORNERS); do \
+	  CORNER=$$corner DB_FILE=$(LANE_BUILD)/final.odb SDC_FILE=$(LANE_SDC) SPEF_FILE=$(LANE_BUILD)/final.spef \
+	    REPORT=$(LANE_BUILD)/clock_$$corner.rpt $(LAYOUT) scripts/clock_report.tcl > $(LANE_BUILD)/clock_$$corner.log 2>&1; status=$$?; \
+	  grep "^clock:" $(LANE_BUILD)/clock_$$corner.log; \
+	  [ $$status -eq 0 ] || { echo "clock-report-lane: FAIL at $$corner, see $(LANE_BUILD)/clock_$$corner.log"; exit 1; }; \
+	done
+hold-area-lane: $(LANE_BUILD)/final.def
+	python3 scripts/hold_area.py --def $< --platform $(PLATFORM_DIR) --hold-limit $(HOLD_AREA_LIMIT_PCT) --slvt-limit $(SLVT_LIMIT_PCT)
+
+# Draw the routed lane
+$(LANE_BUILD)/lane_routed.png: $(LANE_BUILD)/final.def flow/picture.tcl
+	DEF_FILE=$< IMAGE=$@ $(PICTURE) flow/picture.tcl > $(LANE_BUILD)/picture_routed.log 2>&1 || { tail -20 $(LANE_BUILD)/picture_routed.log; exit 1; }
+doc/figures/lane_routed.png: $(LANE_BUILD)/lane_routed.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign off the routed lane
+signoff-lane: $(LANE_BUILD)/final.gds
+	signoff run -j $(THREADS) signoff/gdma_lane.toml --out build/signoff-lane
 
 ALL += $(LANE_VIEWS) $(LANE_BUILD)/lane_placed.png
 all: $(ALL)

@@ -1,0 +1,50 @@
+# Lane GDS merge
+
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+platform = os.environ["PLATFORM_DIR"]
+def_file = os.environ["DEF_FILE"]
+gds_file = os.environ["GDS_FILE"]
+top_cell = os.environ.get("TOP_CELL", "gdma_lane")
+
+# Take the reader settings and layer map from the platform's technology
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# Name every abstract and cell layout by its full path
+# The technology lists its LEF relative to the flow folder, which a DEF read from elsewhere can't find, and the
+# vias would then be lost with only a warning.
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+for path in lef_files + cell_layouts:
+    if not os.path.isfile(path):
+        sys.exit(f"gds: missing {path}")
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.macro_layout_files = cell_layouts
+config.macro_resolution_mode = 2
+
+# Read the routed DEF with the cells' layouts
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(top_cell)
+if top is None:
+    sys.exit(f"gds: no cell {top_cell} in {def_file}")
+print(f"gds: read {def_file}, {top.child_instances()} instances")
+
+# Check that every placed cell has drawn geometry
+empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
+                if layout.cell(instance.cell_index).bbox().empty()})
+if empty:
+    sys.exit(f"gds: {len(empty)} cells without layout, such as {', '.join(empty[:5])}")
+
+# Write the merged layout, cells kept as instances
+layout.write(gds_file)
+print(f"gds: written {gds_file}, {layout.cells()} cells")
