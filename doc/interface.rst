@@ -116,7 +116,7 @@ An AXI4-Stream slave on ``eclk``, 256 bits wide.
 A gather is one packet: a descriptor beat (``idx_tuser`` high) and then
 ``ceil(count / 8)`` index beats, the last with ``idx_tlast``. A gather with a
 count of 0 is the descriptor beat alone, with ``idx_tlast``, and produces no
-tile.
+tile, although its PASID still takes a context number.
 
 .. list-table:: Descriptor beat
    :header-rows: 1
@@ -469,7 +469,9 @@ Registers
 ^^^^^^^^^
 
 Addresses are byte addresses within the block. Lane L's registers start at
-``0x400 + 0x40 * L``.
+``0x400 + 0x40 * L``. Lane offsets 0x24 to 0x3C are unmapped. A read of
+``STATUS`` collects every lane's status and takes about 10 ``eclk`` cycles
+longer than other reads.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -693,9 +695,11 @@ Lane partition ports
 --------------------
 
 ``gdma_lane`` has its memory port, its clocks and its resets on the south
-edge and all other ports on the north edge. Every output is driven from a register and every input is
-registered on entry, except ``top_active`` and ``lane_active``, which are
-registers on both sides. All ports are on ``eclk`` except the memory port
+edge and all other ports on the north edge. Every output is driven from a
+register or is constant (``mem_araddr[6:0]``, ``mem_arlen``, ``mem_arsize``,
+``mem_arburst``), and every input is registered on entry, with one exception:
+``mem_arready`` reaches the ``mem_arvalid`` register through one gate, since
+AXI4 needs valid to fall in the cycle after the handshake. All ports are on ``eclk`` except the memory port
 (``mclk``) and the scan ports.
 
 .. list-table::
@@ -874,10 +878,11 @@ Rules of the lane ports:
   active (``top_active``, ``lane_active``). Credit counters start full:
   2 TLB request credits and 8 staging word credits.
 * The index port is valid/ready. For each tile, the lane takes a header and
-  then exactly ``idx_rows`` indices in slot order. The lane accepts the header
-  of a tile only when its rows of the tile two before, in the same buffer,
-  have all been written to staging. A header with ``idx_rows = 0`` is
-  accepted and completes at once.
+  then exactly ``idx_rows`` indices in slot order. The lane may take a
+  header into its 4-entry index queue at once, but starts the tile only when
+  its rows of the tile two before, in the same buffer, have all been written
+  to staging, and the queue then fills and holds ``idx_ready`` low. A header
+  with ``idx_rows = 0`` completes at once.
 * The lane sends at most one request for a window entry at a time. A retry
   response makes the lane send the request again.
 * ``tlb_rsp`` and ``tlb_inv`` reach the lane with the same latency. A response
