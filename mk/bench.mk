@@ -3,8 +3,9 @@
 BENCH_DIR      := build/tb
 BENCH_THREADS  ?= 4
 BENCH_TOP      := gdma_tb
-BENCH_TESTS    := workload shapes faults invalidate ereset mreset rreset backpressure window ring latency
-BENCH_SECONDS  ?= 40
+BENCH_TESTS    := workload shapes faults invalidate ereset mreset rreset backpressure window \
+                  ring latency
+BENCH_SECONDS  ?= 30
 
 # The bench needs models only for the kit cells that the RTL instantiates
 BENCH_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
