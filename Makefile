@@ -144,7 +144,7 @@ design-lane:
 # Build the clock tree, route and write the final views
 LANE_LATE_SETTINGS = flow/lane/corners.tcl flow/lane/settings.tcl flow/lane/route_settings.tcl
 LANE_ROUTED = route
-.PHONY: cts-lane route-lane final-lane signoff-lane clock-report-lane hold-area-lane picture-routed-lane
+.PHONY: cts-lane route-lane final-lane signoff-lane clock-report-lane hold-area-lane picture-routed-lane power-sources-lane
 cts-lane: $(LANE_BUILD)/cts.odb
 route-lane: $(LANE_BUILD)/route.odb
 final-lane: $(LANE_BUILD)/final.gds
@@ -192,6 +192,13 @@ $(LANE_BUILD)/lane_routed.png: $(LANE_BUILD)/final.def flow/picture.tcl
 doc/figures/lane_routed.png: $(LANE_BUILD)/lane_routed.png
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Feed the lane's supplies where the top's M7 straps cross its M6 straps
+# The top's straps of each net repeat every 10.8 um. Over lane 0 (x = 39.312 um in the top) the first VSS strap is
+# centred at 5.968 um and the first VDD strap at 6.704 um, and every other copy sees the same pitch at another phase.
+LANE_FEED = --pitch 10.8 --first VDD=6.704 VSS=5.968
+power-sources-lane: $(LANE_BUILD)/final.def scripts/lane_power_sources.py
+	python3 scripts/lane_power_sources.py --def $< $(LANE_FEED) > signoff/gdma_lane.power.toml
 
 # Sign off the routed lane
 signoff-lane: $(LANE_BUILD)/final.gds

@@ -1,4 +1,4 @@
-include = "signoff/gdma_lane.limits.toml"
+include = ["signoff/gdma_lane.limits.toml", "signoff/gdma_lane.power.toml"]
 design = "designs/gdma_lane.json"
 
 [[mode]]
