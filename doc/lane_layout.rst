@@ -47,9 +47,31 @@ checkout or a touched file rebuilds nothing.
      - the early sign-off run on the placed lane
    * - ``make picture-lane``
      - ``doc/figures/lane_placed.png``
+   * - ``make cts-lane``
+     - ``build/lane/cts.odb``, with both clock trees built and timing repaired
+       at the SS, TT and FF corners
+   * - ``make route-lane``
+     - ``build/lane/grt.odb`` after global routing and repair, then
+       ``route.odb`` and ``route.def`` after detailed routing and fill
+   * - ``make final-lane``
+     - ``build/lane/final.odb``, ``final.def``, ``final.v``, ``final.spef``
+       and ``final.gds``
+   * - ``make clock-report-lane``
+     - insertion delay and skew of each clock at each corner, measured on the
+       routed lane with its extracted parasitics
+   * - ``make hold-area-lane``
+     - the hold cells' share of the standard-cell area and the SLVT share of
+       the routed lane
+   * - ``make power-sources-lane``
+     - ``signoff/gdma_lane.power.toml``, the supply feed points for sign-off
+   * - ``make signoff-lane``
+     - the whole sign-off run on the routed lane, in ``build/signoff-lane``
+   * - ``make picture-routed-lane``
+     - ``doc/figures/lane_routed.png``
 
-The scripts are in ``flow/lane``, with every size, layer and pattern in
-``flow/lane/settings.tcl``. Synthesis is described in ``tools/README.rst``.
+The scripts are in ``flow/lane``, with every size, layer and pattern up to
+placement in ``flow/lane/settings.tcl`` and those of the later stages in
+``flow/lane/route_settings.tcl``. Synthesis is described in ``tools/README.rst``.
 
 Die
 ---
@@ -245,3 +267,163 @@ First placed figures
 each one decided. The tightest paths are the partial products of the address
 generator, the fault-record read of the lane registers and the window's
 match-and-count update.
+
+Clock tree
+----------
+
+Each clock gets one tree from its pin, built after placement in
+``flow/lane/cts.tcl``. The tree uses the LVT buffers ``BUFx8``, ``BUFx12f``
+and ``BUFx16f`` with a ``BUFx24`` root, and each leaf drives at most 24 flops.
+The builder balances the 64 clock gates (``ICGx1``) against the ungated
+branches, and its skew bound is 40 ps, which leaves half of the specification's
+80 ps to routing and the corners. Clock wires are estimated at the resistance
+of M5 (19 ohm/um), where most of the tree is routed, rather than at the
+platform's 51 ohm/um.
+
+After the tree is built, the script sets ``::clock_tree_built`` and reads the
+constraints again, so that the port budgets count from the mean arrival of
+the built tree. Setup is repaired first and hold second, with all three
+corners loaded and a hold margin of 5 ps. The margin covers what the lane
+loses when it is timed flat inside the top. ``scan_en`` is left free in the
+flow, so the shift paths from each flop's output to the next flop's scan input
+are repaired for hold together with the functional paths. ``scan_en`` keeps
+the buffer tree that the placement stage gave it.
+
+The insertion delay is the clock arrival at each flop's clock pin, taken
+midway between the early and late arrival, so the symmetric 5% derates do
+not count. The specification allows 590 ps of insertion and 80 ps of skew.
+
+.. list-table:: Clock trees of run lane-06, routed and extracted
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flops
+     - insertion, min (ps)
+     - insertion, max (ps)
+     - insertion, mean (ps)
+     - skew (ps)
+   * - ``eclk``
+     - SS
+     - 5,724
+     - 181.2
+     - 201.0
+     - 190.1
+     - 19.8
+   * - ``eclk``
+     - TT
+     - 5,724
+     - 138.0
+     - 153.1
+     - 144.9
+     - 15.0
+   * - ``eclk``
+     - FF
+     - 5,724
+     - 113.2
+     - 126.6
+     - 119.7
+     - 13.4
+   * - ``mclk``
+     - SS
+     - 2,398
+     - 130.4
+     - 138.5
+     - 134.8
+     - 8.1
+   * - ``mclk``
+     - TT
+     - 2,398
+     - 97.7
+     - 104.1
+     - 100.9
+     - 6.4
+   * - ``mclk``
+     - FF
+     - 2,398
+     - 79.6
+     - 85.4
+     - 82.3
+     - 5.8
+
+Hold buffers and delay cells may take at most 8% of the standard-cell area.
+``scripts/hold_area.py`` counts the buffers that hold repair names
+``hold``\ *N* and every ``HB`` delay cell, over all cells except fill, taps
+and decaps.
+
+Routing
+-------
+
+Signals route on M2 to M6 and clocks on M4 to M6, with 25% of every layer's
+capacity held back in global routing. Global routing is repaired for timing
+before detailed routing starts. After detailed routing, every row is filled
+with ``FILLER`` and ``FILLERxp5`` cells of all three Vt flavours, because the
+filler must match the implant of its neighbours. ``check_antennas`` runs
+although ASAP7 has no antenna rules. The database and DEF are written before
+the parasitics are extracted, because extraction drops the router's patches.
+
+GDS
+---
+
+``flow/lane/gds.py`` reads ``final.def`` with the layer map of the platform's
+KLayout technology, and takes each cell's layout from the kit's cell GDS
+files, which it names by their full paths. Cells stay instances in the lane's
+top cell. The script names the LEF files by full path as well, because the
+technology lists them relative to the flow folder and a DEF read from
+elsewhere would lose its vias with only a warning. It stops if a placed cell
+has no layout.
+
+Supply feed
+-----------
+
+The top joins the lane's M6 straps from its own M7 straps, which repeat every
+10.8 um for each net, so the lane takes its current only where the two cross.
+``signoff/gdma_lane.power.toml`` lists these crossings as the feed points for
+the sign-off drop analysis, 145 for each net, at the phase of lane 0. It is
+written by ``make power-sources-lane`` from the routed DEF. The lane's share
+of the static drop is 1%.
+
+Routed figures
+--------------
+
+.. figure:: figures/lane_routed.png
+   :width: 40%
+
+   The routed lane (run lane-06), north at the top, without the supply grid.
+
+.. list-table:: Run lane-06 at sign-off
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup slack, SS
+     - +45.9 ps
+     - 0
+   * - hold slack, SS, TT and FF
+     - +21.5, +10.8 and +4.2 ps
+     - 0
+   * - cells, without fill and taps
+     - 32,849
+     -
+   * - cell area
+     - 5,517 um\ :sup:`2` (70.8% of the core)
+     -
+   * - hold cells
+     - 1,204 cells, 97.2 um\ :sup:`2` (1.76%)
+     - 8%
+   * - SLVT share
+     - 3.33%
+     - 25%
+   * - global route overflow
+     - none, 36% of the tracks
+     - none
+   * - router violations
+     - 0
+     - 0
+   * - static IR drop, fed at the M7 crossings
+     - 0.31%
+     - 1%
+
+Hold slack is the same in both modes, because the flow repaired the shift
+paths as well. Setup slack in shift mode is +561 ps at the slow corner.
