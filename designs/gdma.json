@@ -83,7 +83,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=shapes",

@@ -73,7 +73,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=shapes",
