@@ -110,3 +110,20 @@ net under the top's M7 straps, and the drop check alone was run again::
 
 The drop rose to 0.31% (2.19 mV on VSS, at the root buffer of the ``mclk``
 tree), against the lane's limit of 1%.
+
+Second whole run
+----------------
+
+The whole sign-off was run again with ``--record`` on the same layout, after a
+testbench change had landed. Test ``shapes`` then passed, and with it the
+bench, coverage and gatesim checks. The mutation score was measured for the
+first time and is below its bar::
+
+  FAIL  mutants      1 of 3 items passed, 526 s
+        fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+  SIGNOFF FAIL gdma_lane (not signed off): 20 passed; failed: bench, coverage, mutants, gatesim; open: rtl, structure
+
+The failures of bench, coverage and gatesim in that line are pending rows with
+nothing left under them, which were then removed. The open items are now the
+RTL check, the two structure items and the mutation score. ``runs/signoff.csv``
+holds the recorded figures.
