@@ -5,11 +5,12 @@ TOP_SDC = constraints/gdma.func.sdc
 TOP_SYNTH = build/synth-top
 TOP_BUILD = build/top
 TOP_SETTINGS = flow/platform.tcl flow/top/settings.tcl
-TOP_LANE_VIEWS = build/lane/views/gdma_lane.lef $(foreach corner,SS TT FF,build/lane/views/gdma_lane_$(corner).lib)
+TOP_LANE_VIEW_DIR = build/lane/final_views
+TOP_LANE_VIEWS = $(TOP_LANE_VIEW_DIR)/gdma_lane.lef $(foreach corner,SS TT FF,$(TOP_LANE_VIEW_DIR)/gdma_lane_$(corner).lib)
 TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
-                 build/lane/views/gdma_lane.lef
+                 $(TOP_LANE_VIEW_DIR)/gdma_lane.lef
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
-                 build/lane/views/gdma_lane_SS.lib
+                 $(TOP_LANE_VIEW_DIR)/gdma_lane_SS.lib
 
 # Record a stage's inputs by content
 # This file is read before the Makefile defines its own stamp rule, so the top keeps a copy of it, which

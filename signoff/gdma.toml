@@ -58,8 +58,9 @@ output_ns = [0.0, 2.5]
 # Hardened lane, eight copies
 [[macro]]
 name = "gdma_lane"
-lef = "build/lane/views/gdma_lane.lef"
-lib = { slow = "build/lane/views/gdma_lane_SS.lib", typical = "build/lane/views/gdma_lane_TT.lib", fast = "build/lane/views/gdma_lane_FF.lib" }
+lef = "build/lane/final_views/gdma_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/final_views/gdma_lane_SS.lib", typical = "build/lane/final_views/gdma_lane_TT.lib", fast = "build/lane/final_views/gdma_lane_FF.lib" }
 
 # Staging buffers, two per lane
 [[macro]]
