@@ -37,7 +37,7 @@ runs.
      - invalidate: two contexts map one virtual page to different frames and
        are interleaved, then the context table fills and a number is reused
        after release
-     - not yet run
+     - passes: testbench at a4a3017
    * - R2
      - Tiles were numbered from 0 in each gather, so each gather started in
        buffer 0. Back-to-back gathers of 256 indices ran at 512 bits per
@@ -51,7 +51,7 @@ runs.
      - shapes: back-to-back one-tile gathers at full rate, and gathers of 1,
        7, 100 and 257 indices with beat count, last, keep and the absence of
        stale data checked
-     - not yet run
+     - passes: testbench at a4a3017
    * - R3
      - With one ID per row, the memory could return a row of tile t+1 ahead
        of the last row of tile t, which then waited behind it in the in-order
@@ -66,7 +66,7 @@ runs.
      - workload: ``FIGURE row_bits_per_cycle`` of 1,024 with a memory model
        whose latency varies. latency: the memory model at its largest
        latency setting.
-     - not yet run
+     - passes: testbench at a4a3017
    * - R4
      - After a fault on a row of tile 4, a lane filled tile 5 and issued
        tile 6, whose data reached the head of the R FIFO while buffer 0 still
@@ -78,7 +78,7 @@ runs.
      - faults: one row faults in mid-stream and is replayed after a delay,
        with data and single writes of each slot checked.
        ``model/lane_pipeline.m``: the same case for deadlock.
-     - not yet run
+     - passes: testbench at a4a3017, and ``make model``
    * - R5
      - A reset of one domain cleared only its half of each asynchronous
        FIFO. After an ``eclk`` reset the ``mclk`` side issued stale AR
@@ -94,7 +94,7 @@ runs.
      - ereset, mreset, rreset: each reset alone in mid-traffic and an access
        in the first cycle after it ends, with no stale read issued and no row
        written twice
-     - not yet run
+     - passes: testbench at a4a3017
    * - R6
      - An invalidate could complete while a walk for the same page was in
        flight. The walk then returned the old translation, which filled the
@@ -107,7 +107,7 @@ runs.
        have returned.
      - invalidate: an invalidate while a walk for the page is outstanding,
        and while a hit is in the miss pipeline. ``model/messages.m``.
-     - not yet run
+     - passes: testbench at a4a3017, and ``make model``
    * - R7
      - Dealing by list position, with each lane tied to its pseudo-channel,
        worked only if each shard held the whole table, so each table was
@@ -118,7 +118,7 @@ runs.
        gives a row of zeros, so shards of unequal length can be padded.
      - shapes: lists with null indices, and a check that lane L reads only
        addresses of shard L
-     - not yet run
+     - passes: testbench at a4a3017
    * - R8
      - Freeing a window entry as soon as its open rows reached zero made
        scattered rows translate again each time. The requirements promise
@@ -129,7 +129,7 @@ runs.
        entries are reused least recently used first.
      - window: a workload that spans ``WINDOW_ENTRIES`` pages a lane at full
        rate, and one with more pages, in which the rate falls without a hang
-     - not yet run
+     - passes: testbench at a4a3017
    * - R9
      - Tiles were complete when enough words were counted. Two rows of a tile
        each returned two good beats and then an error, leaving 8 words
@@ -139,7 +139,7 @@ runs.
      - A row is counted only on ``stg_row_done``, which marks word 7 of a row
        whose 8 words are all good.
      - faults: this case. ``model/lane_pipeline.m``.
-     - not yet run
+     - passes: testbench at a4a3017, and ``make model``
    * - R10
      - Replay read again rows whose reads were still in flight. The duplicate
        data arrived after the buffer had moved on and corrupted a later tile.
@@ -148,7 +148,7 @@ runs.
        reads only the rows with both bits clear.
      - faults: a replay while reads on the faulted page are outstanding.
        ``model/lane_pipeline.m``.
-     - not yet run
+     - passes: testbench at a4a3017, and ``make model``
    * - R11
      - A lookup started during an invalidate's sweep hit the old entry in a
        set that the sweep had not reached. It carried the new epoch, so the
@@ -158,7 +158,7 @@ runs.
        taken as a miss and sent to the walk port.
      - invalidate: lookups on the context during the sweep.
        ``model/messages.m``.
-     - not yet run
+     - passes: testbench at a4a3017, and ``make model``
    * - R12
      - After an ``eclk`` reset, old translations survived in the shared-TLB
        SRAMs and served a new PASID given the same context number. A walk
@@ -170,7 +170,7 @@ runs.
        answered, before any walk.
      - ereset: a new PASID on a reused context number after the reset, and
        a walk response held back across it
-     - not yet run
+     - passes: testbench at a4a3017
    * - R13
      - Early release and completion signals were unsafe when the tile stream
        or the memory stalled. A release sent ahead let a writer overwrite
@@ -183,7 +183,7 @@ runs.
        and will be written within the read latency.
      - backpressure: ``tile_tready`` stalls at each point of a tile.
        latency: memory stalls at the end of a tile.
-     - not yet run
+     - passes: testbench at a4a3017
    * - R14
      - An ``eclk`` reset withdrew ``ARVALID`` from a running memory
        controller, which AXI does not allow.
@@ -193,4 +193,4 @@ runs.
        held until accepted, and its returns are discarded.
      - ereset: ``erst_n`` while ``memL_arvalid`` is high and
        ``memL_arready`` is low, with AXI stability checked
-     - not yet run
+     - passes: testbench at a4a3017
