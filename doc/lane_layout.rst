@@ -283,8 +283,9 @@ platform's 51 ohm/um.
 After the tree is built, the script sets ``::clock_tree_built`` and reads the
 constraints again, so that the port budgets count from the mean arrival of
 the built tree. Setup is repaired first and hold second, with all three
-corners loaded and a hold margin of 5 ps. The margin covers what the lane
-loses when it is timed flat inside the top. ``scan_en`` is left free in the
+corners loaded and a hold margin of 10 ps. The margin covers the 2 ps by
+which sign-off reads hold below the flow's own extraction, and the 4 to 6 ps
+that the lane loses when it is timed flat inside the top. ``scan_en`` is left free in the
 flow, so the shift paths from each flop's output to the next flop's scan input
 are repaired for hold together with the functional paths. ``scan_en`` keeps
 the buffer tree that the placement stage gave it.
@@ -293,7 +294,7 @@ The insertion delay is the clock arrival at each flop's clock pin, taken
 midway between the early and late arrival, so the symmetric 5% derates do
 not count. The specification allows 590 ps of insertion and 80 ps of skew.
 
-.. list-table:: Clock trees of run lane-06, routed and extracted
+.. list-table:: Clock trees of run lane-07, routed and extracted
    :header-rows: 1
 
    * - clock
@@ -306,45 +307,45 @@ not count. The specification allows 590 ps of insertion and 80 ps of skew.
    * - ``eclk``
      - SS
      - 5,724
-     - 181.2
-     - 201.0
-     - 190.1
-     - 19.8
+     - 181.4
+     - 200.2
+     - 189.9
+     - 18.8
    * - ``eclk``
      - TT
      - 5,724
-     - 138.0
-     - 153.1
-     - 144.9
-     - 15.0
+     - 138.3
+     - 152.8
+     - 144.8
+     - 14.5
    * - ``eclk``
      - FF
      - 5,724
-     - 113.2
-     - 126.6
-     - 119.7
-     - 13.4
+     - 113.6
+     - 126.7
+     - 119.6
+     - 13.2
    * - ``mclk``
      - SS
      - 2,398
-     - 130.4
-     - 138.5
-     - 134.8
-     - 8.1
+     - 130.2
+     - 138.6
+     - 134.6
+     - 8.4
    * - ``mclk``
      - TT
      - 2,398
-     - 97.7
-     - 104.1
-     - 100.9
-     - 6.4
+     - 97.3
+     - 104.0
+     - 100.7
+     - 6.7
    * - ``mclk``
      - FF
      - 2,398
-     - 79.6
-     - 85.4
-     - 82.3
-     - 5.8
+     - 79.4
+     - 85.1
+     - 82.2
+     - 5.7
 
 Hold buffers and delay cells may take at most 8% of the standard-cell area.
 ``scripts/hold_area.py`` counts the buffers that hold repair names
@@ -389,9 +390,9 @@ Routed figures
 .. figure:: figures/lane_routed.png
    :width: 40%
 
-   The routed lane (run lane-06), north at the top, without the supply grid.
+   The routed lane (run lane-07), north at the top, without the supply grid.
 
-.. list-table:: Run lane-06 at sign-off
+.. list-table:: Run lane-07 at sign-off
    :header-rows: 1
 
    * - figure
@@ -401,22 +402,22 @@ Routed figures
      - +45.9 ps
      - 0
    * - hold slack, SS, TT and FF
-     - +21.5, +10.8 and +4.2 ps
+     - +29.9, +15.3 and +7.0 ps
      - 0
    * - cells, without fill and taps
-     - 32,849
+     - 33,740
      -
    * - cell area
-     - 5,517 um\ :sup:`2` (70.8% of the core)
+     - 5,579 um\ :sup:`2` (71.6% of the core)
      -
    * - hold cells
-     - 1,204 cells, 97.2 um\ :sup:`2` (1.76%)
+     - 2,095 cells, 161.2 um\ :sup:`2` (2.89%)
      - 8%
    * - SLVT share
-     - 3.33%
+     - 3.24%
      - 25%
    * - global route overflow
-     - none, 36% of the tracks
+     - none, 36.4% of the tracks
      - none
    * - router violations
      - 0
@@ -426,4 +427,4 @@ Routed figures
      - 1%
 
 Hold slack is the same in both modes, because the flow repaired the shift
-paths as well. Setup slack in shift mode is +561 ps at the slow corner.
+paths as well. Setup slack in shift mode is +565 ps at the slow corner.

@@ -36,7 +36,7 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup, then hold
-# The hold margin covers the few ps that the lane loses when it is timed flat inside the top.
+# The hold margin covers the 2 ps by which sign-off reads hold below the flow and the 4 to 6 ps that the lane loses when it is timed flat inside the top.
 repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 

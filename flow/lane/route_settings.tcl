@@ -11,7 +11,7 @@ set clock_cluster_size 24
 # Timing repair
 set cts_setup_margin 10
 set route_setup_margin 5
-set hold_margin 5
+set hold_margin 10
 set hold_buffer_percent 8
 
 # Routing
