@@ -79,6 +79,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched and the lane chains latched after the first placement"
 
+# Walk request fields fixed by the interface
+[[allow]]
+what = "constant_output"
+names = ["walk_req_data[59]", "walk_req_data[60]", "walk_req_data[61]", "walk_req_data[63]"]
+reason = "bits 61:60 are 0 by the request format, walk IDs run from 0 to 7 so bit 59 is 0, and the type is 0 or 1 so bit 63 is 0"
+
 # Resets
 [[crossing]]
 scheme = "reset"
