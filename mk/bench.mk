@@ -26,7 +26,7 @@ BENCH_EXE      := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 $(BENCH_EXE): $(BENCH_SOURCES) tb/gdma_ports.svh mk/bench.mk
 	@mkdir -p $(BENCH_DIR)/verilator
 	@echo "bench: building $(BENCH_TOP) in Verilator"
-	@verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	@verilator --binary --timing --assert -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
 	  -Wno-style -Itb --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { grep -A3 '%Error' $(BENCH_DIR)/verilator/build.log | head -40; exit 1; }
