@@ -70,7 +70,9 @@ for step in "${steps[@]}"; do
     design-top)  run_step design-top signoff_step "$log_dir/signoff-design-top" signoff/gdma.toml --only "${CI_TOP_CHECKS:?}" ;;
     design-lane) run_step design-lane signoff_step "$log_dir/signoff-design-lane" signoff/gdma_lane.toml --only lock,design ;;
     early-lane)  run_step early-lane signoff_step "$log_dir/signoff-early-lane" signoff/gdma_lane.toml --early "${CI_LANE_DEF:?}" ;;
-    early-top)   run_step early-top signoff_step "$log_dir/signoff-early-top" signoff/gdma.toml --early "${CI_TOP_NETLIST:?}" ;;
+    early-top)   run_step early-top signoff_step "$log_dir/signoff-early-top" signoff/gdma.toml --early "${CI_TOP_NETLIST:?}" \
+                   -D lane_views="${CI_LANE_VIEWS:?}" ;;
+    synth-top)   run_step synth-top make --no-print-directory synth-top TOP_LANE_VIEW_DIR="${CI_LANE_VIEWS:?}" ;;
     *)           run_step "$step" make --no-print-directory "$step" ;;
   esac
 done

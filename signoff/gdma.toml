@@ -55,12 +55,16 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# Lane views: the routed lane's, or the placed lane's where CI checks the constraints before routing
+[vars]
+lane_views = "build/lane/final_views"
+
 # Hardened lane, eight copies
 [[macro]]
 name = "gdma_lane"
-lef = "build/lane/final_views/gdma_lane.lef"
+lef = "$lane_views/gdma_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/final_views/gdma_lane_SS.lib", typical = "build/lane/final_views/gdma_lane_TT.lib", fast = "build/lane/final_views/gdma_lane_FF.lib" }
+lib = { slow = "$lane_views/gdma_lane_SS.lib", typical = "$lane_views/gdma_lane_TT.lib", fast = "$lane_views/gdma_lane_FF.lib" }
 
 # Staging buffers, two per lane
 [[macro]]
