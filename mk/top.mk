@@ -73,3 +73,18 @@ check-floorplan-top: $(TOP_BUILD)/place.odb
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/gdma.toml --early $(TOP_BUILD)/place.def --out build/signoff-early-top
 
+
+# Build the clock tree, route and write the final layout
+TOP_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+TOP_LATE_SETTINGS = flow/lane/corners.tcl flow/top/corners.tcl $(TOP_SETTINGS) flow/top/route_settings.tcl
+TOP_LATE_ENV = $(TOP_LAYOUT_ENV) SRAM_LIBS="$(TOP_SRAM_LIBS)" LANE_VIEW_DIR=$(TOP_LANE_VIEW_DIR)
+.PHONY: cts-top grt-top route-top final-top
+cts-top: $(TOP_BUILD)/cts.odb
+grt-top: $(TOP_BUILD)/grt.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.gds
+
+$(eval $(call top_stamp,$(TOP_BUILD)/cts.sha,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_LATE_SETTINGS) flow/top/cts.tcl,))
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha
+	$(TOP_LATE_ENV) $(LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || { tail -20 $(TOP_BUILD)/cts.log; exit 1; }
+	@grep -E "^cts:|^(tns|wns|worst)" $(TOP_BUILD)/cts.log | grep -v " on .*from its nearest flop"

@@ -15,3 +15,4 @@ top-08,2026-12-22,top,place,-89.9,-6398.8,23.4,,,14600,117165
 top-09,2026-12-22,top,place,-50.7,-4953.7,25.7,0,,14582,116921
 lane-06,2026-12-22,lane,signoff,45.9,0.0,4.2,0,0,5517,32849
 lane-07,2026-12-22,lane,signoff,45.9,0.0,7.0,0,0,5579,33740
+top-11,2026-12-22,top,place,47.6,0.0,24.3,,,14586,113231
