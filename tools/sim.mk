@@ -30,3 +30,16 @@ xcheck: $(POPPY_DIR)/xcheck.f
 	  grep -e '^XCHECK' -e '^ERROR' $(POPPY_DIR)/xcheck.log | head -30; \
 	  if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(POPPY_DIR)/xcheck.log; then \
 	    echo "xcheck: PASS"; else echo "xcheck: FAIL (exit $$status)"; exit 1; fi
+
+# Gate-level scan shift run
+# simulate_scan takes the output folder, the sources and extra options. The kit's cell models hold only zero
+# delays and checks in their specify blocks, so those are switched off, and a hung run is ended after
+# SCAN_SECONDS and fails.
+SCAN_SECONDS ?= 900
+define simulate_scan
+@printf '%s\n' --timescale 1ns/1ps -I $(1) $(3) $(2) > $(1)/shift.f
+@rm -f $(1)/streams.txt
+@echo "scan: simulating $(1)/shift.f in Poppy"
+@timeout $(SCAN_SECONDS) $(POPPY) sim -f $(1)/shift.f --top scan_shift_tb -nospecify --seed $(POPPY_SEED) \
+  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --cache $(1)/cache +streams=$(1)/streams.txt
+endef
