@@ -171,8 +171,8 @@ $(LANE_BUILD)/final.def: $(LANE_BUILD)/final.sha
 	@grep -E "^final:|^(tns|wns|worst)" $(LANE_BUILD)/final.log
 
 # Merge the cells' layouts into the routed DEF
-$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/lane/gds.py
-	DEF_FILE=$< GDS_FILE=$@ $(GDS_MERGE) flow/lane/gds.py > $(LANE_BUILD)/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/gds.log; exit 1; }
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/gds.py
+	DEF_FILE=$< GDS_FILE=$@ $(GDS_MERGE) flow/gds.py > $(LANE_BUILD)/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/gds.log; exit 1; }
 	@grep -E "^gds:" $(LANE_BUILD)/gds.log
 
 # Measure the trees and cell shares on the routed lane

@@ -78,12 +78,21 @@ set_output_delay {*}$eclk_arrival -max 500 $tile_outputs
 set_output_delay {*}$eclk_arrival -min 0 $tile_outputs
 
 # Time the memory ports
-set memory_inputs [get_ports -filter "direction == input" mem*]
-set memory_outputs [get_ports -filter "direction == output" mem*]
-set_input_delay {*}$mclk_arrival -max 400 $memory_inputs
-set_input_delay {*}$mclk_arrival -min 0 $memory_inputs
-set_output_delay {*}$mclk_arrival -max 400 $memory_outputs
-set_output_delay {*}$mclk_arrival -min 0 $memory_outputs
+# Each memory port runs straight into its lane, and the top has no mclk register of its own, so the budget
+# helper would count these delays from the mclk pin, about 290 ps ahead of the lane's registers. Once the tree
+# is built they count instead from the lane's own mclk pin, the point of the tree nearest to those registers.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set lane_arrival $mclk_arrival
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set lane_arrival [list -clock mclk -reference_pin [get_pins u_lane$lane/mclk]]
+  }
+  set memory_inputs [get_ports -filter "direction == input" mem${lane}_*]
+  set memory_outputs [get_ports -filter "direction == output" mem${lane}_*]
+  set_input_delay {*}$lane_arrival -max 400 $memory_inputs
+  set_input_delay {*}$lane_arrival -min 0 $memory_inputs
+  set_output_delay {*}$lane_arrival -max 400 $memory_outputs
+  set_output_delay {*}$lane_arrival -min 0 $memory_outputs
+}
 
 # Time the walk port
 # The IOMMU times the port from the walk_clk pin. walk_clk clocks no register here, so its mean arrival is
@@ -116,14 +125,23 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 lappend scan_ports 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
+
+# Once the tree is built, a lane chain's output counts from its lockup latch, which launches it. mclk has no
+# register of its own in the top, so the budget helper would otherwise count that output from the mclk pin,
+# 320 ps ahead of the latch.
 foreach {bit clock edge} $scan_ports {
   set arrival [set ${clock}_arrival]
+  set launch $arrival
+  set latch [get_cells -quiet "lockup_lane[expr {$bit / 4}]_chain[expr {$bit % 4}]"]
+  if {$bit < 32 && [info exists ::clock_tree_built] && $::clock_tree_built && [llength $latch]} {
+    set launch [list -clock $clock -reference_pin [get_pins -of_objects $latch -filter "name == CLK"]]
+  }
   set scan_inputs [get_ports "scan_in\[$bit\]"]
   set scan_outputs [get_ports "scan_out\[$bit\]"]
   set_input_delay {*}$arrival -max 100 $scan_inputs
   set_input_delay {*}$arrival -min 0 $scan_inputs
-  set_output_delay {*}$arrival {*}$edge -max 100 $scan_outputs
-  set_output_delay {*}$arrival {*}$edge -min 0 $scan_outputs
+  set_output_delay {*}$launch {*}$edge -max 100 $scan_outputs
+  set_output_delay {*}$launch {*}$edge -min 0 $scan_outputs
 }
 
 # Bound the resets

@@ -90,12 +90,19 @@ set_input_delay {*}$eclk_arrival -min 0 [get_ports tile_tready]
 set_output_delay {*}$eclk_arrival -max 500 $tile_outputs
 set_output_delay {*}$eclk_arrival -min 0 $tile_outputs
 
-set memory_inputs [get_ports -filter "direction == input" mem*]
-set memory_outputs [get_ports -filter "direction == output" mem*]
-set_input_delay {*}$mclk_arrival -max 400 $memory_inputs
-set_input_delay {*}$mclk_arrival -min 0 $memory_inputs
-set_output_delay {*}$mclk_arrival -max 400 $memory_outputs
-set_output_delay {*}$mclk_arrival -min 0 $memory_outputs
+# As in functional mode, they count from each lane's mclk pin once the tree is built.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set lane_arrival $mclk_arrival
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set lane_arrival [list -clock mclk -reference_pin [get_pins u_lane$lane/mclk]]
+  }
+  set memory_inputs [get_ports -filter "direction == input" mem${lane}_*]
+  set memory_outputs [get_ports -filter "direction == output" mem${lane}_*]
+  set_input_delay {*}$lane_arrival -max 400 $memory_inputs
+  set_input_delay {*}$lane_arrival -min 0 $memory_inputs
+  set_output_delay {*}$lane_arrival -max 400 $memory_outputs
+  set_output_delay {*}$lane_arrival -min 0 $memory_outputs
+}
 
 set walk_inputs [get_ports -filter "direction == input" walk_*]
 set walk_outputs [get_ports {walk_req_valid walk_req_data[*] walk_rsp_ready}]

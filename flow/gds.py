@@ -1,4 +1,4 @@
-# Lane GDS merge
+# GDS merge
 
 import glob
 import os
@@ -10,6 +10,8 @@ platform = os.environ["PLATFORM_DIR"]
 def_file = os.environ["DEF_FILE"]
 gds_file = os.environ["GDS_FILE"]
 top_cell = os.environ.get("TOP_CELL", "gdma_lane")
+macro_lefs = os.environ.get("MACRO_LEFS", "").split()
+macro_layouts = os.environ.get("MACRO_GDS", "").split()
 
 # Take the reader settings and layer map from the platform's technology
 technology = db.Technology()
@@ -22,7 +24,9 @@ config = options.lefdef_config
 # vias would then be lost with only a warning.
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+lef_files += macro_lefs
 cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+cell_layouts += macro_layouts
 for path in lef_files + cell_layouts:
     if not os.path.isfile(path):
         sys.exit(f"gds: missing {path}")
@@ -40,8 +44,10 @@ if top is None:
 print(f"gds: read {def_file}, {top.child_instances()} instances")
 
 # Check that every placed cell has drawn geometry
+# The kit's SRAMs are abstracts without a layout, so they stay empty cells of their own name.
 empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
-                if layout.cell(instance.cell_index).bbox().empty()})
+                if layout.cell(instance.cell_index).bbox().empty()
+                and not layout.cell(instance.cell_index).name.startswith("fakeram")})
 if empty:
     sys.exit(f"gds: {len(empty)} cells without layout, such as {', '.join(empty[:5])}")
 

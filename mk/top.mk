@@ -88,3 +88,25 @@ $(eval $(call top_stamp,$(TOP_BUILD)/cts.sha,$(TOP_BUILD)/place.odb $(TOP_SDC) $
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha
 	$(TOP_LATE_ENV) $(LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || { tail -20 $(TOP_BUILD)/cts.log; exit 1; }
 	@grep -E "^cts:|^(tns|wns|worst)" $(TOP_BUILD)/cts.log | grep -v " on .*from its nearest flop"
+
+$(eval $(call top_stamp,$(TOP_BUILD)/grt.sha,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_LATE_SETTINGS) flow/top/global_route.tcl,))
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.sha
+	$(TOP_LATE_ENV) $(LAYOUT) flow/top/global_route.tcl > $(TOP_BUILD)/grt.log 2>&1 || { tail -20 $(TOP_BUILD)/grt.log; exit 1; }
+	@grep -E "^grt:|^(tns|wns|worst)|GRT-9038|^Total " $(TOP_BUILD)/grt.log
+
+$(eval $(call top_stamp,$(TOP_BUILD)/route.sha,$(TOP_BUILD)/grt.odb $(TOP_SDC) $(TOP_LATE_SETTINGS) flow/top/route.tcl,))
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
+	$(TOP_LATE_ENV) $(LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
+	@grep -E "^route:|Number of violations|DPL-0001" $(TOP_BUILD)/route.log | tail -5
+
+TOP_ROUTED = route
+$(eval $(call top_stamp,$(TOP_BUILD)/final.sha,$(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC) $(TOP_LATE_SETTINGS) flow/top/final.tcl,$(TOP_ROUTED)))
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sha
+	ROUTED_STAGE=$(TOP_ROUTED) $(TOP_LATE_ENV) $(LAYOUT) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { tail -20 $(TOP_BUILD)/final.log; exit 1; }
+	@grep -E "^final:|^(tns|wns|worst)" $(TOP_BUILD)/final.log
+
+# Merge the cells' and the lane's layouts into the routed DEF
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def build/lane/final.gds flow/gds.py
+	TOP_CELL=gdma DEF_FILE=$< GDS_FILE=$@ MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_GDS=build/lane/final.gds \
+	  $(GDS_MERGE) flow/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	@grep -E "^gds:" $(TOP_BUILD)/gds.log

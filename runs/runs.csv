@@ -15,4 +15,8 @@ top-08,2026-12-22,top,place,-89.9,-6398.8,23.4,,,14600,117165
 top-09,2026-12-22,top,place,-50.7,-4953.7,25.7,0,,14582,116921
 lane-06,2026-12-22,lane,signoff,45.9,0.0,4.2,0,0,5517,32849
 lane-07,2026-12-22,lane,signoff,45.9,0.0,7.0,0,0,5579,33740
+top-10,2026-12-22,top,place,46.3,0.0,22.7,,,14608,113479
 top-11,2026-12-22,top,place,47.6,0.0,24.3,,,14586,113231
+top-12,2026-12-22,top,cts,-86.8,-1994.3,9.9,,,,
+top-12,2026-12-22,top,global route,-14.4,-50.8,10.0,1300,,,
+top-12,2026-12-22,top,final,0.0,0.0,-3.4,0,0,16997,116184

@@ -21,109 +21,94 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off the tree
-# The tree builder would put the SRAMs on the lanes' macro tree and clock them about 150 ps before the top's
-# flops. They are hung on the register tree once it is built.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clocks [list $inst [$pin getNet]]
-  $pin disconnect
-}
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
-
 # Build the trees
+# The SRAM clock pins stay on the register tree, where the builder clocks them with the flops around them.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -sink_clustering_size $clock_cluster_size
 
-# Find the leaf nets below a clock net
-# A leaf net drives flop clock pins. The walk follows buffers only, so it never passes the hclk divider's gate.
-proc leaf_nets {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set flops 0
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal] && [[$term getMTerm] getSigType] ne "CLOCK"} continue
-      set master [[$term getInst] getMaster]
-      if {[string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]]} {
-        incr flops
-      } elseif {[string match {BUF*} [$master getName]] && [$term isInputSignal]} {
-        foreach output [[$term getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
-      }
-    }
-    if {$flops} { lappend leaves $net }
-  }
-  return $leaves
-}
-
-# Hang each SRAM on the register tree
-# An SRAM clock pin loads 25 fF, so each gets a buffer of its own, fed from the net above the leaf buffer
-# nearest to it. The SRAM is then clocked with the flops of that leaf.
+# Find the hclk divider and the cells between it and the gate
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set index 0
-foreach entry $sram_clocks {
-  lassign $entry inst root
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach net [leaf_nets $root] {
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      lassign [$term getAvgXY] found sx sy
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+set divider [$block findInst $hclk_divider]
+set gate [$block findInst $hclk_gate]
+if {$divider eq "NULL" || $gate eq "NULL"} { error "cts: no divider $hclk_divider or gate $hclk_gate" }
+set divided [[$divider findITerm QN] getNet]
+set chain {}
+set net $divided
+while {1} {
+  set next ""
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[$term isInputSignal] && ([string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]])} {
+      set next [$term getInst]
     }
   }
-  if {$best eq ""} { error "cts: no leaf net below [$root getName] for [$inst getName]" }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$index]
-  set net [odb::dbNet_create $block sram_clknet_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s fed from %s beside %s, %.1f um from its nearest flop" [$inst getName] [$parent getName] \
-    [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
-  incr index
+  if {$next eq ""} break
+  lappend chain $next
+  set net [[$next findITerm Y] getNet]
+}
+
+# Give the divider's other loads a buffer of their own
+# The divider's output also feeds its scan successor, which can lie far away, and that wire slowed hclk by
+# about 100 ps. The clock path keeps a short wire to the gate.
+set fanout [odb::dbInst_create $block [[ord::get_db] findMaster $hclk_fanout_buffer] hclk_divider_fanout]
+set fanout_net [odb::dbNet_create $block hclk_divider_fanout_net]
+[$fanout findITerm A] connect $divided
+[$fanout findITerm Y] connect $fanout_net
+foreach term [$divided getITerms] {
+  set inst [$term getInst]
+  if {![$term isInputSignal] || $inst eq $fanout || $inst eq [lindex $chain 0] || $inst eq $divider} continue
+  $term disconnect
+  $term connect $fanout_net
+}
+$divider swapMaster [[ord::get_db] findMaster $hclk_divider_master]
+
+# Move the divider beside the gate
+# The tree builder places the gate at the hclk flops, and the divider and its chain go next to it.
+lassign [$gate getLocation] x y
+foreach inst [concat [list $fanout $divider] $chain] {
+  set x [expr {$x - [[$inst getMaster] getWidth]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
-report_clock_latency -digits 1
 
-# Even out the leaves
-repair_clock_tree -no_timing
-estimate_parasitics -placement
-
-# Clock the hclk divider from the root of eclk
-# hclk leaves the divider through its clock-to-output, an inverter and the AO22 gate, about 200 ps more than
-# the gate's own eclk input. Fed from the root buffer, the divider brings the hclk flops level with eclk.
-set divider [$block findInst $hclk_divider]
-if {$divider eq "NULL"} { error "cts: no divider $hclk_divider" }
-set root_net ""
-foreach term [[[$block findBTerm eclk] getNet] getITerms] {
-  if {[string match {BUF*} [[[$term getInst] getMaster] getName]]} {
-    set root_net [[[$term getInst] findITerm Y] getNet]
+# Clock the divider from an early net of eclk near the gate
+# hclk reaches its flops through the divider's clock-to-output, the gate and the hclk tree. The divider takes
+# the eclk net nearby whose arrival puts the hclk flops nearest the mean of the eclk flops.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set eclk_mean [mean_arrival eclk]
+set divider_clock [$divider findITerm CLK]
+set hclk_behind [expr {[mean_arrival hclk] - [get_property [get_pins [$divider getName]/CLK] arrival_max_rise]}]
+set target [expr {$eclk_mean - $hclk_behind}]
+lassign [$gate getLocation] gx gy
+set best ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match {clkbuf*_eclk} [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] bx by
+  if {abs($bx - $gx) + abs($by - $gy) > $hclk_divider_reach * $dbu} continue
+  set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+  if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+    set best $net
+    set best_arrival $arrival
   }
 }
-if {$root_net eq ""} { error "cts: no root buffer on eclk" }
-set divider_clock [$divider findITerm CLK]
+if {$best eq ""} { error "cts: no eclk net within $hclk_divider_reach um of $hclk_gate" }
 set old_net [$divider_clock getNet]
 $divider_clock disconnect
-$divider_clock connect $root_net
-puts "cts: $hclk_divider moved from [$old_net getName] to [$root_net getName]"
+$divider_clock connect $best
+puts [format "cts: %s moved from %s to %s, eclk flops at %.1f ps, hclk %.1f ps behind the divider, net at %.1f ps" \
+  $hclk_divider [$old_net getName] [$best getName] $eclk_mean $hclk_behind $best_arrival]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1

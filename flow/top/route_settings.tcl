@@ -8,21 +8,23 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 50
 set clock_max_sink_slew 75
 set clock_cluster_size 24
-set sram_masters {fakeram_256x128 fakeram7_128x64}
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set hclk_divider {u_hclk_divider.divided$_DFF_P_}
+set hclk_gate u_hclk_divider.u_hclk_gate
+set hclk_divider_master SDFHx4_ASAP7_75t_R
+set hclk_fanout_buffer BUFx2_ASAP7_75t_R
+set hclk_divider_reach 60
 
 # Timing repair
 set cts_setup_margin 10
 set route_setup_margin 5
 set hold_margin 10
-set hold_buffer_percent 6
+# Hold repair may add up to 15% of the cells. About 8,600 endpoints miss hold after the tree, mostly scan
+# shift paths from flop to flop in the top and the memory-port inputs, which need 65 to 75 ps before each
+# lane's own tree; at about 0.05 um2 a delay cell that stays well under the 10% area cap.
+set hold_buffer_percent 15
 
 # Hold cells
-# The delay cells are barred with the other xp cells, and are freed for hold repair alone. Each memory-port
-# input needs about 200 ps of hold at the slow corner, because the helper that places the port budgets sees no
-# register of mclk in the top and counts them from the ideal clock, while the lanes clock their inputs about
-# 290 ps after the mclk pin.
+# The delay cells are barred with the other xp cells, and are freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
