@@ -99,7 +99,12 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	$(TOP_LATE_ENV) $(LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
 	@grep -E "^route:|Number of violations|DPL-0001" $(TOP_BUILD)/route.log | tail -5
 
-TOP_ROUTED = route
+$(eval $(call top_stamp,$(TOP_BUILD)/eco.sha,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_LATE_SETTINGS) flow/top/eco.tcl tools/routed_repair.tcl,))
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha
+	$(TOP_LATE_ENV) $(LAYOUT) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
+	@grep -E "^eco:|Number of violations" $(TOP_BUILD)/eco.log | tail -3
+
+TOP_ROUTED = eco
 $(eval $(call top_stamp,$(TOP_BUILD)/final.sha,$(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC) $(TOP_LATE_SETTINGS) flow/top/final.tcl,$(TOP_ROUTED)))
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sha
 	ROUTED_STAGE=$(TOP_ROUTED) $(TOP_LATE_ENV) $(LAYOUT) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { tail -20 $(TOP_BUILD)/final.log; exit 1; }

@@ -23,6 +23,10 @@ set hold_margin 10
 # lane's own tree; at about 0.05 um2 a delay cell that stays well under the 10% area cap.
 set hold_buffer_percent 15
 
+# Repair on the routed layout
+set routed_repair_rounds 3
+set routed_hold_margin 5
+
 # Hold cells
 # The delay cells are barred with the other xp cells, and are freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
