@@ -45,9 +45,8 @@ print(f"gds: read {def_file}, {top.child_instances()} instances")
 
 # Check that every placed cell has drawn geometry
 # The kit's SRAMs are abstracts without a layout, so they stay empty cells of their own name.
-empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
-                if layout.cell(instance.cell_index).bbox().empty()
-                and not layout.cell(instance.cell_index).name.startswith("fakeram")})
+empty = sorted(layout.cell(index).name for index in top.each_child_cell()
+               if layout.cell(index).bbox().empty() and not layout.cell(index).name.startswith("fakeram"))
 if empty:
     sys.exit(f"gds: {len(empty)} cells without layout, such as {', '.join(empty[:5])}")
 

@@ -35,6 +35,19 @@ def read_sizes(platform):
     return sizes
 
 
+def read_macros(paths):
+    macros = set()
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"{path}: missing")
+        with open(path) as handle:
+            found = {line.split()[1] for line in handle if line.startswith("MACRO ")}
+        if not found:
+            raise CheckError(f"{path}: no MACRO")
+        macros |= found
+    return macros
+
+
 def read_components(path):
     if not os.path.isfile(path):
         raise CheckError(f"{path}: missing")
@@ -62,17 +75,22 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--hold-limit", type=float, default=8.0, help="percent of standard-cell area")
     parser.add_argument("--slvt-limit", type=float, default=25.0, help="percent of cells")
+    parser.add_argument("--macro-lef", nargs="*", default=[], help="abstracts of macros, left out of the cell area")
     args = parser.parse_args()
 
     try:
         print(f"hold_area: reading {args.def_file}")
         sizes = read_sizes(args.platform)
+        macros = read_macros(args.macro_lef)
         components = read_components(args.def_file)
 
         # Sum the areas
         cell_area = hold_area = 0.0
-        cells = hold_cells = slvt_cells = 0
+        cells = hold_cells = slvt_cells = macro_cells = 0
         for name, master in components:
+            if master in macros:
+                macro_cells += 1
+                continue
             if master not in sizes:
                 raise CheckError(f"no abstract for {master} of {name}")
             if PHYSICAL.match(master):
@@ -87,6 +105,8 @@ def main():
                 hold_area += area
         if cells == 0:
             raise CheckError("no standard cells")
+        if macro_cells:
+            print(f"hold_area: {macro_cells} macros left out of the standard-cell area")
     except CheckError as error:
         print(f"hold_area: FAIL: {error}")
         return 1

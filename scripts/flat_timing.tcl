@@ -1,0 +1,317 @@
+# Flat timing of the top and its lanes
+
+source flow/top/settings.tcl
+source flow/top/route_settings.tcl
+source flow/lane/settings.tcl
+set mode $::env(MODE)
+set out $::env(FLAT_DIR)
+file mkdir $out
+set failed {}
+set started [clock seconds]
+
+# Stop where nothing can be timed
+proc stop {text} {
+  puts "flat: FAIL: $text"
+  exit 1
+}
+
+# Note a failed check and go on
+proc verdict {ok text} {
+  puts "flat: [expr {$ok ? "pass" : "FAIL"}]: $text"
+  if {!$ok} { lappend ::failed $text }
+}
+
+proc show {lines} {
+  foreach line [lrange $lines 0 19] { puts "  $line" }
+  if {[llength $lines] > 20} { puts "  ... [expr {[llength $lines] - 20}] more" }
+}
+
+proc progress {text} {
+  puts "flat: $text ([expr {[clock seconds] - $::started}] s)"
+}
+
+# Check the inputs
+foreach name {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF SDC_FILE FLAT_SDC} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    stop "no file in $name ([expr {[info exists ::env($name)] ? $::env($name) : "unset"}])"
+  }
+}
+foreach file [concat $::env(SRAM_LEFS) $::env(SRAM_LIBS)] {
+  if {![file isfile $file]} { stop "no file $file" }
+}
+if {![llength $::env(SRAM_LIBS)]} { stop "no SRAM views in SRAM_LIBS" }
+
+# Read the cells at this corner and the SRAMs' typical views
+source flow/platform.tcl
+puts "flat: $mode mode at $corner"
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+set sram_masters {}
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty $lib
+  lappend sram_masters [file rootname [file tail $lib]]
+}
+
+# Link the top over the lane netlist
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+if {[catch {link_design -hier $design_top} error]} { stop "link of $design_top: $error" }
+set lanes [get_cells -quiet -filter "is_hierarchical == true && ref_name =~ ${lane_top}*" *]
+if {![llength $lanes]} { stop "no instance of $lane_top linked in $design_top" }
+puts "flat: linked $design_top with [llength $lanes] copies of $lane_top"
+
+# Find cells without a timing view
+# Fill and tap cells carry no logic and have none.
+set refs {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+  dict incr refs [get_property $cell ref_name]
+}
+set unviewed {}
+dict for {ref count} $refs {
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $ref]} continue
+  if {![llength [get_lib_cells -quiet */$ref]]} { lappend unviewed "$ref ($count cells)" }
+}
+show $unviewed
+verdict [expr {[llength $unviewed] == 0}] "[dict size $refs] masters, [llength $unviewed] without a timing view"
+progress "linked"
+
+# Read the wires of the top and of every lane copy
+read_spef $::env(TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+}
+progress "parasitics read"
+
+# Check that every driven net is annotated
+# An output that drives no net, such as an unused carry, has nothing to annotate and is only listed.
+tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+set section ""
+set missing {}
+set partial {}
+set dangling {}
+set counts {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section missing
+    dict set counts missing $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    dict set counts partial $count
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend $section $name
+  } elseif {[string trim $line] ne ""} {
+    stop "unread line in the annotation report: $line"
+  }
+}
+if {[dict size $counts] != 2} { stop "annotation report without both counts" }
+if {[dict get $counts missing] != [llength $missing] || [dict get $counts partial] != [llength $partial]} {
+  stop "annotation report counts [dict values $counts] and lists [llength $missing] [llength $partial]"
+}
+set driven {}
+foreach name $missing {
+  set object [expr {[string first / $name] < 0 ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
+  set net [expr {[llength $object] ? [get_nets -quiet -of_objects $object] : {}}]
+  if {[llength $object] && (![llength $net] ||
+      [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1)} {
+    lappend dangling $name
+  } else {
+    lappend driven $name
+  }
+}
+set missing $driven
+if {[llength $dangling]} {
+  puts "flat: [llength $dangling] drivers without a load left out: [join [lrange $dangling 0 5]]"
+}
+show $missing
+verdict [expr {[llength $missing] == 0}] "[llength $missing] driven nets without parasitics"
+show $partial
+verdict [expr {[llength $partial] == 0}] "[llength $partial] nets with parasitics in part"
+
+# Move reference pins off the lane boundary
+# The flat design has no cell pin at a lane port to time from, so a -reference_pin on a lane port is taken at
+# the one cell input that the port drives inside the lane, the root buffer of its clock tree.
+proc leaf_reference {arguments} {
+  set at [lsearch -exact $arguments -reference_pin]
+  if {$at < 0} { return $arguments }
+  set pin [lindex $arguments $at+1 0]
+  if {![get_property $pin is_hierarchical]} { return $arguments }
+  set inside [get_nets -quiet [get_full_name $pin]]
+  set loads [expr {[llength $inside] ? [get_pins -quiet -of_objects $inside -filter "direction == input"] : {}}]
+  if {[llength $loads] != 1} { stop "[get_full_name $pin] drives [llength $loads] cell inputs, not one" }
+  lset arguments $at+1 $loads
+  return $arguments
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command flat_$command
+  proc $command {args} "flat_$command {*}\[leaf_reference \$args\]"
+}
+
+# Read the constraints against the built trees, then the lanes' crossings
+# A pattern that matches nothing is only a warning to the timer, so any message fails the check.
+set ::clock_tree_built 1
+foreach sdc [list $::env(SDC_FILE) $::env(FLAT_SDC)] {
+  if {[catch {tee -variable sdc_messages -quiet [list read_sdc $sdc]} error]} { stop "$sdc stops with $error" }
+  set messages [lsearch -all -inline -regexp [split $sdc_messages \n] {\S}]
+  show $messages
+  verdict [expr {[llength $messages] == 0}] "$sdc read with [llength $messages] warnings or errors"
+}
+set_propagated_clock [all_clocks]
+progress "constraints read"
+
+# Find endpoints with no timing check
+# The timer lists a register input whose only start is an unclocked port, even where a set_max_delay bounds it,
+# so such an endpoint counts only if it has no setup slack either. A port that carries a clock out is no endpoint.
+tee -variable setup_report -quiet {check_setup -verbose -unconstrained_endpoints}
+set listed {}
+set heading 0
+foreach line [split $setup_report \n] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    set heading 1
+  } elseif {$heading && [regexp {^  (\S+)$} $line -> name]} {
+    lappend listed $name
+  } elseif {[string trim $line] ne ""} {
+    stop "unread line from check_setup: $line"
+  }
+}
+if {$heading && $count != [llength $listed]} { stop "check_setup counts $count unconstrained endpoints and lists [llength $listed]" }
+set clock_sources {}
+foreach clock [all_clocks] {
+  lappend clock_sources {*}[lmap object [get_property $clock sources] { get_full_name $object }]
+}
+set unconstrained {}
+set bounded {}
+foreach name $listed {
+  if {$name in $clock_sources} continue
+  set object [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]
+  set slack [get_property $object slack_max]
+  if {[string is double -strict $slack] && abs($slack) < 1e20} {
+    lappend bounded $name
+  } else {
+    lappend unconstrained $name
+  }
+}
+if {[llength $bounded]} { puts "flat: [llength $bounded] endpoints timed by set_max_delay alone" }
+show $unconstrained
+verdict [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] unconstrained endpoints"
+progress "endpoints checked"
+
+# Report the worst paths
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/hold.rpt
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+foreach {check slack} [list setup $setup hold $hold] {
+  if {![string is double -strict $slack] || abs($slack) >= 1e20} { stop "no $check path timed" }
+  verdict [expr {$slack >= 0}] [format "worst %s slack %+.1f ps, see %s" $check $slack $out/$check.rpt]
+}
+progress "paths reported"
+
+# Split the worst slack by lane
+# Hold inside a lane is compared with the lane alone, so each copy and the top get their own line.
+set lane_names [lmap lane $lanes { get_full_name $lane }]
+set regions {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set name [get_full_name $pin]
+  set region [expr {[regexp {^([^/]+)/} $name -> instance] && $instance in $lane_names ? $instance : "top"}]
+  foreach {check property} {setup slack_max hold slack_min} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || abs($slack) >= 1e20} continue
+    if {![dict exists $regions $region $check] || $slack < [dict get $regions $region $check]} {
+      dict set regions $region $check $slack
+    }
+  }
+}
+set channel [open $out/regions.rpt w]
+puts $channel [format "%-6s %-6s %-8s %10s %10s" mode corner region setup_ps hold_ps]
+foreach region [lsort [dict keys $regions]] {
+  set line [format "%-6s %-6s %-8s %+10.1f %+10.1f" $mode $corner $region \
+    [dict get $regions $region setup] [dict get $regions $region hold]]
+  puts $channel $line
+  puts "flat: register $line"
+}
+close $channel
+progress "slack split by lane"
+
+# Measure the trees from the block pins
+# Each sink's arrival is taken midway between early and late, which is the delay without on-chip variation
+# because the derates are symmetric. Clock gates and the hclk divider drive clocks and are no sinks.
+set insertion_limits {eclk 590.0 mclk 590.0 hclk 700.0}
+set lane_skew_limit 80.0
+set block_skew_limit 100.0
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_full_name [$pin instance]] eq $hclk_divider} continue
+  set drives_clock 0
+  foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+    if {[llength [get_property $output clocks]]} { set drives_clock 1 }
+  }
+  if {!$drives_clock} { lappend sinks $pin }
+}
+set sram_sinks 0
+foreach sram [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+  if {[get_property $sram ref_name] ni $sram_masters} continue
+  set clock_pin [get_pins -quiet -of_objects $sram -filter "direction == input && is_clock == true"]
+  if {[llength $clock_pin] != 1} { stop "[get_full_name $sram] has [llength $clock_pin] clock pins" }
+  lappend sinks $clock_pin
+  incr sram_sinks
+}
+puts "flat: [llength $sinks] clock sinks, $sram_sinks of them SRAMs"
+set arrivals {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set found 0
+  foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text] {
+    set rise [expr {[lindex [[get_clocks $clock] waveform] 0] * 1e12}]
+    set region [expr {[regexp {^([^/]+)/} $name -> instance] && $instance in $lane_names ? $instance : "top"}]
+    dict lappend arrivals $clock [list [expr {($early + $late) / 2.0 - $rise}] $region $name]
+    incr found
+  }
+  if {!$found} { stop "no clock arrival read at $name" }
+}
+set channel [open $out/clock.rpt w]
+puts $channel [format "%-6s %-6s %-8s %-8s %7s %9s %9s %9s %9s  %s" mode corner clock region sinks min_ps max_ps mean_ps skew_ps verdict]
+foreach clock [lsort [dict keys $arrivals]] {
+  set entries [lsort -real -index 0 [dict get $arrivals $clock]]
+  set groups [dict create all $entries]
+  foreach entry $entries { dict lappend groups [lindex $entry 1] $entry }
+  foreach region [concat all [lsort [dict keys [dict remove $groups all]]]] {
+    set group [dict get $groups $region]
+    set times [lmap entry $group { lindex $entry 0 }]
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set skew [expr {$most - $least}]
+    set limits {}
+    if {$region eq "all" && [dict exists $insertion_limits $clock]} {
+      lappend limits [expr {$most <= [dict get $insertion_limits $clock]}]
+      lappend limits [expr {$skew <= $block_skew_limit}]
+    } elseif {$region in $lane_names && [dict exists $insertion_limits $clock]} {
+      lappend limits [expr {$skew <= $lane_skew_limit}]
+    }
+    set state [expr {![llength $limits] ? "-" : (0 in $limits ? "FAIL" : "pass")}]
+    set line [format "%-6s %-6s %-8s %-8s %7d %9.1f %9.1f %9.1f %9.1f  %s" $mode $corner $clock $region [llength $times] \
+      $least $most $mean $skew $state]
+    puts $channel $line
+    if {$region eq "all" || $state eq "FAIL"} {
+      puts "flat: clock $line"
+      puts "flat:   earliest [lindex $group 0 2], latest [lindex $group end 2]"
+    }
+    if {$state eq "FAIL"} { lappend failed "$clock $region over its limits" }
+  }
+}
+close $channel
+foreach clock [dict keys $insertion_limits] {
+  if {![dict exists $arrivals $clock]} { verdict 0 "no sinks of $clock" }
+}
+puts "flat: insertion limits [join $insertion_limits], skew $lane_skew_limit ps in a lane, $block_skew_limit ps across the block"
+progress "trees measured, see $out/clock.rpt"
+
+# Judge the run
+puts [format "flat: %s %s setup %+.1f ps hold %+.1f ps" $mode $corner $setup $hold]
+if {[llength $failed]} {
+  puts "flat: FAIL: [llength $failed] checks failed at $mode $corner"
+  exit 1
+}
+puts "flat: pass at $mode $corner"
