@@ -6,12 +6,20 @@ import sys
 
 import klayout.db as db
 
+
+# Stop with a message and a failing exit code
+# The layout viewer ends with code 0 on sys.exit with a message, so the code is given as a number.
+def fail(message):
+    print(f"gds: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
 platform = os.environ["PLATFORM_DIR"]
 def_file = os.environ["DEF_FILE"]
 gds_file = os.environ["GDS_FILE"]
 top_cell = os.environ.get("TOP_CELL", "gdma_lane")
-macro_lefs = os.environ.get("MACRO_LEFS", "").split()
-macro_layouts = os.environ.get("MACRO_GDS", "").split()
+macro_lefs = [os.path.abspath(path) for path in os.environ.get("MACRO_LEFS", "").split()]
+macro_layouts = [os.path.abspath(path) for path in os.environ.get("MACRO_GDS", "").split()]
 
 # Take the reader settings and layer map from the platform's technology
 technology = db.Technology()
@@ -29,7 +37,7 @@ cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_
 cell_layouts += macro_layouts
 for path in lef_files + cell_layouts:
     if not os.path.isfile(path):
-        sys.exit(f"gds: missing {path}")
+        fail(f"missing {path}")
 config.lef_files = lef_files
 config.read_lef_with_def = False
 config.macro_layout_files = cell_layouts
@@ -40,7 +48,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_cell)
 if top is None:
-    sys.exit(f"gds: no cell {top_cell} in {def_file}")
+    fail(f"no cell {top_cell} in {def_file}")
 print(f"gds: read {def_file}, {top.child_instances()} instances")
 
 # Check that every placed cell has drawn geometry
@@ -48,7 +56,7 @@ print(f"gds: read {def_file}, {top.child_instances()} instances")
 empty = sorted(layout.cell(index).name for index in top.each_child_cell()
                if layout.cell(index).bbox().empty() and not layout.cell(index).name.startswith("fakeram"))
 if empty:
-    sys.exit(f"gds: {len(empty)} cells without layout, such as {', '.join(empty[:5])}")
+    fail(f"{len(empty)} cells without layout, such as {', '.join(empty[:5])}")
 
 # Write the merged layout, cells kept as instances
 layout.write(gds_file)
