@@ -126,15 +126,18 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 lappend scan_ports 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
 
-# Once the tree is built, a lane chain's output counts from its lockup latch, which launches it. mclk has no
-# register of its own in the top, so the budget helper would otherwise count that output from the mclk pin,
-# 320 ps ahead of the latch.
+# Once the tree is built, a lane chain's output counts from its lockup latch, which launches it, and an mclk
+# chain's input from its lane's mclk pin, as the memory ports do. mclk has no register of its own in the top,
+# so the budget helper would otherwise count these from the mclk pin, about 300 ps ahead of the lanes' flops.
 foreach {bit clock edge} $scan_ports {
   set arrival [set ${clock}_arrival]
   set launch $arrival
   set latch [get_cells -quiet "lockup_lane[expr {$bit / 4}]_chain[expr {$bit % 4}]"]
   if {$bit < 32 && [info exists ::clock_tree_built] && $::clock_tree_built && [llength $latch]} {
     set launch [list -clock $clock -reference_pin [get_pins -of_objects $latch -filter "name == CLK"]]
+    if {$clock eq "mclk"} {
+      set arrival [list -clock mclk -reference_pin [get_pins "u_lane[expr {$bit / 4}]/mclk"]]
+    }
   }
   set scan_inputs [get_ports "scan_in\[$bit\]"]
   set scan_outputs [get_ports "scan_out\[$bit\]"]

@@ -66,14 +66,25 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 lappend scan_ports 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
+
+# As in functional mode, lane chains count from their lockup latches and mclk chain inputs from the lane's
+# mclk pin once the tree is built.
 foreach {bit clock edge} $scan_ports {
   set arrival [set ${clock}_arrival]
+  set launch $arrival
+  set latch [get_cells -quiet "lockup_lane[expr {$bit / 4}]_chain[expr {$bit % 4}]"]
+  if {$bit < 32 && [info exists ::clock_tree_built] && $::clock_tree_built && [llength $latch]} {
+    set launch [list -clock $clock -reference_pin [get_pins -of_objects $latch -filter "name == CLK"]]
+    if {$clock eq "mclk"} {
+      set arrival [list -clock mclk -reference_pin [get_pins "u_lane[expr {$bit / 4}]/mclk"]]
+    }
+  }
   set scan_inputs [get_ports "scan_in\[$bit\]"]
   set scan_outputs [get_ports "scan_out\[$bit\]"]
   set_input_delay {*}$arrival -max 4000 $scan_inputs
   set_input_delay {*}$arrival -min 0 $scan_inputs
-  set_output_delay {*}$arrival {*}$edge -max 4000 $scan_outputs
-  set_output_delay {*}$arrival {*}$edge -min 0 $scan_outputs
+  set_output_delay {*}$launch {*}$edge -max 4000 $scan_outputs
+  set_output_delay {*}$launch {*}$edge -min 0 $scan_outputs
 }
 
 # Time the functional ports
