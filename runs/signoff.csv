@@ -10,7 +10,7 @@ gdma_lane,exceptions,16
 gdma_lane,hold_slack_ns,0.007002
 gdma_lane,max_delays_ns,1
 gdma_lane,period_ns,1
-gdma_lane,power_mw,8.54981
+gdma_lane,power_mw,8.19347
 gdma_lane,setup_slack_ns,0.045947
 gdma_lane,synth_cells,28725
 gdma_lane,timed_endpoints,33119
