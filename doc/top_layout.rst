@@ -8,11 +8,12 @@ the staging to the tile stream. This page tells you how the top is built up to
 placement and how its sizes follow from the netlist. The targets are those of
 Carrollite-GDMA specification, section Floorplan.
 
-.. figure:: figures/top_placed.png
+.. figure:: figures/top_routed.png
    :width: 100%
 
-   The placed top (run top-09). Lanes are blue, SRAMs green and the top's own
-   cells grey. Taps and supply straps are left out.
+   The routed top (run top-12), without the supply straps. Lanes are light
+   blue and SRAMs green; the pink columns are each lane's tile word on M7,
+   running from its staging pair to the north edge.
 
 Building
 --------
@@ -40,6 +41,14 @@ date.
      - the early sign-off run on the placed top
    * - ``make picture-top``
      - ``doc/figures/top_placed.png``
+   * - ``make cts-top``, ``make grt-top``, ``make route-top``
+     - the clock trees with their repairs, the global route with its repairs,
+       and the detailed route with fill
+   * - ``make final-top``
+     - the repair on the routed layout (``eco.odb``), the final database,
+       netlist, DEF and SPEF, and ``build/top/final.gds``
+   * - ``make picture-routed-top``
+     - ``doc/figures/top_routed.png``
 
 The scripts are in ``flow/top``, with every size and layer in
 ``flow/top/settings.tcl``.
@@ -219,3 +228,94 @@ band, and its slack has moved between -15 and -66 ps from one netlist to the
 next. Timed on the global routes, the worst path is the register hub's
 response from the lanes (-103.5 ps). These figures rest on the lane's views of its placed database and on
 typical-only SRAM views, so they are estimates.
+
+
+Clock trees
+-----------
+
+The tree builder reads each lane's clock insertion from its timing view and
+starts the lanes' clock pins early, so that the lanes' flops and the top's
+come out level. The SRAM clock pins stay on the register tree, where they
+are clocked with the flops around them (420 to 451 ps at the slow corner,
+against flops at 428 to 448 ps in run top-12).
+
+hclk comes from the divider's register through the AO22 gate. The tree
+builder places the gate at the hclk flops, in the west band. After the tree
+is built, the divider and the cells between it and the gate are moved beside
+the gate, a buffer takes the divider's other loads (its scan successor), and
+the divider is fed from the eclk net within 60 um of the gate whose arrival
+puts the hclk flops nearest the mean of the eclk flops. The divider is a
+``SDFHx4`` for a sharp edge into the gate.
+
+.. list-table:: Clock insertion through the lanes, flat, run top-12
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS (ps)
+     - FF (ps)
+     - skew at SS (ps)
+     - limit (ps)
+   * - ``eclk``
+     - 65,168
+     - 353.5 to 407.1
+     - 214.2 to 262.4
+     - 53.6
+     - 590, skew 100
+   * - ``hclk``
+     - 104
+     - 468.1 to 480.7
+     - 273.0 to 280.6
+     - 12.6
+     - 700
+   * - ``mclk``
+     - 19,184
+     - 255.5 to 264.7
+     - 156.7 to 165.9
+     - 9.2
+     - 590, skew 100
+
+Within a lane the skew is at most 20.7 ps on ``eclk`` and 6.9 ps on
+``mclk``.
+
+Port budgets that start inside the lanes
+----------------------------------------
+
+The top has no register on ``mclk`` of its own, so the port-budget helper
+would count the memory ports, and the scan ports of the lanes' ``mclk``
+chains, from the ``mclk`` pin, about 300 ps ahead of the lanes' flops. Hold
+repair then padded every memory-port input by about 200 ps. Once the tree is
+built, the constraints count these ports from each lane's ``mclk`` pin, the
+point of the tree nearest to the flops behind them, and a lane chain's scan
+output from its lockup latch, which launches it.
+
+Routing and repair
+------------------
+
+Hold repair after the tree may add up to 15% of the cells. After the tree
+about 8,500 endpoints miss hold, mostly shift paths from flop to flop in the
+top (up to 38 ps at the fast corner) and the memory-port inputs (65 ps at
+the fast corner). The global route uses M2 to M7 for signals and M4 to M7
+for clocks, with the layers' capacity reduced by 25% for the detailed
+router. The routed layout is then repaired once more on its extracted wires,
+at every corner, before the final extraction.
+
+.. list-table:: Routed top (run top-12)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup slack, SS, extracted
+     - +34.1 ps
+   * - worst hold slack, extracted
+     - +9.9 ps
+   * - detailed-route violations
+     - 0
+   * - hold cells, share of standard-cell area
+     - 8.52% (20,501 cells, 1,406.7 of 16,509.7 um\ :sup:`2`)
+   * - SLVT share of cells
+     - 8.03%
+
+These slacks are the flow's own report with the three corners loaded
+together; the sign-off figures are in the run record. They rest on
+typical-only SRAM views and are estimates.

@@ -115,3 +115,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def build/lane/final.gds flow/gds.py
 	TOP_CELL=gdma DEF_FILE=$< GDS_FILE=$@ MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_GDS=build/lane/final.gds \
 	  $(GDS_MERGE) flow/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	@grep -E "^gds:" $(TOP_BUILD)/gds.log
+
+# Draw the routed top
+.PHONY: picture-routed-top
+picture-routed-top: doc/figures/top_routed.png
+$(TOP_BUILD)/top_routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+	DEF_FILE=$< IMAGE=$@ MACRO_LEFS="$(TOP_MACRO_LEFS)" $(PICTURE) flow/top/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/picture_routed.log; exit 1; }
+doc/figures/top_routed.png: $(TOP_BUILD)/top_routed.png
+	@mkdir -p $(@D)
+	cp $< $@
