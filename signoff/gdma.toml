@@ -2,6 +2,9 @@
 include = "signoff/gdma.limits.toml"
 design = "designs/gdma.json"
 
+# The top holds eight lanes and four million placed cells with its fill, so every tool gets three times its time
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gdma.func.sdc"]
@@ -85,11 +88,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched and the lane chains latched after the first placement"
 
-# Walk request fields fixed by the interface
+# Walk response fields that the block ignores
 [[allow]]
-what = "constant_output"
-names = ["walk_req_data[59]", "walk_req_data[60]", "walk_req_data[61]", "walk_req_data[63]"]
-reason = "bits 61:60 are 0 by the request format, walk IDs run from 0 to 7 so bit 59 is 0, and the type is 0 or 1 so bit 63 is 0"
+what = "unread_input"
+names = [
+  "walk_rsp_data[30]", "walk_rsp_data[31]", "walk_rsp_data[32]", "walk_rsp_data[33]", "walk_rsp_data[34]", "walk_rsp_data[35]",
+  "walk_rsp_data[36]", "walk_rsp_data[37]", "walk_rsp_data[38]", "walk_rsp_data[39]", "walk_rsp_data[40]", "walk_rsp_data[41]",
+  "walk_rsp_data[42]", "walk_rsp_data[43]", "walk_rsp_data[44]", "walk_rsp_data[45]", "walk_rsp_data[46]", "walk_rsp_data[47]",
+  "walk_rsp_data[48]", "walk_rsp_data[49]", "walk_rsp_data[50]", "walk_rsp_data[51]", "walk_rsp_data[52]", "walk_rsp_data[53]",
+  "walk_rsp_data[54]", "walk_rsp_data[55]", "walk_rsp_data[60]", "walk_rsp_data[61]",
+]
+reason = "bits 55:30 and 61:60 of a walk response are ignored by the response format"
+
+# Lockup latches of the lane chains
+[[allow]]
+what = "latch"
+names = [
+  "lockup_lane0_chain0", "lockup_lane0_chain1", "lockup_lane0_chain2", "lockup_lane0_chain3",
+  "lockup_lane1_chain0", "lockup_lane1_chain1", "lockup_lane1_chain2", "lockup_lane1_chain3",
+  "lockup_lane2_chain0", "lockup_lane2_chain1", "lockup_lane2_chain2", "lockup_lane2_chain3",
+  "lockup_lane3_chain0", "lockup_lane3_chain1", "lockup_lane3_chain2", "lockup_lane3_chain3",
+  "lockup_lane4_chain0", "lockup_lane4_chain1", "lockup_lane4_chain2", "lockup_lane4_chain3",
+  "lockup_lane5_chain0", "lockup_lane5_chain1", "lockup_lane5_chain2", "lockup_lane5_chain3",
+  "lockup_lane6_chain0", "lockup_lane6_chain1", "lockup_lane6_chain2", "lockup_lane6_chain3",
+  "lockup_lane7_chain0", "lockup_lane7_chain1", "lockup_lane7_chain2", "lockup_lane7_chain3",
+]
+reason = "each lane chain leaves its lane through a lockup latch on the chain's clock, which holds the bit for half a cycle when the next chain is clocked later"
 
 # Resets
 [[crossing]]
