@@ -178,22 +178,29 @@ adds between the lane's ``scan_out`` pin and the port.
 
    * - bits of ``scan_in`` and ``scan_out``
      - chains
-     - flops (top-09)
+     - flops (top-12)
    * - 4L to 4L+2
      - lane L, ``eclk``
-     - inside the lane
+     - 1,908 each, inside the lane
    * - 4L+3
      - lane L, ``mclk``
-     - inside the lane
-   * - 32 to 35
+     - 2,398, inside the lane
+   * - 32 to 34
      - top, ``eclk``
-     - 4,734 or 4,735 each
+     - 4,834 each
+   * - 35
+     - top, ``eclk``
+     - 4,835
    * - 36
      - top, ``hclk``
      - 104
    * - 37
      - top, ``rclk``
-     - 171
+     - 172
+
+``make scan-sim-top`` shifts a pattern through all 38 chains of the routed
+top, through the lanes' own netlists, and compares each chain with its
+report. In run top-12 every chain passed at its reported length.
 
 Placement
 ---------
