@@ -25,8 +25,9 @@ step's log is ``build/ci/STEP.log``.
      - ``signoff lock``
      - a locked file is missing or changed
    * - ``design-top``
-     - ``signoff run signoff/gdma.toml --only lock,design,bench``
-     - the verdict is not SIGNOFF PARTIAL, or a check failed
+     - ``signoff run signoff/gdma.toml --only lock,design,bench,coverage,mutants``
+     - the verdict is not SIGNOFF PARTIAL, or a check failed, such as
+       coverage under 90% or mutants caught under 85% (70% in control logic)
    * - ``design-lane``
      - ``signoff run signoff/gdma_lane.toml --only lock,design``
      - as above
@@ -53,6 +54,12 @@ step's log is ``build/ci/STEP.log``.
    * - ``test-flow-checks``
      - the bad inputs under ``tests/cases``
      - a placed design check passes a bad input
+   * - ``scan-sim-lane-gpl``
+     - the scan shift simulation of every lane chain in ``build/lane/gpl.v``
+     - a chain breaks, differs from its report or shifts a wrong pattern
+   * - ``test-scan-sim-gpl``
+     - the scan shift simulation on five faulty copies of that netlist
+     - the simulation passes a faulty copy
 
 Each sign-off run writes to a separate folder, ``build/ci/signoff-STEP``. The
 sign-off command exits 0 on SIGNOFF OPEN as well, so the step reads the

@@ -3,12 +3,19 @@
 # The top is synthesized on the placed lane's views, so CI needs no lane routing.
 CI_LANE_VIEWS = $(LANE_BUILD)/views
 
-# The top's checks grow with its bench: mutants join once the bench passes, and coverage at RTL freeze.
-CI_TOP_CHECKS ?= lock,design,bench
+# The top's bench is judged with its mutants and coverage.
+CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS ?= lock design-top design-lane gpl-lane equiv-lane early-lane synth-top early-top \
-            check-floorplan-lane-gpl test-flow-checks
+            check-floorplan-lane-gpl test-flow-checks scan-sim-lane-gpl test-scan-sim-gpl
 
 .PHONY: ci
 ci:
 	@CI_STEPS="$(CI_STEPS)" CI_TOP_CHECKS="$(CI_TOP_CHECKS)" CI_LANE_DEF=$(LANE_BUILD)/gpl.def CI_LANE_VIEWS=$(CI_LANE_VIEWS) \
 	  CI_TOP_NETLIST=$(TOP_SYNTH)/gdma.v scripts/ci_steps.sh
+
+# Shift the lane's chains in its globally placed netlist, where they are first stitched
+.PHONY: scan-sim-lane-gpl test-scan-sim-gpl
+scan-sim-lane-gpl: build/lane/gpl.odb
+	@$(MAKE) --no-print-directory scan-sim-lane SCAN_LANE_NETLIST=$(LANE_BUILD)/gpl.v SCAN_LANE_DIR=build/scan-lane-gpl
+test-scan-sim-gpl: build/lane/gpl.odb
+	@$(MAKE) --no-print-directory test-scan-sim SCAN_LANE_NETLIST=$(LANE_BUILD)/gpl.v SCAN_FAULT_DIR=build/scan-lane-gpl/faults
