@@ -554,7 +554,7 @@ The hold-buffer areas are taken from the estimated cell areas above. Hold
 costs data-path area against these caps, mostly on shift paths that have no
 logic between flops and on paths into ``hclk`` and the SRAMs.
 
-.. list-table:: Cell counts at first synthesis
+.. list-table:: Cell counts after synthesis
    :header-rows: 1
 
    * - level
@@ -562,19 +562,57 @@ logic between flops and on paths into ``hclk`` and the SRAMs.
      - measured
    * - ``gdma_lane``, one copy
      - 27,000
-     -
+     - 28,731
    * - ``gdma``, own logic
      - 18,000
-     -
+     - 49,391
    * - ``gdma`` with eight lanes
      - 234,000
-     -
+     - 279,239
    * - ``WINDOW_ENTRIES``
      - 24
-     -
+     - 16
 
-The measured column is filled from the synthesis reports by the flow, and
-the estimates on this page are then replaced by the measured figures.
+``WINDOW_ENTRIES`` was set to the value that brings the lane nearest
+27,000 cells: 16, 24 and 32 entries gave 28,725, 33,194 and 37,859 cells.
+The top's own logic is 2.7 times its plan and over its ceiling of 36,000.
+Most of it is storage that the full rate needs: the staging write FIFOs
+(eight entries of 128 bits for each lane), the index FIFOs in front of the
+lanes and the tile reader's four words of 1,024 bits. No function was cut or
+padded to move these counts.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen. Later changes need a reason from a report, a review
+finding or a failing test, named in their commit. The outline follows from
+the frozen netlists at the starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - area counted (um\ :sup:`2`)
+     - starting utilization
+     - die (um)
+   * - ``gdma_lane``
+     - 28,731
+     - 4,508 of cells and 50 of taps
+     - 58.00%
+     - 52.272 x 157.68
+   * - ``gdma``
+     - 49,391 of its own
+     - 8,897 of cells, 806 of taps and 89,854 of blocks
+     - 52.00%
+     - 548.05 x 352.89
+
+The lane's core is its cell and tap area over 0.58, and the die is 1:3 with
+margins of 0.864 um at the sides and 1.08 um at the ends, rounded to whole
+steps of the site, track and row grids. The top's height is the stack of the bands in the
+floorplan, and its width follows from 52%, counting the lanes and SRAMs as
+blocks. Both are computed by the floorplan scripts, which print the figures
+above.
 
 Faults and replay
 -----------------
@@ -721,3 +759,54 @@ are in Protocol models. One rule came from them: after
 ``erst_n`` no walk is sent until the walk port's sync has been answered. The
 runs that cover each review finding are listed in Carrollite-GDMA design
 review.
+
+Mutants that the testbench lets through
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off command's mutant runs draw 30 mutants over all modules and 20
+more in control logic at each level. The testbench catches 27 of 30 and 15
+of 20 at the top, and 27 of 30 and 18 of 20 in the lane. The survivors
+fall into two groups.
+
+.. list-table:: Survivors that no legal input can show
+   :header-rows: 1
+
+   * - mutant
+     - why it cannot be seen at the ports
+   * - ``top_seen`` of lane 7 stuck at 1 (``gdma_lane.v``)
+     - the top sends the lane nothing until its own ready, and both sides
+       leave the same ``erst_n``
+   * - full guard of the null-row FIFO stuck at 1 (``gdma_lane_fifo.v``)
+     - the window stops taking null rows at three entries, so the FIFO is
+       never pushed when full; an RTL assertion holds this
+   * - active flags of the asynchronous FIFOs and a synchronizer's reset
+       value (``gdma_async_fifo.v``, ``gdma_sync.v``)
+     - both halves are reset together by any reset of four cycles or more,
+       and the flag only lets an entry be written a few cycles early, which
+       is still read
+   * - lost resets of ``memory_record``, ``looking`` and
+       ``read_fault_event``
+     - their inputs are cleared by the same reset, so they clear one cycle
+       later; only a reset shorter than the required four cycles shows it
+
+.. list-table:: Survivors that a test could show but none does yet
+   :header-rows: 1
+
+   * - mutant
+     - what a test would need
+   * - inverted age bit between two window entries (``gdma_lane_window.v``)
+     - those two entries as the least recently used pair when a new page is
+       allocated, with the micro-TLB kept clear of the probed pages; the
+       effect is a one-cycle stall or the second-oldest entry evicted
+   * - the lane's idle bit (``gdma_lane_index_queue.v``, ``gdma_lane.v``)
+     - ``LANE_STATUS`` read in exactly the cycle after the window takes a
+       row; the pass rule would come from the pipeline's timing, which this
+       page does not state
+   * - ``row_ctx`` loaded while the address pipeline is stalled
+       (``gdma_lane_address.v``)
+     - a stalled row followed by a row of another context, with the window
+       full
+
+The micro-TLB's replacement order is not stated on this page. The window
+test that holds pages 8 to 15 in the micro-TLB passes with replacement in
+fill order and with least recently used, which give the same result there.
