@@ -116,17 +116,41 @@ names = [
 reason = "each lane chain leaves its lane through a lockup latch on the chain's clock, which holds the bit for half a cycle when the next chain is clocked later"
 
 # Resets
+# The lanes synchronize erst_n and mrst_n inside, which their own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["erst_n", "mrst_n"]
+to = ["u_lane*"]
+modes = ["func"]
+reason = "each lane takes erst_n and mrst_n at its pins and synchronizes them in every domain that it resets"
+
 [[crossing]]
 scheme = "reset"
 from = ["erst_n", "mrst_n", "rrst_n"]
 modes = ["func"]
-reason = "outside reset pins, each synchronized in the top and in every lane that uses it"
+reason = "outside reset pins, each synchronized in the top by gdma_reset_sync in every domain that it resets"
 
 [[crossing]]
 scheme = "other"
-from = ["erst_n", "mrst_n", "rrst_n"]
+from = ["erst_n", "mrst_n"]
 modes = ["shift"]
 reason = "scan_mode holds every synchronized reset released while the chains shift"
+
+# Register ring between rclk and eclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge", "u_registers.link_active", "u_ring_stop.request_toggle"]
+reason = "request toggle, acknowledge toggle and link state, each through a two-stage gdma_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data", "u_registers.response_error"]
+reason = "the answer is held until the ring stop sees the acknowledge toggle through its synchronizer, which enables the capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.request_address", "u_ring_stop.request_wdata", "u_ring_stop.request_write"]
+reason = "the request is held until the register side sees the request toggle through its synchronizer, which starts the access"
 
 [files]
 synth = "build/synth-top/gdma.v"

@@ -34,6 +34,23 @@ lane_lockups $block $lane_chain_clocks $lockup_master
 buffer_ports -inputs -outputs
 global_connect
 
+# Keep the port buffers
+# Timing repair takes out buffers in its way, a port's own too, which left tile_tready driving logic directly.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  foreach term [$net getITerms] {
+    if {[string match {BUF*} [[[$term getInst] getMaster] getName]]} { lappend port_buffers [[$term getInst] getName] }
+  }
+}
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers kept"
+
 # Place with timing
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
