@@ -20,3 +20,6 @@ top-11,2026-12-22,top,place,47.6,0.0,24.3,,,14586,113231
 top-12,2026-12-22,top,cts,-86.8,-1994.3,9.9,,,,
 top-12,2026-12-22,top,global route,-14.4,-50.8,10.0,1300,,,
 top-12,2026-12-22,top,final,0.0,0.0,-3.4,0,0,16997,116184
+top-13,2026-12-22,top,cts,-31.0,-349.8,10.0,,,,
+top-13,2026-12-22,top,global route,-56.8,-480.5,10.3,499,,,
+top-13,2026-12-22,top,final,8.6,0.0,6.8,0,0,16691,121544
