@@ -139,7 +139,10 @@ The budgets in Carrollite-GDMA specification, Port budgets, are your share of
 each path. Your logic has that much of the period between its register and
 the block's pin, for inputs and outputs alike. The walk port counts from the
 ``walk_clk`` pin and the other ports from the mean clock arrival at the
-block's registers. The minimum delay is 0 at all ports.
+block's registers. A memory port counts from its lane's ``mclk`` pin, because
+the registers behind it sit inside the lane and the top has no ``mclk``
+register of its own; the lane's flops are clocked about 135 ps after that pin
+at the slow corner. The minimum delay is 0 at all ports.
 
 The block is timed with ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on
 each output. Drive each input at least that strongly, and keep the load on
