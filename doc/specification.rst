@@ -451,8 +451,12 @@ Port budgets
 ------------
 
 A budget counts from the mean clock arrival at the registers, except the
-walk port, which counts from the ``walk_clk`` pin. The minimum delay is 0 at
-all ports. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+walk port, which counts from the ``walk_clk`` pin. The registers behind a
+memory port, and behind the scan input of a lane's ``mclk`` chain, sit inside
+the lane, and the top has no ``mclk`` register of its own, so these budgets
+count from the lane's ``mclk`` pin once the tree is built. A lane chain's scan
+output counts from the lockup latch that launches it. The minimum delay is 0
+at all ports. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
 5 fF.
 
 .. list-table:: Top ports
