@@ -254,7 +254,7 @@ the divider is fed from the eclk net within 60 um of the gate whose arrival
 puts the hclk flops nearest the mean of the eclk flops. The divider is a
 ``SDFHx4`` for a sharp edge into the gate.
 
-.. list-table:: Clock insertion through the lanes, flat, run top-12
+.. list-table:: Clock insertion through the lanes, flat, run top-13
    :header-rows: 1
 
    * - clock
@@ -265,21 +265,21 @@ puts the hclk flops nearest the mean of the eclk flops. The divider is a
      - limit (ps)
    * - ``eclk``
      - 65,168
-     - 353.5 to 407.1
-     - 214.2 to 262.4
-     - 53.6
+     - 340.9 to 403.8
+     - 212.3 to 254.6
+     - 62.9
      - 590, skew 100
    * - ``hclk``
      - 104
-     - 468.1 to 480.7
-     - 273.0 to 280.6
-     - 12.6
+     - 429.3 to 442.0
+     - 256.7 to 267.1
+     - 12.7
      - 700
    * - ``mclk``
      - 19,184
-     - 255.5 to 264.7
-     - 156.7 to 165.9
-     - 9.2
+     - 265.5 to 278.1
+     - 160.8 to 173.1
+     - 12.6
      - 590, skew 100
 
 Within a lane the skew is at most 20.7 ps on ``eclk`` and 6.9 ps on
@@ -299,6 +299,10 @@ output from its lockup latch, which launches it.
 Routing and repair
 ------------------
 
+Placement keeps every port buffer but the clocks' from timing repair, which
+otherwise takes out a port's own buffer where it is in the way, as it did on
+``tile_tready`` in run top-12.
+
 Hold repair after the tree may add up to 15% of the cells. After the tree
 about 8,500 endpoints miss hold, mostly shift paths from flop to flop in the
 top (up to 38 ps at the fast corner) and the memory-port inputs (65 ps at
@@ -307,21 +311,21 @@ for clocks, with the layers' capacity reduced by 25% for the detailed
 router. The routed layout is then repaired once more on its extracted wires,
 at every corner, before the final extraction.
 
-.. list-table:: Routed top (run top-12)
+.. list-table:: Routed top (run top-13)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, SS, extracted
-     - +34.1 ps
+     - +8.6 ps
    * - worst hold slack, extracted
-     - +9.9 ps
+     - +6.8 ps
    * - detailed-route violations
      - 0
    * - hold cells, share of standard-cell area
-     - 8.52% (20,501 cells, 1,406.7 of 16,509.7 um\ :sup:`2`)
+     - 9.65% (23,534 cells, 1,609.9 of 16,691.0 um\ :sup:`2`)
    * - SLVT share of cells
-     - 8.03%
+     - 11.92%
 
 These slacks are the flow's own report with the three corners loaded
 together; the sign-off figures are in the run record. They rest on

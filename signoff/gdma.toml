@@ -124,9 +124,10 @@ to = ["u_lane*"]
 modes = ["func"]
 reason = "each lane takes erst_n and mrst_n at its pins and synchronizes them in every domain that it resets"
 
+# mrst_n reaches only the lanes, since the top has no mclk register.
 [[crossing]]
 scheme = "reset"
-from = ["erst_n", "mrst_n", "rrst_n"]
+from = ["erst_n", "rrst_n"]
 modes = ["func"]
 reason = "outside reset pins, each synchronized in the top by gdma_reset_sync in every domain that it resets"
 
