@@ -2,11 +2,12 @@ Carrollite-GDMA continuous integration
 ======================================
 
 Every landing runs ``bash .ci/run``, which installs the Debian packages that
-the steps need and then runs ``make ci``. The run builds the lane from
-synthesis to its first global placement, proves that netlist equal to the
-RTL, signs off the constraints of both levels before routing and checks the
-design descriptions. It takes between four and five minutes with
-``THREADS=8`` and aims to stay under 20.
+the steps need and then runs ``make ci``. The run checks the testbench with
+its coverage and mutants, builds the lane from synthesis to its first global
+placement, proves that netlist equal to the RTL, shifts its scan chains,
+signs off the constraints of both levels before routing and checks the
+design descriptions. It takes about 20 minutes with ``THREADS=8``, 15 of
+them in the top's mutant runs.
 
 Steps
 -----
