@@ -77,3 +77,45 @@ only the input port buffers untouched, or lets the output buffers be sized.
 The scan shift run passed all 38 chains on this netlist, and the clock
 limits held: eclk at most 403.8 ps at the slow corner with 62.9 ps of skew
 across the block and 20.7 ps within a lane, hclk 442.0 ps, mclk 278.1 ps.
+
+Sign-off
+--------
+
+The whole run of top-13 (``make signoff-top`` with ``--record``, 2 h 47 min
+with eight threads, most of it in the timing audits of the two modes)::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       28 of 28 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  levels       1 of 1 items passed
+  FAIL  crossings    7 of 8 items passed
+        fail reset/erst_n: mrst_n: matches no crossing that an earlier entry has not taken
+  FAIL  sdc          18 of 22 items passed
+        fail input_delay/func: mem0_arready, mem0_rdata[0], mem0_rdata[100] and 258 more: [-0.1357, 0.2643] ns
+             against the mean clock arrival at SS (min at most 0, max at least 0.4); ...
+  SIGNOFF FAIL gdma (not signed off): 27 passed; failed: crossings, sdc
+
+mrst_n reaches only the lanes' pins, which the entry for the lanes already
+takes, so it left the reset entry; ``signoff run --only crossings`` then
+passed all 8 items. The sdc items are the memory-port budgets counted from
+each lane's ``mclk`` pin, 136 ps ahead of the lanes' mean arrival at the
+slow corner. They stand in ``signoff/pending`` as faults of the port-budget
+helper, which skips hardened blocks and so offers no reference for a clock
+whose registers all sit in the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS (functional)
+     - +21.8 ps
+   * - hold slack, SS / TT / FF
+     - +27.4 / +16.8 / +7.7 ps
+   * - static IR drop
+     - 0.78%
+   * - power on the workload
+     - 224.1 mW, 192.2 of it in the SRAMs and lanes
+   * - cells of all levels
+     - 278,904 synthesized

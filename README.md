@@ -17,8 +17,10 @@ lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
 **Not signed off.** Both levels are routed to GDS. The lane gives SIGNOFF
-PASS on its own. The top's whole sign-off run and one of the project's own
-checks (flat timing) are open, as listed below. The RTL is frozen. The
+PASS. The top's whole run passed 27 checks and failed two: crossings, since
+mended in the configuration and passed on its own, and the memory-port
+budgets, which stay open against the port-budget helper. Flat timing, one of
+the project's own checks, misses by 18.3 ps. The RTL is frozen. The
 figures come from commit `FIGURES_COMMIT`, and every figure that rests on the
 SRAMs' typical-only timing views is an estimate.
 
@@ -30,14 +32,14 @@ SRAMs' typical-only timing views is an estimate.
 | miss that hits the shared TLB | 7 eclk cycles | 4 extra cycles over a translated row; the 7-cycle path is held by an RTL assertion | testbench run latency |
 | lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off, SIGNOFF PASS |
 | lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | TOP_SIGNOFF_TIMING | top sign-off, top-13 |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +21.8 ps at SS; hold +27.4 / +16.8 / +7.7 ps (lanes by their views) | top sign-off, top-13 |
 | flat setup and hold across the hierarchy, both modes | slack >= 0 | setup -18.3 ps functional at SS (five tile outputs), met elsewhere; hold +24.0 / +14.2 / +6.8 ps | `make flat-timing`, top-13 |
 | hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane`, lane-08 |
 | hold buffers and delay cells, top | <= 10% of cell area | 9.65% | `make hold-area-top`, top-13 |
 | insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 403.8 / 278.1 / 442.0 ps, through the lanes | `make flat-timing`, top-13 |
 | skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 62.9 ps across the block (eclk, SS) | `make flat-timing`, top-13 |
 | SLVT share | <= 25% | lane 3.32%, top 11.92% | `make hold-area-lane`, `make hold-area-top`, top-13 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top TOP_IR | sign-off runs |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.78% | sign-off runs |
 | utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-08, top-13 |
 | lane cells | about 27,000 (ceiling 54,000) | 28,731 synthesized (window of 16) | lane-08 |
 | top cells of its own | about 18,000 (ceiling 36,000) | 49,391 synthesized, over the ceiling | top-13 |
@@ -47,7 +49,21 @@ SRAMs' typical-only timing views is an estimate.
 
 ## Open items
 
-- The top's whole sign-off run (top-13) ended in TOP_VERDICT. TOP_FAILURES
+- The top's whole sign-off run (top-13) ended in SIGNOFF FAIL with 27 checks
+  passed. Crossings failed on `mrst_n`, which reaches only the lanes; the
+  entry was mended and `--only crossings` then passed. The sdc check fails
+  the memory-port budgets: the sign-off command's helper `at_mean_arrival`
+  skips hardened blocks, so for `mclk`, whose registers all sit in the
+  lanes, it counts from the `mclk` pin and hold missed by 209 ps (top-11);
+  counted from each lane's `mclk` pin instead, the budgets start 136 ps
+  before the lanes' mean arrival at SS. These four items stand in
+  `signoff/pending` as tool faults. No check of our own stands in for them
+  yet: the next one is a flat run that counts these ports from the lanes'
+  mean arrival.
+- The sign-off figure `clock_skew_ns` of the top reads 194 ps; the
+  requirement's 100 ps is met per clock by the flat script (62.9 ps on
+  eclk), which leaves out the clock gates and the hclk divider. What the
+  sign-off figure spans was not analysed.
 - Flat timing across the hierarchy misses functional setup at the slow
   corner by 18.3 ps on five tile outputs (`tile_tdata[617]` worst). The
   output port buffers are kept from timing repair since top-13 and may no
