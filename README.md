@@ -21,7 +21,7 @@ PASS. The top's whole run passed 27 checks and failed two: crossings, since
 mended in the configuration and passed on its own, and the memory-port
 budgets, which stay open against the port-budget helper. Flat timing, one of
 the project's own checks, misses by 18.3 ps. The RTL is frozen. The
-figures come from commit `FIGURES_COMMIT`, and every figure that rests on the
+figures come from commit `bc07ecd`, and every figure that rests on the
 SRAMs' typical-only timing views is an estimate.
 
 ## Targets and results
