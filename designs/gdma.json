@@ -29,6 +29,7 @@
     "rtl/gdma_staging.v",
     "rtl/gdma_sync.v",
     "rtl/gdma_tile_reader.v",
+    "rtl/gdma_tile_slice.v",
     "rtl/gdma_walk_port.v",
     "rtl/gdma_walk_queue.v",
     "rtl/gdma.v"
