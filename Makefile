@@ -201,7 +201,8 @@ power-sources-lane: $(LANE_BUILD)/final.def scripts/lane_power_sources.py
 	python3 scripts/lane_power_sources.py --def $< $(LANE_FEED) > signoff/gdma_lane.power.toml
 
 # Write the lane views for the top from the routed lane
-LANE_FINAL_VIEWS = $(LANE_BUILD)/final_views/gdma_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/final_views/gdma_lane_$(corner).lib)
+LANE_FINAL_VIEWS = $(LANE_BUILD)/final_views/gdma_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/final_views/gdma_lane_$(corner).lib \
+                   $(LANE_BUILD)/final_views/gdma_lane_$(corner).clock)
 .PHONY: final-views-lane
 final-views-lane: $(LANE_FINAL_VIEWS)
 
@@ -210,6 +211,8 @@ $(LANE_BUILD)/final_views/gdma_lane_%.lib: $(LANE_BUILD)/final_views.sha
 	CORNER=$* VIEW_SDC=$(LANE_BUILD)/views.sdc VIEW_DIR=$(LANE_BUILD)/final_views $(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/final_views.tcl > $(LANE_BUILD)/final_views_$*.log 2>&1 || { tail -20 $(LANE_BUILD)/final_views_$*.log; exit 1; }
 	@grep -E "^views:" $(LANE_BUILD)/final_views_$*.log
 $(LANE_BUILD)/final_views/gdma_lane.lef: $(LANE_BUILD)/final_views/gdma_lane_SS.lib
+$(LANE_BUILD)/final_views/gdma_lane_%.clock: $(LANE_BUILD)/final_views/gdma_lane_%.lib
+	@test -s $@ || { echo "views: no insertion table $@"; exit 1; }
 
 # Sign off the routed lane
 signoff-lane: $(LANE_BUILD)/final.gds

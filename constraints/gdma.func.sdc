@@ -57,6 +57,7 @@ set_load 5 [all_outputs]
 
 # Count budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
+source constraints/lane_insertion.tcl
 set eclk_arrival [at_mean_arrival eclk]
 set hclk_arrival [at_mean_arrival hclk]
 set mclk_arrival [at_mean_arrival mclk]
@@ -80,18 +81,26 @@ set_output_delay {*}$eclk_arrival -min 0 $tile_outputs
 # Time the memory ports
 # Each memory port runs straight into its lane, and the top has no mclk register of its own, so the budget
 # helper would count these delays from the mclk pin, about 290 ps ahead of the lane's registers. Once the tree
-# is built they count instead from the lane's own mclk pin, the point of the tree nearest to those registers.
+# is built they count from the lane's mclk pin plus the lane's mean insertion from that pin to its registers,
+# read from the lane's views at the slew there. An input then arrives 400 ps at most and 0 ps at least after
+# the registers' mean clock, and an output is sampled 400 ps before it.
 for {set lane 0} {$lane < 8} {incr lane} {
-  set lane_arrival $mclk_arrival
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set lane_arrival [list -clock mclk -reference_pin [get_pins u_lane$lane/mclk]]
-  }
   set memory_inputs [get_ports -filter "direction == input" mem${lane}_*]
   set memory_outputs [get_ports -filter "direction == output" mem${lane}_*]
-  set_input_delay {*}$lane_arrival -max 400 $memory_inputs
-  set_input_delay {*}$lane_arrival -min 0 $memory_inputs
-  set_output_delay {*}$lane_arrival -max 400 $memory_outputs
-  set_output_delay {*}$lane_arrival -min 0 $memory_outputs
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set pin [get_pins u_lane$lane/mclk]
+    set slow [lane_insertion mclk $lane_slow_corner $pin]
+    set fast [lane_insertion mclk $lane_fast_corner $pin]
+    set_input_delay -clock mclk -reference_pin $pin -max [expr {400 + $slow}] $memory_inputs
+    set_input_delay -clock mclk -reference_pin $pin -min [expr {0 + $fast}] $memory_inputs
+    set_output_delay -clock mclk -reference_pin $pin -max [expr {400 - $fast}] $memory_outputs
+    set_output_delay -clock mclk -reference_pin $pin -min [expr {0 - $slow}] $memory_outputs
+  } else {
+    set_input_delay {*}$mclk_arrival -max 400 $memory_inputs
+    set_input_delay {*}$mclk_arrival -min 0 $memory_inputs
+    set_output_delay {*}$mclk_arrival -max 400 $memory_outputs
+    set_output_delay {*}$mclk_arrival -min 0 $memory_outputs
+  }
 }
 
 # Time the walk port
@@ -127,22 +136,25 @@ for {set lane 0} {$lane < 8} {incr lane} {
 lappend scan_ports 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
 
 # Once the tree is built, a lane chain's output counts from its lockup latch, which launches it, and an mclk
-# chain's input from its lane's mclk pin, as the memory ports do. mclk has no register of its own in the top,
+# chain's input from its lane's registers, as the memory ports do. mclk has no register of its own in the top,
 # so the budget helper would otherwise count these from the mclk pin, about 300 ps ahead of the lanes' flops.
 foreach {bit clock edge} $scan_ports {
   set arrival [set ${clock}_arrival]
   set launch $arrival
+  set input_shift {0 0}
   set latch [get_cells -quiet "lockup_lane[expr {$bit / 4}]_chain[expr {$bit % 4}]"]
   if {$bit < 32 && [info exists ::clock_tree_built] && $::clock_tree_built && [llength $latch]} {
     set launch [list -clock $clock -reference_pin [get_pins -of_objects $latch -filter "name == CLK"]]
     if {$clock eq "mclk"} {
-      set arrival [list -clock mclk -reference_pin [get_pins "u_lane[expr {$bit / 4}]/mclk"]]
+      set pin [get_pins "u_lane[expr {$bit / 4}]/mclk"]
+      set arrival [list -clock mclk -reference_pin $pin]
+      set input_shift [list [lane_insertion mclk $lane_slow_corner $pin] [lane_insertion mclk $lane_fast_corner $pin]]
     }
   }
   set scan_inputs [get_ports "scan_in\[$bit\]"]
   set scan_outputs [get_ports "scan_out\[$bit\]"]
-  set_input_delay {*}$arrival -max 100 $scan_inputs
-  set_input_delay {*}$arrival -min 0 $scan_inputs
+  set_input_delay {*}$arrival -max [expr {100 + [lindex $input_shift 0]}] $scan_inputs
+  set_input_delay {*}$arrival -min [expr {0 + [lindex $input_shift 1]}] $scan_inputs
   set_output_delay {*}$launch {*}$edge -max 100 $scan_outputs
   set_output_delay {*}$launch {*}$edge -min 0 $scan_outputs
 }

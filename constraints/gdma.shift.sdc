@@ -48,6 +48,7 @@ set_load 5 [all_outputs]
 
 # Count budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
+source constraints/lane_insertion.tcl
 set eclk_arrival [at_mean_arrival eclk]
 set hclk_arrival [at_mean_arrival hclk]
 set mclk_arrival [at_mean_arrival mclk]
@@ -68,21 +69,24 @@ for {set lane 0} {$lane < 8} {incr lane} {
 lappend scan_ports 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
 
 # As in functional mode, lane chains count from their lockup latches and mclk chain inputs from the lane's
-# mclk pin once the tree is built.
+# registers once the tree is built.
 foreach {bit clock edge} $scan_ports {
   set arrival [set ${clock}_arrival]
   set launch $arrival
+  set input_shift {0 0}
   set latch [get_cells -quiet "lockup_lane[expr {$bit / 4}]_chain[expr {$bit % 4}]"]
   if {$bit < 32 && [info exists ::clock_tree_built] && $::clock_tree_built && [llength $latch]} {
     set launch [list -clock $clock -reference_pin [get_pins -of_objects $latch -filter "name == CLK"]]
     if {$clock eq "mclk"} {
-      set arrival [list -clock mclk -reference_pin [get_pins "u_lane[expr {$bit / 4}]/mclk"]]
+      set pin [get_pins "u_lane[expr {$bit / 4}]/mclk"]
+      set arrival [list -clock mclk -reference_pin $pin]
+      set input_shift [list [lane_insertion mclk $lane_slow_corner $pin] [lane_insertion mclk $lane_fast_corner $pin]]
     }
   }
   set scan_inputs [get_ports "scan_in\[$bit\]"]
   set scan_outputs [get_ports "scan_out\[$bit\]"]
-  set_input_delay {*}$arrival -max 4000 $scan_inputs
-  set_input_delay {*}$arrival -min 0 $scan_inputs
+  set_input_delay {*}$arrival -max [expr {4000 + [lindex $input_shift 0]}] $scan_inputs
+  set_input_delay {*}$arrival -min [expr {0 + [lindex $input_shift 1]}] $scan_inputs
   set_output_delay {*}$launch {*}$edge -max 4000 $scan_outputs
   set_output_delay {*}$launch {*}$edge -min 0 $scan_outputs
 }
@@ -101,18 +105,24 @@ set_input_delay {*}$eclk_arrival -min 0 [get_ports tile_tready]
 set_output_delay {*}$eclk_arrival -max 500 $tile_outputs
 set_output_delay {*}$eclk_arrival -min 0 $tile_outputs
 
-# As in functional mode, they count from each lane's mclk pin once the tree is built.
+# As in functional mode, they count from each lane's registers once the tree is built.
 for {set lane 0} {$lane < 8} {incr lane} {
-  set lane_arrival $mclk_arrival
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set lane_arrival [list -clock mclk -reference_pin [get_pins u_lane$lane/mclk]]
-  }
   set memory_inputs [get_ports -filter "direction == input" mem${lane}_*]
   set memory_outputs [get_ports -filter "direction == output" mem${lane}_*]
-  set_input_delay {*}$lane_arrival -max 400 $memory_inputs
-  set_input_delay {*}$lane_arrival -min 0 $memory_inputs
-  set_output_delay {*}$lane_arrival -max 400 $memory_outputs
-  set_output_delay {*}$lane_arrival -min 0 $memory_outputs
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set pin [get_pins u_lane$lane/mclk]
+    set slow [lane_insertion mclk $lane_slow_corner $pin]
+    set fast [lane_insertion mclk $lane_fast_corner $pin]
+    set_input_delay -clock mclk -reference_pin $pin -max [expr {400 + $slow}] $memory_inputs
+    set_input_delay -clock mclk -reference_pin $pin -min [expr {0 + $fast}] $memory_inputs
+    set_output_delay -clock mclk -reference_pin $pin -max [expr {400 - $fast}] $memory_outputs
+    set_output_delay -clock mclk -reference_pin $pin -min [expr {0 - $slow}] $memory_outputs
+  } else {
+    set_input_delay {*}$mclk_arrival -max 400 $memory_inputs
+    set_input_delay {*}$mclk_arrival -min 0 $memory_inputs
+    set_output_delay {*}$mclk_arrival -max 400 $memory_outputs
+    set_output_delay {*}$mclk_arrival -min 0 $memory_outputs
+  }
 }
 
 set walk_inputs [get_ports -filter "direction == input" walk_*]

@@ -6,7 +6,7 @@ FLAT_CORNERS = SS TT FF
 TOP_HOLD_AREA_LIMIT_PCT = 10
 FLAT_ENV = TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
            LANE_NETLIST=$(LANE_BUILD)/final.v LANE_SPEF=$(LANE_BUILD)/final.spef \
-           FLAT_SDC=constraints/gdma.flat.sdc SRAM_LEFS="$(filter-out $(TOP_LANE_VIEW_DIR)/%,$(TOP_MACRO_LEFS))" SRAM_LIBS="$(TOP_SRAM_LIBS)"
+           LANE_VIEW_DIR=$(TOP_LANE_VIEW_DIR) FLAT_SDC=constraints/gdma.flat.sdc SRAM_LEFS="$(filter-out $(TOP_LANE_VIEW_DIR)/%,$(TOP_MACRO_LEFS))" SRAM_LIBS="$(TOP_SRAM_LIBS)"
 
 .PHONY: flat-timing hold-area-top test-flat-checks
 

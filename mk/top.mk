@@ -6,7 +6,8 @@ TOP_SYNTH = build/synth-top
 TOP_BUILD = build/top
 TOP_SETTINGS = flow/platform.tcl flow/top/settings.tcl
 TOP_LANE_VIEW_DIR = build/lane/final_views
-TOP_LANE_VIEWS = $(TOP_LANE_VIEW_DIR)/gdma_lane.lef $(foreach corner,SS TT FF,$(TOP_LANE_VIEW_DIR)/gdma_lane_$(corner).lib)
+TOP_LANE_VIEWS = $(TOP_LANE_VIEW_DIR)/gdma_lane.lef $(foreach corner,SS TT FF,$(TOP_LANE_VIEW_DIR)/gdma_lane_$(corner).lib \
+                 $(TOP_LANE_VIEW_DIR)/gdma_lane_$(corner).clock)
 TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                  $(TOP_LANE_VIEW_DIR)/gdma_lane.lef
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \

@@ -142,9 +142,14 @@ proc leaf_reference {arguments} {
   lset arguments $at+1 $loads
   return $arguments
 }
+set referenced_delays {}
 foreach command {set_input_delay set_output_delay} {
   rename $command flat_$command
-  proc $command {args} "flat_$command {*}\[leaf_reference \$args\]"
+  proc $command {args} "
+    set args \[leaf_reference \$args\]
+    if {\[lsearch -exact \$args -reference_pin\] >= 0} { lappend ::referenced_delays \[list $command \$args\] }
+    flat_$command {*}\$args
+  "
 }
 
 # Read the constraints against the built trees, then the lanes' crossings
@@ -307,6 +312,53 @@ foreach clock [dict keys $insertion_limits] {
 }
 puts "flat: insertion limits [join $insertion_limits], skew $lane_skew_limit ps in a lane, $block_skew_limit ps across the block"
 progress "trees measured, see $out/clock.rpt"
+
+# Check the mclk port budgets against each lane's registers
+# The top's constraints count the memory ports and the lanes' mclk scan inputs from the lane's mclk pin plus
+# the insertion that the lane's views give at that pin's slew. Flat, each port's budget is measured from the
+# mean mclk arrival at the registers of its own lane, and must hold within 1 ps, the accuracy of that table.
+# The flat design has no arrival at the lane's pin, so the pin is taken back from the root of the lane's tree
+# by the wire delay that the lane's views give between them.
+set port_budgets [dict create mem 400.0 scan [expr {$mode eq "shift" ? 4000.0 : 100.0}]]
+set budget_lines {}
+foreach entry $referenced_delays {
+  lassign $entry command arguments
+  if {[lindex $arguments [lsearch -exact $arguments -clock]+1] ne "mclk"} continue
+  set ports [lindex $arguments end]
+  set names [lmap port $ports { get_full_name $port }]
+  if {[regexp {^mem(\d)_} [lindex $names 0] -> lane]} {
+    set budget [dict get $port_budgets mem]
+  } elseif {[regexp {^scan_in\[(\d+)\]$} [lindex $names 0] -> bit]} {
+    set lane [expr {$bit / 4}]
+    set budget [dict get $port_budgets scan]
+  } else {
+    continue
+  }
+  if {![dict exists $arrivals mclk]} { stop "no mclk sinks measured" }
+  set times [lmap sink [dict get $arrivals mclk] { if {[lindex $sink 1] ne "u_lane$lane"} continue; lindex $sink 0 }]
+  if {![llength $times]} { stop "no mclk registers found in u_lane$lane" }
+  set lane_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set reference [lindex $arguments [lsearch -exact $arguments -reference_pin]+1]
+  with_output_to_variable text [list report_arrival -digits 3 $reference]
+  if {![regexp {\(mclk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { stop "no mclk arrival at [get_full_name $reference]" }
+  set pin_arrival [expr {($early + $late) / 2.0 - [lane_insertion mclk_pin_wire $corner $reference]}]
+  set offset [expr {$pin_arrival - $lane_mean}]
+  set value [lindex $arguments end-1]
+  set side [expr {[lsearch -exact $arguments -max] >= 0 ? "max" : "min"}]
+  set effective [expr {$command eq "set_input_delay" ? $value + $offset : $value - $offset}]
+  set ok [expr {$side eq "max" ? $effective >= $budget - 1.0 : $effective <= 1.0}]
+  set kind [expr {$command eq "set_input_delay" ? "input" : "output"}]
+  set line [format "%-6s %-6s u_lane%d %-6s %-3s %4d ports %9.1f ps from the lane's registers (budget %s)  %s" $mode $corner \
+    $lane $kind $side [llength $ports] $effective [expr {$side eq "max" ? $budget : 0.0}] [expr {$ok ? "pass" : "FAIL"}]]
+  lappend budget_lines $line
+  if {!$ok} { lappend failed "mclk $kind $side budget of u_lane$lane" }
+}
+if {![llength $budget_lines]} { stop "no mclk port delay counted from a pin" }
+set channel [open $out/port_budgets.rpt w]
+puts $channel [join $budget_lines \n]
+close $channel
+set budget_failures [llength [lsearch -all $budget_lines *FAIL]]
+verdict [expr {$budget_failures == 0}] "[llength $budget_lines] mclk port budgets counted from the lanes' registers, $budget_failures off, see $out/port_budgets.rpt"
 
 # Judge the run
 puts [format "flat: %s %s setup %+.1f ps hold %+.1f ps" $mode $corner $setup $hold]

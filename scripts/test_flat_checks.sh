@@ -74,6 +74,14 @@ if sdc_copy stray_pattern '$a set_false_path -from [get_ports no_such_port]'; th
   expect_flat stray_pattern "^flat: FAIL: .*stray_pattern.sdc read with [1-9][0-9]* warnings" SDC_FILE="$out/stray_pattern.sdc"
 fi
 
+# Lane views whose mclk insertion is 20 ps too long
+mkdir -p "$out/late_views"
+for table in "${LANE_VIEW_DIR:?}"/gdma_lane_*.clock; do
+  awk '$1 == "mclk" { $3 = sprintf("%.2f", $3 + 20) } { print }' "$table" > "$out/late_views/$(basename "$table")"
+done
+expect_flat late_lane_insertion "^flat: FAIL: [0-9]+ mclk port budgets counted from the lanes' registers, [1-9][0-9]* off" \
+  LANE_VIEW_DIR="$out/late_views"
+
 # Tile outputs without an output delay
 if sdc_copy tile_untimed '/^set_output_delay .*\$tile_outputs$/d'; then
   expect_flat tile_untimed "^flat: FAIL: [1-9][0-9]* unconstrained endpoints" SDC_FILE="$out/tile_untimed.sdc"
