@@ -97,7 +97,7 @@ proc sinks_of {start} {
       set net [$output getNet]
       if {$net eq "NULL"} continue
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [port_class [$bterm getName]] }
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list [port_class [$bterm getName]] [$bterm getName]] }
       }
       foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
@@ -107,7 +107,7 @@ proc sinks_of {start} {
           dict set seen [$load getName] 1
           lappend queue $load
         } else {
-          lappend found [sink_class $term]
+          lappend found [list [sink_class $term] [$load getName]/[[$term getMTerm] getName]]
         }
       }
     }
@@ -146,12 +146,14 @@ set labels {memory "memory-port paths" scan "scan shift" functional "other funct
 foreach class $classes {
   dict set counts $class 0
   dict set areas $class 0.0
+  dict set class_ends $class {}
 }
 set hold_names {}
 foreach entry $hold_cells {
   lassign $entry inst area
   lappend hold_names [$inst getName]
-  set sinks [lsort -unique [sinks_of $inst]]
+  set found [sinks_of $inst]
+  set sinks [lsort -unique [lmap sink $found { lindex $sink 0 }]]
   set source [source_of $inst]
   if {$source eq "memory" || "memory" in $sinks} {
     set class memory
@@ -165,23 +167,34 @@ foreach entry $hold_cells {
     set class functional
   }
   dict incr counts $class
+  foreach sink $found {
+    dict set class_ends $class [lindex $sink 1] 1
+  }
   dict set areas $class [expr {[dict get $areas $class] + $area}]
 }
 progress "hold cells traced"
 
 # Write the class table
 set channel [open $out/hold_classes.rpt w]
-puts $channel [format "%-28s %7s %10s %8s" class cells area_um2 share_pct]
+puts $channel "Hold cells of $design_top by the class of path they fix"
+puts $channel "Each hold cell is followed forward through buffers, inverters and delay cells to the pins it feeds, and back"
+puts $channel "to its driver. A cell with a memory port (mem*) or a lane's mem_* pin at either end fixes a memory-port path,"
+puts $channel "one that feeds only scan inputs (SI, a lockup latch, a lane's scan_in, scan_out) fixes scan shift, and the"
+puts $channel "rest fix other functional paths. Hold cells are buffers named by hold repair and every delay cell."
+puts $channel ""
+puts $channel [format "%-28s %7s %9s %10s %8s" class cells endpoints area_um2 share_pct]
 set total_area 0.0
 foreach class $classes {
   set area [dict get $areas $class]
   set total_area [expr {$total_area + $area}]
-  set line [format "%-28s %7d %10.1f %8.2f" [dict get $labels $class] [dict get $counts $class] $area \
+  set line [format "%-28s %7d %9d %10.1f %8.2f" [dict get $labels $class] [dict get $counts $class] \
+    [dict size [dict get $class_ends $class]] $area \
     [expr {100.0 * $area / $cell_area}]]
   puts $channel $line
   puts "hold_classes: $line"
 }
-set line [format "%-28s %7d %10.1f %8.2f" "all hold cells" [llength $hold_cells] $total_area [expr {100.0 * $total_area / $cell_area}]]
+set line [format "%-28s %7d %9s %10.1f %8.2f" "all hold cells" [llength $hold_cells] "" $total_area \
+  [expr {100.0 * $total_area / $cell_area}]]
 puts $channel $line
 puts $channel [format "standard-cell area %.1f um2, fill, decap, taps and blocks left out" $cell_area]
 close $channel
@@ -229,6 +242,13 @@ progress "hold timed with the hold cells"
 # stands for the cell left out without a new route.
 set_timing_derate -early -data -cell_delay 0.0 [get_cells $hold_names]
 set channel [open $out/hold_without_$mode.rpt w]
+puts $channel "Hold endpoints of $design_top that fail with the hold cells' own delay taken out, $mode mode"
+puts $channel "A zero early derate on every hold cell keeps its wires and load, so the figures stand for the cells left"
+puts $channel "out without a new route. The timer keeps the SI hold checks with scan_en low, so scan shift endpoints"
+puts $channel "appear in both modes. A path is a memory-port path if it starts or ends at a memory port or a lane's mem_*"
+puts $channel "pin, scan shift if it ends at a scan input, and functional otherwise. Every endpoint is listed in"
+puts $channel "hold_without_${mode}_CORNER.rpt."
+puts $channel ""
 puts $channel [format "%-6s %-6s %-24s %9s %10s" mode corner class endpoints worst_ps]
 foreach corner $corners {
   set ends [failing $corner]
