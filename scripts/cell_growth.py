@@ -55,7 +55,8 @@ STORAGE = [
     ("FIFO and buffer words", re.compile(
         r"\.g_entry\[\d+\]\.(g_lane\[\d+\]\.)?data\[|^u_tile_reader\.(fifo_(user|zero|last)|beat\d_(user|zero))\["
         r"|^u_dealer\.in_data\[|^u_registers\.answer_data\[|^u_ring_stop\.ring_out_data\["
-        r"|^u_walk_port\.(walk_req|response)_data\[|^u_walk_queue\.send_data\[|^g_staging\[\d+\]\.u_staging\.entry_address\[")),
+        r"|^u_walk_port\.(walk_req|response)_data\[|^u_walk_queue\.send_data\["
+        r"|^g_staging\[\d+\]\.u_staging\.entry_address\[")),
     ("lookup tables", re.compile(
         r"^u_shared_tlb\.(vpn|inv_vpn|rsp_ppn|id|rsp_id|entry_context|inv_context|slot)\[|^u_context_table\.pasid\["
         r"|^u_walk_queue\.(vpn|ppn|slot_context)\[|^u_dealer\.row_base\[")),
@@ -174,7 +175,8 @@ def attribute(cells, blocks):
         unit = unit_of(name)
         if unit:
             units[name] = unit
-    unknown = [name for name in cells if not name.startswith("_") and name not in units and cells[name][0] != "gdma_lane"]
+    unknown = [name for name in cells
+               if not name.startswith("_") and name not in units and cells[name][0] != "gdma_lane"]
     if unknown:
         raise CheckError(f"{len(unknown)} named cells of no known unit, such as {unknown[0]}")
 
@@ -283,8 +285,8 @@ def main():
                     for stage, _ in stages:
                         if layouts[stage][0].get(name, (original,))[0] != original:
                             resized[stage] += 1
-                            same_size = re.sub(r"_ASAP7_75t_\w+$", "", original) == re.sub(r"_ASAP7_75t_\w+$", "", master)
-                            resized_vt[stage] += same_size
+                            base = [re.sub(r"_ASAP7_75t_\w+$", "", cell) for cell in (original, master)]
+                            resized_vt[stage] += base[0] == base[1]
                             break
             else:
                 label = next((label for label, pattern in INSERTED if pattern.match(name)), "other inserted cells")
@@ -309,12 +311,15 @@ def main():
         rows_out.append(["all but fill and decap", routed_cells] +
                         [sum(growth[label][stage] for label in growth) for stage, _ in stages] + [routed_area, 100.0])
         print(f"\ncell_growth: synthesis {len(synth_cells):,} cells, {synth_area:,.1f} um2; "
-              f"{final_stage} {routed_cells:,} cells, {routed_area:,.1f} um2 (x{routed_cells / len(synth_cells):.2f} cells, "
+              f"{final_stage} {routed_cells:,} cells, {routed_area:,.1f} um2 "
+              f"(x{routed_cells / len(synth_cells):.2f} cells, "
               f"x{routed_area / synth_area:.2f} area)")
-        table("Cells of the routed top by origin, and the stage whose layout first holds them",
+        table("Cells of the routed top by origin, the stage whose layout first holds them, "
+              "and their share of the cell and tap area",
               ["class", "cells"] + [f"in {stage}" for stage, _ in stages] + ["area_um2", "share_pct"],
               rows_out, [text, number] + [number] * len(stages) + [area, percent])
-        print(f"\n{len(removed):,} synthesized cells are gone from the routed layout (buffers removed or logic rebuilt), "
+        print(f"\n{len(removed):,} synthesized cells are gone from the routed layout "
+              f"(buffers removed or logic rebuilt), "
               f"{sum(left_out.values()):,} fill and decap cells left out")
         table("Synthesized cells resized, by the stage whose layout first shows the change",
               ["stage", "resized", "Vt only"], [[stage, resized[stage], resized_vt[stage]] for stage, _ in stages],
@@ -339,7 +344,8 @@ def main():
             counter = summary[unit]
             unit_rows.append([unit, counter["cells"], counter["flops"]] + [counter[kind] for kind in kinds] +
                              [counter["gates and latches"], unit_area[unit], 100.0 * unit_area[unit] / synth_area])
-        unit_rows.append(["all", len(synth_cells)] + [sum(row[index] for row in unit_rows) for index in range(2, 4 + len(kinds))] +
+        totals = [sum(row[index] for row in unit_rows) for index in range(2, 4 + len(kinds))]
+        unit_rows.append(["all", len(synth_cells)] + totals +
                          [synth_area, 100.0])
         table("Synthesized cells of the top by unit (unnamed logic goes to the nearest named cells it feeds)",
               ["unit", "cells", "flops"] + kinds + ["clock gates", "area_um2", "share_pct"],
@@ -378,12 +384,16 @@ def main():
             needed_inner += max(1, math.ceil(length / (2 * args.tap_distance)))
         tap_count = sum(len(positions) for positions in taps.values())
         per_row = [len(positions) for positions in taps.values()]
-        print(f"\nTaps: {tap_count:,} in {len(taps):,} rows and {pieces:,} row pieces, {statistics.mean(per_row):.1f} per row "
+        print(f"\nTaps: {tap_count:,} in {len(taps):,} rows and {pieces:,} row pieces, "
+              f"{statistics.mean(per_row):.1f} per row "
               f"(at most {max(per_row)}), {tap_count * tap_width * tap_height:,.1f} um2")
         print(f"Tap pitch within a row piece: median {statistics.median(pitches):.2f} um, "
-              f"{sum(gap <= 15 for gap in pitches):,} of {len(pitches):,} gaps under 15 um, largest {max(pitches):.2f} um")
-        print(f"Farthest point of a row piece from a tap of its own row: {farthest:.2f} um, against {args.tap_distance:g} um")
-        print(f"A {args.tap_distance:g} um reach needs about {needed_with_ends:,} taps with a tap at both ends of every piece, "
+              f"{sum(gap <= 15 for gap in pitches):,} of {len(pitches):,} gaps under 15 um, "
+              f"largest {max(pitches):.2f} um")
+        print(f"Farthest point of a row piece from a tap of its own row: {farthest:.2f} um, "
+              f"against {args.tap_distance:g} um")
+        print(f"A {args.tap_distance:g} um reach needs about {needed_with_ends:,} taps "
+              f"with a tap at both ends of every piece, "
               f"or {needed_inner:,} with taps at most {2 * args.tap_distance:g} um apart and no end taps "
               f"(own row only; taps of the row that shares a well count too)")
     except CheckError as error:
