@@ -33,7 +33,20 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 read_spef $::env(TOP_SPEF)
 set ::clock_tree_built 1
-if {[catch {read_sdc $::env(SDC_FILE)} error]} { stop "$::env(SDC_FILE) stops with $error" }
+if {[catch {tee -variable sdc_messages -quiet [list read_sdc $::env(SDC_FILE)]} error]} {
+  stop "$::env(SDC_FILE) stops with $error"
+}
+
+# Fail on any message from the constraints
+# A pattern that matches nothing is only a warning to the timer. The timing update that the port budgets ask for
+# adds three known notes (the lane views' crossing model, the fast library's missing XOR arcs and the congestion
+# estimate), which are passed over.
+set messages {}
+foreach message [split $sdc_messages \n] {
+  if {[string trim $message] eq "" || [regexp {^\[\w+ (STA-3792|STA-1122|EST-0332)\]} $message]} continue
+  lappend messages $message
+}
+if {[llength $messages]} { stop "$::env(SDC_FILE) read with [llength $messages] messages: [lindex $messages 0]" }
 set_propagated_clock [all_clocks]
 progress "read $::env(TOP_DB) in $mode mode"
 

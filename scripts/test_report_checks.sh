@@ -46,6 +46,11 @@ expect_layout hold_missing_spef scripts/hold_classes.tcl "^hold_classes: FAIL: n
 expect_layout hold_broken_sdc scripts/hold_classes.tcl "^hold_classes: FAIL: .*broken.sdc stops with" \
   MODE=func SDC_FILE="$out/broken.sdc"
 
+# Hold classes with a constraint on a pin that does not exist
+{ cat constraints/gdma.func.sdc; echo "set_false_path -hold -to [get_pins no_such_cell/D]"; } > "$out/stray.sdc"
+expect_layout hold_stray_pattern scripts/hold_classes.tcl "^hold_classes: FAIL: .*stray.sdc read with [1-9][0-9]* messages: .*not found" \
+  MODE=func SDC_FILE="$out/stray.sdc"
+
 # Clock report with lane parasitics that lack their first net
 awk '/^\*D_NET \*1 /{skip=1} !skip{print} skip && /^\*END/{skip=0}' "$LANE_SPEF" > "$out/short_lane.spef"
 expect_layout clock_short_lane_spef scripts/flat_clock.tcl "^flat_clock: FAIL: [1-9][0-9]* driven nets without parasitics" \
