@@ -207,6 +207,10 @@ foreach {check slack} [list setup $setup hold $hold] {
 }
 progress "paths reported"
 
+# Count the endpoints by hold slack
+report_timing_histogram -hold -bin_size 10 > $out/hold_histogram.rpt
+if {![file size $out/hold_histogram.rpt]} { stop "no hold histogram written" }
+
 # Split the worst slack by lane
 # Hold inside a lane is compared with the lane alone, so each copy and the top get their own line.
 set lane_names [lmap lane $lanes { get_full_name $lane }]
