@@ -1,26 +1,72 @@
 Carrollite-GDMA integration notes
 =================================
 
-You place Carrollite-GDMA (``gdma``) as one hard block. It contains eight
-placed copies of the hardened lane ``gdma_lane``, one under each memory port,
-and a top level with the staging SRAMs, the shared TLB, the tile reader and
-the register ring stops. The chip carries 16 of these blocks, each serving a
-quarter of one HBM3E stack. The ports, registers and their behaviour are
-specified in Carrollite-GDMA interface. The sizes, budgets and floorplan are
-derived in Carrollite-GDMA specification.
+You place Carrollite-GDMA (``gdma``) as one hard block of
+548.046 x 352.890 um (run top-13). It contains eight placed copies of the hardened lane
+``gdma_lane``, one over each memory port, and a top level with the staging
+SRAMs, the shared TLB, the tile reader and the register ring stop. The chip
+carries 16 of these blocks, each serving a quarter of one HBM3E stack. The
+ports, registers and their behaviour are specified in Carrollite-GDMA
+interface. The sizes, budgets and floorplan are derived in Carrollite-GDMA
+specification. These notes tell you what you receive, how to connect and time
+the block, and what is still open.
+
+The block is not signed off. Every figure below names the run that measured
+it, and every figure that rests on the SRAMs' timing views is an estimate.
 
 The hardened lane
 -----------------
 
-The lane is hardened once and placed as ``u_lane0`` to ``u_lane7``, each copy
-R0 or MY and not rotated. It routes on M1 to M6, with its power grid on M6
-and below, and the top reaches its supply pins with M7 straps. Its memory
-port is on the south edge and the other ports on the north edge.
+The lane is a block of 52.272 x 157.68 um (run lane-08), placed as ``u_lane0`` to
+``u_lane7``, each copy R0 or MY and not rotated. It routes on M1 to M6, with
+its power grid on M6 and below, and the top reaches its supply pins with M7
+straps. Its memory port is on the south edge and the other ports on the north
+edge.
 
-The lane's abstract (LEF, and Liberty for each corner) is delivered with the
-block. You need it only if you time the block flat across its hierarchy or
-rebuild the top. The block's abstract is enough to place and route the
-chip around it.
+You need the lane's abstract only if you time the block flat across its
+hierarchy or rebuild the top. The block's own netlist, GDS and parasitics are
+enough to place, route and verify the chip around it.
+
+Pins and edges
+--------------
+
+Every signal pin of the block is on M4 or M5, and the supply pins are the M7
+straps (see Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge and place
+     - layer
+   * - ``tile_tdata`` and ``tile_tkeep`` of lane L
+     - north, above lane L
+     - M5
+   * - other ``tile_`` ports
+     - north, within 20 um of the centre of the lane row
+     - M5
+   * - ``memL_``
+     - south, under lane L
+     - M5
+   * - ``eclk``, ``mclk``
+     - south, in the channel between lanes 3 and 4
+     - M5
+   * - ``walk_``, ``walk_clk``
+     - west, level with the shared TLB
+     - M4
+   * - ``idx_``
+     - west, from the middle of the lanes to the staging row
+     - M4
+   * - ``ring_``, ``rclk``, ``rrst_n``
+     - west, above the south strip
+     - M4
+   * - ``scan_``, ``erst_n``, ``mrst_n``
+     - west, lowest
+     - M4
+
+Route each memory port straight to its pseudo-channel's controller, so that
+lane L reads only pseudo-channel L. ``ring_node`` is a static 4-bit strap.
+Tie it to the block's node number, which must be unique on its ring.
 
 Clocks
 ------
@@ -46,42 +92,128 @@ Clocks
      - asynchronous
 
 The block has no ``hclk`` input. It divides ``eclk`` by 2 itself and forwards
-the result on ``walk_clk`` for the IOMMU. The block's clock trees are built to
-the insertion targets in Carrollite-GDMA specification, Clock trees, which
-match the trees of the HBM controllers and the matrix fabric. Balance your
-side of each synchronous interface against those targets. The port budgets
-count from the mean clock arrival at the block's registers, so a tree of
-yours that arrives earlier or later than the target moves time between the
-two sides.
+the result on ``walk_clk`` for the IOMMU.
 
-In scan shift all clock ports are driven at 10 ns from the tester, and
-``hclk`` follows ``eclk`` through the divider's bypass, so ``walk_clk`` then
-runs at the shift frequency.
+Insertion delay
+^^^^^^^^^^^^^^^
+
+Insertion delay is measured from the block's clock pin to every flop and
+SRAM clock pin, the lanes' flops included, midway between the early and late
+arrival. Balance your side of each synchronous interface against the mean.
+The trees were built to the limits in Carrollite-GDMA specification, Clock
+trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
+
+.. list-table:: Insertion delay, flat across the hierarchy, ``make flat-timing`` on the layout of run top-13
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS, min / mean / max (ps)
+     - TT, min / mean / max (ps)
+     - FF, min / mean / max (ps)
+   * - ``eclk``
+     - 65,168
+     - 340.9 / 365.7 / 403.8
+     - 258.5 / 276.3 / 308.8
+     - 212.3 / 226.2 / 254.6
+   * - ``hclk``
+     - 104
+     - 429.3 / 436.1 / 442.0
+     - 318.7 / 324.7 / 330.1
+     - 256.7 / 262.1 / 267.1
+   * - ``mclk``
+     - 19,184
+     - 265.5 / 272.6 / 278.1
+     - 198.5 / 205.8 / 210.2
+     - 160.8 / 168.3 / 173.1
+   * - ``rclk``
+     - 172
+     - 210.0 / 211.6 / 213.8
+     - 160.1 / 162.1 / 164.2
+     - 131.6 / 134.0 / 136.0
+
+The skew of ``eclk`` is 62.9 ps across the block and at most 20.7 ps within a
+lane at SS, against limits of 100 ps and 80 ps. The clock tree reports of the
+hand-off set (see Hand-off set) repeat these figures for the delivered
+layout.
 
 Walk clock
 ^^^^^^^^^^
 
-``walk_clk`` is ``hclk`` (500 MHz) forwarded on an output port alongside the
-walk port. It is defined as a generated clock on the port itself, so the
-block's timing includes the path from the divider to the pin. Walk-port data
-are timed against ``walk_clk`` at the pin. Each side has 1.0 ns of the 2.0 ns
-period:
+``walk_clk`` is ``hclk`` (500 MHz) forwarded on an output port beside the
+walk port. It is defined as a generated clock on the port itself, with the
+output of the divider's gate ``u_hclk_gate`` as its source, so the block's
+timing includes the path from the gate to the pin. Walk-port data are timed
+against ``walk_clk`` at the pin, and each side has 1.0 ns of the 2.0 ns
+period.
 
-* the block's outputs are valid at its pins within 1.0 ns after a rising
-  ``walk_clk`` edge at the pin
-* the IOMMU's outputs must be valid at the block's pins within 1.0 ns after
-  that edge
+* The block's outputs are valid at its pins within 1.0 ns after a rising
+  ``walk_clk`` edge at the pin.
+* The IOMMU's outputs must be valid at the block's pins within 1.0 ns after
+  that edge.
 
 Hold is checked with a minimum delay of 0 at the pins. Clock the IOMMU's side
-of the walk port from ``walk_clk`` as it leaves the block, and account for the
-wire between the two in the IOMMU's budget.
+of the walk port from ``walk_clk`` as it leaves the block, and count the wire
+between the two in the IOMMU's budget. In scan shift ``hclk`` follows
+``eclk`` through the divider's bypass, so ``walk_clk`` then runs at the shift
+frequency.
+
+Port budgets
+------------
+
+A budget is your share of the period between your register and the block's
+pin, for inputs and outputs alike. The minimum delay is 0 at every port. The
+block is timed with ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each
+output. Drive each input at least that strongly and keep each output's load
+at or below 5 fF, or place a buffer next to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - your budget
+     - counted from
+   * - index stream (``idx_``)
+     - ``eclk``
+     - 450 ps
+     - the mean ``eclk`` arrival at the top's registers
+   * - tile stream (``tile_``)
+     - ``eclk``
+     - 500 ps
+     - the mean ``eclk`` arrival at the top's registers
+   * - memory ports (``memL_``)
+     - ``mclk``
+     - 400 ps
+     - the ``mclk`` pin of lane L
+   * - walk port (``walk_``)
+     - ``walk_clk``
+     - 1.0 ns
+     - the ``walk_clk`` pin
+   * - register ring (``ring_``)
+     - ``rclk``
+     - 2.5 ns
+     - the mean ``rclk`` arrival at the top's registers
+   * - scan, in shift mode
+     - clock of each chain
+     - 4.0 ns
+     - the chain's mean clock arrival, and for a lane chain's output its
+       lockup latch
+
+The memory ports count from each lane's ``mclk`` pin because the registers
+behind them sit inside the lane and the top has no ``mclk`` register of its
+own. At SS that pin is 136 ps ahead of the lanes' mean ``mclk`` arrival
+(run top-13). The mean ``eclk`` arrival at the top's own registers is
+375.7 ps at SS, 284.5 ps at TT and 233.7 ps at FF, slightly later than the
+mean over all sinks (``make flat-timing`` on the layout of run top-13).
 
 Resets
 ------
 
 The three resets are asynchronous at the pin and synchronized inside each
-partition. Registers reset synchronously, so the clocks of a domain and of
-the crossings it takes part in must run while its reset is asserted.
+partition that uses them. Registers reset synchronously, so the clocks of a
+domain, and of every crossing it takes part in, must run while its reset is
+asserted.
 
 .. list-table::
    :header-rows: 1
@@ -100,17 +232,22 @@ the crossings it takes part in must run while its reset is asserted.
      - ``rclk``
      - 20 ns (4 ``rclk`` cycles)
 
-At power-on, assert all three with the clocks running and release them in any
-order. Each port behind a crossing waits until both halves are out of reset,
-so the release order does not matter. ``idx_tready`` rises when the block is
-ready, and the block accepts an index beat in the first cycle in which
-``idx_tready`` is high. Drive ``mrst_n`` from the reset of the HBM3E
-controllers' read ports, because reads accepted before ``mrst_n`` are not
-counted after it.
+At power-on, proceed as follows.
+
+#. Start ``eclk``, ``mclk`` and ``rclk`` and assert all three resets.
+#. Hold the resets for at least the times above with all clocks running.
+#. Release them in any order. Each port behind a crossing waits until both
+   halves are out of reset, so the order does not matter.
+#. Wait for ``idx_tready``. The block accepts an index beat in the first
+   cycle in which ``idx_tready`` is high.
+
+Drive ``mrst_n`` from the reset of the HBM3E controllers' read ports, because
+reads accepted before ``mrst_n`` are not counted after it. After ``erst_n``
+the shared TLB clears its 128 sets and the walk port sends a sync before its
+first walk, so the IOMMU can keep running across a reset of the block.
 
 Each reset can also be asserted alone while the others run. The exact rules
-are in Carrollite-GDMA interface, Clocks and resets. What the rest of the chip
-sees is listed below.
+are in Carrollite-GDMA interface, Clocks and resets.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +259,8 @@ sees is listed below.
        beat that is being presented is held until accepted, and no further
        beat follows, so a tile can end without ``tile_tlast``. The matrix
        fabric must drop such a tile. The memory ports keep ``memL_rready``
-       high and drain the reads they had issued. The walk port sends a sync
-       before its first walk. Software must send the lost gathers again.
+       high and drain the reads they had issued. Software must send the lost
+       gathers again.
    * - ``mrst_n``
      - A read that had not fully returned becomes a failed row with
        cause 3 in its lane's fault record. The tile that holds it waits, and
@@ -132,32 +269,287 @@ sees is listed below.
      - A ring request in flight inside the block is dropped without a
        response. The requester must time it out and send it again.
 
-Ports
+Scan
+----
+
+Scan shift runs with ``scan_mode`` and ``scan_en`` at 1 and every clock port
+at 10 ns (100 MHz). ``scan_mode`` holds every synchronized reset released and
+clocks ``hclk`` from ``eclk``, and ``scan_en`` opens every clock gate. Both
+must be 0 in functional operation.
+
+The block carries 38 chains on ``scan_in`` and ``scan_out``. Each chain holds
+flops of one clock only. Each lane chain leaves its lane through a lockup
+latch (``DLLx1``) on the chain's own clock, which the top adds between the
+lane's ``scan_out`` pin and the port.
+
+.. list-table:: Scan chains of the layout of run top-13
+   :header-rows: 1
+
+   * - bits of ``scan_in`` and ``scan_out``
+     - chains
+     - clock
+     - flops
+   * - 4L to 4L+2
+     - chains 0 to 2 of lane L
+     - ``eclk``
+     - 1,908 each
+   * - 4L+3
+     - chain 3 of lane L
+     - ``mclk``
+     - 2,398
+   * - 32 to 34
+     - top
+     - ``eclk``
+     - 4,834 each
+   * - 35
+     - top
+     - ``eclk``
+     - 4,835
+   * - 36
+     - top
+     - ``hclk``
+     - 104
+   * - 37
+     - top
+     - ``rclk``
+     - 172
+
+The longest chain takes 4,835 shift cycles, 48.4 us at 100 MHz. ``make
+scan-sim-top`` shifts a pattern through all 38 chains of the routed netlist,
+and every chain passed at its reported length in run top-13. No test patterns
+are delivered.
+
+Power
 -----
 
-The budgets in Carrollite-GDMA specification, Port budgets, are your share of
-each path. Your logic has that much of the period between its register and
-the block's pin, for inputs and outputs alike. The walk port counts from the
-``walk_clk`` pin and the other ports from the mean clock arrival at the
-block's registers. A memory port counts from its lane's ``mclk`` pin, because
-the registers behind it sit inside the lane and the top has no ``mclk``
-register of its own; the lane's flops are clocked about 135 ps after that pin
-at the slow corner. The minimum delay is 0 at all ports.
+The block has one supply, ``VDD`` with ``VSS``, at 0.7 V nominal and 0.63 V
+at the SS corner. Its supply pins are the M7 straps, 0.544 um wide, which
+repeat every 10.8 um for each net and run north to south across the core. The M7 straps cross every lane and
+reach its M6 straps, so the lanes need no connection of their own. Connect
+your grid to the M7 straps from above.
 
-The block is timed with ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on
-each output. Drive each input at least that strongly, and keep the load on
-each output at or below 5 fF, or place a buffer next to the pin.
+FIGURE: bump pitch of the chip's supply feed over the block, as assumed by the drop analysis.
 
-The memory port of lane L (``memL_``) is on the south edge under lane L, and
-the tile stream on the north edge, each lane's 128 bits above its staging
-SRAMs. Route each memory port straight to its pseudo-channel's controller, so
-that lane L reads only pseudo-channel L.
+Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
+and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
+lane-08) and 0.78% at the top (run top-13). The analysis assumes 4 mW for
+each ``fakeram_256x128`` and 1.5 mW for each ``fakeram7_128x64``, 70 mW for
+the 20 SRAMs, because the kit's SRAMs have no power view. Replace these with
+your memory compiler's figures before you close the chip's grid. The block
+drew 224.1 mW on the testbench's workload in run top-13, 192.2 mW of it in
+the SRAMs and lanes.
+
+SRAM timing views
+-----------------
+
+The kit's SRAMs (``fakeram_256x128`` and ``fakeram7_128x64``) have one typical
+timing view, which serves every corner. Their delays therefore carry a 10%
+early and late derate in place of the 5% that every other cell and net
+carries. The derate is in the delivered constraints. Every slack that passes
+through an SRAM pin is an estimate until real views of each corner replace
+these.
+
+The kit's SRAMs are abstracts without a layout. The block's GDS holds an
+empty cell of each SRAM's name at its place, and you must merge the real
+layouts before the chip's DRC and LVS.
+
+Timing at hand-off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top alone
+     - flat across the hierarchy
+   * - setup slack, SS, functional
+     - +40.3 ps (run lane-08)
+     - +21.8 ps (run top-13)
+     - -18.3 ps (run top-13)
+   * - hold slack, SS / TT / FF, both modes
+     - +30.2 / +14.9 / +7.9 ps (run lane-08)
+     - +27.4 / +16.8 / +7.7 ps (run top-13)
+     - +24.0 / +14.2 / +6.8 ps (run top-13)
+   * - hold buffers and delay cells, share of standard-cell area
+     - 3.14% (run lane-08)
+     - 9.65% (run top-13)
+     -
+   * - SLVT share of cells
+     - 3.32% (run lane-08)
+     - 11.92% (run top-13)
+     -
+
+The lane and top-alone figures come from the sign-off runs, and the flat
+figures from ``make flat-timing``. The hold reports of the hand-off set are
+the flow's own and read slightly differently from the sign-off figures,
+because the sign-off command extracts the wires itself.
+
+Hand-off set
+------------
+
+``make handoff`` collects every delivered view into ``build/handoff``. It
+builds what is out of date first, so it can run from a clean checkout. It
+runs the reports on the routed databases and then writes the manifest. If a
+report cannot be made, a file is missing or empty, or a stage was built from
+sources other than the checkout, it stops with an error and leaves no set. A
+check that fails, such as flat setup at SS, does not stop it. Its report is
+delivered and ``STATUS`` shows the failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path in ``build/handoff``
+     - contents
+     - make target
+   * - ``gds/gdma.gds``, ``gds/gdma_lane.gds``
+     - merged layouts, with the lane's layout inside the block's
+     - ``final-top``, ``final-lane``
+   * - ``netlist/gdma.v``, ``netlist/gdma_lane.v``
+     - routed netlists for timing and simulation, without fill, decap or tap
+       cells and without supplies
+     - ``handoff``
+   * - ``netlist/gdma.lvs.v``, ``netlist/gdma_lane.lvs.v``
+     - routed netlists for LVS, with every physical cell and the ``VDD`` and
+       ``VSS`` connections
+     - ``handoff``
+   * - ``spef/gdma_C.spef``, ``spef/gdma_lane_C.spef``
+     - extracted parasitics for corner C (SS, TT, FF)
+     - ``final-top``, ``final-lane``
+   * - ``sdc/gdma.func.sdc``, ``sdc/gdma.shift.sdc``, ``sdc/gdma_lane.func.sdc``,
+       ``sdc/gdma_lane.shift.sdc``
+     - constraints of each level in the functional and scan shift modes
+     - ``handoff``
+   * - ``sdc/gdma.flat.sdc``
+     - the lanes' crossing bounds, read after the block's constraints when
+       you time the block flat
+     - ``handoff``
+   * - ``lane_abstract/gdma_lane.lef``, ``lane_abstract/gdma_lane_C.lib``
+     - the lane's abstract and its timing view for corner C, written from
+       the routed lane
+     - ``final-views-lane``
+   * - ``reports/hold/LEVEL_MODE_C.rpt``
+     - hold of ``gdma_lane`` or ``gdma`` alone, with the lanes by their views,
+       in mode ``func`` or ``shift`` at corner C: the worst slack, a
+       histogram of the endpoints by slack in 10 ps bins and the worst 20
+       paths of each clock group
+     - ``handoff``
+   * - ``reports/hold/flat_MODE_C.rpt``
+     - the same for the block timed flat across its hierarchy
+     - ``flat-timing``
+   * - ``reports/clock/clock_C.rpt``
+     - clock trees at corner C, insertion of each clock from the block pin
+       to every flop and SRAM clock pin, skew within each lane and across
+       the block, and slew at the sinks
+     - ``clock-tree-report``
+   * - ``reports/hold_area_gdma.rpt``, ``reports/hold_area_gdma_lane.rpt``
+     - hold buffers and delay cells as a share of the standard-cell area, and
+       the SLVT share, on the routed databases
+     - ``hold-area-top``, ``hold-area-lane``
+   * - ``STATUS``
+     - the exit code of each report step
+     - ``handoff``
+   * - ``MANIFEST``
+     - every other file of the set
+     - ``handoff``
+
+The GDS holds the filler cells (``FILLER`` and ``FILLERxp5`` of all three Vt
+flavours) that fill every row after routing, and the tap cells. It holds no
+decap cells and no metal density fill, because the flow has no fill step for
+ASAP7 and the kit gives no density rules. Add metal fill at chip level if
+your process needs it.
+
+ASAP7 has one set of extraction rules, so the three corners share one
+extraction. The SPEF files of the three corners of a level are the same file,
+and the manifest shows the same checksum for them. The corners differ in the
+cells' timing views only.
+
+The delivered constraints count port budgets from the mean clock arrival
+with ``at_mean_arrival``, a procedure that the sign-off command provides
+(``/opt/signoff/sdc.tcl``), and read the built trees when
+``::clock_tree_built`` is set. Your timer needs that procedure, or you replace
+each arrival with the figures in Port budgets.
+
+Manifest
+^^^^^^^^
+
+``MANIFEST`` is a text file of tab-separated columns. The first line names
+the columns, and each further line describes one file of the set, sorted by
+path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``sha256``
+     - SHA-256 checksum of the file, in hexadecimal
+   * - ``bytes``
+     - size of the file
+   * - ``commit``
+     - ``git describe --always --dirty`` of the checkout that built the set,
+       which ends in ``-dirty`` if files differed from the commit
+   * - ``target``
+     - the make target that made the file; ``handoff`` marks files that the
+       hand-off target wrote itself or copied unchanged from the repository
+   * - ``path``
+     - path of the file within ``build/handoff``
+
+Before it writes the set, the target compares every source file that each
+stage's stamp lists with the checkout, so the commit column holds for every
+view in the set. ``sha256sum`` checks the set against the manifest, for
+example ``cut -f1,5 MANIFEST | tail -n +2 | sed 's/\t/  /' | sha256sum -c``
+inside ``build/handoff``.
+
+``STATUS`` has the columns ``step``, ``exit`` and ``verdict`` for each report
+step that may fail a check and still deliver its reports
+(``flat-timing``, ``hold-area-lane``, ``hold-area-top``) and for the steps
+that must pass (``handoff-hold``, ``clock-tree-report``).
+
+Rebuilding the views
+--------------------
+
+Every stage reruns only when the content of its inputs changes, so a fresh
+checkout with a kept ``build`` folder rebuilds nothing. The tools are listed
+in the notes in ``tools/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - rebuilds
+   * - ``make final-lane final-views-lane``
+     - the lane from synthesis to GDS, and its abstract and timing views
+   * - ``make final-top``
+     - the top from synthesis to GDS, on the lane's views
+   * - ``make flat-timing``
+     - the flat timing of both modes at three corners, one session each
+   * - ``make handoff``
+     - all of the above when out of date, then the reports and the hand-off
+       set
+   * - ``make signoff``
+     - both levels rebuilt, the sign-off command on each and the project's
+       own scripts
+
+The wall times of a clean rebuild are these.
+
+FIGURE: wall time of ``make final-lane final-views-lane`` from a clean folder.
+
+FIGURE: wall time of ``make final-top`` from a clean folder.
+
+FIGURE: wall time of ``make handoff`` on built layouts.
+
+The top's sign-off run alone took 2 h 47 min with eight threads (run
+top-13).
+
+Use at most the threads that your machine can spare (``THREADS=4``, for
+example), because the top's stages run one tool session each.
 
 Walk port
-^^^^^^^^^
+---------
 
 The IOMMU must implement the walk port as specified in Carrollite-GDMA
-interface, Walk port. These are the points that the IOMMU must get right:
+interface, Walk port. These are the points that the IOMMU must get right.
 
 * It accepts up to 8 walks outstanding, each under a separate walk ID, and may
   answer them in any order.
@@ -169,19 +561,15 @@ interface, Walk port. These are the points that the IOMMU must get right:
   read permission with the read bit clear.
 
 After ``erst_n`` the block sends a sync with walk ID 0 before any walk, and
-discards all walk responses until the sync's response arrives. The IOMMU
-can therefore keep running across an ``erst_n`` of the block, and still
-answer the walks sent before it.
+discards all walk responses until the sync's response arrives.
 
 Register ring
-^^^^^^^^^^^^^
+-------------
 
-``ring_node`` is a static 4-bit strap. Tie it to the block's node number,
-which must be unique on its ring. The block takes the request flits whose
-``node`` field equals ``ring_node`` and passes all other flits on in one
-``rclk`` cycle. It serves one request at a time and answers a request that
-arrives while it is busy at once, with ``error`` set. Your ring master must
-retry such a request.
+The block takes the request flits whose ``node`` field equals ``ring_node``
+and passes all other flits on in one ``rclk`` cycle. It serves one request at
+a time and answers a request that arrives while it is busy at once, with
+``error`` set. Your ring master must retry such a request.
 
 Software sequences
 ------------------
@@ -222,9 +610,8 @@ order. ``STATUS`` bits 15:8 show which lanes have fault records.
    yourself. Write 1 to the bit to clear it.
 #. Write ``REPLAY`` of the lane.
 
-A page that faults again is recorded again. There is no way to abandon a
-gather other than ``erst_n``, so a page that cannot be mapped needs a block
-reset.
+A page that faults again is recorded again. A gather can be abandoned only
+with ``erst_n``, so a page that cannot be mapped needs a block reset.
 
 Invalidate and release a context
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -240,51 +627,48 @@ A second ``INV_CMD`` while one is busy is ignored, so wait for done before you
 start the next. Release a context only when none of its gathers is in flight,
 for example after the last tile of its last gather has been taken.
 
-Hand-off views
---------------
+Open items
+----------
 
-The Makefile builds the views below for both levels. Their paths will be
-listed here once the targets exist.
+These items stand against the hand-off. The ones that the sign-off command
+reports are also listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``gdma``
-     - ``gdma_lane``
-     - path
-   * - GDS
-     - merged layout
-     - layout
-     - planned
-   * - LEF
-     - abstract of the block
-     - abstract of the lane
-     - planned
-   * - Liberty
-     - one for each corner (SS, TT, FF)
-     - one for each corner
-     - planned
-   * - netlist
-     - routed Verilog netlist
-     - routed Verilog netlist
-     - planned
-   * - SPEF
-     - one for each corner
-     - one for each corner
-     - planned
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
-     - planned
-
-Status
-------
-
-Nothing is signed off yet. The RTL, synthesis, layout and sign-off runs have
-not been done, so the figures in these notes and in the specification are
-planning estimates. The SRAMs have a typical timing view only, so timing at
-their pins stays an estimate, derated by 10%, even after sign-off. Until one
-clean rebuild passes sign-off at both levels, each open item is listed with
-its best figure in the sign-off pending list, and the README states that the
-block is not signed off.
+   * - item
+     - state
+   * - whole sign-off of the top
+     - Run top-13 ended in SIGNOFF FAIL with 27 checks passed. Crossings
+       failed on ``mrst_n``, whose entry was since mended, and then passed
+       alone. One clean rebuild that passes sign-off at both levels is still
+       to come.
+   * - memory-port budgets in the sign-off's constraint check
+     - The sign-off command's ``at_mean_arrival`` skips hardened blocks, so
+       it finds no ``mclk`` register at the top. The budgets count from each lane's ``mclk`` pin,
+       136 ps ahead of the lanes' mean arrival at SS, and the check fails
+       them in both modes. No check of the project's own covers them yet.
+   * - flat setup at SS
+     - Timed flat, five tile outputs miss functional setup by up to 18.3 ps
+       (``tile_tdata[617]`` worst, run top-13), because the output port
+       buffers are no longer sized. The top alone meets them.
+   * - the top's clock skew figure
+     - The sign-off figure ``clock_skew_ns`` of the top reads 194 ps. The
+       flat measurement per clock meets the 100 ps limit (62.9 ps on
+       ``eclk``) but leaves out the clock gates and the ``hclk`` divider.
+       What the sign-off figure spans was not analysed.
+   * - hold cells at the top
+     - 9.65% of the standard-cell area, close to the 10% limit.
+   * - size of the top
+     - 49,391 synthesized cells of its own against a plan of 18,000 and a
+       ceiling of 36,000, mostly storage that the full rate needs.
+   * - SRAM views and layouts
+     - Typical-only timing, no power view and no layout (see SRAM timing
+       views and Power).
+   * - constraints
+     - They need the sign-off command's ``at_mean_arrival`` procedure (see
+       Hand-off set).
+   * - mutants and replacement order
+     - Some mutants survive the testbench, all within the limits. Carrollite-GDMA
+       specification, Mutants that the testbench lets through, lists each.
+       The micro-TLB's replacement order is not specified.
