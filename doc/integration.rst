@@ -1,23 +1,25 @@
 Carrollite-GDMA integration notes
 =================================
 
-You place Carrollite-GDMA (``gdma``) as one hard block of
-548.046 x 352.890 um (run top-13). It contains eight placed copies of the hardened lane
-``gdma_lane``, one over each memory port, and a top level with the staging
-SRAMs, the shared TLB, the tile reader and the register ring stop. The chip
+You place Carrollite-GDMA (``gdma``) as one hard block of 548.05 x 352.89 um.
+It contains eight placed copies of the hardened lane ``gdma_lane``, one over
+each memory port, and a top level with the staging SRAMs, the shared TLB, the
+tile reader and the register ring stop. The chip
 carries 16 of these blocks, each serving a quarter of one HBM3E stack. The
 ports, registers and their behaviour are specified in Carrollite-GDMA
 interface. The sizes, budgets and floorplan are derived in Carrollite-GDMA
 specification. These notes tell you what you receive, how to connect and time
 the block, and what is still open.
 
-The block is not signed off. Every figure below names the run that measured
-it, and every figure that rests on the SRAMs' timing views is an estimate.
+The block is not signed off. Every measured figure below names the run that
+measured it, and every figure that rests on the SRAMs' timing views is an
+estimate. The outlines of both levels are those of Carrollite-GDMA
+specification, RTL freeze.
 
 The hardened lane
 -----------------
 
-The lane is a block of 52.272 x 157.68 um (run lane-08), placed as ``u_lane0`` to
+The lane is a block of 52.272 x 157.68 um, placed as ``u_lane0`` to
 ``u_lane7``, each copy R0 or MY and not rotated. It routes on M1 to M6, with
 its power grid on M6 and below, and the top reaches its supply pins with M7
 straps. Its memory port is on the south edge and the other ports on the north
@@ -103,7 +105,7 @@ arrival. Balance your side of each synchronous interface against the mean.
 The trees were built to the limits in Carrollite-GDMA specification, Clock
 trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
 
-.. list-table:: Insertion delay, flat across the hierarchy, ``make flat-timing`` on the layout of run top-13
+.. list-table:: Insertion delay on the layout of run top-13, timed flat (``make flat-timing``)
    :header-rows: 1
 
    * - clock
@@ -133,9 +135,8 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - 131.6 / 134.0 / 136.0
 
 The skew of ``eclk`` is 62.9 ps across the block and at most 20.7 ps within a
-lane at SS, against limits of 100 ps and 80 ps. The clock tree reports of the
-hand-off set (see Hand-off set) repeat these figures for the delivered
-layout.
+lane at SS, against limits of 100 ps and 80 ps. The clock-tree reports of the
+hand-off set give these figures for the delivered layout.
 
 Walk clock
 ^^^^^^^^^^
@@ -197,8 +198,9 @@ at or below 5 fF, or place a buffer next to the pin.
    * - scan, in shift mode
      - clock of each chain
      - 4.0 ns
-     - the chain's mean clock arrival, and for a lane chain's output its
-       lockup latch
+     - the mean arrival of the chain's clock. The input of a lane's ``mclk``
+       chain counts from that lane's ``mclk`` pin, and the output of a lane
+       chain from its lockup latch.
 
 The memory ports count from each lane's ``mclk`` pin because the registers
 behind them sit inside the lane and the top has no ``mclk`` register of its
@@ -206,6 +208,32 @@ own. At SS that pin is 136 ps ahead of the lanes' mean ``mclk`` arrival
 (run top-13). The mean ``eclk`` arrival at the top's own registers is
 375.7 ps at SS, 284.5 ps at TT and 233.7 ps at FF, slightly later than the
 mean over all sinks (``make flat-timing`` on the layout of run top-13).
+
+Walk port
+^^^^^^^^^
+
+The IOMMU must implement the walk port as specified in Carrollite-GDMA
+interface, Walk port. These are the points that the IOMMU must get right.
+
+* It accepts up to 8 walks outstanding, each under a separate walk ID, and may
+  answer them in any order.
+* It answers a sync request (type 1) only after it has answered all
+  earlier requests, and then answers the sync with its walk ID and type.
+* It holds a response while ``walk_rsp_ready`` is low. The port keeps it low
+  during ``erst_n``.
+* It reports a missing translation with the fault bit, and a page without
+  read permission with the read bit clear.
+
+After ``erst_n`` the block sends a sync with walk ID 0 before any walk, and
+discards all walk responses until the sync's response arrives.
+
+Register ring
+^^^^^^^^^^^^^
+
+The block takes the request flits whose ``node`` field equals ``ring_node``
+and passes all other flits on in one ``rclk`` cycle. It serves one request at
+a time and answers a request that arrives while it is busy at once, with
+``error`` set. Your ring master must retry such a request.
 
 Resets
 ------
@@ -324,9 +352,9 @@ Power
 
 The block has one supply, ``VDD`` with ``VSS``, at 0.7 V nominal and 0.63 V
 at the SS corner. Its supply pins are the M7 straps, 0.544 um wide, which
-repeat every 10.8 um for each net and run north to south across the core. The M7 straps cross every lane and
-reach its M6 straps, so the lanes need no connection of their own. Connect
-your grid to the M7 straps from above.
+repeat every 10.8 um for each net and run north to south across the core.
+The M7 straps cross every lane and reach its M6 straps, so the lanes need no
+connection of their own. Connect your grid to the M7 straps from above.
 
 FIGURE: bump pitch of the chip's supply feed over the block, as assumed by the drop analysis.
 
@@ -334,8 +362,8 @@ Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
 lane-08) and 0.78% at the top (run top-13). The analysis assumes 4 mW for
 each ``fakeram_256x128`` and 1.5 mW for each ``fakeram7_128x64``, 70 mW for
-the 20 SRAMs, because the kit's SRAMs have no power view. Replace these with
-your memory compiler's figures before you close the chip's grid. The block
+the 20 SRAMs, as Carrollite-GDMA specification, Power, states. Replace these
+with your memory compiler's figures before you close the chip's grid. The block
 drew 224.1 mW on the testbench's workload in run top-13, 192.2 mW of it in
 the SRAMs and lanes.
 
@@ -455,9 +483,9 @@ delivered and ``STATUS`` shows the failure.
 
 The GDS holds the filler cells (``FILLER`` and ``FILLERxp5`` of all three Vt
 flavours) that fill every row after routing, and the tap cells. It holds no
-decap cells and no metal density fill, because the flow has no fill step for
-ASAP7 and the kit gives no density rules. Add metal fill at chip level if
-your process needs it.
+decap cells and no metal density fill, because the flow has no metal fill
+step and the ASAP7 platform of the flow defines none. Add metal fill at chip
+level if your process needs it.
 
 ASAP7 has one set of extraction rules, so the three corners share one
 extraction. The SPEF files of the three corners of a level are the same file,
@@ -490,8 +518,8 @@ path.
      - ``git describe --always --dirty`` of the checkout that built the set,
        which ends in ``-dirty`` if files differed from the commit
    * - ``target``
-     - the make target that made the file; ``handoff`` marks files that the
-       hand-off target wrote itself or copied unchanged from the repository
+     - the make target that made the file. ``handoff`` marks files that the
+       hand-off target wrote itself or copied unchanged from the repository.
    * - ``path``
      - path of the file within ``build/handoff``
 
@@ -542,34 +570,8 @@ FIGURE: wall time of ``make handoff`` on built layouts.
 The top's sign-off run alone took 2 h 47 min with eight threads (run
 top-13).
 
-Use at most the threads that your machine can spare (``THREADS=4``, for
-example), because the top's stages run one tool session each.
-
-Walk port
----------
-
-The IOMMU must implement the walk port as specified in Carrollite-GDMA
-interface, Walk port. These are the points that the IOMMU must get right.
-
-* It accepts up to 8 walks outstanding, each under a separate walk ID, and may
-  answer them in any order.
-* It answers a sync request (type 1) only after it has answered all
-  earlier requests, and then answers the sync with its walk ID and type.
-* It holds a response while ``walk_rsp_ready`` is low. The port keeps it low
-  during ``erst_n``.
-* It reports a missing translation with the fault bit, and a page without
-  read permission with the read bit clear.
-
-After ``erst_n`` the block sends a sync with walk ID 0 before any walk, and
-discards all walk responses until the sync's response arrives.
-
-Register ring
--------------
-
-The block takes the request flits whose ``node`` field equals ``ring_node``
-and passes all other flits on in one ``rclk`` cycle. It serves one request at
-a time and answers a request that arrives while it is busy at once, with
-``error`` set. Your ring master must retry such a request.
+Set ``THREADS`` to what your machine can spare, for example ``make
+THREADS=4 handoff``.
 
 Software sequences
 ------------------
@@ -663,7 +665,7 @@ reports are also listed in ``signoff/pending``.
      - 49,391 synthesized cells of its own against a plan of 18,000 and a
        ceiling of 36,000, mostly storage that the full rate needs.
    * - SRAM views and layouts
-     - Typical-only timing, no power view and no layout (see SRAM timing
+     - Typical-only timing, assumed power and no layout (see SRAM timing
        views and Power).
    * - constraints
      - They need the sign-off command's ``at_mean_arrival`` procedure (see
