@@ -4,6 +4,7 @@ source flow/platform.tcl
 set level $::env(LEVEL)
 set mode $::env(MODE)
 
+# Stop on any error, so that a report that can't be made never passes
 proc fail {text} {
   puts "hold: FAIL: $text"
   exit 1

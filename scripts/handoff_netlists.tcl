@@ -3,6 +3,7 @@
 source flow/platform.tcl
 set level $::env(LEVEL)
 
+# Stop on any error, so that a netlist that can't be made never passes
 proc fail {text} {
   puts "netlists: FAIL: $text"
   exit 1
