@@ -461,7 +461,7 @@ delivered and ``STATUS`` shows the failure.
        in mode ``func`` or ``shift`` at corner C: the worst slack, a
        histogram of the endpoints by slack in 10 ps bins and the worst 20
        paths of each clock group
-     - ``handoff``
+     - ``handoff-hold``
    * - ``reports/hold/flat_MODE_C.rpt``
      - the same for the block timed flat across its hierarchy
      - ``flat-timing``
