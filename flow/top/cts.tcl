@@ -109,6 +109,270 @@ $divider_clock disconnect
 $divider_clock connect $best
 puts [format "cts: %s moved from %s to %s, eclk flops at %.1f ps, hclk %.1f ps behind the divider, net at %.1f ps" \
   $hclk_divider [$old_net getName] [$best getName] $eclk_mean $hclk_behind $best_arrival]
+
+# Reorder the top's chains by clock leaf
+# Stitching by location left most shift paths between flops on different leaves, where skew made them miss
+# hold. Each chain keeps its flops, ports and end flops, and now runs leaf by leaf, so only the hops between
+# leaves see skew.
+proc scan_loads {net} {
+  set loads {}
+  set ends 0
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    if {[llength [$net getBTerms]]} { set ends 1 }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  list $loads $ends
+}
+
+proc scan_trace {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  set seen {}
+  while {1} {
+    lassign [scan_loads $net] loads ends
+    if {[llength $loads] == 0} break
+    if {[llength $loads] != 1 || [dict exists $seen [lindex $loads 0]]} {
+      error "cts: chain $chain forks or loops after [llength $order] flops"
+    }
+    set inst [lindex $loads 0]
+    dict set seen $inst 1
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {!$ends || [llength $order] == 0} {
+    error "cts: chain $chain does not reach scan_out\[$chain\] after [llength $order] flops"
+  }
+  return $order
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Find a short path from start through every point to end
+proc scan_tour {points start end} {
+  set count [llength $points]
+
+  # Take the nearest point next
+  set left {}
+  for {set index 0} {$index < $count} {incr index} { lappend left $index }
+  set path [list $start]
+  set order {}
+  set here $start
+  while {[llength $left]} {
+    set best 0
+    set best_length -1
+    set position 0
+    foreach index $left {
+      set length [distance $here [lindex $points $index]]
+      if {$best_length < 0 || $length < $best_length} {
+        set best $position
+        set best_length $length
+      }
+      incr position
+    }
+    set index [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order $index
+    set here [lindex $points $index]
+    lappend path $here
+  }
+  lappend path $end
+
+  # Reverse a stretch wherever that shortens the path
+  set improved 1
+  for {set pass 0} {$improved && $pass < 50} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set a [lindex $path $i]
+      set b [lindex $path [expr {$i + 1}]]
+      set ab [distance $a $b]
+      for {set j [expr {$i + 2}]} {$j <= $count} {incr j} {
+        set c [lindex $path $j]
+        set d [lindex $path [expr {$j + 1}]]
+        if {[distance $a $c] + [distance $b $d] < $ab + [distance $c $d]} {
+          set path [lreplace $path [expr {$i + 1}] $j {*}[lreverse [lrange $path [expr {$i + 1}] $j]]]
+          set order [lreplace $order $i [expr {$j - 1}] {*}[lreverse [lrange $order $i [expr {$j - 1}]]]]
+          set b [lindex $path [expr {$i + 1}]]
+          set ab [distance $a $b]
+          set improved 1
+        }
+      }
+    }
+  }
+  return $order
+}
+
+proc scan_hops {order} {
+  set changes 0
+  set length 0
+  set previous ""
+  foreach inst $order {
+    if {$previous ne ""} {
+      if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr changes }
+      set length [expr {$length + [distance [centre $previous] [centre $inst]]}]
+    }
+    set previous $inst
+  }
+  list $changes $length
+}
+
+proc scan_reorder {block chains first_stage_pattern report taps} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set channel [open $report w]
+  foreach {chain clock} $chains {
+    set old [scan_trace $block $chain]
+
+    # Keep each synchronizer pair together
+    # The stitch put every second stage right behind its first stage, so no chain ends on a first stage.
+    set units {}
+    for {set index 0} {$index < [llength $old]} {incr index} {
+      set inst [lindex $old $index]
+      if {[string match $first_stage_pattern [$inst getName]] && $index + 1 < [llength $old]} {
+        incr index
+        lappend units [list $inst [lindex $old $index]]
+      } else {
+        lappend units [list $inst]
+      }
+    }
+
+    # Group the middle units by the net on their clock pins
+    set first [lindex $units 0]
+    set last [lindex $units end]
+    set groups {}
+    foreach unit [lrange $units 1 end-1] {
+      dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+
+    # Place each group at its leaf buffer
+    set leaves {}
+    set places {}
+    dict for {net members} $groups {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend places [centre [$driver getInst]]
+      } else {
+        set x 0
+        set y 0
+        foreach unit $members {
+          lassign [centre [lindex $unit 0]] ux uy
+          incr x $ux
+          incr y $uy
+        }
+        lappend places [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+      }
+      lappend leaves $net
+    }
+
+    # Tour the leaves from the first flop to the last, and the flops of each leaf toward the next leaf
+    set start [centre [lindex $first end]]
+    set finish [centre [lindex $last 0]]
+    set leaf_order [scan_tour $places $start $finish]
+    set new $first
+    set here $start
+    for {set position 0} {$position < [llength $leaf_order]} {incr position} {
+      set members [dict get $groups [lindex $leaves [lindex $leaf_order $position]]]
+      if {$position + 1 < [llength $leaf_order]} {
+        set toward [lindex $places [lindex $leaf_order [expr {$position + 1}]]]
+      } else {
+        set toward $finish
+      }
+      set points [lmap unit $members { centre [lindex $unit 0] }]
+      foreach index [scan_tour $points $here $toward] {
+        set unit [lindex $members $index]
+        lappend new {*}$unit
+        set here [centre [lindex $unit end]]
+      }
+    }
+    lappend new {*}$last
+    if {[lsort $new] ne [lsort $old]} {
+      error "cts: chain $chain lost or gained flops in the new order"
+    }
+
+    # Reconnect every scan input whose predecessor changed
+    # A scan input hangs on its predecessor's QN net, unless taps names another net for that flop.
+    set predecessor {}
+    set previous ""
+    foreach inst $old {
+      dict set predecessor $inst $previous
+      set previous $inst
+    }
+    set freed {}
+    set moved 0
+    set previous ""
+    foreach inst $new {
+      if {$previous ne "" && [dict get $predecessor $inst] ne $previous} {
+        set input [$inst findITerm SI]
+        lappend freed [$input getNet]
+        $input disconnect
+        if {[dict exists $taps [$previous getName]]} {
+          $input connect [dict get $taps [$previous getName]]
+        } else {
+          $input connect [[$previous findITerm QN] getNet]
+        }
+        incr moved
+      }
+      set previous $inst
+    }
+
+    # Remove the buffers that now drive nothing
+    set removed 0
+    set gone {}
+    foreach net $freed {
+      while {![dict exists $gone $net] && [llength [$net getBTerms]] == 0} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads]} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} break
+        set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set upstream [$input getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        dict set gone $net 1
+        incr removed
+        set net $upstream
+      }
+    }
+
+    # Report the chain in the stitch's format
+    lassign [scan_hops $old] old_changes old_length
+    lassign [scan_hops $new] new_changes new_length
+    puts [format "cts: chain %d on %s, %d flops on %d leaves, %d leaf changes before and %d after, shift wire %.0f um before and %.0f um after, %d scan inputs moved, %d buffers removed" \
+      $chain $clock [llength $new] [dict size $groups] $old_changes $new_changes \
+      [expr {double($old_length) / $dbu}] [expr {double($new_length) / $dbu}] $moved $removed]
+    puts $channel "chain $chain clock $clock length [llength $new] first [[lindex $new 0] getName] last [[lindex $new end] getName]"
+    foreach inst $new {
+      puts $channel "  [$inst getName]"
+    }
+  }
+  close $channel
+}
+
+# Keep the divider's successor on the fanout buffer, off hclk
+scan_reorder $block $scan_chains $sync_first_stage $out/scan_chains.rpt [dict create [$divider getName] $fanout_net]
+
+# Save the tree before repair
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
