@@ -53,7 +53,7 @@ handoff-hold:
 # Assemble the hand-off set
 # Each step runs and its exit code is recorded. Flat timing and the hold-cell counts still deliver their
 # reports when a check fails, while the level hold reports and the clock-tree report must end cleanly.
-HANDOFF_STEPS = handoff-hold flat-timing clock-tree-report hold-area-lane hold-area-top
+HANDOFF_STEPS = handoff-hold flat-timing clock-report-flat hold-area-lane hold-area-top
 HANDOFF_STAMPS = $(LANE_SYNTH)/inputs.sha:$(LANE_SYNTH)/gdma_lane.v \
   $(foreach stage,floorplan pdn gpl place cts grt route,$(LANE_BUILD)/$(stage).sha:$(LANE_BUILD)/$(stage).odb) \
   $(LANE_BUILD)/final.sha:$(LANE_BUILD)/final.def $(LANE_BUILD)/final_views.sha:$(LANE_BUILD)/final_views/gdma_lane_FF.lib \
@@ -74,7 +74,7 @@ HANDOFF_FILES = \
 HANDOFF_REPORTS = \
   $(foreach level,gdma_lane gdma,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     handoff-hold@$(HANDOFF_WORK)/hold/$(level)_$(mode)_$(corner).rpt@reports/hold/$(level)_$(mode)_$(corner).rpt))) \
-  $(foreach corner,$(HANDOFF_CORNERS),clock-tree-report@build/clock/clock_$(corner).rpt@reports/clock/clock_$(corner).rpt) \
+  $(foreach corner,$(HANDOFF_CORNERS),clock-report-flat@build/reports/clock/clock_$(corner).rpt@reports/clock/clock_$(corner).rpt) \
   hold-area-lane@$(HANDOFF_WORK)/steps/hold-area-lane.log@reports/hold_area_gdma_lane.rpt \
   hold-area-top@$(HANDOFF_WORK)/steps/hold-area-top.log@reports/hold_area_gdma.rpt
 HANDOFF_FLAT = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
@@ -100,7 +100,7 @@ handoff: build/lane/final.gds build/top/final.gds $(foreach corner,SS TT FF,buil
 	done
 	@python3 scripts/handoff.py --out $(HANDOFF_DIR) --work $(HANDOFF_WORK) --layouts $(HANDOFF_LAYOUTS) \
 	  $(foreach step,flat-timing hold-area-lane hold-area-top,--step $(step)) \
-	  $(foreach step,handoff-hold clock-tree-report,--required $(step)) \
+	  $(foreach step,handoff-hold clock-report-flat,--required $(step)) \
 	  $(foreach pair,$(HANDOFF_STAMPS),--stamp $(subst :, ,$(pair))) \
 	  $(foreach item,$(HANDOFF_FILES),--copy $(call handoff_words,$(item))) \
 	  $(foreach item,$(HANDOFF_REPORTS),--report $(call handoff_words,$(item))) \

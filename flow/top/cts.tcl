@@ -74,18 +74,23 @@ estimate_parasitics -placement
 
 # Clock the divider from an early net of eclk near the gate
 # hclk reaches its flops through the divider's clock-to-output, the gate and the hclk tree. The divider takes
-# the eclk net nearby whose arrival puts the hclk flops nearest the mean of the eclk flops.
-proc mean_arrival {clock} {
-  set sum 0.0
-  set count 0
+# the eclk net nearby whose arrival puts the hclk flops nearest the mean of the eclk flops, but no net ahead
+# of the earliest eclk flop: the divider is itself an eclk flop, and the skew across the block counts it.
+proc flop_arrivals {clock} {
+  set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
     if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
+    if {[get_full_name [get_cells -of_objects $pin]] eq $::hclk_divider} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  return [expr {$sum / $count}]
+  return $arrivals
+}
+proc mean_arrival {clock} {
+  set arrivals [flop_arrivals $clock]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 set eclk_mean [mean_arrival eclk]
+set eclk_earliest [tcl::mathfunc::min {*}[flop_arrivals eclk]]
 set divider_clock [$divider findITerm CLK]
 set hclk_behind [expr {[mean_arrival hclk] - [get_property [get_pins [$divider getName]/CLK] arrival_max_rise]}]
 set target [expr {$eclk_mean - $hclk_behind}]
@@ -98,6 +103,7 @@ foreach net [$block getNets] {
   lassign [[$driver getInst] getLocation] bx by
   if {abs($bx - $gx) + abs($by - $gy) > $hclk_divider_reach * $dbu} continue
   set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+  if {$arrival < $eclk_earliest} continue
   if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
     set best $net
     set best_arrival $arrival
@@ -107,8 +113,8 @@ if {$best eq ""} { error "cts: no eclk net within $hclk_divider_reach um of $hcl
 set old_net [$divider_clock getNet]
 $divider_clock disconnect
 $divider_clock connect $best
-puts [format "cts: %s moved from %s to %s, eclk flops at %.1f ps, hclk %.1f ps behind the divider, net at %.1f ps" \
-  $hclk_divider [$old_net getName] [$best getName] $eclk_mean $hclk_behind $best_arrival]
+puts [format "cts: %s moved from %s to %s, eclk flops at %.1f ps (earliest %.1f), hclk %.1f ps behind the divider, net at %.1f ps" \
+  $hclk_divider [$old_net getName] [$best getName] $eclk_mean $eclk_earliest $hclk_behind $best_arrival]
 
 # Reorder the top's chains by clock leaf
 # Stitching by location left most shift paths between flops on different leaves, where skew made them miss
