@@ -84,6 +84,7 @@
       "+test=rreset",
       "+test=backpressure",
       "+test=window",
+      "+test=micro_tlb",
       "+test=ring",
       "+test=latency"
     ],

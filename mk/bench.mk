@@ -4,7 +4,7 @@ BENCH_DIR      := build/tb
 BENCH_THREADS  ?= 4
 BENCH_TOP      := gdma_tb
 BENCH_TESTS    := workload shapes faults invalidate ereset mreset rreset backpressure window \
-                  ring latency
+                  micro_tlb ring latency
 BENCH_SECONDS  ?= 30
 
 # The bench needs models only for the kit cells that the RTL instantiates
