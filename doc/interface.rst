@@ -580,7 +580,7 @@ longer than other reads.
    * - 0x1C
      - ``UTLB_MISSES``
      - RO
-     - micro-TLB lookups that missed, wraps
+     - micro-TLB lookups that missed (see Translation in a lane), wraps
    * - 0x20
      - ``ROWS_FAILED``
      - RO
@@ -591,6 +591,62 @@ recorded once for its page. A failed read is recorded once for each row with
 cause 2, and a memory-port reset once with cause 3 and the page of the oldest
 lost row. When the records are full, a new one is lost and bit 4 of
 ``LANE_STATUS`` is set, but its rows are still replayed.
+
+Translation in a lane
+---------------------
+
+Each lane translates its rows through its coalescing window and its
+micro-TLB, both tagged with the context number. Which rows miss in the
+micro-TLB, and so reach the shared TLB, its counters and the walk port,
+follows from the rules below. You see each miss in ``UTLB_MISSES`` of the
+lane, and at the lane's ports as a request on ``tlb_req_valid`` with the
+window entry in ``tlb_req_id``.
+
+The window has as many entries as ``CONFIG`` bits 7:0 give. A row whose page
+has a window entry joins it, and is not looked up in the micro-TLB, while
+the entry holds the translation, waits for it or is faulted. A row on a new
+page takes the lowest-numbered free entry, or else the least recently used
+entry that has no open rows and is neither waiting for a translation nor
+faulted, and looks its page up in the micro-TLB. An entry is used each time
+a row takes or joins it, and a row is open from the time it enters the
+window until its last word is written to staging. When no entry can be
+taken, the row waits. A row that joins an entry left stale by an invalidate
+looks its page up again.
+
+The micro-TLB has 16 entries and is replaced in fill order, however often
+its pages hit. Its fill pointer starts at entry 0 after ``erst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - micro-TLB
+     - ``UTLB_MISSES``
+   * - lookup that hits
+     - unchanged
+     - unchanged
+   * - lookup that misses
+     - unchanged until the response
+     - plus 1
+   * - translated response (``tlb_rsp_status`` 0)
+     - the entry at the fill pointer is written, valid or not, and the
+       pointer steps by one, from 15 back to 0, unless a matching invalidate
+       arrives in the same cycle (see Lane partition ports)
+     - unchanged
+   * - fault or retry response
+     - unchanged, pointer included
+     - unchanged
+   * - invalidate
+     - every matching entry (the page, or the whole context) is made
+       invalid, and the pointer stays
+     - unchanged
+
+A page therefore stays in the micro-TLB until the sixteenth fill after its
+own, or until an invalidate removes it. An entry made invalid is filled
+again only when the pointer reaches it. The window's own requests to the
+shared TLB are not lookups and are not counted: the request after a retry
+response, the request for each faulted page on a replay, and the request for
+the waiting rows of an entry left stale by an invalidate.
 
 Faults and replay
 -----------------
@@ -887,7 +943,9 @@ Rules of the lane ports:
   response makes the lane send the request again.
 * ``tlb_rsp`` and ``tlb_inv`` reach the lane with the same latency. A response
   in the same cycle as an invalidate that matches it is taken first and then
-  invalidated.
+  invalidated: its window entry is left stale, and it is not filled into the
+  micro-TLB, whose fill pointer does not step. A micro-TLB lookup in the
+  cycle in which the lane applies a matching invalidate misses.
 * The lane answers each ``tlb_inv_valid`` with one ``tlb_inv_done`` once its
   micro-TLB and window hold no matching translation and every read issued
   before the invalidate has returned or failed. The top sends the next

@@ -207,6 +207,21 @@ number (4) and the physical page (28), 69 bits in all. Only translations with
 read permission are filled. The micro-TLB has 16 entries, so it holds
 1,104 flops.
 
+The micro-TLB is replaced in fill order. A 4-bit fill pointer is cleared by
+``erst_n`` and steps by one, from 15 back to 0, on each fill, and a fill
+writes the entry at the pointer whether it is valid or not. The first 16
+fills after reset therefore take entries 0 to 15, and each later fill
+replaces the entry filled 16 fills before it, however often that page has
+hit. Only a translated response to the lane's own request fills an entry,
+and not when a matching invalidate reaches the lane in the same cycle. A
+fault or a retry fills nothing and leaves the pointer. An invalidate clears
+every matching entry and leaves the pointer, so a freed entry is filled
+again only when the pointer reaches it. Which rows look the micro-TLB up,
+and which lookups count as misses, is given in Carrollite-GDMA interface,
+Translation in a lane. The window keeps each translation until it reuses
+the entry, so the micro-TLB serves only pages that the window has dropped or
+left stale.
+
 A micro-TLB miss goes to the shared TLB at the top. The shared TLB has 512
 entries in 4 ways of 128 sets, one ``fakeram7_128x64`` for each way. The set
 index is bits 6:0 of the virtual page, and the tag is the remaining 29 bits.
@@ -811,6 +826,11 @@ fall into two groups.
      - a stalled row followed by a row of another context, with the window
        full
 
-The micro-TLB's replacement order is not stated on this page. The window
-test that holds pages 8 to 15 in the micro-TLB passes with replacement in
-fill order and with least recently used, which give the same result there.
+The micro_tlb run checks the replacement order given in Translation. It
+sends one page at a time to every lane and waits for its tile, so that each
+new page meets a window with no open rows, and compares each lane's
+``UTLB_MISSES`` with the reference model after every row. The sequence
+fills a page just after a micro-TLB hit, fills past entries freed by a page
+invalidate and by a context invalidate, and replays a faulted page. Least
+recently used replacement, a fill that prefers a free entry and a pointer
+that also steps on a fault each change the count at some row of it.
