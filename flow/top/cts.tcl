@@ -378,6 +378,27 @@ proc scan_reorder {block chains first_stage_pattern report taps} {
 # Keep the divider's successor on the fanout buffer, off hclk
 scan_reorder $block $scan_chains $sync_first_stage $out/scan_chains.rpt [dict create [$divider getName] $fanout_net]
 
+# Put the scan ports' buffers at their pins
+# A chain's end flop can lie across the die from its port, and the placer left that port's buffer halfway,
+# where repair cannot buffer the wire that the kept buffer drives. At its pin, repair buffers the flop's side.
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+  set pin [$bterm getBBox]
+  foreach term [[$bterm getNet] getITerms] {
+    set inst [$term getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]]} continue
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax]) / 2))}]
+    $inst setLocation $x $y
+    incr moved_buffers
+  }
+}
+puts "cts: $moved_buffers scan port buffers moved to their pins"
+
 # Save the tree before repair
 estimate_parasitics -placement
 report_clock_latency -digits 1

@@ -174,6 +174,21 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set used [expr {$cell_area + $block_area + $tap_area}]
 puts [format "floorplan: utilization %.2f%% (cells, taps and blocks over core)" [expr {100.0 * $used / $core_area}]]
 
+# Keep the top's logic out of the channels between lanes
+# Once the tile slice filled the north band, the placer spread shared-TLB logic 150 um down the channel between
+# lanes 3 and 4, and its wires then overflowed at the channel's mouth and detoured by up to 440 ps (run top-14).
+# Soft blockages keep global placement out of the channels, while the clock trunk and repair buffers may still
+# use them.
+set lane_bottom [expr {int(round($lane_y * $dbu))}]
+set lane_top [expr {int(round(($lane_y + $lane_height) * $dbu))}]
+for {set lane 0} {$lane < 7} {incr lane} {
+  set x0 [expr {int(round(($lane_x0 + $lane * $lane_pitch + $lane_width) * $dbu))}]
+  set x1 [expr {int(round(($lane_x0 + ($lane + 1) * $lane_pitch) * $dbu))}]
+  set channel_blockage [odb::dbBlockage_create $block $x0 $lane_bottom $x1 $lane_top]
+  $channel_blockage setSoft
+}
+puts "floorplan: soft blockages over the 7 channels between lanes"
+
 # Place the pins
 # Each lane's tile word and byte enables leave straight above it, and each memory port straight below its lane.
 # eclk and mclk enter from the south in the channel between lanes 3 and 4.
