@@ -26,6 +26,9 @@ set hold_buffer_percent 15
 # Repair on the routed layout
 set routed_repair_rounds 3
 set routed_hold_margin 5
+# The sign-off extraction put the top's latest flops about 7 ps later than the router's (run top-13), so the
+# last repair keeps 10 ps of setup in hand.
+set routed_setup_margin 10
 
 # Hold cells
 # The delay cells are barred with the other xp cells, and are freed for hold repair alone.
