@@ -38,6 +38,7 @@ UNITS = [
     (re.compile(r"^g_staging\[(\d+)\]"), "staging {}"),
     (re.compile(r"^g_index\["), "index FIFOs"),
     (re.compile(r"^u_tile_reader\."), "tile reader"),
+    (re.compile(r"^u_tile_slice\."), "tile stream slice"),
     (re.compile(r"^u_tile_queue\."), "tile queue"),
     (re.compile(r"^u_shared_tlb\."), "shared TLB"),
     (re.compile(r"^u_invalidate\."), "invalidate"),
@@ -54,6 +55,7 @@ UNITS = [
 STORAGE = [
     ("FIFO and buffer words", re.compile(
         r"\.g_entry\[\d+\]\.(g_lane\[\d+\]\.)?data\[|^u_tile_reader\.(fifo_(user|zero|last)|beat\d_(user|zero))\["
+        r"|^u_tile_slice\.(spare|output)_(data|zero|last|user)(_n)?\["
         r"|^u_dealer\.in_data\[|^u_registers\.answer_data\[|^u_ring_stop\.ring_out_data\["
         r"|^u_walk_port\.(walk_req|response)_data\[|^u_walk_queue\.send_data\["
         r"|^g_staging\[\d+\]\.u_staging\.entry_address\[")),
