@@ -16,7 +16,7 @@ gdma,synth_cells,49391
 gdma,timed_endpoints,93845
 gdma,wire_length_um,1.43829e+06
 gdma_lane,bench_cycles,8192
-gdma_lane,bench_miss_extra_cycles,4
+gdma_lane,bench_miss_extra_cycles,5
 gdma_lane,bench_row_bits_per_cycle,1024
 gdma_lane,cell_area_um2,5591.33
 gdma_lane,core_area_um2,7860.6
@@ -26,7 +26,7 @@ gdma_lane,exceptions,16
 gdma_lane,hold_slack_ns,0.007934
 gdma_lane,max_delays_ns,1
 gdma_lane,period_ns,1
-gdma_lane,power_mw,8.19347
+gdma_lane,power_mw,8.18296
 gdma_lane,setup_slack_ns,0.040322
 gdma_lane,synth_cells,28731
 gdma_lane,timed_endpoints,33119
