@@ -31,7 +31,7 @@ The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
    * - top
      - ``gdma``
      - 1
-     - 18,000 of its own
+     - 53,000 of its own
      - 16 ``fakeram_256x128``, 4 ``fakeram7_128x64``
      - M1 to M7
 
@@ -153,6 +153,15 @@ read.
 * The tile reader asks for an SRAM read only when its output stage has space
   reserved for the beat. A stall on ``tile_tready`` then stops the reads, and
   the release follows the reads actually made.
+
+The tile reader's output FIFO of four beats feeds a register slice of two
+beats in the north band. Every ``tile_`` output leaves a slice register through
+its port buffer only, and ``tile_tready`` reaches only the slice's two clock
+gates and valid flags, so the 500 ps budgets at the port do not meet the
+1,024-bit FIFO's select logic. The reader takes a beat from the FIFO on the
+slice's registered ready, and the slice's second register holds a beat that
+arrives while the output waits, so the stream keeps one beat per cycle under
+backpressure. The slice adds one cycle from an SRAM read to the port.
 * Completion is signalled early only when all the words still missing from
   the tile are already in the write FIFO and will be written within the read
   latency.
@@ -401,8 +410,8 @@ the tile stream.
      - dealer, walk port, ``hclk`` divider, ring stops, reset synchronizers
        and scan ports
    * - north band
-     - tile reader output registers, each lane's 128 bits straight above its
-       staging pair
+     - the tile stream's register slice, each lane's 128 bits straight above
+       its staging pair
 
 Sizes
 ^^^^^
@@ -426,19 +435,20 @@ blocks.
      - 22,472
    * - 4 ``fakeram7_128x64`` of 16.72 x 21.6 um
      - 1,445
-   * - 18,000 top cells at 0.18 um\ :sup:`2`
-     - 3,240
+   * - 53,000 top cells at 0.18 um\ :sup:`2`
+     - 9,540
    * - total
-     - 94,997
+     - 101,297
    * - die at 52%
-     - about 182,700, so about 550 x 330 um
+     - about 194,800, so about 550 x 355 um
 
 Across, the lane row takes 8 x 53 + 7 x 12 = 508 um, and the west band takes
 the remaining 40 um or so. Up the die, the south strip (6 um), the lanes
 (160 um) and the staging row (84 um) leave about 80 um for the halos, the
 shared-TLB cluster (about 45 um tall) and the north band. Two staging SRAMs take
 33.4 um of a lane's 53 um, which leaves about 19.6 um between them for the
-staging unit. The die size is an estimate until the first synthesis.
+staging unit. The first plan counted 18,000 top cells and gave about 550 x
+330 um; the outline measured at the RTL freeze is given below.
 
 The fakeram macros block M1 to M4 and have all their pins on one edge in M4,
 so each pair is placed with one copy mirrored and the pin edges facing the
@@ -567,7 +577,7 @@ Area and cell budgets
      - 25%, about 4,500 cells
    * - cells (estimate)
      - 27,000
-     - 18,000 of its own, 234,000 with the lanes
+     - 53,000 of its own, 283,000 with the lanes
 
 The hold-buffer areas are taken from the estimated cell areas above. Hold
 costs data-path area against these caps, mostly on shift paths that have no
@@ -583,22 +593,26 @@ logic between flops and on paths into ``hclk`` and the SRAMs.
      - 27,000
      - 28,731
    * - ``gdma``, own logic
-     - 18,000
-     - 49,391
+     - 18,000, now 53,000
+     - 53,360
    * - ``gdma`` with eight lanes
-     - 234,000
-     - 279,239
+     - 234,000, now 283,000
+     - 283,208
    * - ``WINDOW_ENTRIES``
      - 24
      - 16
 
 ``WINDOW_ENTRIES`` was set to the value that brings the lane nearest
 27,000 cells: 16, 24 and 32 entries gave 28,725, 33,194 and 37,859 cells.
-The top's own logic is 2.7 times its plan and over its ceiling of 36,000.
-Most of it is storage that the full rate needs: the staging write FIFOs
-(eight entries of 128 bits for each lane), the index FIFOs in front of the
-lanes and the tile reader's four words of 1,024 bits. No function was cut or
-padded to move these counts.
+The top's own logic came out at 2.9 times the first plan of 18,000 cells and
+over the ceiling of 36,000 that the limits derive from it, and the plan is
+now 53,000. A count by unit (Carrollite-GDMA top layout, section Cell growth)
+shows why: 19,748 of the top's 21,733 flops hold data words or lookup tables,
+and the storage that the full rate needs takes 61% of the synthesized area.
+That is the staging write FIFOs (eight entries of 128 bits for each lane), the
+index FIFOs in front of the lanes, the tile reader's four words of 1,024 bits
+and the tile stream's register slice of two more. The first plan counted
+none of these words. No function was cut or padded to move these counts.
 
 RTL freeze
 ^^^^^^^^^^
@@ -625,6 +639,11 @@ the frozen netlists at the starting utilization.
      - 8,897 of cells, 806 of taps and 89,854 of blocks
      - 52.00%
      - 548.05 x 352.89
+
+The tile stream's register slice came after the freeze, for the flat timing
+miss on the tile outputs, and took the top to 53,360 cells. Its die is now
+552.31 x 352.89 um, 0.8% wider than the frozen outline and within the 1% that
+the outline allows.
 
 The lane's core is its cell and tap area over 0.58, and the die is 1:3 with
 margins of 0.864 um at the sides and 1.08 um at the ends, rounded to whole
