@@ -11,7 +11,7 @@ Carrollite-GDMA specification, section Floorplan.
 .. figure:: figures/top_routed.png
    :width: 100%
 
-   The routed top (run top-12), without the supply straps. Lanes are light
+   The routed top (run top-14), without the supply straps. Lanes are light
    blue and SRAMs green; the pink columns are each lane's tile word on M7,
    running from its staging pair to the north edge.
 
@@ -66,7 +66,7 @@ gap above the lanes and the north band take the whitespace of the die,
 because the top's own logic sits around the staging pairs and the shared TLB,
 while the west band holds only about 1,000 um\ :sup:`2` of cells.
 
-.. list-table:: Bands from south to north (run top-09)
+.. list-table:: Bands from south to north (run top-14)
    :header-rows: 1
 
    * - band
@@ -74,7 +74,7 @@ while the west band holds only about 1,000 um\ :sup:`2` of cells.
    * - south strip, with the core margin, for the memory-port buffers
      - 6.21
    * - lanes
-     - 167.40
+     - 157.68
    * - gap above the lanes
      - 30.24
    * - staging SRAMs
@@ -88,32 +88,33 @@ while the west band holds only about 1,000 um\ :sup:`2` of cells.
    * - core margin
      - 1.08
    * - die
-     - 362.61
+     - 352.89
 
 The width follows from 52% utilization, counting the lanes and SRAMs as
 blocks and the taps of a first pass.
 
-.. list-table:: Area at the first floorplan
+.. list-table:: Area at the first floorplan (run top-14)
    :header-rows: 1
 
    * - item
      - area (um\ :sup:`2`)
-   * - 8 lanes of 56.16 x 167.40 um
-     - 75,210
+   * - 8 lanes of 52.27 x 157.68 um
+     - 65,934
    * - 16 ``fakeram_256x128`` and 4 ``fakeram7_128x64``
      - 23,916
    * - top cells after synthesis
-     - 8,910
+     - 9,669
    * - taps
-     - 837
-   * - core at 52%, 360.45 um high
-     - 209,371, so 580.9 um wide
+     - 809
+   * - core at 52%, 350.73 um high
+     - 192,954, so 550.2 um wide
 
-Lanes step by 67.824 um, a whole number of both the site (0.054 um) and the
+Lanes step by 63.936 um, a whole number of both the site (0.054 um) and the
 M5 track pitch (0.048 um), so every copy keeps its pins on the top's tracks.
 The channels between lanes are then 11.66 um, under the 12 um limit, and the
-east strip matches them. The west band takes the rest of the width, 38.29 um,
-and the die is 583.04 x 362.61 um.
+east strip matches them. The west band takes the rest of the width, 38.66 um,
+and the die is 552.31 x 352.89 um, 0.8% above the outline frozen with the RTL
+(548.05 x 352.89 um) because the tile stream's register slice came later.
 
 Each staging pair sits at the edges of its lane, buffer 0 mirrored, so that
 both pin edges face the staging channel of 22.7 um between them. The TLB
@@ -173,12 +174,34 @@ stitches the top's chains by location. Each lane chain leaves the lane
 through a lockup latch (``DLLx1``) on the chain's own clock, which the top
 adds between the lane's ``scan_out`` pin and the port.
 
+Once the trees are built, the clock-tree step orders each of the top's chains
+again, leaf by leaf. A chain keeps its flops, ports and end flops, and runs
+through the flops of one clock leaf before it moves to the next, the leaves in
+a short tour of their buffers and the flops of each leaf in a short tour
+toward the next leaf. Only the hops between leaves then see skew. The chain
+report is written again in the new order, which the scan shift run reads. The
+scan ports' buffers are then moved to their pins, since a chain can end on a
+flop across the die from its port.
+
+.. list-table:: Chains 32 to 37 before and after the order by leaf (run top-14)
+   :header-rows: 1
+
+   * - figure
+     - by location
+     - by leaf
+   * - changes of clock leaf along the chains
+     - 17,452
+     - 1,349
+   * - shift wire
+     - 93,781 um
+     - 67,256 um
+
 .. list-table::
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
      - chains
-     - flops (top-12)
+     - flops (top-14)
    * - 4L to 4L+2
      - lane L, ``eclk``
      - 1,908 each, inside the lane
@@ -187,10 +210,10 @@ adds between the lane's ``scan_out`` pin and the port.
      - 2,398, inside the lane
    * - 32 to 34
      - top, ``eclk``
-     - 4,834 each
+     - 5,364 each
    * - 35
      - top, ``eclk``
-     - 4,835
+     - 5,365
    * - 36
      - top, ``hclk``
      - 104
@@ -200,7 +223,8 @@ adds between the lane's ``scan_out`` pin and the port.
 
 ``make scan-sim-top`` shifts a pattern through all 38 chains of the routed
 top, through the lanes' own netlists, and compares each chain with its
-report. In run top-12 every chain passed at its reported length.
+report. In run top-14 all 38 chains passed at their reported lengths, in the
+order by leaf.
 
 Placement
 ---------
@@ -211,30 +235,30 @@ repaired, setup is repaired by sizing and buffering, and the cells are
 legalized. Timing is reported at the slow corner with the
 functional mode's derates and uncertainties and ideal clocks.
 
-.. list-table:: Placed top (run top-09)
+.. list-table:: Placed top (run top-14)
    :header-rows: 1
 
    * - figure
      - value
    * - cells beside the blocks, taps included
-     - 116,921
+     - 115,547
    * - their area
-     - 14,582 um\ :sup:`2`
+     - 15,432 um\ :sup:`2`
    * - worst setup slack
-     - -50.7 ps
+     - 0.0 ps where the lanes' lockup latches borrow, +80.5 ps at a flop
    * - total negative slack
-     - -4.95 ns
-   * - worst hold slack, ideal clocks
-     - +25.7 ps
-   * - global-route overflow
      - 0
+   * - worst hold slack, ideal clocks
+     - +28.9 ps
 
-Only the paths from ``tile_tready`` fail. After its 500 ps budget it selects
-the shift of the 1,024-bit output FIFO, whose slices lie over the whole north
-band, and its slack has moved between -15 and -66 ps from one netlist to the
-next. Timed on the global routes, the worst path is the register hub's
-response from the lanes (-103.5 ps). These figures rest on the lane's views of its placed database and on
-typical-only SRAM views, so they are estimates.
+No tile path is among the worst paths: every ``tile_`` output leaves a
+register of the output slice, and ``tile_tready`` reaches only that slice.
+In the run's first layout, without the channel blockages below, two scan
+ports failed with the token budget of the functional mode: ``scan_out[35]``,
+whose chain ends on a tile output register at the north-east corner, by
+11.0 ps, and a lane chain's input by 6.3 ps. The tree step now moves the
+scan ports' buffers to their pins, where repair can buffer the long wires.
+These figures rest on typical-only SRAM views, so they are estimates.
 
 
 Clock trees
@@ -243,90 +267,329 @@ Clock trees
 The tree builder reads each lane's clock insertion from its timing view and
 starts the lanes' clock pins early, so that the lanes' flops and the top's
 come out level. The SRAM clock pins stay on the register tree, where they
-are clocked with the flops around them (420 to 451 ps at the slow corner,
-against flops at 428 to 448 ps in run top-12).
+are clocked with the flops around them.
 
 hclk comes from the divider's register through the AO22 gate. The tree
 builder places the gate at the hclk flops, in the west band. After the tree
 is built, the divider and the cells between it and the gate are moved beside
 the gate, a buffer takes the divider's other loads (its scan successor), and
-the divider is fed from the eclk net within 60 um of the gate whose arrival
-puts the hclk flops nearest the mean of the eclk flops. The divider is a
-``SDFHx4`` for a sharp edge into the gate.
+the divider is fed from an eclk net within 60 um of the gate. Of those nets
+it takes the one whose arrival puts the hclk flops nearest the mean of the
+eclk flops, but never one ahead of the earliest eclk flop, because the
+divider is itself an eclk flop and counts in the skew across the block. In
+run top-13 the divider was clocked 190 ps ahead of every other flop, and the
+sign-off figure ``clock_skew_ns`` of 194 ps spanned it and a top flop. hclk
+now arrives about 280 ps after the eclk mean at the slow corner, within its
+700 ps cap, and the paths between eclk and hclk, in the walk port, absorb it.
+The divider is a ``SDFHx4`` for a sharp edge into the gate.
 
-.. list-table:: Clock insertion through the lanes, flat, run top-13
+.. list-table:: Clock insertion from the block pins through the lanes, flat, run top-14
    :header-rows: 1
 
    * - clock
      - sinks
      - SS (ps)
+     - TT (ps)
      - FF (ps)
      - skew at SS (ps)
      - limit (ps)
    * - ``eclk``
-     - 65,168
-     - 340.9 to 403.8
-     - 212.3 to 254.6
-     - 62.9
+     - 67,288
+     - 336.3 to 416.6
+     - 254.2 to 325.5
+     - 208.2 to 274.4
+     - 80.3
      - 590, skew 100
    * - ``hclk``
      - 104
-     - 429.3 to 442.0
-     - 256.7 to 267.1
-     - 12.7
+     - 648.2 to 666.6
+     - 475.2 to 490.6
+     - 378.1 to 392.1
+     - 18.3
      - 700
    * - ``mclk``
      - 19,184
-     - 265.5 to 278.1
-     - 160.8 to 173.1
-     - 12.6
+     - 243.9 to 251.7
+     - 185.2 to 192.5
+     - 151.7 to 159.6
+     - 7.8
      - 590, skew 100
 
-Within a lane the skew is at most 20.7 ps on ``eclk`` and 6.9 ps on
-``mclk``.
+The sinks are every flop and SRAM clock pin of the top and of the eight
+lanes, the hclk divider among them (373.5 ps at SS, inside the eclk range).
+The earliest eclk sink at SS is an SRAM of lane 5's staging pair and the
+latest a shared-TLB flop. Within a lane the skew is at most 20.7 ps on
+``eclk`` and 5.7 ps on ``mclk``. ``make clock-report-flat`` writes these
+figures for each corner, with the slew at the sinks.
 
 Port budgets that start inside the lanes
 ----------------------------------------
 
 The top has no register on ``mclk`` of its own, so the port-budget helper
-would count the memory ports, and the scan ports of the lanes' ``mclk``
-chains, from the ``mclk`` pin, about 300 ps ahead of the lanes' flops. Hold
-repair then padded every memory-port input by about 200 ps. Once the tree is
-built, the constraints count these ports from each lane's ``mclk`` pin, the
-point of the tree nearest to the flops behind them, and a lane chain's scan
-output from its lockup latch, which launches it.
+would count the memory ports, and the scan inputs of the lanes' ``mclk``
+chains, from the ``mclk`` pin, about 250 ps ahead of the lanes' flops. Once
+the tree is built, the constraints count these ports from each lane's
+``mclk`` pin plus the lane's mean insertion from that pin to its registers.
+The lane's view step writes that insertion for each corner against the slew
+at the pin (``gdma_lane_CORNER.clock`` beside the timing views), and the
+constraints read it at the slew that the top's tree delivers, about 129 ps
+at the slow corner. A session that holds several corners takes the slow
+corner's insertion for late checks and the fast corner's for early ones. A
+lane chain's scan output counts from its lockup latch, which launches it.
+
+The sign-off command's sdc check still measures these ports against the mean
+arrival of the top's own ``mclk`` registers, which are the eight lockup
+latches of the lanes' ``mclk`` chains, and finds them about 6 ps off. ``make
+flat-timing`` measures each budget from the mean arrival at the registers of
+its own lane instead, and holds it within 1 ps.
+
+.. list-table:: ``mclk`` port budgets from the lanes' registers, flat, run top-14
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - FF
+     - required, within 1 ps
+   * - memory-port inputs, latest
+     - 400.8 ps
+     - 400.6 ps
+     - 400 ps at least
+   * - memory-port inputs, earliest
+     - 0.8 ps
+     - 0.6 ps
+     - 0 ps at most
+   * - memory-port outputs, latest
+     - 399.2 ps
+     - 399.4 ps
+     - 400 ps at least
+   * - memory-port outputs, earliest
+     - -0.8 ps
+     - -0.6 ps
+     - 0 ps at most
 
 Routing and repair
 ------------------
 
 Placement keeps every port buffer but the clocks' from timing repair, which
 otherwise takes out a port's own buffer where it is in the way, as it did on
-``tile_tready`` in run top-12.
+``tile_tready`` in run top-12. Soft blockages keep global placement out of the
+seven channels between lanes. In the first layout of run top-14 the placer
+had spread shared-TLB logic 150 um down the channel between lanes 3 and 4,
+and one of its wires, detoured round the overflow at the channel's mouth,
+missed setup by 291.6 ps.
 
-Hold repair after the tree may add up to 15% of the cells. After the tree
-about 8,500 endpoints miss hold, mostly shift paths from flop to flop in the
-top (up to 38 ps at the fast corner) and the memory-port inputs (65 ps at
-the fast corner). The global route uses M2 to M7 for signals and M4 to M7
-for clocks, with the layers' capacity reduced by 25% for the detailed
-router. The routed layout is then repaired once more on its extracted wires,
-at every corner, before the final extraction.
+Hold repair after the tree may add up to 15% of the cells. The global route
+uses M2 to M7 for signals and M4 to M7 for clocks, with the layers' capacity
+reduced by 25% for the detailed router. The routed layout is then repaired
+once more on its extracted wires, at every corner, keeping 10 ps of setup and
+5 ps of hold in hand, before the final extraction.
 
-.. list-table:: Routed top (run top-13)
+.. list-table:: Routed top (run top-14)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, SS, extracted
-     - +8.6 ps
+     - +0.3 ps at a flop; the lanes' lockup latches borrow, at 0.0 ps
    * - worst hold slack, extracted
-     - +6.8 ps
+     - +9.0 ps
    * - detailed-route violations
      - 0
    * - hold cells, share of standard-cell area
-     - 9.65% (23,534 cells, 1,609.9 of 16,691.0 um\ :sup:`2`)
+     - 3.20% (8,186 cells, 515.5 of 16,131.8 um\ :sup:`2`)
    * - SLVT share of cells
-     - 11.92%
+     - 11.86%
 
 These slacks are the flow's own report with the three corners loaded
 together; the sign-off figures are in the run record. They rest on
 typical-only SRAM views and are estimates.
+
+Hold cells by the paths they mend
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make hold-classes-top`` traces each hold cell to the pins it feeds and
+sorts it by the class of path, then times hold again, one corner at a time,
+with the hold cells' delay taken out. In run top-13, before the chains were
+ordered by leaf and the memory ports counted from the lanes' registers,
+hold cells took 9.65% of the area, 6.12% of it on scan shift paths and 2.67%
+on memory-port inputs.
+
+.. list-table:: Hold cells of run top-14
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um\ :sup:`2`)
+     - share
+     - endpoints failing without them, functional mode, SS / TT / FF
+   * - memory-port inputs
+     - 4,962
+     - 302.0
+     - 1.87%
+     - 226 / 0 / 0
+   * - scan shift between flops
+     - 1,059
+     - 64.9
+     - 0.40%
+     - 3 / 23 / 139
+   * - other functional paths
+     - 2,160
+     - 148.2
+     - 0.92%
+     - 82 / 136 / 197
+   * - scan and functional loads
+     - 5
+     - 0.4
+     - 0.00%
+     - none
+   * - all
+     - 8,186
+     - 515.5
+     - 3.20%
+     -
+
+The functional paths that fail by most without their hold cells (222 ps at
+SS) run from eclk into hclk, which arrives about 280 ps after eclk since the
+divider may no longer be clocked early. Most memory-port hold cells are more
+than sign-off needs. The layout
+sessions hold the slow and fast corners together, so an early check at the
+slow corner counts from the fast corner's lane insertion, about 48 ps too
+early; timed one corner at a time, only 226 inputs would miss, by 5.8 ps at
+most.
+
+Cell growth
+^^^^^^^^^^^
+
+``make cell-growth-top`` follows the top's cells from synthesis to the routed
+database by origin and by the stage whose layout first holds them. In run
+top-14 the 53,360 synthesized cells (9,668 um\ :sup:`2`) became 132,841
+cells (16,941 um\ :sup:`2`) beside the blocks, fill and decap aside.
+
+.. list-table:: Routed top by origin (run top-14)
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um\ :sup:`2`)
+     - share
+   * - synthesized, unchanged or resized
+     - 31,227
+     - 3,386.9
+     - 19.99%
+   * - synthesized flops, swapped for scan flops
+     - 21,733
+     - 8,014.9
+     - 47.31%
+   * - taps at the ends of row pieces
+     - 23,382
+     - 681.8
+     - 4.02%
+   * - taps within rows
+     - 4,373
+     - 127.5
+     - 0.75%
+   * - port buffers
+     - 4,127
+     - 361.0
+     - 2.13%
+   * - timing repair buffers and remapped gates
+     - 25,322
+     - 2,271.1
+     - 13.40%
+   * - slew, load and wire-length repair, long-wire buffers
+     - 12,949
+     - 1,255.4
+     - 7.41%
+   * - clock tree
+     - 1,637
+     - 332.1
+     - 1.96%
+   * - hold cells
+     - 8,023
+     - 501.9
+     - 2.96%
+   * - lockup latches and other inserted cells
+     - 68
+     - 8.6
+     - 0.05%
+
+The taps are more than the 30 um rule needs. The tap cell also serves as
+the end cap, so each of the 11,691 row pieces that the blocks cut from the
+rows has a tap at both ends, and the farthest point from a tap is 24.95 um.
+Taps at most 60 um apart without end caps would need about 14,679. This
+stays as it is in run top-14. The 400 synthesized cells that are gone were
+buffers removed or logic rebuilt by repair. The hold-cell count here
+differs from the table above by the 163 delay cells that other repairs put
+in, which the hold-area count includes.
+
+.. list-table:: Synthesized top by unit (run top-14)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - of them storage
+     - area share
+   * - tile reader
+     - 6,530
+     - 4,572
+     - 4,304
+     - 16.1%
+   * - tile stream slice
+     - 7,588
+     - 2,121
+     - 2,116
+     - 12.3%
+   * - shared TLB
+     - 8,601
+     - 1,658
+     - 1,352 lookup tables
+     - 12.1%
+   * - staging units, eight
+     - 17,561
+     - 9,264
+     - 8,704
+     - 38.0%
+   * - index FIFOs
+     - 2,845
+     - 1,264
+     - 1,232
+     - 5.6%
+   * - walk queue
+     - 3,088
+     - 676
+     - 608
+     - 4.4%
+   * - register ring
+     - 2,740
+     - 728
+     - 320
+     - 4.3%
+   * - dealer
+     - 2,176
+     - 794
+     - 584
+     - 3.8%
+   * - context table
+     - 1,097
+     - 336
+     - 320
+     - 1.7%
+   * - invalidate, walk port, tile queue, resets, scan and status
+     - 1,134
+     - 320
+     - 208
+     - 1.8%
+   * - all
+     - 53,360
+     - 21,733
+     - 19,748
+     - 100%
+
+Unnamed logic is given to the unit of the nearest named cells that it feeds,
+so the tile reader's output select counts with the slice. Of the 21,733
+flops, 17,204 hold FIFO and buffer words and 2,544 hold lookup tables in
+flops, and 1,985 are control. Storage for the full rate, the staging write
+FIFOs, the tile reader's FIFO and slice, and the index FIFOs, is 61% of the
+top's synthesized area, which supports that it, and not control logic, sets
+the top's size.
