@@ -67,10 +67,12 @@ HANDOFF_FILES = \
                                  handoff@$(HANDOFF_WORK)/netlist/$(level).lvs.v@netlist/$(level).lvs.v) \
   $(foreach corner,$(HANDOFF_CORNERS),final-lane@$(LANE_BUILD)/final.spef@spef/gdma_lane_$(corner).spef \
                                       final-top@$(TOP_BUILD)/final.spef@spef/gdma_$(corner).spef) \
-  $(foreach sdc,gdma_lane.func gdma_lane.shift gdma.func gdma.shift gdma.flat,handoff@constraints/$(sdc).sdc@sdc/$(sdc).sdc) \
+  $(foreach sdc,gdma_lane.func gdma_lane.shift gdma.func gdma.shift gdma.flat,handoff@constraints/$(sdc).sdc@constraints/$(sdc).sdc) \
+  handoff@constraints/lane_insertion.tcl@constraints/lane_insertion.tcl \
   final-views-lane@$(LANE_BUILD)/final_views/gdma_lane.lef@lane_abstract/gdma_lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),\
-    final-views-lane@$(LANE_BUILD)/final_views/gdma_lane_$(corner).lib@lane_abstract/gdma_lane_$(corner).lib)
+    final-views-lane@$(LANE_BUILD)/final_views/gdma_lane_$(corner).lib@lane_abstract/gdma_lane_$(corner).lib \
+    final-views-lane@$(LANE_BUILD)/final_views/gdma_lane_$(corner).clock@lane_abstract/gdma_lane_$(corner).clock)
 HANDOFF_REPORTS = \
   $(foreach level,gdma_lane gdma,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     handoff-hold@$(HANDOFF_WORK)/hold/$(level)_$(mode)_$(corner).rpt@reports/hold/$(level)_$(mode)_$(corner).rpt))) \

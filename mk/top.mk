@@ -6,8 +6,11 @@ TOP_SYNTH = build/synth-top
 TOP_BUILD = build/top
 TOP_SETTINGS = flow/platform.tcl flow/top/settings.tcl
 TOP_LANE_VIEW_DIR = build/lane/final_views
-TOP_LANE_VIEWS = $(TOP_LANE_VIEW_DIR)/gdma_lane.lef $(foreach corner,SS TT FF,$(TOP_LANE_VIEW_DIR)/gdma_lane_$(corner).lib \
-                 $(TOP_LANE_VIEW_DIR)/gdma_lane_$(corner).clock)
+TOP_LANE_VIEWS = $(TOP_LANE_VIEW_DIR)/gdma_lane.lef $(foreach corner,SS TT FF,$(TOP_LANE_VIEW_DIR)/gdma_lane_$(corner).lib)
+# The lane's insertion tables come with its routed views only, and the constraints read them once the tree is built.
+TOP_LANE_VIEWS_TIMED = $(TOP_LANE_VIEW_DIR)/gdma_lane.lef $(foreach corner,SS TT FF,$(TOP_LANE_VIEW_DIR)/gdma_lane_$(corner).lib \
+                       $(TOP_LANE_VIEW_DIR)/gdma_lane_$(corner).clock)
+TOP_SDC_FILES = $(TOP_SDC) constraints/lane_insertion.tcl
 TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                  $(TOP_LANE_VIEW_DIR)/gdma_lane.lef
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
@@ -30,7 +33,7 @@ place-top: $(TOP_BUILD)/place.odb
 picture-top: doc/figures/top_placed.png
 
 # Synthesize the top with the lanes as hardened blocks
-$(eval $(call top_stamp,$(TOP_SYNTH)/inputs.sha,$(TOP_RTL) $(TOP_SDC) $(TOP_LANE_VIEWS) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE) $(SYNTH_VTS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(eval $(call top_stamp,$(TOP_SYNTH)/inputs.sha,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_LANE_VIEWS) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE) $(SYNTH_VTS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
 $(TOP_SYNTH)/gdma.v: $(TOP_SYNTH)/inputs.sha
 	DESIGN_TOP=gdma SYNTH_DIR=$(TOP_SYNTH) RTL_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_EXTRA_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES="" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_VTS="$(SYNTH_VTS)" \
@@ -42,7 +45,7 @@ $(TOP_SYNTH)/gdma.v: $(TOP_SYNTH)/inputs.sha
 TOP_LAYOUT_ENV = BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_SYNTH)/gdma.v SDC_FILE=$(TOP_SDC) \
                  MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)"
 
-$(eval $(call top_stamp,$(TOP_BUILD)/floorplan.sha,$(TOP_SYNTH)/gdma.v $(TOP_SDC) $(TOP_SETTINGS) $(TOP_MACRO_LEFS) flow/top/floorplan.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/floorplan.sha,$(TOP_SYNTH)/gdma.v $(TOP_SDC_FILES) $(TOP_SETTINGS) $(TOP_MACRO_LEFS) flow/top/floorplan.tcl,))
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
 	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -20 $(TOP_BUILD)/floorplan.log; exit 1; }
 	@grep -E "^floorplan:" $(TOP_BUILD)/floorplan.log
@@ -52,7 +55,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha
 	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || { tail -20 $(TOP_BUILD)/pdn.log; exit 1; }
 	@grep -E "^pdn:" $(TOP_BUILD)/pdn.log
 
-$(eval $(call top_stamp,$(TOP_BUILD)/place.sha,$(TOP_BUILD)/pdn.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/place.sha,$(TOP_BUILD)/pdn.odb $(TOP_SDC_FILES) $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl,))
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sha
 	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
 	@grep -E "^(scan|place):|^(tns|wns|worst)" $(TOP_BUILD)/place.log
@@ -85,28 +88,28 @@ grt-top: $(TOP_BUILD)/grt.odb
 route-top: $(TOP_BUILD)/route.odb
 final-top: $(TOP_BUILD)/final.gds
 
-$(eval $(call top_stamp,$(TOP_BUILD)/cts.sha,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_LANE_VIEWS) $(TOP_LATE_SETTINGS) flow/top/cts.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/cts.sha,$(TOP_BUILD)/place.odb $(TOP_SDC_FILES) $(TOP_LANE_VIEWS_TIMED) $(TOP_LATE_SETTINGS) flow/top/cts.tcl,))
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha
 	$(TOP_LATE_ENV) $(LAYOUT) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1 || { tail -20 $(TOP_BUILD)/cts.log; exit 1; }
 	@grep -E "^cts:|^(tns|wns|worst)" $(TOP_BUILD)/cts.log | grep -v " on .*from its nearest flop"
 
-$(eval $(call top_stamp,$(TOP_BUILD)/grt.sha,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_LATE_SETTINGS) flow/top/global_route.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/grt.sha,$(TOP_BUILD)/cts.odb $(TOP_SDC_FILES) $(TOP_LATE_SETTINGS) flow/top/global_route.tcl,))
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.sha
 	$(TOP_LATE_ENV) $(LAYOUT) flow/top/global_route.tcl > $(TOP_BUILD)/grt.log 2>&1 || { tail -20 $(TOP_BUILD)/grt.log; exit 1; }
 	@grep -E "^grt:|^(tns|wns|worst)|GRT-9038|^Total " $(TOP_BUILD)/grt.log
 
-$(eval $(call top_stamp,$(TOP_BUILD)/route.sha,$(TOP_BUILD)/grt.odb $(TOP_SDC) $(TOP_LATE_SETTINGS) flow/top/route.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/route.sha,$(TOP_BUILD)/grt.odb $(TOP_SDC_FILES) $(TOP_LATE_SETTINGS) flow/top/route.tcl,))
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	$(TOP_LATE_ENV) $(LAYOUT) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1 || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
 	@grep -E "^route:|Number of violations|DPL-0001" $(TOP_BUILD)/route.log | tail -5
 
-$(eval $(call top_stamp,$(TOP_BUILD)/eco.sha,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_LATE_SETTINGS) flow/top/eco.tcl tools/routed_repair.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/eco.sha,$(TOP_BUILD)/route.odb $(TOP_SDC_FILES) $(TOP_LATE_SETTINGS) flow/top/eco.tcl tools/routed_repair.tcl,))
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha
 	$(TOP_LATE_ENV) $(LAYOUT) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
 	@grep -E "^eco:|Number of violations" $(TOP_BUILD)/eco.log | tail -3
 
 TOP_ROUTED = eco
-$(eval $(call top_stamp,$(TOP_BUILD)/final.sha,$(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC) $(TOP_LATE_SETTINGS) flow/top/final.tcl,$(TOP_ROUTED)))
+$(eval $(call top_stamp,$(TOP_BUILD)/final.sha,$(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC_FILES) $(TOP_LATE_SETTINGS) flow/top/final.tcl,$(TOP_ROUTED)))
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sha
 	ROUTED_STAGE=$(TOP_ROUTED) $(TOP_LATE_ENV) $(LAYOUT) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { tail -20 $(TOP_BUILD)/final.log; exit 1; }
 	@grep -E "^final:|^(tns|wns|worst)" $(TOP_BUILD)/final.log
