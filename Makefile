@@ -45,7 +45,8 @@ LANE_SYNTH = build/synth-lane
 LANE_BUILD = build/lane
 LANE_SETTINGS = flow/platform.tcl flow/lane/settings.tcl
 LANE_CORNERS = SS TT FF
-LANE_VIEWS = $(LANE_BUILD)/views/gdma_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views/gdma_lane_$(corner).lib)
+LANE_VIEWS = $(LANE_BUILD)/views/gdma_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views/gdma_lane_$(corner).lib \
+             $(LANE_BUILD)/views/gdma_lane_$(corner).clock)
 
 .PHONY: synth-lane floorplan-lane gpl-lane place-lane views-lane early-lane design-lane check-floorplan-lane picture-lane \
         check-floorplan-lane-gpl test-flow-checks equiv-lane
@@ -112,11 +113,13 @@ $(LANE_BUILD)/views.sdc: $(LANE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(eval $(call content_stamp,$(LANE_BUILD)/views.sha,$(LANE_BUILD)/place.odb $(LANE_BUILD)/views.sdc $(LANE_SETTINGS) flow/lane/views.tcl,))
+$(eval $(call content_stamp,$(LANE_BUILD)/views.sha,$(LANE_BUILD)/place.odb $(LANE_BUILD)/views.sdc $(LANE_SETTINGS) flow/lane/views.tcl flow/lane/insertion.tcl,))
 $(LANE_BUILD)/views/gdma_lane_%.lib: $(LANE_BUILD)/views.sha
 	CORNER=$* VIEW_SDC=$(LANE_BUILD)/views.sdc $(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/views.tcl > $(LANE_BUILD)/views_$*.log 2>&1 || { tail -20 $(LANE_BUILD)/views_$*.log; exit 1; }
 	@grep -E "^views:" $(LANE_BUILD)/views_$*.log
 $(LANE_BUILD)/views/gdma_lane.lef: $(LANE_BUILD)/views/gdma_lane_SS.lib
+$(LANE_BUILD)/views/gdma_lane_%.clock: $(LANE_BUILD)/views/gdma_lane_%.lib
+	@test -s $@ || { echo "views: no insertion table $@"; exit 1; }
 
 # Draw the placed lane
 # The picture in doc/figures is a copy of this one.
@@ -206,7 +209,7 @@ LANE_FINAL_VIEWS = $(LANE_BUILD)/final_views/gdma_lane.lef $(foreach corner,$(LA
 .PHONY: final-views-lane
 final-views-lane: $(LANE_FINAL_VIEWS)
 
-$(eval $(call content_stamp,$(LANE_BUILD)/final_views.sha,$(LANE_BUILD)/final.def $(LANE_BUILD)/views.sdc $(LANE_SETTINGS) flow/lane/final_views.tcl,))
+$(eval $(call content_stamp,$(LANE_BUILD)/final_views.sha,$(LANE_BUILD)/final.def $(LANE_BUILD)/views.sdc $(LANE_SETTINGS) flow/lane/final_views.tcl flow/lane/insertion.tcl,))
 $(LANE_BUILD)/final_views/gdma_lane_%.lib: $(LANE_BUILD)/final_views.sha
 	CORNER=$* VIEW_SDC=$(LANE_BUILD)/views.sdc VIEW_DIR=$(LANE_BUILD)/final_views $(LANE_LAYOUT_ENV) $(LAYOUT) flow/lane/final_views.tcl > $(LANE_BUILD)/final_views_$*.log 2>&1 || { tail -20 $(LANE_BUILD)/final_views_$*.log; exit 1; }
 	@grep -E "^views:" $(LANE_BUILD)/final_views_$*.log

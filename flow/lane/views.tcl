@@ -14,6 +14,11 @@ estimate_parasitics -placement
 write_timing_model -library_name ${lane_top}_$corner -cell_name $lane_top $out/views/${lane_top}_$corner.lib
 puts "views: written $out/views/${lane_top}_$corner.lib"
 
+# Write each clock's insertion table
+# The placed lane has ideal clocks, so its table gives no insertion, as its timing view does.
+set views $out/views
+source flow/lane/insertion.tcl
+
 # Write the abstract once
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/views/$lane_top.lef
