@@ -58,3 +58,9 @@ The mutants are drawn from the design and its bench, so the new runs changed
 the draw: 17 of 20 control mutants were caught, against 18 before, with 70%
 required. The coverage figures count the lane's code as the whole bench
 reaches it. The ``die_area_um2`` goal was judged for the first time.
+
+A further whole run with ``--release``, which applies the release bars and
+compares every figure with the record, also passed::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS gdma_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
