@@ -105,7 +105,7 @@ arrival. Balance your side of each synchronous interface against the mean.
 The trees were built to the limits in Carrollite-GDMA specification, Clock
 trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
 
-.. list-table:: Insertion delay on the layout of run top-13, timed flat (``make flat-timing``)
+.. list-table:: Insertion delay on the layout of run top-14, timed flat (``make clock-report-flat``)
    :header-rows: 1
 
    * - clock
@@ -114,29 +114,31 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - TT, min / mean / max (ps)
      - FF, min / mean / max (ps)
    * - ``eclk``
-     - 65,168
-     - 340.9 / 365.7 / 403.8
-     - 258.5 / 276.3 / 308.8
-     - 212.3 / 226.2 / 254.6
+     - 67,288
+     - 336.3 / 374.0 / 416.6
+     - 254.2 / 282.5 / 325.5
+     - 208.2 / 231.4 / 274.4
    * - ``hclk``
      - 104
-     - 429.3 / 436.1 / 442.0
-     - 318.7 / 324.7 / 330.1
-     - 256.7 / 262.1 / 267.1
+     - 648.2 / 658.0 / 666.6
+     - 475.2 / 483.4 / 490.6
+     - 378.1 / 385.6 / 392.1
    * - ``mclk``
      - 19,184
-     - 265.5 / 272.6 / 278.1
-     - 198.5 / 205.8 / 210.2
-     - 160.8 / 168.3 / 173.1
+     - 243.9 / 248.1 / 251.7
+     - 185.2 / 189.5 / 192.5
+     - 151.7 / 156.6 / 159.6
    * - ``rclk``
      - 172
-     - 210.0 / 211.6 / 213.8
-     - 160.1 / 162.1 / 164.2
-     - 131.6 / 134.0 / 136.0
+     - 147.0 / 150.2 / 154.1
+     - 112.7 / 115.9 / 119.1
+     - 93.4 / 96.4 / 99.1
 
-The skew of ``eclk`` is 62.9 ps across the block and at most 20.7 ps within a
-lane at SS, against limits of 100 ps and 80 ps. The clock-tree reports of the
-hand-off set give these figures for the delivered layout.
+The skew of ``eclk`` is 80.3 ps across the block and at most 20.7 ps within a
+lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 280 ps
+after the ``eclk`` mean, because the divider's own flop is clocked no earlier
+than the earliest ``eclk`` flop. The clock-tree reports of the hand-off set
+give these figures, with the slew at the sinks, for the delivered layout.
 
 Walk clock
 ^^^^^^^^^^
@@ -186,7 +188,7 @@ at or below 5 fF, or place a buffer next to the pin.
    * - memory ports (``memL_``)
      - ``mclk``
      - 400 ps
-     - the ``mclk`` pin of lane L
+     - the mean ``mclk`` arrival at the registers of lane L
    * - walk port (``walk_``)
      - ``walk_clk``
      - 1.0 ns
@@ -199,15 +201,18 @@ at or below 5 fF, or place a buffer next to the pin.
      - clock of each chain
      - 4.0 ns
      - the mean arrival of the chain's clock. The input of a lane's ``mclk``
-       chain counts from that lane's ``mclk`` pin, and the output of a lane
+       chain counts from that lane's registers, and the output of a lane
        chain from its lockup latch.
 
-The memory ports count from each lane's ``mclk`` pin because the registers
-behind them sit inside the lane and the top has no ``mclk`` register of its
-own. At SS that pin is 136 ps ahead of the lanes' mean ``mclk`` arrival
-(run top-13). The mean ``eclk`` arrival at the top's own registers is
-375.7 ps at SS, 284.5 ps at TT and 233.7 ps at FF, slightly later than the
-mean over all sinks (``make flat-timing`` on the layout of run top-13).
+The memory ports count from the registers of their own lane because those
+registers sit inside the lane and the top has no ``mclk`` register of its
+own. The delivered constraints take each lane's ``mclk`` pin as the reference
+and add the lane's mean insertion from that pin to its registers, which they
+read from the lane's views (``gdma_lane_CORNER.clock``) at the slew on the pin,
+about 129 ps at SS. The mean ``mclk`` arrival at a lane's registers is 248.1
+ps at SS, 189.5 ps at TT and 156.6 ps at FF on average over the lanes. The
+mean ``eclk`` arrival at the top's own registers is 374.7 ps at SS, 283.3 ps at
+TT and 232.5 ps at FF (``make flat-timing`` on the layout of run top-14).
 
 Walk port
 ^^^^^^^^^
@@ -310,7 +315,7 @@ flops of one clock only. Each lane chain leaves its lane through a lockup
 latch (``DLLx1``) on the chain's own clock, which the top adds between the
 lane's ``scan_out`` pin and the port.
 
-.. list-table:: Scan chains of the layout of run top-13
+.. list-table:: Scan chains of the layout of run top-14
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -328,11 +333,11 @@ lane's ``scan_out`` pin and the port.
    * - 32 to 34
      - top
      - ``eclk``
-     - 4,834 each
+     - 5,364 each
    * - 35
      - top
      - ``eclk``
-     - 4,835
+     - 5,365
    * - 36
      - top
      - ``hclk``
@@ -342,10 +347,11 @@ lane's ``scan_out`` pin and the port.
      - ``rclk``
      - 172
 
-The longest chain takes 4,835 shift cycles, 48.4 us at 100 MHz. ``make
-scan-sim-top`` shifts a pattern through all 38 chains of the routed netlist,
-and every chain passed at its reported length in run top-13. No test patterns
-are delivered.
+The longest chain takes 5,365 shift cycles, 53.7 us at 100 MHz. The top's
+chains are ordered by clock leaf after the trees are built, and the chain
+report in the build folder gives that order. ``make scan-sim-top`` shifts a
+pattern through all 38 chains of the routed netlist and compares each with
+the report. In run top-14 all 38 chains passed at their reported lengths. No test patterns are delivered.
 
 Power
 -----
@@ -356,16 +362,17 @@ repeat every 10.8 um for each net and run north to south across the core.
 The M7 straps cross every lane and reach its M6 straps, so the lanes need no
 connection of their own. Connect your grid to the M7 straps from above.
 
-FIGURE: bump pitch of the chip's supply feed over the block, as assumed by the drop analysis.
+The sign-off drop analysis of the top feeds the grid along the whole length of
+its M7 straps and assumes no bump pitch, so the drop from the chip's own bumps
+and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
-lane-08) and 0.78% at the top (run top-13). The analysis assumes 4 mW for
+lane-10) and 0.80% at the top (run top-14). The analysis assumes 4 mW for
 each ``fakeram_256x128`` and 1.5 mW for each ``fakeram7_128x64``, 70 mW for
 the 20 SRAMs, as Carrollite-GDMA specification, Power, states. Replace these
 with your memory compiler's figures before you close the chip's grid. The block
-drew 224.1 mW on the testbench's workload in run top-13, 192.2 mW of it in
-the SRAMs and lanes.
+drew 225.0 mW on the testbench's workload in run top-14.
 
 SRAM timing views
 -----------------
@@ -392,20 +399,20 @@ Timing at hand-off
      - top alone
      - flat across the hierarchy
    * - setup slack, SS, functional
-     - +40.3 ps (run lane-08)
-     - +21.8 ps (run top-13)
-     - -18.3 ps (run top-13)
+     - +40.3 ps (run lane-10)
+     - 0.0 ps where the lanes' lockup latches borrow (run top-14)
+     - +0.3 ps at a flop, 0.0 ps at the lockup latches (run top-14)
    * - hold slack, SS / TT / FF, both modes
-     - +30.2 / +14.9 / +7.9 ps (run lane-08)
-     - +27.4 / +16.8 / +7.7 ps (run top-13)
-     - +24.0 / +14.2 / +6.8 ps (run top-13)
+     - +30.2 / +14.9 / +7.9 ps (run lane-10)
+     - +27.6 / +16.7 / +9.3 ps (run top-14)
+     - +19.3 / +9.8 / +4.5 ps (run top-14)
    * - hold buffers and delay cells, share of standard-cell area
-     - 3.14% (run lane-08)
-     - 9.65% (run top-13)
+     - 3.14% (lane-08 layout)
+     - 3.20% (run top-14)
      -
    * - SLVT share of cells
-     - 3.32% (run lane-08)
-     - 11.92% (run top-13)
+     - 3.32% (lane-08 layout)
+     - 11.86% (run top-14)
      -
 
 The lane and top-alone figures come from the sign-off runs, and the flat
@@ -444,17 +451,21 @@ delivered and ``STATUS`` shows the failure.
    * - ``spef/gdma_C.spef``, ``spef/gdma_lane_C.spef``
      - extracted parasitics for corner C (SS, TT, FF)
      - ``final-top``, ``final-lane``
-   * - ``sdc/gdma.func.sdc``, ``sdc/gdma.shift.sdc``, ``sdc/gdma_lane.func.sdc``,
-       ``sdc/gdma_lane.shift.sdc``
+   * - ``constraints/gdma.func.sdc``, ``constraints/gdma.shift.sdc``,
+       ``constraints/gdma_lane.func.sdc``, ``constraints/gdma_lane.shift.sdc``
      - constraints of each level in the functional and scan shift modes
      - ``handoff``
-   * - ``sdc/gdma.flat.sdc``
+   * - ``constraints/lane_insertion.tcl``
+     - reads the lane's insertion tables for the top's constraints
+     - ``handoff``
+   * - ``constraints/gdma.flat.sdc``
      - the lanes' crossing bounds, read after the block's constraints when
        you time the block flat
      - ``handoff``
-   * - ``lane_abstract/gdma_lane.lef``, ``lane_abstract/gdma_lane_C.lib``
-     - the lane's abstract and its timing view for corner C, written from
-       the routed lane
+   * - ``lane_abstract/gdma_lane.lef``, ``lane_abstract/gdma_lane_C.lib``,
+       ``lane_abstract/gdma_lane_C.clock``
+     - the lane's abstract, its timing view for corner C and its insertion
+       table for corner C, written from the routed lane
      - ``final-views-lane``
    * - ``reports/hold/LEVEL_MODE_C.rpt``
      - hold of ``gdma_lane`` or ``gdma`` alone, with the lanes by their views,
@@ -496,7 +507,12 @@ The delivered constraints count port budgets from the mean clock arrival
 with ``at_mean_arrival``, a procedure that the sign-off command provides
 (``/opt/signoff/sdc.tcl``), and read the built trees when
 ``::clock_tree_built`` is set. Your timer needs that procedure, or you replace
-each arrival with the figures in Port budgets.
+each arrival with the figures in Port budgets. Once the tree is built, the
+top's constraints also source ``constraints/lane_insertion.tcl`` and read the lane's insertion tables (``gdma_lane_CORNER.clock``) from the
+folder that ``LANE_VIEW_DIR`` names, ``lane_abstract`` in the set. Run them from
+the set's top folder with ``SIGNOFF_CORNER`` or ``CORNER`` set to the corner
+that you time, or the slow corner's table serves late checks and the fast
+corner's early ones.
 
 Manifest
 ^^^^^^^^
@@ -561,14 +577,13 @@ in the notes in ``tools/``.
 
 The wall times of a clean rebuild are these.
 
-FIGURE: wall time of ``make final-lane final-views-lane`` from a clean folder.
+* ``make final-lane final-views-lane``: about 6 minutes at eight threads.
+* ``make final-top`` after the lane: about 6 minutes at eight threads, and
+  about 12 with the GDS merge (run top-14).
+* ``make handoff`` on built layouts: about 6 minutes at four threads.
 
-FIGURE: wall time of ``make final-top`` from a clean folder.
-
-FIGURE: wall time of ``make handoff`` on built layouts.
-
-The top's sign-off run alone took 2 h 47 min with eight threads (run
-top-13).
+The top's sign-off run alone took about 3 hours with twelve threads (run
+top-14).
 
 Set ``THREADS`` to what your machine can spare, for example ``make
 THREADS=4 handoff``.
@@ -641,36 +656,37 @@ reports are also listed in ``signoff/pending``.
    * - item
      - state
    * - whole sign-off of the top
-     - Run top-13 ended in SIGNOFF FAIL with 27 checks passed. Crossings
-       failed on ``mrst_n``, whose entry was since mended, and then passed
-       alone. One clean rebuild that passes sign-off at both levels is still
-       to come.
+     - Run top-14 ended in SIGNOFF FAIL with 27 checks passed. The clocks
+       check failed on one port register: ``lockup_lane3_chain0`` is clocked
+       50.24 ps after the mean arrival of the port registers at FF, against
+       50 ps. The sdc check left the memory-port budgets open, below.
    * - memory-port budgets in the sign-off's constraint check
-     - The sign-off command's ``at_mean_arrival`` skips hardened blocks, so
-       it finds no ``mclk`` register at the top. The budgets count from each lane's ``mclk`` pin,
-       136 ps ahead of the lanes' mean arrival at SS, and the check fails
-       them in both modes. No check of the project's own covers them yet.
-   * - flat setup at SS
-     - Timed flat, five tile outputs miss functional setup by up to 18.3 ps
-       (``tile_tdata[617]`` worst, run top-13), because the output port
-       buffers are no longer sized. The top alone meets them.
-   * - the top's clock skew figure
-     - The sign-off figure ``clock_skew_ns`` of the top reads 194 ps. The
-       flat measurement per clock meets the 100 ps limit (62.9 ps on
-       ``eclk``) but leaves out the clock gates and the ``hclk`` divider.
-       What the sign-off figure spans was not analysed.
+     - The sign-off command counts these budgets from the mean ``mclk``
+       arrival of the top's own registers, which are only the eight lockup
+       latches of the lanes' ``mclk`` chains, and fails them in both modes by
+       about 6 ps. The constraints count each port from its own lane's
+       registers, and ``make flat-timing`` holds every such budget within 1 ps
+       (see Port budgets).
+   * - release
+     - Version 1.0 is not released; the top's release run needs its sign-off
+       to pass first.
    * - hold cells at the top
-     - 9.65% of the standard-cell area, close to the 10% limit.
+     - 3.20% of the standard-cell area (run top-14). Most memory-port hold
+       cells are more than sign-off needs, because the layout sessions time
+       two corners together.
    * - size of the top
-     - 49,391 synthesized cells of its own against a plan of 18,000 and a
-       ceiling of 36,000, mostly storage that the full rate needs.
+     - 53,360 synthesized cells of its own against a first plan of 18,000 and
+       a ceiling of 36,000, mostly storage that the full rate needs. The plan
+       is now 53,000.
+   * - power feed
+     - The top's drop analysis feeds the M7 straps along their length and
+       assumes no bump pitch.
    * - SRAM views and layouts
      - Typical-only timing, assumed power and no layout (see SRAM timing
        views and Power).
    * - constraints
-     - They need the sign-off command's ``at_mean_arrival`` procedure (see
-       Hand-off set).
-   * - mutants and replacement order
+     - They need the sign-off command's ``at_mean_arrival`` procedure and the
+       lane's insertion tables (see Hand-off set).
+   * - mutants
      - Some mutants survive the testbench, all within the limits. Carrollite-GDMA
        specification, Mutants that the testbench lets through, lists each.
-       The micro-TLB's replacement order is not specified.

@@ -23,3 +23,11 @@ top-12,2026-12-22,top,final,0.0,0.0,-3.4,0,0,16997,116184
 top-13,2026-12-22,top,cts,-31.0,-349.8,10.0,,,,
 top-13,2026-12-22,top,global route,-56.8,-480.5,10.3,499,,,
 top-13,2026-12-22,top,final,8.6,0.0,6.8,0,0,16691,121544
+top-14a,2026-12-22,top,cts,-42.9,-42.9,10.0,,,,
+top-14a,2026-12-22,top,global route,-212.6,-1985.4,-64.9,1282,,,
+top-14a,2026-12-22,top,final,-291.6,-291.6,4.8,,0,,
+top-14b,2026-12-22,top,final,0.0,0.0,9.9,,0,,
+top-14,2026-12-23,top,place,0.0,0.0,28.9,,,15432,115547
+top-14,2026-12-23,top,cts,0.0,0.0,10.0,,,,
+top-14,2026-12-23,top,global route,0.0,0.0,10.0,395,,,
+top-14,2026-12-23,top,final,0.0,0.0,9.0,0,0,16942,132841

@@ -1,20 +1,20 @@
 name,figure,value
 gdma,bench_cycles,8192
-gdma,bench_miss_extra_cycles,4
+gdma,bench_miss_extra_cycles,5
 gdma,bench_row_bits_per_cycle,1024
-gdma,cell_area_um2,16691
-gdma,core_area_um2,191459
-gdma,die_area_um2,193400
+gdma,cell_area_um2,16131.8
+gdma,core_area_um2,192955
+gdma,die_area_um2,194905
 gdma,excepted_endpoints,860
 gdma,exceptions,18
-gdma,hold_slack_ns,0.007658
+gdma,hold_slack_ns,0.009322
 gdma,max_delays_ns,11
 gdma,period_ns,1
-gdma,power_mw,224.114
-gdma,setup_slack_ns,0.021816
-gdma,synth_cells,49391
-gdma,timed_endpoints,93845
-gdma,wire_length_um,1.43829e+06
+gdma,power_mw,224.964
+gdma,setup_slack_ns,0
+gdma,synth_cells,53360
+gdma,timed_endpoints,102361
+gdma,wire_length_um,1.30362e+06
 gdma_lane,bench_cycles,8192
 gdma_lane,bench_miss_extra_cycles,5
 gdma_lane,bench_row_bits_per_cycle,1024

@@ -5,13 +5,16 @@ design = "designs/gdma.json"
 # The top holds eight lanes and four million placed cells with its fill, so every tool gets three times its time
 patience = 3
 
+# The top's constraints read the lane's insertion tables beside its views
 [[mode]]
 name = "func"
 sdc = ["constraints/gdma.func.sdc"]
+vars = { LANE_VIEW_DIR = "$lane_views" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gdma.shift.sdc"]
+vars = { LANE_VIEW_DIR = "$lane_views" }
 
 # Scan data, the project's own budgets: a token 100 ps in functional mode, where nothing samples them, and
 # the tester's 40% of the shift period in shift mode
