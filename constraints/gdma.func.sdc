@@ -64,6 +64,11 @@ set mclk_arrival [at_mean_arrival mclk]
 set rclk_arrival [at_mean_arrival rclk]
 set walk_arrival [at_mean_arrival walk_clk]
 
+# Measure both mclk references once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set lane_offsets [lane_mclk_offsets {0 1 2 3 4 5 6 7}]
+}
+
 # Time the index stream
 set index_inputs [get_ports -filter "direction == input" idx_*]
 set_input_delay {*}$eclk_arrival -max 450 $index_inputs
@@ -79,22 +84,21 @@ set_output_delay {*}$eclk_arrival -max 500 $tile_outputs
 set_output_delay {*}$eclk_arrival -min 0 $tile_outputs
 
 # Time the memory ports
-# Each memory port runs straight into its lane, and the top has no mclk register of its own, so the budget
-# helper would count these delays from the mclk pin, about 290 ps ahead of the lane's registers. Once the tree
-# is built they count from the lane's mclk pin plus the lane's mean insertion from that pin to its registers,
-# read from the lane's views at the slew there. An input then arrives 400 ps at most and 0 ps at least after
-# the registers' mean clock, and an output is sampled 400 ps before it.
+# Each memory port runs straight into its lane. The top's only mclk registers are the lockup latches of the
+# lanes' mclk chains, and the lane's own registers sit behind its timing view, so once the tree is built the
+# delays count from the lane's mclk pin by the offsets measured above. An input then arrives at most 400 ps and
+# at least 0 ps after the mean clock of the lane's registers and of the latches alike, and an output is sampled
+# 400 ps before either.
 for {set lane 0} {$lane < 8} {incr lane} {
   set memory_inputs [get_ports -filter "direction == input" mem${lane}_*]
   set memory_outputs [get_ports -filter "direction == output" mem${lane}_*]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set pin [get_pins u_lane$lane/mclk]
-    set slow [lane_insertion mclk $lane_slow_corner $pin]
-    set fast [lane_insertion mclk $lane_fast_corner $pin]
-    set_input_delay -clock mclk -reference_pin $pin -max [expr {400 + $slow}] $memory_inputs
-    set_input_delay -clock mclk -reference_pin $pin -min [expr {0 + $fast}] $memory_inputs
-    set_output_delay -clock mclk -reference_pin $pin -max [expr {400 - $fast}] $memory_outputs
-    set_output_delay -clock mclk -reference_pin $pin -min [expr {0 - $slow}] $memory_outputs
+    lassign [dict get $lane_offsets $lane] later earlier
+    set_input_delay -clock mclk -reference_pin $pin -max [expr {400 + $later}] $memory_inputs
+    set_input_delay -clock mclk -reference_pin $pin -min [expr {0 + $earlier}] $memory_inputs
+    set_output_delay -clock mclk -reference_pin $pin -max [expr {400 - $earlier}] $memory_outputs
+    set_output_delay -clock mclk -reference_pin $pin -min [expr {0 - $later}] $memory_outputs
   } else {
     set_input_delay {*}$mclk_arrival -max 400 $memory_inputs
     set_input_delay {*}$mclk_arrival -min 0 $memory_inputs
@@ -136,8 +140,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 lappend scan_ports 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
 
 # Once the tree is built, a lane chain's output counts from its lockup latch, which launches it, and an mclk
-# chain's input from its lane's registers, as the memory ports do. mclk has no register of its own in the top,
-# so the budget helper would otherwise count these from the mclk pin, about 300 ps ahead of the lanes' flops.
+# chain's input from its lane's mclk pin by the same offsets as the memory ports.
 foreach {bit clock edge} $scan_ports {
   set arrival [set ${clock}_arrival]
   set launch $arrival
@@ -148,7 +151,7 @@ foreach {bit clock edge} $scan_ports {
     if {$clock eq "mclk"} {
       set pin [get_pins "u_lane[expr {$bit / 4}]/mclk"]
       set arrival [list -clock mclk -reference_pin $pin]
-      set input_shift [list [lane_insertion mclk $lane_slow_corner $pin] [lane_insertion mclk $lane_fast_corner $pin]]
+      set input_shift [dict get $lane_offsets [expr {$bit / 4}]]
     }
   }
   set scan_inputs [get_ports "scan_in\[$bit\]"]

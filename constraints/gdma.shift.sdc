@@ -55,6 +55,11 @@ set mclk_arrival [at_mean_arrival mclk]
 set rclk_arrival [at_mean_arrival rclk]
 set walk_arrival [at_mean_arrival walk_clk]
 
+# Measure both mclk references once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set lane_offsets [lane_mclk_offsets {0 1 2 3 4 5 6 7}]
+}
+
 # Time scan data on each chain's clock
 # Bits 4L to 4L+3 belong to lane L, whose chain 3 is on mclk. Bits 32 to 35 are the top's eclk chains, 36 its
 # hclk chain and 37 its rclk chain. The tester strobes each chain at 40% of the shift period.
@@ -69,7 +74,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 lappend scan_ports 32 eclk {} 33 eclk {} 34 eclk {} 35 eclk {} 36 hclk {} 37 rclk {}
 
 # As in functional mode, lane chains count from their lockup latches and mclk chain inputs from the lane's
-# registers once the tree is built.
+# mclk pin by the memory ports' offsets once the tree is built.
 foreach {bit clock edge} $scan_ports {
   set arrival [set ${clock}_arrival]
   set launch $arrival
@@ -80,7 +85,7 @@ foreach {bit clock edge} $scan_ports {
     if {$clock eq "mclk"} {
       set pin [get_pins "u_lane[expr {$bit / 4}]/mclk"]
       set arrival [list -clock mclk -reference_pin $pin]
-      set input_shift [list [lane_insertion mclk $lane_slow_corner $pin] [lane_insertion mclk $lane_fast_corner $pin]]
+      set input_shift [dict get $lane_offsets [expr {$bit / 4}]]
     }
   }
   set scan_inputs [get_ports "scan_in\[$bit\]"]
@@ -105,18 +110,18 @@ set_input_delay {*}$eclk_arrival -min 0 [get_ports tile_tready]
 set_output_delay {*}$eclk_arrival -max 500 $tile_outputs
 set_output_delay {*}$eclk_arrival -min 0 $tile_outputs
 
-# As in functional mode, they count from each lane's registers once the tree is built.
+# As in functional mode, they count from each lane's mclk pin by the offsets of both references once the tree
+# is built.
 for {set lane 0} {$lane < 8} {incr lane} {
   set memory_inputs [get_ports -filter "direction == input" mem${lane}_*]
   set memory_outputs [get_ports -filter "direction == output" mem${lane}_*]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set pin [get_pins u_lane$lane/mclk]
-    set slow [lane_insertion mclk $lane_slow_corner $pin]
-    set fast [lane_insertion mclk $lane_fast_corner $pin]
-    set_input_delay -clock mclk -reference_pin $pin -max [expr {400 + $slow}] $memory_inputs
-    set_input_delay -clock mclk -reference_pin $pin -min [expr {0 + $fast}] $memory_inputs
-    set_output_delay -clock mclk -reference_pin $pin -max [expr {400 - $fast}] $memory_outputs
-    set_output_delay -clock mclk -reference_pin $pin -min [expr {0 - $slow}] $memory_outputs
+    lassign [dict get $lane_offsets $lane] later earlier
+    set_input_delay -clock mclk -reference_pin $pin -max [expr {400 + $later}] $memory_inputs
+    set_input_delay -clock mclk -reference_pin $pin -min [expr {0 + $earlier}] $memory_inputs
+    set_output_delay -clock mclk -reference_pin $pin -max [expr {400 - $earlier}] $memory_outputs
+    set_output_delay -clock mclk -reference_pin $pin -min [expr {0 - $later}] $memory_outputs
   } else {
     set_input_delay {*}$mclk_arrival -max 400 $memory_inputs
     set_input_delay {*}$mclk_arrival -min 0 $memory_inputs

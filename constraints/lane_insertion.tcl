@@ -15,6 +15,15 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
 }
 set lane_view_dir [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/lane/final_views"}]
 
+# Find the cell pin that stands for a lane pin
+# Where the lane is read flat, its pin is hierarchical, and the one cell input that it drives is taken instead.
+proc lane_probe {pin} {
+  if {![get_property $pin is_hierarchical]} { return $pin }
+  set probe [get_pins -of_objects [get_nets [get_full_name $pin]] -filter "direction == input"]
+  if {[llength $probe] != 1} { error "lane_probe: [get_full_name $pin] drives [llength $probe] cell inputs" }
+  return $probe
+}
+
 # Read a lane's mean insertion at the slew on its clock pin
 # The lane's views list the mean arrival at its registers against the slew at its clock pin, and the value
 # is interpolated at the slew that the top's tree delivers. Where the lane is read flat, the slew is taken at
@@ -29,12 +38,7 @@ proc lane_insertion {clock corner pin} {
   close $channel
   if {[llength $points] < 2} { error "lane_insertion: no $clock table in $file" }
 
-  set probe $pin
-  if {[get_property $pin is_hierarchical]} {
-    set probe [get_pins -of_objects [get_nets [get_full_name $pin]] -filter "direction == input"]
-    if {[llength $probe] != 1} { error "lane_insertion: [get_full_name $pin] drives [llength $probe] cell inputs" }
-  }
-  set slew [get_property $probe slew_max_rise]
+  set slew [get_property [lane_probe $pin] slew_max_rise]
 
   set last [lindex $points end]
   foreach point $points next [lrange $points 1 end] {
@@ -46,4 +50,64 @@ proc lane_insertion {clock corner pin} {
       return [expr {$low_time + $part * ($high_time - $low_time)}]
     }
   }
+}
+
+# Read a clock edge's arrival at a pin
+# The arrival is taken midway between early and late, from the clock's edge, as the budget helper takes it.
+# A falling edge counts from half the period, since every clock here has the default waveform.
+proc clock_arrival_at {clock corner pin edge} {
+  set arguments [list -digits 6 [lane_probe $pin]]
+  if {$::lane_slow_corner ne $::lane_fast_corner} { set arguments [linsert $arguments 0 -scene $corner] }
+  with_output_to_variable text [list report_arrival {*}$arguments]
+  if {$edge eq "rise"} {
+    set pattern "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)"
+    set start 0.0
+  } else {
+    set pattern "\\($clock v\\) r \\S+ f (-?\[0-9.\]+):(-?\[0-9.\]+)"
+    set start [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  }
+  if {![regexp $pattern $text -> early late]} {
+    error "clock_arrival_at: no $edge arrival of $clock at [get_full_name $pin]: [string trim $text]"
+  }
+  return [expr {($early + $late) / 2.0 - $start}]
+}
+
+# Read the mean arrival at the top's own registers of a clock
+# These are the registers that the budget helper counts, outside the lanes. For mclk they are the lockup
+# latches of the lanes' mclk chains, which open on the falling edge.
+proc top_register_arrival {clock corner} {
+  set times {}
+  foreach {edge option} {rise -rise_clock fall -fall_clock} {
+    foreach pin [all_registers $option $clock -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match u_lane* [get_full_name $cell]] || [get_property $cell is_macro]} continue
+      lappend times [clock_arrival_at $clock $corner $pin $edge]
+    }
+  }
+  if {![llength $times]} { error "top_register_arrival: no register of $clock outside the lanes" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Count the mclk budgets from both references
+# The sign-off counts an mclk budget from the top's own mclk registers, and the specification from the lane's
+# registers, which lie some ps apart. Each lane's delays count from its mclk pin by the later of the two for
+# input -max and output -min, and by the earlier one for input -min and output -max, so that every budget is
+# at least as tight as the specification's from either. Returns {lane {later earlier}} in ps.
+# The tighter reference meets its budget exactly, so 0.1 ps is kept in hand against the readings' rounding.
+set lane_rounding 0.1
+proc lane_mclk_offsets {lanes} {
+  set top_slow [top_register_arrival mclk $::lane_slow_corner]
+  set top_fast [top_register_arrival mclk $::lane_fast_corner]
+  set offsets {}
+  foreach lane $lanes {
+    set pin [get_pins u_lane$lane/mclk]
+    set lane_slow [lane_insertion mclk $::lane_slow_corner $pin]
+    set lane_fast [lane_insertion mclk $::lane_fast_corner $pin]
+    set top_slow_offset [expr {$top_slow - [clock_arrival_at mclk $::lane_slow_corner $pin rise]}]
+    set top_fast_offset [expr {$top_fast - [clock_arrival_at mclk $::lane_fast_corner $pin rise]}]
+    set later [expr {max($lane_slow, $top_slow_offset) + $::lane_rounding}]
+    set earlier [expr {min($lane_fast, $top_fast_offset) - $::lane_rounding}]
+    dict set offsets $lane [list $later $earlier]
+  }
+  return $offsets
 }
