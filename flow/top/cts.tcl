@@ -116,6 +116,61 @@ $divider_clock connect $best
 puts [format "cts: %s moved from %s to %s, eclk flops at %.1f ps (earliest %.1f), hclk %.1f ps behind the divider, net at %.1f ps" \
   $hclk_divider [$old_net getName] [$best getName] $eclk_mean $eclk_earliest $hclk_behind $best_arrival]
 
+# Clock the eclk lockup latches from leaves near the mean
+# A lockup latch launches its lane chain's scan output, so sign-off counts it among the port registers, whose
+# clocks must lie within 50 ps of the mean. The builder hangs them on leaves up to 46 ps late (run top-14),
+# and a latch opens on the falling edge, which reaches it 10 to 20 ps after the rising one. Each latch takes
+# the ungated eclk leaf within reach whose falling edge, less half the period, lies nearest the flops' mean.
+set eclk_mean [mean_arrival eclk]
+set eclk_half [expr {[get_property [get_clocks eclk] period] / 2.0}]
+set eclk_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match {clkbuf*_eclk} [[$driver getInst] getName]]} continue
+  set clocks_flop 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK" && ![string match {ICG*} [[[$term getInst] getMaster] getName]]} {
+      set clocks_flop 1
+      break
+    }
+  }
+  if {!$clocks_flop} continue
+  lassign [[$driver getInst] getLocation] x y
+  set arrival [expr {[get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_fall] - $eclk_half}]
+  lappend eclk_leaves [list $net $x $y $arrival]
+}
+if {![llength $eclk_leaves]} { error "cts: no eclk leaf found for the lockup latches" }
+set moved_latches 0
+foreach latch [$block getInsts] {
+  if {![string match lockup_lane* [$latch getName]]} continue
+  set clock_term [$latch findITerm CLK]
+  set old_net [$clock_term getNet]
+  set old_driver [$old_net getFirstOutput]
+  if {$old_driver eq "NULL" || ![string match {clkbuf*_eclk} [[$old_driver getInst] getName]]} continue
+  set old_arrival [expr {[get_property [get_pins [$latch getName]/CLK] arrival_max_fall] - $eclk_half}]
+  lassign [$latch getLocation] lx ly
+  set best $old_net
+  set best_arrival $old_arrival
+  foreach leaf $eclk_leaves {
+    lassign $leaf net x y arrival
+    if {abs($x - $lx) + abs($y - $ly) > $lockup_reach * $dbu} continue
+    if {abs($arrival - $eclk_mean) < abs($best_arrival - $eclk_mean)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best ne $old_net} {
+    $clock_term disconnect
+    $clock_term connect $best
+    incr moved_latches
+  }
+  puts [format "cts: %s from %s at %+.1f ps to %s at %+.1f ps against the flops' mean" [$latch getName] \
+    [$old_net getName] [expr {$old_arrival - $eclk_mean}] [$best getName] [expr {$best_arrival - $eclk_mean}]]
+}
+puts "cts: $moved_latches lockup latches moved to other eclk leaves"
+estimate_parasitics -placement
+
 # Reorder the top's chains by clock leaf
 # Stitching by location left most shift paths between flops on different leaves, where skew made them miss
 # hold. Each chain keeps its flops, ports and end flops, and now runs leaf by leaf, so only the hops between
