@@ -59,5 +59,8 @@ if empty:
     fail(f"{len(empty)} cells without layout, such as {', '.join(empty[:5])}")
 
 # Write the merged layout, cells kept as instances
-layout.write(gds_file)
+# The file carries no time stamps, so a rebuild from the same DEF gives the same bytes.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: written {gds_file}, {layout.cells()} cells")
