@@ -318,9 +318,10 @@ puts "flat: insertion limits [join $insertion_limits], skew $lane_skew_limit ps 
 progress "trees measured, see $out/clock.rpt"
 
 # Check the mclk port budgets against each lane's registers
-# The top's constraints count the memory ports and the lanes' mclk scan inputs from the lane's mclk pin plus
-# the insertion that the lane's views give at that pin's slew. Flat, each port's budget is measured from the
-# mean mclk arrival at the registers of its own lane, and must hold within 1 ps, the accuracy of that table.
+# The top's constraints count the memory ports and the lanes' mclk scan inputs from the lane's mclk pin, by
+# the later or earlier of the lane's registers and the top's lockup latches. Flat, each port's budget is
+# measured from the mean mclk arrival at the registers of its own lane, and must be no easier than the
+# specification's, to within 1 ps, the accuracy of the lane's insertion table.
 # The flat design has no arrival at the lane's pin, so the pin is taken back from the root of the lane's tree
 # by the wire delay that the lane's views give between them.
 set port_budgets [dict create mem 400.0 scan [expr {$mode eq "shift" ? 4000.0 : 100.0}]]
@@ -358,8 +359,30 @@ foreach entry $referenced_delays {
   if {!$ok} { lappend failed "mclk $kind $side budget of u_lane$lane" }
 }
 if {![llength $budget_lines]} { stop "no mclk port delay counted from a pin" }
+
+# Report the worst slack at each lane's memory ports
+# Tied ports carry no path and are left out.
+set slack_lines {}
+for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
+  foreach direction {input output} {
+    set worst [dict create setup "" hold ""]
+    foreach port [get_ports -filter "direction == $direction" mem${lane}_*] {
+      foreach {check property} {setup slack_max hold slack_min} {
+        set slack [get_property $port $property]
+        if {![string is double -strict $slack] || abs($slack) >= 1e20} continue
+        if {[dict get $worst $check] eq "" || $slack < [dict get $worst $check]} { dict set worst $check $slack }
+      }
+    }
+    if {[dict get $worst setup] eq "" || [dict get $worst hold] eq ""} { stop "no timed $direction at the ports of u_lane$lane" }
+    set line [format "%-6s %-6s u_lane%d %-6s worst setup %+7.1f ps, worst hold %+7.1f ps" $mode $corner $lane $direction \
+      [dict get $worst setup] [dict get $worst hold]]
+    lappend slack_lines $line
+    puts "flat: memory ports $line"
+  }
+}
 set channel [open $out/port_budgets.rpt w]
 puts $channel [join $budget_lines \n]
+puts $channel [join $slack_lines \n]
 close $channel
 set budget_failures [llength [lsearch -all $budget_lines *FAIL]]
 verdict [expr {$budget_failures == 0}] "[llength $budget_lines] mclk port budgets counted from the lanes' registers, $budget_failures off, see $out/port_budgets.rpt"
