@@ -218,8 +218,10 @@ $(LANE_BUILD)/final_views/gdma_lane_%.clock: $(LANE_BUILD)/final_views/gdma_lane
 	@test -s $@ || { echo "views: no insertion table $@"; exit 1; }
 
 # Sign off the routed lane
+# SIGNOFF_BARS=--release applies the release bars at both levels.
+SIGNOFF_BARS ?=
 signoff-lane: $(LANE_BUILD)/final.gds
-	signoff run -j $(THREADS) signoff/gdma_lane.toml --out build/signoff-lane
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/gdma_lane.toml --out build/signoff-lane
 
 ALL += $(LANE_VIEWS) $(LANE_BUILD)/lane_placed.png
 all: $(ALL)

@@ -7,7 +7,8 @@ SIGNOFF_SCRIPTS = clock-report-lane hold-area-lane scan-sim-lane hold-area-top f
                   hold-classes-top scan-sim-top xcheck
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LANE_THREADS ?= 4
-SIGNOFF_TOP_THREADS ?= 8
+SIGNOFF_LAYOUT_THREADS = 8
+SIGNOFF_TOP_THREADS ?= 10
 SIGNOFF_SCRIPT_THREADS ?= 2
 
 .PHONY: signoff signoff-top signoff-steps
@@ -15,7 +16,7 @@ SIGNOFF_SCRIPT_THREADS ?= 2
 # Sign off the routed top
 # The top reads the lane's GDS, views and sign-off report, so the lane is signed off first.
 signoff-top: build/top/final.gds
-	signoff run -j $(THREADS) signoff/gdma.toml --out $(SIGNOFF_TOP_OUT)
+	signoff run -j $(THREADS) $(SIGNOFF_BARS) signoff/gdma.toml --out $(SIGNOFF_TOP_OUT)
 
 # Run one step and note its verdict and wall time
 # A step that fails leaves its verdict and lets the others run; the target fails at the end.
@@ -33,7 +34,7 @@ endef
 $(SIGNOFF_STEPS_DIR)/signoff-lane.done: build/lane/final.gds build/lane/final_views/gdma_lane_FF.lib
 	$(call signoff_step,signoff-lane,$(SIGNOFF_LANE_THREADS))
 $(SIGNOFF_STEPS_DIR)/final-top.done: build/lane/final_views/gdma_lane_FF.lib
-	$(call signoff_step,final-top,$(SIGNOFF_TOP_THREADS))
+	$(call signoff_step,final-top,$(SIGNOFF_LAYOUT_THREADS))
 $(SIGNOFF_STEPS_DIR)/signoff-top.done: $(SIGNOFF_STEPS_DIR)/signoff-lane.done $(SIGNOFF_STEPS_DIR)/final-top.done
 	$(call signoff_step,signoff-top,$(SIGNOFF_TOP_THREADS))
 $(foreach script,$(SIGNOFF_SCRIPTS),$(SIGNOFF_STEPS_DIR)/$(script).done): $(SIGNOFF_STEPS_DIR)/%.done: \
