@@ -798,6 +798,14 @@ are in Protocol models. One rule came from them: after
 runs that cover each review finding are listed in Carrollite-GDMA design
 review.
 
+The latency run times eight rows on a page that lane 0 has translated and
+eight whose page misses the micro-TLB and hits the shared TLB, each from the
+last index beat to the read's address handshake on ``mem0_``. A lane issues
+its reads on a cadence of a few cycles, so the run starts sample i on an
+``eclk`` cycle that is i modulo 8, and both kinds then meet every phase of it
+alike. The figure is the difference of the two means, rounded to a whole
+cycle.
+
 Mutants that the testbench lets through
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
