@@ -66,7 +66,7 @@ gap above the lanes and the north band take the whitespace of the die,
 because the top's own logic sits around the staging pairs and the shared TLB,
 while the west band holds only about 1,000 um\ :sup:`2` of cells.
 
-.. list-table:: Bands from south to north (run top-14)
+.. list-table:: Bands from south to north (run top-15)
    :header-rows: 1
 
    * - band
@@ -93,17 +93,17 @@ while the west band holds only about 1,000 um\ :sup:`2` of cells.
 The width follows from 52% utilization, counting the lanes and SRAMs as
 blocks and the taps of a first pass.
 
-.. list-table:: Area at the first floorplan (run top-14)
+.. list-table:: Area at the first floorplan (run top-15)
    :header-rows: 1
 
    * - item
      - area (um\ :sup:`2`)
-   * - 8 lanes of 52.27 x 157.68 um
-     - 65,934
+   * - 8 lanes of 52.272 x 157.68 um
+     - 65,938
    * - 16 ``fakeram_256x128`` and 4 ``fakeram7_128x64``
      - 23,916
    * - top cells after synthesis
-     - 9,669
+     - 9,668
    * - taps
      - 809
    * - core at 52%, 350.73 um high
@@ -183,7 +183,7 @@ report is written again in the new order, which the scan shift run reads. The
 scan ports' buffers are then moved to their pins, since a chain can end on a
 flop across the die from its port.
 
-.. list-table:: Chains 32 to 37 before and after the order by leaf (run top-14)
+.. list-table:: Chains 32 to 37 before and after the order by leaf (run top-15)
    :header-rows: 1
 
    * - figure
@@ -201,7 +201,7 @@ flop across the die from its port.
 
    * - bits of ``scan_in`` and ``scan_out``
      - chains
-     - flops (top-14)
+     - flops (top-15)
    * - 4L to 4L+2
      - lane L, ``eclk``
      - 1,908 each, inside the lane
@@ -223,7 +223,7 @@ flop across the die from its port.
 
 ``make scan-sim-top`` shifts a pattern through all 38 chains of the routed
 top, through the lanes' own netlists, and compares each chain with its
-report. In run top-14 all 38 chains passed at their reported lengths, in the
+report. In run top-15 all 38 chains passed at their reported lengths, in the
 order by leaf.
 
 Placement
@@ -235,7 +235,7 @@ repaired, setup is repaired by sizing and buffering, and the cells are
 legalized. Timing is reported at the slow corner with the
 functional mode's derates and uncertainties and ideal clocks.
 
-.. list-table:: Placed top (run top-14)
+.. list-table:: Placed top (run top-15)
    :header-rows: 1
 
    * - figure
@@ -258,7 +258,9 @@ ports failed with the token budget of the functional mode: ``scan_out[35]``,
 whose chain ends on a tile output register at the north-east corner, by
 11.0 ps, and a lane chain's input by 6.3 ps. The tree step now moves the
 scan ports' buffers to their pins, where repair can buffer the long wires.
-These figures rest on typical-only SRAM views, so they are estimates.
+These figures rest on typical-only SRAM views, so they are estimates. The
+floorplan and placement of run top-15 are the same as those of run top-14,
+because its changes take effect once the trees are built.
 
 
 Clock trees
