@@ -285,7 +285,7 @@ now arrives about 280 ps after the eclk mean at the slow corner, within its
 700 ps cap, and the paths between eclk and hclk, in the walk port, absorb it.
 The divider is a ``SDFHx4`` for a sharp edge into the gate.
 
-.. list-table:: Clock insertion from the block pins through the lanes, flat, run top-14
+.. list-table:: Clock insertion from the block pins through the lanes, flat, run top-15
    :header-rows: 1
 
    * - clock
@@ -297,32 +297,73 @@ The divider is a ``SDFHx4`` for a sharp edge into the gate.
      - limit (ps)
    * - ``eclk``
      - 67,288
-     - 336.3 to 416.6
-     - 254.2 to 325.5
-     - 208.2 to 274.4
-     - 80.3
+     - 333.1 to 414.1
+     - 251.5 to 323.4
+     - 206.0 to 272.6
+     - 81.0
      - 590, skew 100
    * - ``hclk``
      - 104
-     - 648.2 to 666.6
-     - 475.2 to 490.6
-     - 378.1 to 392.1
-     - 18.3
+     - 642.9 to 660.6
+     - 470.5 to 485.5
+     - 373.9 to 387.5
+     - 17.7
      - 700
    * - ``mclk``
      - 19,184
-     - 243.9 to 251.7
-     - 185.2 to 192.5
-     - 151.7 to 159.6
-     - 7.8
+     - 244.7 to 251.2
+     - 185.2 to 192.3
+     - 151.5 to 159.8
+     - 6.6
      - 590, skew 100
 
 The sinks are every flop and SRAM clock pin of the top and of the eight
-lanes, the hclk divider among them (373.5 ps at SS, inside the eclk range).
-The earliest eclk sink at SS is an SRAM of lane 5's staging pair and the
-latest a shared-TLB flop. Within a lane the skew is at most 20.7 ps on
-``eclk`` and 5.7 ps on ``mclk``. ``make clock-report-flat`` writes these
+lanes. The hclk divider is reported apart, at 369.2 ps at SS, inside the eclk
+range. The earliest eclk sink at SS is an SRAM of lane 5's staging pair and
+the latest a shared-TLB flop. Within a lane the skew is at most 20.7 ps on
+``eclk`` and 5.7 ps on ``mclk`` at SS. ``make clock-report-flat`` writes these
 figures for each corner, with the slew at the sinks.
+
+Lockup latches on eclk
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each lockup latch of a lane's ``eclk`` chain launches the chain's scan output,
+so the sign-off command counts it among the port registers, whose clock must
+arrive within 50 ps of their mean. A latch opens on the falling edge, which
+reaches it 10 to 20 ps after the rising one. In run top-14 the sign-off
+command found ``lockup_lane3_chain0`` 50.24 ps after the port registers' mean
+at FF, against 50 ps, and timed flat on the routed layout the worst latch was
+52.1 ps after that mean at FF.
+
+Once the tree is built, the clock-tree step therefore moves each latch to the
+ungated ``eclk`` leaf within 50 um whose falling edge, less half the period,
+lies nearest the mean arrival of the top's ``eclk`` flops. The step measures
+with the wires estimated from placement and takes the latest arrival over the
+loaded corners, which is the slow corner's. It writes one line for each latch
+to the clock-tree log.
+
+.. list-table:: eclk lockup latches against the flops' mean, clock-tree step, run top-15
+   :header-rows: 1
+
+   * - figure
+     - before the move
+     - after the move
+   * - latest latch
+     - +20.0 ps (``lockup_lane2_chain1``)
+     - +18.3 ps (``lockup_lane4_chain2``)
+   * - earliest latch
+     - -7.5 ps (``lockup_lane6_chain0``)
+     - -3.7 ps (``lockup_lane1_chain1``)
+   * - latches moved
+     -
+     - 14 of 24
+
+The latest latch after the move keeps its own leaf, since no leaf within
+reach lies nearer the mean. These figures are not comparable with the
+sign-off command's, which measures at FF on the routed layout against the
+mean of the port registers. The flat clock report lists flops and SRAM clock
+pins only, so it gives no figure for the latches. The sign-off command's
+figure for run top-15 is TOP15-SIGNOFF.
 
 Port budgets that start inside the lanes
 ----------------------------------------
