@@ -368,25 +368,48 @@ figure for run top-15 is TOP15-SIGNOFF.
 Port budgets that start inside the lanes
 ----------------------------------------
 
-The top has no register on ``mclk`` of its own, so the port-budget helper
-would count the memory ports, and the scan inputs of the lanes' ``mclk``
-chains, from the ``mclk`` pin, about 250 ps ahead of the lanes' flops. Once
-the tree is built, the constraints count these ports from each lane's
-``mclk`` pin plus the lane's mean insertion from that pin to its registers.
-The lane's view step writes that insertion for each corner against the slew
-at the pin (``gdma_lane_CORNER.clock`` beside the timing views), and the
-constraints read it at the slew that the top's tree delivers, about 129 ps
-at the slow corner. A session that holds several corners takes the slow
-corner's insertion for late checks and the fast corner's for early ones. A
-lane chain's scan output counts from its lockup latch, which launches it.
+The registers behind the memory ports, and behind the scan inputs of the
+lanes' ``mclk`` chains, sit inside the lanes. The top's own ``mclk`` registers
+are the eight lockup latches of those chains, which open on the falling edge.
+Carrollite-GDMA specification, Port budgets, counts these budgets from the
+lane's registers, while the sign-off command's constraint check counts them
+from the top's own registers, and the two references lie some picoseconds
+apart (16.7 ps at SS and about 5.5 ps at FF on the layout of run top-14).
 
-The sign-off command's sdc check still measures these ports against the mean
-arrival of the top's own ``mclk`` registers, which are the eight lockup
-latches of the lanes' ``mclk`` chains, and finds them about 6 ps off. ``make
-flat-timing`` measures each budget from the mean arrival at the registers of
-its own lane instead, and holds it within 1 ps.
+Once the tree is built, the constraints therefore count each of these ports
+from its lane's ``mclk`` pin, by an offset to whichever reference makes the
+check harder.
 
-.. list-table:: ``mclk`` port budgets from the lanes' registers, flat, run top-14
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - offset from the lane's ``mclk`` pin
+   * - input ``-max``, output ``-min``
+     - the later of the two references, plus 0.1 ps
+   * - input ``-min``, output ``-max``
+     - the earlier of the two references, less 0.1 ps
+
+Every budget is then at least as tight as the specification's from either
+reference, and the 0.1 ps covers the rounding of the readings. The lane's
+reference is its mean insertion from the ``mclk`` pin to its registers. The
+lane's view step writes that insertion for each corner against the slew at
+the pin (``gdma_lane_CORNER.clock`` beside the timing views), and the
+constraints read it at the slew that the top's tree delivers. The latches'
+reference is their mean falling-edge arrival, less half the period, taken
+from the timer and counted from the arrival at the lane's pin. A session
+that holds several corners takes the later reference from the slow corner
+and the earlier one from the fast corner. A lane chain's scan output counts
+from its lockup latch, which launches it.
+
+``make flat-timing`` measures each budget from the mean arrival at the
+registers of its own lane and requires it to be no easier than the
+specification's, to within 1 ps, the accuracy of the lane's insertion table.
+On the layout of run top-15 the check reads the latches about 13 ps after the
+lanes' registers at SS and 6 to 7.5 ps after them at FF, so the latest inputs
+and the earliest outputs carry that distance.
+
+.. list-table:: ``mclk`` port budgets from the lanes' registers, flat, run top-15
    :header-rows: 1
 
    * - ports
@@ -394,21 +417,72 @@ its own lane instead, and holds it within 1 ps.
      - FF
      - required, within 1 ps
    * - memory-port inputs, latest
-     - 400.8 ps
-     - 400.6 ps
+     - 412.9 to 413.8 ps
+     - 406.1 to 407.5 ps
      - 400 ps at least
    * - memory-port inputs, earliest
-     - 0.8 ps
-     - 0.6 ps
+     - 0.7 ps
+     - 0.5 ps
      - 0 ps at most
    * - memory-port outputs, latest
-     - 399.2 ps
-     - 399.4 ps
+     - 399.3 ps
+     - 399.5 ps
      - 400 ps at least
    * - memory-port outputs, earliest
-     - -0.8 ps
-     - -0.6 ps
+     - -13.8 to -12.9 ps
+     - -7.5 to -6.1 ps
      - 0 ps at most
+
+The scan inputs of the lanes' ``mclk`` chains read the same offsets against
+their own budget (112.9 to 113.8 ps at SS against 100 ps in the functional
+mode). All 48 budgets pass at each corner in both modes.
+
+The memory ports' own slack changed as follows. The top-14 column is the flat
+timing of the layout of run top-14 with the constraints of that run, which
+counted from the lanes' registers alone. Each column is timed against its own
+constraints, in the functional mode, one corner at a time, and gives the
+worst port over the eight lanes.
+
+.. list-table:: Memory ports, flat, before and after the two references
+   :header-rows: 1
+
+   * - figure
+     - run top-14
+     - run top-15
+   * - worst setup slack, inputs, SS
+     - +315.5 ps
+     - +256.1 ps
+   * - worst hold slack, inputs, SS
+     - +96.1 ps
+     - +122.6 ps
+   * - worst setup slack, outputs, SS
+     - +160.1 ps
+     - +163.4 ps
+   * - worst hold slack, outputs, SS
+     - +265.9 ps
+     - +252.6 ps
+   * - worst setup slack, inputs, FF
+     - +441.1 ps
+     - +413.3 ps
+   * - worst hold slack, inputs, FF
+     - +40.2 ps
+     - +52.4 ps
+   * - worst setup slack, outputs, FF
+     - +377.2 ps
+     - +378.9 ps
+   * - worst hold slack, outputs, FF
+     - +121.5 ps
+     - +114.5 ps
+   * - hold cells on memory-port paths
+     - 4,962
+     - 5,900
+   * - hold cells in all, share of standard-cell area
+     - 8,186, 3.20%
+     - 8,938, 3.63%
+
+The slacks move by more than the distance between the references, since the
+layout differs from the clock trees on as well. The memory-port hold cells
+grew by 938 (see Hold cells by the paths they mend).
 
 Routing and repair
 ------------------
