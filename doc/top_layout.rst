@@ -253,11 +253,12 @@ functional mode's derates and uncertainties and ideal clocks.
 
 No tile path is among the worst paths: every ``tile_`` output leaves a
 register of the output slice, and ``tile_tready`` reaches only that slice.
-In the run's first layout, without the channel blockages below, two scan
-ports failed with the token budget of the functional mode: ``scan_out[35]``,
-whose chain ends on a tile output register at the north-east corner, by
-11.0 ps, and a lane chain's input by 6.3 ps. The tree step now moves the
-scan ports' buffers to their pins, where repair can buffer the long wires.
+In the first layout of run top-14, without the channel blockages below, two
+scan ports failed with the token budget of the functional mode:
+``scan_out[35]``, whose chain ends on a tile output register at the
+north-east corner, by 11.0 ps, and a lane chain's input by 6.3 ps. The tree
+step now moves the scan ports' buffers to their pins, where repair can buffer
+the long wires.
 These figures rest on typical-only SRAM views, so they are estimates. The
 floorplan and placement of run top-15 are the same as those of run top-14,
 because its changes take effect once the trees are built.
@@ -501,25 +502,26 @@ reduced by 25% for the detailed router. The routed layout is then repaired
 once more on its extracted wires, at every corner, keeping 10 ps of setup and
 5 ps of hold in hand, before the final extraction.
 
-.. list-table:: Routed top (run top-14)
+.. list-table:: Routed top (run top-15)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, SS, extracted
-     - +0.3 ps at a flop; the lanes' lockup latches borrow, at 0.0 ps
+     - +25.7 ps at a flop, 0.0 ps where the lanes' lockup latches borrow
    * - worst hold slack, extracted
-     - +9.0 ps
+     - +10.0 ps, at FF
    * - detailed-route violations
      - 0
    * - hold cells, share of standard-cell area
-     - 3.20% (8,186 cells, 515.5 of 16,131.8 um\ :sup:`2`)
+     - 3.63% (8,938 cells, 588.0 of 16,213.5 um\ :sup:`2`)
    * - SLVT share of cells
-     - 11.86%
+     - 10.76%
 
 These slacks are the flow's own report with the three corners loaded
-together; the sign-off figures are in the run record. They rest on
-typical-only SRAM views and are estimates.
+together, and the hold-cell and SLVT shares come from ``make
+hold-area-top``. The sign-off figures of run top-15 are TOP15-SIGNOFF. They
+rest on typical-only SRAM views and are estimates.
 
 Hold cells by the paths they mend
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -531,7 +533,7 @@ ordered by leaf and the memory ports counted from the lanes' registers,
 hold cells took 9.65% of the area, 6.12% of it on scan shift paths and 2.67%
 on memory-port inputs.
 
-.. list-table:: Hold cells of run top-14
+.. list-table:: Hold cells of run top-15
    :header-rows: 1
 
    * - class
@@ -539,50 +541,55 @@ on memory-port inputs.
      - area (um\ :sup:`2`)
      - share
      - endpoints failing without them, functional mode, SS / TT / FF
-   * - memory-port inputs
-     - 4,962
-     - 302.0
-     - 1.87%
-     - 226 / 0 / 0
+   * - memory-port paths
+     - 5,900
+     - 388.6
+     - 2.40%
+     - 149 / 0 / 30
    * - scan shift between flops
-     - 1,059
-     - 64.9
-     - 0.40%
-     - 3 / 23 / 139
+     - 1,017
+     - 62.2
+     - 0.38%
+     - 4 / 27 / 136
    * - other functional paths
-     - 2,160
-     - 148.2
-     - 0.92%
-     - 82 / 136 / 197
+     - 2,016
+     - 136.7
+     - 0.84%
+     - 72 / 124 / 198
    * - scan and functional loads
      - 5
      - 0.4
      - 0.00%
-     - none
+     -
    * - all
-     - 8,186
-     - 515.5
-     - 3.20%
+     - 8,938
+     - 588.0
+     - 3.63%
      -
 
-The functional paths that fail by most without their hold cells (222 ps at
-SS) run from eclk into hclk, which arrives about 280 ps after eclk since the
-divider may no longer be clocked early. Most memory-port hold cells are more
-than sign-off needs. The layout
-sessions hold the slow and fast corners together, so an early check at the
-slow corner counts from the fast corner's lane insertion, about 48 ps too
-early; timed one corner at a time, only 226 inputs would miss, by 5.8 ps at
-most.
+Endpoints are sorted into the three classes of path only, so the cells that
+feed both kinds of load have no endpoint count of their own. The functional
+paths that fail by most without their hold cells (211.6 ps at SS) run from
+eclk into hclk, which arrives about 280 ps after eclk since the divider may
+no longer be clocked early.
+
+Most memory-port hold cells are more than sign-off needs. The layout sessions
+hold the slow and fast corners together, so each early check counts from the
+other corner's reference. An input's hold at SS counts from the fast
+corner's earlier reference, and an output's hold at FF from the slow
+corner's later one, which is now that of the lockup latches. Timed one corner
+at a time without the hold cells, 149 inputs would miss at SS, by 5.8 ps at
+most, and 30 outputs at FF, by 2.9 ps at most.
 
 Cell growth
 ^^^^^^^^^^^
 
 ``make cell-growth-top`` follows the top's cells from synthesis to the routed
 database by origin and by the stage whose layout first holds them. In run
-top-14 the 53,360 synthesized cells (9,668 um\ :sup:`2`) became 132,841
-cells (16,941 um\ :sup:`2`) beside the blocks, fill and decap aside.
+top-15 the 53,360 synthesized cells (9,668 um\ :sup:`2`) became 133,463
+cells (17,023 um\ :sup:`2`) beside the blocks, fill and decap aside.
 
-.. list-table:: Routed top by origin (run top-14)
+.. list-table:: Routed top by origin (run top-15)
    :header-rows: 1
 
    * - class
@@ -590,17 +597,17 @@ cells (16,941 um\ :sup:`2`) beside the blocks, fill and decap aside.
      - area (um\ :sup:`2`)
      - share
    * - synthesized, unchanged or resized
-     - 31,227
-     - 3,386.9
-     - 19.99%
+     - 31,217
+     - 3,387.8
+     - 19.90%
    * - synthesized flops, swapped for scan flops
      - 21,733
-     - 8,014.9
-     - 47.31%
+     - 8,017.0
+     - 47.10%
    * - taps at the ends of row pieces
      - 23,382
      - 681.8
-     - 4.02%
+     - 4.01%
    * - taps within rows
      - 4,373
      - 127.5
@@ -608,23 +615,23 @@ cells (16,941 um\ :sup:`2`) beside the blocks, fill and decap aside.
    * - port buffers
      - 4,127
      - 361.0
-     - 2.13%
+     - 2.12%
    * - timing repair buffers and remapped gates
-     - 25,322
-     - 2,271.1
-     - 13.40%
+     - 25,233
+     - 2,275.9
+     - 13.37%
    * - slew, load and wire-length repair, long-wire buffers
-     - 12,949
-     - 1,255.4
-     - 7.41%
+     - 12,856
+     - 1,251.5
+     - 7.35%
    * - clock tree
      - 1,637
      - 332.1
-     - 1.96%
+     - 1.95%
    * - hold cells
-     - 8,023
-     - 501.9
-     - 2.96%
+     - 8,837
+     - 579.6
+     - 3.40%
    * - lockup latches and other inserted cells
      - 68
      - 8.6
@@ -634,12 +641,12 @@ The taps are more than the 30 um rule needs. The tap cell also serves as
 the end cap, so each of the 11,691 row pieces that the blocks cut from the
 rows has a tap at both ends, and the farthest point from a tap is 24.95 um.
 Taps at most 60 um apart without end caps would need about 14,679. This
-stays as it is in run top-14. The 400 synthesized cells that are gone were
+stays as it is in run top-15. The 410 synthesized cells that are gone were
 buffers removed or logic rebuilt by repair. The hold-cell count here
-differs from the table above by the 163 delay cells that other repairs put
+differs from the table above by the 101 delay cells that other repairs put
 in, which the hold-area count includes.
 
-.. list-table:: Synthesized top by unit (run top-14)
+.. list-table:: Synthesized top by unit (run top-15)
    :header-rows: 1
 
    * - unit
