@@ -1,7 +1,7 @@
 Carrollite-GDMA integration notes
 =================================
 
-You place Carrollite-GDMA (``gdma``) as one hard block of 548.05 x 352.89 um.
+You place Carrollite-GDMA (``gdma``) as one hard block of 552.31 x 352.89 um.
 It contains eight placed copies of the hardened lane ``gdma_lane``, one over
 each memory port, and a top level with the staging SRAMs, the shared TLB, the
 tile reader and the register ring stop. The chip
@@ -13,8 +13,10 @@ the block, and what is still open.
 
 The block is not signed off. Every measured figure below names the run that
 measured it, and every figure that rests on the SRAMs' timing views is an
-estimate. The outlines of both levels are those of Carrollite-GDMA
-specification, RTL freeze.
+estimate. The lane's outline is that of Carrollite-GDMA specification, RTL
+freeze. The block is 0.8% wider than its frozen outline (548.05 um), within
+the 1% that the outline allows, because the tile stream's register slice
+came after the freeze.
 
 The hardened lane
 -----------------
@@ -105,7 +107,7 @@ arrival. Balance your side of each synchronous interface against the mean.
 The trees were built to the limits in Carrollite-GDMA specification, Clock
 trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
 
-.. list-table:: Insertion delay on the layout of run top-14, timed flat (``make clock-report-flat``)
+.. list-table:: Insertion delay on the layout of run top-15, timed flat (``make clock-report-flat``)
    :header-rows: 1
 
    * - clock
@@ -115,26 +117,26 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - FF, min / mean / max (ps)
    * - ``eclk``
      - 67,288
-     - 336.3 / 374.0 / 416.6
-     - 254.2 / 282.5 / 325.5
-     - 208.2 / 231.4 / 274.4
+     - 333.1 / 372.9 / 414.1
+     - 251.5 / 281.6 / 323.4
+     - 206.0 / 230.6 / 272.6
    * - ``hclk``
      - 104
-     - 648.2 / 658.0 / 666.6
-     - 475.2 / 483.4 / 490.6
-     - 378.1 / 385.6 / 392.1
+     - 642.9 / 652.1 / 660.6
+     - 470.5 / 478.3 / 485.5
+     - 373.9 / 381.1 / 387.5
    * - ``mclk``
      - 19,184
-     - 243.9 / 248.1 / 251.7
-     - 185.2 / 189.5 / 192.5
-     - 151.7 / 156.6 / 159.6
+     - 244.7 / 248.1 / 251.2
+     - 185.2 / 189.5 / 192.3
+     - 151.5 / 156.6 / 159.8
    * - ``rclk``
      - 172
-     - 147.0 / 150.2 / 154.1
-     - 112.7 / 115.9 / 119.1
-     - 93.4 / 96.4 / 99.1
+     - 146.9 / 150.4 / 153.8
+     - 113.9 / 116.6 / 119.4
+     - 94.8 / 97.4 / 99.7
 
-The skew of ``eclk`` is 80.3 ps across the block and at most 20.7 ps within a
+The skew of ``eclk`` is 81.0 ps across the block and at most 20.7 ps within a
 lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 280 ps
 after the ``eclk`` mean, because the divider's own flop is clocked no earlier
 than the earliest ``eclk`` flop. The clock-tree reports of the hand-off set
@@ -188,7 +190,8 @@ at or below 5 fF, or place a buffer next to the pin.
    * - memory ports (``memL_``)
      - ``mclk``
      - 400 ps
-     - the mean ``mclk`` arrival at the registers of lane L
+     - the mean ``mclk`` arrival at the registers of lane L or at the top's
+       lockup latches, whichever is tighter
    * - walk port (``walk_``)
      - ``walk_clk``
      - 1.0 ns
@@ -201,18 +204,37 @@ at or below 5 fF, or place a buffer next to the pin.
      - clock of each chain
      - 4.0 ns
      - the mean arrival of the chain's clock. The input of a lane's ``mclk``
-       chain counts from that lane's registers, and the output of a lane
-       chain from its lockup latch.
+       chain counts as the memory ports do, and the output of a lane chain
+       from its lockup latch.
 
-The memory ports count from the registers of their own lane because those
-registers sit inside the lane and the top has no ``mclk`` register of its
-own. The delivered constraints take each lane's ``mclk`` pin as the reference
-and add the lane's mean insertion from that pin to its registers, which they
-read from the lane's views (``gdma_lane_CORNER.clock``) at the slew on the pin,
-about 129 ps at SS. The mean ``mclk`` arrival at a lane's registers is 248.1
-ps at SS, 189.5 ps at TT and 156.6 ps at FF on average over the lanes. The
-mean ``eclk`` arrival at the top's own registers is 374.7 ps at SS, 283.3 ps at
-TT and 232.5 ps at FF (``make flat-timing`` on the layout of run top-14).
+The registers behind a memory port sit inside its lane. The top's own
+``mclk`` registers are the eight lockup latches of the lanes' ``mclk`` scan
+chains, which open on the falling edge. The two references lie a few
+picoseconds apart, so the delivered constraints count each memory port from
+its lane's ``mclk`` pin by whichever of them makes the check harder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - offset from the lane's ``mclk`` pin
+   * - input ``-max``, output ``-min``
+     - the later reference, plus 0.1 ps
+   * - input ``-min``, output ``-max``
+     - the earlier reference, less 0.1 ps
+
+Your budget of 400 ps therefore holds from either reference. The lane's
+reference is its mean insertion from the pin to its registers, read from the
+lane's views (``gdma_lane_CORNER.clock``) at the slew on the pin. The
+latches' reference is their mean falling-edge arrival less half the period,
+which the constraints take from the timer. On the layout of run top-15 the
+latches lie about 13 ps after the lanes' registers at SS and 6 to 7.5 ps
+after them at FF, as ``make flat-timing`` reads them.
+
+The mean ``mclk`` arrival at a lane's registers is 248.1 ps at SS, 189.5 ps
+at TT and 156.6 ps at FF on average over the lanes. The mean ``eclk`` arrival
+at the top's own registers is 373.0 ps at SS, 281.8 ps at TT and 231.2 ps at
+FF (``make flat-timing`` on the layout of run top-15).
 
 Walk port
 ^^^^^^^^^
@@ -315,7 +337,7 @@ flops of one clock only. Each lane chain leaves its lane through a lockup
 latch (``DLLx1``) on the chain's own clock, which the top adds between the
 lane's ``scan_out`` pin and the port.
 
-.. list-table:: Scan chains of the layout of run top-14
+.. list-table:: Scan chains of the layout of run top-15
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -351,7 +373,8 @@ The longest chain takes 5,365 shift cycles, 53.7 us at 100 MHz. The top's
 chains are ordered by clock leaf after the trees are built, and the chain
 report in the build folder gives that order. ``make scan-sim-top`` shifts a
 pattern through all 38 chains of the routed netlist and compares each with
-the report. In run top-14 all 38 chains passed at their reported lengths. No test patterns are delivered.
+the report. In run top-15 all 38 chains passed at their reported lengths.
+No test patterns are delivered.
 
 Power
 -----
@@ -368,11 +391,12 @@ and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
-lane-10) and 0.80% at the top (run top-14). The analysis assumes 4 mW for
-each ``fakeram_256x128`` and 1.5 mW for each ``fakeram7_128x64``, 70 mW for
-the 20 SRAMs, as Carrollite-GDMA specification, Power, states. Replace these
-with your memory compiler's figures before you close the chip's grid. The block
-drew 225.0 mW on the testbench's workload in run top-14.
+lane-10) and TOP15-SIGNOFF (IR drop, per cent) at the top (run top-15). The
+analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
+specification, Power, states. Replace these with your memory compiler's
+figures before you close the chip's grid. The block drew TOP15-SIGNOFF
+(power, mW) on the testbench's workload in run top-15.
 
 SRAM timing views
 -----------------
@@ -400,22 +424,23 @@ Timing at hand-off
      - flat across the hierarchy
    * - setup slack, SS, functional
      - +40.3 ps (run lane-10)
-     - 0.0 ps where the lanes' lockup latches borrow (run top-14)
-     - +0.3 ps at a flop, 0.0 ps at the lockup latches (run top-14)
+     - TOP15-SIGNOFF
+     - +25.7 ps at a flop, 0.0 ps at the lockup latches (run top-15)
    * - hold slack, SS / TT / FF, both modes
      - +30.2 / +14.9 / +7.9 ps (run lane-10)
-     - +27.6 / +16.7 / +9.3 ps (run top-14)
-     - +19.3 / +9.8 / +4.5 ps (run top-14)
+     - TOP15-SIGNOFF
+     - +18.0 / +8.8 / +9.5 ps (run top-15)
    * - hold buffers and delay cells, share of standard-cell area
      - 3.14% (lane-08 layout)
-     - 3.20% (run top-14)
+     - 3.63% (run top-15)
      -
    * - SLVT share of cells
      - 3.32% (lane-08 layout)
-     - 11.86% (run top-14)
+     - 10.76% (run top-15)
      -
 
-The lane and top-alone figures come from the sign-off runs, and the flat
+The lane's figures and the top's slacks alone come from the sign-off runs,
+the top's hold-cell and SLVT shares from ``make hold-area-top`` and the flat
 figures from ``make flat-timing``. The hold reports of the hand-off set are
 the flow's own and read slightly differently from the sign-off figures,
 because the sign-off command extracts the wires itself.
@@ -508,11 +533,13 @@ with ``at_mean_arrival``, a procedure that the sign-off command provides
 (``/opt/signoff/sdc.tcl``), and read the built trees when
 ``::clock_tree_built`` is set. Your timer needs that procedure, or you replace
 each arrival with the figures in Port budgets. Once the tree is built, the
-top's constraints also source ``constraints/lane_insertion.tcl`` and read the lane's insertion tables (``gdma_lane_CORNER.clock``) from the
-folder that ``LANE_VIEW_DIR`` names, ``lane_abstract`` in the set. Run them from
-the set's top folder with ``SIGNOFF_CORNER`` or ``CORNER`` set to the corner
-that you time, or the slow corner's table serves late checks and the fast
-corner's early ones.
+top's constraints also source ``constraints/lane_insertion.tcl``. It reads
+the lane's insertion tables (``gdma_lane_CORNER.clock``) from the folder that
+``LANE_VIEW_DIR`` names, ``lane_abstract`` in the set, and takes the ``mclk``
+arrival at the lockup latches and at each lane's pin from the timer
+(``report_arrival``). Run them from the set's top folder with
+``SIGNOFF_CORNER`` or ``CORNER`` set to the corner that you time, or the slow
+corner's references serve late checks and the fast corner's early ones.
 
 Manifest
 ^^^^^^^^
