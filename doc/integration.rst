@@ -683,22 +683,25 @@ reports are also listed in ``signoff/pending``.
    * - item
      - state
    * - whole sign-off of the top
-     - Run top-14 ended in SIGNOFF FAIL with 27 checks passed. The clocks
-       check failed on one port register: ``lockup_lane3_chain0`` is clocked
-       50.24 ps after the mean arrival of the port registers at FF, against
-       50 ps. The sdc check left the memory-port budgets open, below.
+     - TOP15-SIGNOFF, pending the sign-off verdict on run top-15. Run top-14
+       ended in SIGNOFF FAIL with 27 checks passed, on the two items below.
+   * - clocks check on the eclk lockup latches
+     - TOP15-SIGNOFF, pending the sign-off verdict. In run top-14
+       ``lockup_lane3_chain0`` was clocked 50.24 ps after the port registers'
+       mean at FF, against 50 ps. Run top-15 clocks each latch from a leaf
+       near the flops' mean (see Carrollite-GDMA top layout, Lockup latches
+       on eclk).
    * - memory-port budgets in the sign-off's constraint check
-     - The sign-off command counts these budgets from the mean ``mclk``
-       arrival of the top's own registers, which are only the eight lockup
-       latches of the lanes' ``mclk`` chains, and fails them in both modes by
-       about 6 ps. The constraints count each port from its own lane's
-       registers, and ``make flat-timing`` holds every such budget within 1 ps
-       (see Port budgets).
+     - TOP15-SIGNOFF, pending the sign-off verdict. In run top-14 the check
+       failed them in both modes by about 6 ps, because it counts from the
+       top's lockup latches and the constraints counted from the lanes'
+       registers. The constraints of run top-15 count from whichever of the
+       two is tighter (see Port budgets).
    * - release
      - Version 1.0 is not released; the top's release run needs its sign-off
        to pass first.
    * - hold cells at the top
-     - 3.20% of the standard-cell area (run top-14). Most memory-port hold
+     - 3.63% of the standard-cell area (run top-15). Most memory-port hold
        cells are more than sign-off needs, because the layout sessions time
        two corners together.
    * - size of the top
