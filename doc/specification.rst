@@ -478,9 +478,11 @@ Port budgets
 A budget counts from the mean clock arrival at the registers, except the
 walk port, which counts from the ``walk_clk`` pin. The registers behind a
 memory port, and behind the scan input of a lane's ``mclk`` chain, sit inside
-the lane, and the top has no ``mclk`` register of its own, so these budgets
-count from the lane's ``mclk`` pin once the tree is built. A lane chain's scan
-output counts from the lockup latch that launches it. The minimum delay is 0
+the lane, and the top's own ``mclk`` registers are the eight lockup latches
+of the lanes' ``mclk`` chains. Once the tree is built, these budgets count
+from the lane's ``mclk`` pin, by the lane's registers or the latches,
+whichever makes the check harder. A lane chain's scan output counts from the
+lockup latch that launches it. The minimum delay is 0
 at all ports. Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
 5 fF.
 
