@@ -372,10 +372,10 @@ Port budgets that start inside the lanes
 The registers behind the memory ports, and behind the scan inputs of the
 lanes' ``mclk`` chains, sit inside the lanes. The top's own ``mclk`` registers
 are the eight lockup latches of those chains, which open on the falling edge.
-Carrollite-GDMA specification, Port budgets, counts these budgets from the
-lane's registers, while the sign-off command's constraint check counts them
-from the top's own registers, and the two references lie some picoseconds
-apart (16.7 ps at SS and about 5.5 ps at FF on the layout of run top-14).
+A budget counts from the registers behind its port, which are the lane's,
+while the sign-off command's constraint check counts it from the top's own
+registers. The two references lie some picoseconds apart (16.7 ps at SS and
+about 5.5 ps at FF on the layout of run top-14).
 
 Once the tree is built, the constraints therefore count each of these ports
 from its lane's ``mclk`` pin, by an offset to whichever reference makes the
