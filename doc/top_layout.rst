@@ -520,8 +520,8 @@ once more on its extracted wires, at every corner, keeping 10 ps of setup and
 
 These slacks are the flow's own report with the three corners loaded
 together, and the hold-cell and SLVT shares come from ``make
-hold-area-top``. The sign-off figures of run top-15 are TOP15-SIGNOFF. They
-rest on typical-only SRAM views and are estimates.
+hold-area-top``. They rest on typical-only SRAM views and are estimates. The
+sign-off command's slacks for run top-15 are TOP15-SIGNOFF.
 
 Hold cells by the paths they mend
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -531,7 +531,7 @@ sorts it by the class of path, then times hold again, one corner at a time,
 with the hold cells' delay taken out. In run top-13, before the chains were
 ordered by leaf and the memory ports counted from the lanes' registers,
 hold cells took 9.65% of the area, 6.12% of it on scan shift paths and 2.67%
-on memory-port inputs.
+on memory-port paths.
 
 .. list-table:: Hold cells of run top-15
    :header-rows: 1
