@@ -439,8 +439,8 @@ Timing at hand-off
      - 10.76% (run top-15)
      -
 
-The lane's figures and the top's slacks alone come from the sign-off runs,
-the top's hold-cell and SLVT shares from ``make hold-area-top`` and the flat
+The lane's figures and the top-alone slacks come from the sign-off runs, the
+top's hold-cell and SLVT shares from ``make hold-area-top`` and the flat
 figures from ``make flat-timing``. The hold reports of the hand-off set are
 the flow's own and read slightly differently from the sign-off figures,
 because the sign-off command extracts the wires itself.
