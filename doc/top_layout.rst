@@ -11,7 +11,7 @@ Carrollite-GDMA specification, section Floorplan.
 .. figure:: figures/top_routed.png
    :width: 100%
 
-   The routed top (run top-14), without the supply straps. Lanes are light
+   The routed top (run top-15), without the supply straps. Lanes are light
    blue and SRAMs green; the pink columns are each lane's tile word on M7,
    running from its staging pair to the north edge.
 

@@ -12,7 +12,7 @@ staging SRAMs (`fakeram_256x128`) and the four ways of a shared TLB
 
 <img src="doc/figures/top_routed.png" width="560" alt="routed top level">
 
-The routed top level (run top-14): the eight lanes along the south edge, each
+The routed top level (run top-15): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
