@@ -74,7 +74,8 @@ proc clock_arrival_at {clock corner pin edge} {
 
 # Read the mean arrival at the top's own registers of a clock
 # These are the registers that the budget helper counts, outside the lanes. For mclk they are the lockup
-# latches of the lanes' mclk chains, which open on the falling edge.
+# latches of the lanes' mclk chains, which open on the falling edge. A netlist from before scan insertion
+# has none, and then the result is empty.
 proc top_register_arrival {clock corner} {
   set times {}
   foreach {edge option} {rise -rise_clock fall -fall_clock} {
@@ -84,7 +85,7 @@ proc top_register_arrival {clock corner} {
       lappend times [clock_arrival_at $clock $corner $pin $edge]
     }
   }
-  if {![llength $times]} { error "top_register_arrival: no register of $clock outside the lanes" }
+  if {![llength $times]} { return "" }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
@@ -103,8 +104,12 @@ proc lane_mclk_offsets {lanes} {
     set pin [get_pins u_lane$lane/mclk]
     set lane_slow [lane_insertion mclk $::lane_slow_corner $pin]
     set lane_fast [lane_insertion mclk $::lane_fast_corner $pin]
-    set top_slow_offset [expr {$top_slow - [clock_arrival_at mclk $::lane_slow_corner $pin rise]}]
-    set top_fast_offset [expr {$top_fast - [clock_arrival_at mclk $::lane_fast_corner $pin rise]}]
+    set top_slow_offset $lane_slow
+    set top_fast_offset $lane_fast
+    if {$top_slow ne "" && $top_fast ne ""} {
+      set top_slow_offset [expr {$top_slow - [clock_arrival_at mclk $::lane_slow_corner $pin rise]}]
+      set top_fast_offset [expr {$top_fast - [clock_arrival_at mclk $::lane_fast_corner $pin rise]}]
+    }
     set later [expr {max($lane_slow, $top_slow_offset) + $::lane_rounding}]
     set earlier [expr {min($lane_fast, $top_fast_offset) - $::lane_rounding}]
     dict set offsets $lane [list $later $earlier]
