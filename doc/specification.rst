@@ -813,7 +813,7 @@ Mutants that the testbench lets through
 
 The sign-off command's mutant runs draw 30 mutants over all modules and 20
 more in control logic at each level. The testbench catches 27 of 30 and 15
-of 20 at the top, and 27 of 30 and 18 of 20 in the lane. The survivors
+of 20 at the top, and 27 of 30 and 17 of 20 in the lane. The survivors
 fall into two groups.
 
 .. list-table:: Survivors that no legal input can show
@@ -854,6 +854,10 @@ fall into two groups.
        (``gdma_lane_address.v``)
      - a stalled row followed by a row of another context, with the window
        full
+   * - the staging writer's guard on a null row, stuck at 1, in its drop on
+       a memory-port reset (``gdma_lane_staging_writer.v``)
+     - ``mrst_n`` asserted while a lane writes the words of a null row; the
+       row then starts over and its words are written twice
 
 The micro_tlb run checks the replacement order given in Translation. It
 sends one page at a time to every lane and waits for its tile, so that each
