@@ -145,9 +145,12 @@ foreach {bit clock edge} $scan_ports {
   set arrival [set ${clock}_arrival]
   set launch $arrival
   set input_shift {0 0}
+  set output_shift {0 0}
   set latch [get_cells -quiet "lockup_lane[expr {$bit / 4}]_chain[expr {$bit % 4}]"]
   if {$bit < 32 && [info exists ::clock_tree_built] && $::clock_tree_built && [llength $latch]} {
-    set launch [list -clock $clock -reference_pin [get_pins -of_objects $latch -filter "name == CLK"]]
+    set latch_clock [get_pins -of_objects $latch -filter "name == CLK"]
+    set launch [list -clock $clock -reference_pin $latch_clock]
+    set output_shift [latch_output_offsets $clock $latch_clock]
     if {$clock eq "mclk"} {
       set pin [get_pins "u_lane[expr {$bit / 4}]/mclk"]
       set arrival [list -clock mclk -reference_pin $pin]
@@ -158,8 +161,8 @@ foreach {bit clock edge} $scan_ports {
   set scan_outputs [get_ports "scan_out\[$bit\]"]
   set_input_delay {*}$arrival -max [expr {100 + [lindex $input_shift 0]}] $scan_inputs
   set_input_delay {*}$arrival -min [expr {0 + [lindex $input_shift 1]}] $scan_inputs
-  set_output_delay {*}$launch {*}$edge -max 100 $scan_outputs
-  set_output_delay {*}$launch {*}$edge -min 0 $scan_outputs
+  set_output_delay {*}$launch {*}$edge -max [expr {100 + [lindex $output_shift 0]}] $scan_outputs
+  set_output_delay {*}$launch {*}$edge -min [expr {0 + [lindex $output_shift 1]}] $scan_outputs
 }
 
 # Bound the resets

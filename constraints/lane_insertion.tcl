@@ -116,3 +116,25 @@ proc lane_mclk_offsets {lanes} {
   }
   return $offsets
 }
+
+# Count a lockup latch's scan output from both references
+# The latch launches its chain's scan output, and the sign-off counts the output's budget from the mean
+# arrival of the clock's registers, taking the latch pin's rising edge. The output delays count from the
+# latch by the offset of that edge from the mean where it makes the check harder: the maximum grows by a latch
+# later than the mean, and the minimum falls by a latch earlier than it. Each clock's mean is measured once.
+# Returns {max min} in ps.
+array unset ::latch_output_means
+proc latch_output_offsets {clock pin} {
+  set offsets {}
+  foreach corner [list $::lane_slow_corner $::lane_fast_corner] side {max min} {
+    if {![info exists ::latch_output_means($clock,$corner)]} {
+      set mean [mean_clock_arrival $clock $corner]
+      if {$mean == 0.0} { set mean [top_register_arrival $clock $corner] }
+      set ::latch_output_means($clock,$corner) $mean
+    }
+    set mean $::latch_output_means($clock,$corner)
+    set offset [expr {[clock_arrival_at $clock $corner $pin rise] - $mean}]
+    lappend offsets [expr {$side eq "max" ? max(0.0, $offset) + $::lane_rounding : min(0.0, $offset) - $::lane_rounding}]
+  }
+  return $offsets
+}
