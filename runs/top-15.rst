@@ -1,0 +1,126 @@
+top-15: memory-port budgets from both references, lockup latches re-clocked
+===========================================================================
+
+Run top-14 ended in SIGNOFF FAIL with 27 checks passed. The clocks check
+failed on one lockup latch, and the sdc check left the memory-port budgets
+open against the command. Run top-15 rebuilt the top from synthesis with a
+fix for each, from a clean checkout of commit ``6fd77c9`` into an empty build
+folder (``make signoff SIGNOFF_BARS=--release``).
+
+Causes and fixes
+----------------
+
+Memory-port budgets. The specification counts the memory ports, and the scan
+inputs of the lanes' ``mclk`` chains, from the registers of their own lane.
+The sdc check counts them from the mean ``mclk`` arrival of the top's own
+registers, which are the eight lockup latches of the lanes' ``mclk`` chains.
+A latch opens on the falling edge, which reaches it about 16 ps after the
+rising edge at SS, so on the layout of top-14 the latches lay 16.7 ps after
+the lanes' registers at SS and about 5.5 ps after them at FF. The constraints
+now count each of these ports from its lane's ``mclk`` pin by the later of
+the two references for input ``-max`` and output ``-min``, and by the earlier
+one for input ``-min`` and output ``-max``, with 0.1 ps in hand against the
+rounding of the readings. Both references are read by script at the corner
+being timed, the lane's from its insertion table and the latches' from the
+timer. Every budget is then no easier than the specification's from either
+reference. It over-constrains input setup into the lanes and output hold by
+the distance between the two, about 13 ps at SS on this layout.
+
+Lockup latches. The clocks check holds each port register within 50 ps of
+the mean of the port registers. The tree builder had hung each ``eclk``
+lockup latch on a leaf near its lane's pins, and the latch opens on the
+falling edge, 10 to 20 ps after the rising one. The clock-tree step now moves
+each latch to the ungated ``eclk`` leaf within 50 um whose falling edge lies
+nearest the flops' mean. It moved 14 of the 24 latches. Timed on the routed
+layout against the mean of the top's ``eclk`` flops, the latest latch went
+from +52.1 ps at FF (``lockup_lane3_chain0``, top-14) to +33.4 ps
+(``lockup_lane5_chain1``). The latches that stay late sit at the south edge,
+where no leaf within reach is earlier.
+
+Latency figure. ``bench_miss_extra_cycles`` moved from 4 to 5 between runs
+lane-09 and lane-10 with no change to the miss path. Traced cycle by cycle on
+lane 0, the miss path was the same at both commits and met the 7-cycle rule
+(miss registered in cycle 1, response registered at the lane's edge in cycle
+6, window entry ready in cycle 7). The move came with the tile stream's
+register slice (commit ``a726e29``): each tile ends one cycle later, the
+bench's wait for idle polls the register ring at 5 ns, so every sample after
+the first started 5 cycles later. A lane issues a read only on one cycle in
+four. The five translated-page samples lay 220 cycles apart, all on one phase
+of that cadence, whose wait fell from 3 cycles to 2, while the shared-TLB
+samples lay 365 cycles apart and met every phase. The median of the first
+set fell by 0.89 cycles and the figure rose from 3.94 to 4.56. The bench was
+at fault, not the RTL: the latency run now times eight rows of each kind,
+sample i sent on an ``eclk`` cycle that is i modulo 8, and compares the
+means. The figure is 4.92, which rounds to 5.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-14
+     - top-15
+   * - synthesized cells of the top's own
+     - 53,360
+     - 53,360
+   * - routed cells, area (taps included)
+     - 132,841, 16,942 um\ :sup:`2`
+     - 133,463, 17,023 um\ :sup:`2`
+   * - flat setup, functional, SS
+     - +0.3 ps at a flop, 0.0 at borrowing latches
+     - +25.7 ps at a flop, 0.0 at borrowing latches
+   * - flat hold, SS / TT / FF, both modes
+     - +19.3 / +9.8 / +4.5 ps
+     - +18.0 / +8.8 / +9.5 ps
+   * - memory-port inputs, worst setup / hold at SS, flat
+     - +315.5 / +96.1 ps
+     - +256.1 / +122.6 ps
+   * - memory-port outputs, worst setup / hold at SS, flat
+     - +160.1 / +265.9 ps
+     - +163.4 / +252.6 ps
+   * - memory-port inputs, worst setup / hold at FF, flat
+     - +441.1 / +40.2 ps
+     - +413.3 / +52.4 ps
+   * - memory-port outputs, worst setup / hold at FF, flat
+     - +377.2 / +121.5 ps
+     - +378.9 / +114.5 ps
+   * - hold cells on memory-port paths
+     - 4,962
+     - 5,900
+   * - hold cells, share of standard-cell area
+     - 3.20% (8,186 cells)
+     - 3.63% (8,938 cells)
+   * - SLVT share
+     - 11.86%
+     - 10.76%
+   * - eclk insertion at SS, max / skew across the block
+     - 416.6 / 80.3 ps
+     - 414.1 / 81.0 ps
+   * - hclk insertion at SS, max
+     - 666.6 ps
+     - 660.6 ps (limit 700)
+   * - global-route edges over the adjusted capacity
+     - 395, all with free tracks
+     - 66, all with free tracks
+   * - detailed-route violations
+     - 0
+     - 0
+
+The flat figures come from ``make flat-timing``, ``make hold-classes-top``,
+``make hold-area-top`` and ``make clock-report-flat`` in the same clean
+build. The memory-port slack of top-14 was measured afterwards on the top-14
+layout with the flat script of this run and the constraints of top-14. The
+memory-port inputs gained hold cells although their early checks did not
+change, because the layout sessions hold SS and FF together and each hold
+repair also answers the tighter output hold.
+
+A rebuild of the top in the working build folder at the same commit gave
+the same synthesized netlist, DEF, netlist, SPEF and GDS byte for byte, and
+the lane's DEF, netlist and timing views equal those of run lane-10.
+
+Sign-off
+--------
+
+SIGNOFF-TOP15
