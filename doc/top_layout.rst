@@ -282,7 +282,7 @@ eclk flops, but never one ahead of the earliest eclk flop, because the
 divider is itself an eclk flop and counts in the skew across the block. In
 run top-13 the divider was clocked 190 ps ahead of every other flop, and the
 sign-off figure ``clock_skew_ns`` of 194 ps spanned it and a top flop. hclk
-now arrives about 280 ps after the eclk mean at the slow corner, within its
+now arrives about 290 ps after the eclk mean at the slow corner, within its
 700 ps cap, and the paths between eclk and hclk, in the walk port, absorb it.
 The divider is a ``SDFHx4`` for a sharp edge into the gate.
 
@@ -298,32 +298,33 @@ The divider is a ``SDFHx4`` for a sharp edge into the gate.
      - limit (ps)
    * - ``eclk``
      - 67,288
-     - 333.1 to 414.1
-     - 251.5 to 323.4
-     - 206.0 to 272.6
-     - 81.0
+     - 334.4 to 415.7
+     - 252.5 to 324.5
+     - 206.8 to 273.4
+     - 81.3
      - 590, skew 100
    * - ``hclk``
      - 104
-     - 642.9 to 660.6
-     - 470.5 to 485.5
-     - 373.9 to 387.5
-     - 17.7
+     - 651.7 to 669.6
+     - 477.9 to 493.0
+     - 380.2 to 394.0
+     - 17.9
      - 700
    * - ``mclk``
      - 19,184
-     - 244.7 to 251.2
-     - 185.2 to 192.3
-     - 151.5 to 159.8
-     - 6.6
+     - 244.0 to 252.6
+     - 185.1 to 193.1
+     - 151.6 to 160.1
+     - 8.6
      - 590, skew 100
 
 The sinks are every flop and SRAM clock pin of the top and of the eight
-lanes. The hclk divider is reported apart, at 369.2 ps at SS, inside the eclk
+lanes. The hclk divider is reported apart, at 375.2 ps at SS, inside the eclk
 range. The earliest eclk sink at SS is an SRAM of lane 5's staging pair and
-the latest a shared-TLB flop. Within a lane the skew is at most 20.7 ps on
-``eclk`` and 5.7 ps on ``mclk`` at SS. ``make clock-report-flat`` writes these
-figures for each corner, with the slew at the sinks.
+the latest a flop of the register block (``u_registers``). Within a lane the
+skew is at most 20.7 ps on ``eclk`` and 5.7 ps on ``mclk`` at SS. ``make
+clock-report-flat`` writes these figures for each corner, with the slew at
+the sinks.
 
 Lockup latches on eclk
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -406,9 +407,9 @@ from its lockup latch, which launches it.
 ``make flat-timing`` measures each budget from the mean arrival at the
 registers of its own lane and requires it to be no easier than the
 specification's, to within 1 ps, the accuracy of the lane's insertion table.
-On the layout of run top-15 the check reads the latches about 13 ps after the
-lanes' registers at SS and 6 to 7.5 ps after them at FF, so the latest inputs
-and the earliest outputs carry that distance.
+On the layout of run top-15 the check reads the latches about 12 to 15 ps
+after the lanes' registers at SS and 6 to 7.5 ps after them at FF, so the
+latest inputs and the earliest outputs carry that distance.
 
 .. list-table:: ``mclk`` port budgets from the lanes' registers, flat, run top-15
    :header-rows: 1
@@ -418,8 +419,8 @@ and the earliest outputs carry that distance.
      - FF
      - required, within 1 ps
    * - memory-port inputs, latest
-     - 412.9 to 413.8 ps
-     - 406.1 to 407.5 ps
+     - 411.7 to 414.7 ps
+     - 405.8 to 407.4 ps
      - 400 ps at least
    * - memory-port inputs, earliest
      - 0.7 ps
@@ -430,12 +431,12 @@ and the earliest outputs carry that distance.
      - 399.5 ps
      - 400 ps at least
    * - memory-port outputs, earliest
-     - -13.8 to -12.9 ps
-     - -7.5 to -6.1 ps
+     - -14.7 to -11.7 ps
+     - -7.4 to -5.8 ps
      - 0 ps at most
 
 The scan inputs of the lanes' ``mclk`` chains read the same offsets against
-their own budget (112.9 to 113.8 ps at SS against 100 ps in the functional
+their own budget (111.7 to 114.7 ps at SS against 100 ps in the functional
 mode). All 48 budgets pass at each corner in both modes.
 
 The memory ports' own slack changed as follows. The top-14 column is the flat
