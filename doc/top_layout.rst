@@ -453,38 +453,38 @@ worst port over the eight lanes.
      - run top-15
    * - worst setup slack, inputs, SS
      - +315.5 ps
-     - +256.1 ps
+     - +255.2 ps
    * - worst hold slack, inputs, SS
      - +96.1 ps
-     - +122.6 ps
+     - +121.6 ps
    * - worst setup slack, outputs, SS
      - +160.1 ps
-     - +163.4 ps
+     - +163.2 ps
    * - worst hold slack, outputs, SS
      - +265.9 ps
-     - +252.6 ps
+     - +254.0 ps
    * - worst setup slack, inputs, FF
      - +441.1 ps
-     - +413.3 ps
+     - +413.0 ps
    * - worst hold slack, inputs, FF
      - +40.2 ps
-     - +52.4 ps
+     - +51.6 ps
    * - worst setup slack, outputs, FF
      - +377.2 ps
-     - +378.9 ps
+     - +378.8 ps
    * - worst hold slack, outputs, FF
      - +121.5 ps
-     - +114.5 ps
+     - +116.0 ps
    * - hold cells on memory-port paths
      - 4,962
-     - 5,900
+     - 5,970
    * - hold cells in all, share of standard-cell area
      - 8,186, 3.20%
-     - 8,938, 3.63%
+     - 9,084, 3.60%
 
 The slacks move by more than the distance between the references, since the
 layout differs from the clock trees on as well. The memory-port hold cells
-grew by 938 (see Hold cells by the paths they mend).
+grew by 1,008 (see Hold cells by the paths they mend).
 
 Routing and repair
 ------------------
@@ -509,15 +509,15 @@ once more on its extracted wires, at every corner, keeping 10 ps of setup and
    * - figure
      - value
    * - worst setup slack, SS, extracted
-     - +25.7 ps at a flop, 0.0 ps where the lanes' lockup latches borrow
+     - +13.6 ps at a flop, 0.0 ps where the lanes' lockup latches borrow
    * - worst hold slack, extracted
-     - +10.0 ps, at FF
+     - +9.1 ps, at FF
    * - detailed-route violations
      - 0
    * - hold cells, share of standard-cell area
-     - 3.63% (8,938 cells, 588.0 of 16,213.5 um\ :sup:`2`)
+     - 3.60% (9,084 cells, 591.7 of 16,435.1 um\ :sup:`2`)
    * - SLVT share of cells
-     - 10.76%
+     - 11.65%
 
 These slacks are the flow's own report with the three corners loaded
 together, and the hold-cell and SLVT shares come from ``make
