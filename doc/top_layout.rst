@@ -543,35 +543,35 @@ on memory-port paths.
      - share
      - endpoints failing without them, functional mode, SS / TT / FF
    * - memory-port paths
-     - 5,900
-     - 388.6
-     - 2.40%
-     - 149 / 0 / 30
+     - 5,970
+     - 387.4
+     - 2.36%
+     - 198 / 0 / 29
    * - scan shift between flops
-     - 1,017
-     - 62.2
-     - 0.38%
-     - 4 / 27 / 136
+     - 1,075
+     - 65.9
+     - 0.40%
+     - 5 / 33 / 143
    * - other functional paths
-     - 2,016
-     - 136.7
+     - 2,036
+     - 138.3
      - 0.84%
-     - 72 / 124 / 198
+     - 88 / 136 / 209
    * - scan and functional loads
-     - 5
-     - 0.4
+     - 3
+     - 0.2
      - 0.00%
      -
    * - all
-     - 8,938
-     - 588.0
-     - 3.63%
+     - 9,084
+     - 591.7
+     - 3.60%
      -
 
 Endpoints are sorted into the three classes of path only, so the cells that
 feed both kinds of load have no endpoint count of their own. The functional
-paths that fail by most without their hold cells (211.6 ps at SS) run from
-eclk into hclk, which arrives about 280 ps after eclk since the divider may
+paths that fail by most without their hold cells (226.8 ps at SS) run from
+eclk into hclk, which arrives about 290 ps after eclk since the divider may
 no longer be clocked early.
 
 Most memory-port hold cells are more than sign-off needs. The layout sessions
@@ -579,16 +579,16 @@ hold the slow and fast corners together, so each early check counts from the
 other corner's reference. An input's hold at SS counts from the fast
 corner's earlier reference, and an output's hold at FF from the slow
 corner's later one, which is now that of the lockup latches. Timed one corner
-at a time without the hold cells, 149 inputs would miss at SS, by 5.8 ps at
-most, and 30 outputs at FF, by 2.9 ps at most.
+at a time without the hold cells, 198 inputs would miss at SS, by 6.0 ps at
+most, and 29 outputs at FF, by 3.9 ps at most.
 
 Cell growth
 ^^^^^^^^^^^
 
 ``make cell-growth-top`` follows the top's cells from synthesis to the routed
 database by origin and by the stage whose layout first holds them. In run
-top-15 the 53,360 synthesized cells (9,668 um\ :sup:`2`) became 133,463
-cells (17,023 um\ :sup:`2`) beside the blocks, fill and decap aside.
+top-15 the 53,360 synthesized cells (9,668 um\ :sup:`2`) became 136,491
+cells (17,244 um\ :sup:`2`) beside the blocks, fill and decap aside.
 
 .. list-table:: Routed top by origin (run top-15)
    :header-rows: 1
@@ -599,40 +599,40 @@ cells (17,023 um\ :sup:`2`) beside the blocks, fill and decap aside.
      - share
    * - synthesized, unchanged or resized
      - 31,217
-     - 3,387.8
-     - 19.90%
+     - 3,387.9
+     - 19.65%
    * - synthesized flops, swapped for scan flops
      - 21,733
-     - 8,017.0
-     - 47.10%
+     - 8,015.9
+     - 46.48%
    * - taps at the ends of row pieces
      - 23,382
      - 681.8
-     - 4.01%
+     - 3.95%
    * - taps within rows
      - 4,373
      - 127.5
-     - 0.75%
+     - 0.74%
    * - port buffers
      - 4,127
      - 361.0
-     - 2.12%
+     - 2.09%
    * - timing repair buffers and remapped gates
-     - 25,233
-     - 2,275.9
-     - 13.37%
+     - 26,872
+     - 2,384.1
+     - 13.83%
    * - slew, load and wire-length repair, long-wire buffers
-     - 12,856
-     - 1,251.5
-     - 7.35%
+     - 14,088
+     - 1,361.1
+     - 7.89%
    * - clock tree
      - 1,637
      - 332.1
-     - 1.95%
+     - 1.93%
    * - hold cells
-     - 8,837
-     - 579.6
-     - 3.40%
+     - 8,994
+     - 584.4
+     - 3.39%
    * - lockup latches and other inserted cells
      - 68
      - 8.6
@@ -644,7 +644,7 @@ rows has a tap at both ends, and the farthest point from a tap is 24.95 um.
 Taps at most 60 um apart without end caps would need about 14,679. This
 stays as it is in run top-15. The 410 synthesized cells that are gone were
 buffers removed or logic rebuilt by repair. The hold-cell count here
-differs from the table above by the 101 delay cells that other repairs put
+differs from the table above by the 90 delay cells that other repairs put
 in, which the hold-area count includes.
 
 .. list-table:: Synthesized top by unit (run top-15)
