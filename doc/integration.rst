@@ -117,27 +117,27 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - FF, min / mean / max (ps)
    * - ``eclk``
      - 67,288
-     - 333.1 / 372.9 / 414.1
-     - 251.5 / 281.6 / 323.4
-     - 206.0 / 230.6 / 272.6
+     - 334.4 / 374.0 / 415.7
+     - 252.5 / 282.5 / 324.5
+     - 206.8 / 231.4 / 273.4
    * - ``hclk``
      - 104
-     - 642.9 / 652.1 / 660.6
-     - 470.5 / 478.3 / 485.5
-     - 373.9 / 381.1 / 387.5
+     - 651.7 / 661.3 / 669.6
+     - 477.9 / 486.0 / 493.0
+     - 380.2 / 387.7 / 394.0
    * - ``mclk``
      - 19,184
-     - 244.7 / 248.1 / 251.2
-     - 185.2 / 189.5 / 192.3
-     - 151.5 / 156.6 / 159.8
+     - 244.0 / 248.3 / 252.6
+     - 185.1 / 189.6 / 193.1
+     - 151.6 / 156.6 / 160.1
    * - ``rclk``
      - 172
-     - 146.9 / 150.4 / 153.8
-     - 113.9 / 116.6 / 119.4
-     - 94.8 / 97.4 / 99.7
+     - 147.1 / 150.9 / 155.3
+     - 113.1 / 116.5 / 120.4
+     - 93.8 / 97.0 / 100.3
 
-The skew of ``eclk`` is 81.0 ps across the block and at most 20.7 ps within a
-lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 280 ps
+The skew of ``eclk`` is 81.3 ps across the block and at most 20.7 ps within a
+lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 290 ps
 after the ``eclk`` mean, because the divider's own flop is clocked no earlier
 than the earliest ``eclk`` flop. The clock-tree reports of the hand-off set
 give these figures, with the slew at the sinks, for the delivered layout.
@@ -228,12 +228,12 @@ reference is its mean insertion from the pin to its registers, read from the
 lane's views (``gdma_lane_CORNER.clock``) at the slew on the pin. The
 latches' reference is their mean falling-edge arrival less half the period,
 which the constraints take from the timer. On the layout of run top-15 the
-latches lie about 13 ps after the lanes' registers at SS and 6 to 7.5 ps
-after them at FF, as ``make flat-timing`` reads them.
+latches lie about 12 to 15 ps after the lanes' registers at SS and 6 to
+7.5 ps after them at FF, as ``make flat-timing`` reads them.
 
-The mean ``mclk`` arrival at a lane's registers is 248.1 ps at SS, 189.5 ps
+The mean ``mclk`` arrival at a lane's registers is 248.3 ps at SS, 189.6 ps
 at TT and 156.6 ps at FF on average over the lanes. The mean ``eclk`` arrival
-at the top's own registers is 373.0 ps at SS, 281.8 ps at TT and 231.2 ps at
+at the top's own registers is 375.6 ps at SS, 284.0 ps at TT and 233.2 ps at
 FF (``make flat-timing`` on the layout of run top-15).
 
 Walk port
@@ -425,18 +425,18 @@ Timing at hand-off
    * - setup slack, SS, functional
      - +40.3 ps (run lane-10)
      - TOP15-SIGNOFF
-     - +25.7 ps at a flop, 0.0 ps at the lockup latches (run top-15)
+     - +13.6 ps at a flop, 0.0 ps at the lockup latches (run top-15)
    * - hold slack, SS / TT / FF, both modes
      - +30.2 / +14.9 / +7.9 ps (run lane-10)
      - TOP15-SIGNOFF
-     - +18.0 / +8.8 / +9.5 ps (run top-15)
+     - +18.0 / +8.4 / +3.5 ps (run top-15)
    * - hold buffers and delay cells, share of standard-cell area
      - 3.14% (lane-08 layout)
-     - 3.63% (run top-15)
+     - 3.60% (run top-15)
      -
    * - SLVT share of cells
      - 3.32% (lane-08 layout)
-     - 10.76% (run top-15)
+     - 11.65% (run top-15)
      -
 
 The lane's figures and the top-alone slacks come from the sign-off runs, the
@@ -701,7 +701,7 @@ reports are also listed in ``signoff/pending``.
      - Version 1.0 is not released; the top's release run needs its sign-off
        to pass first.
    * - hold cells at the top
-     - 3.63% of the standard-cell area (run top-15). Most memory-port hold
+     - 3.60% of the standard-cell area (run top-15). Most memory-port hold
        cells are more than sign-off needs, because the layout sessions time
        two corners together.
    * - size of the top
