@@ -67,50 +67,52 @@ Results
      - 53,360
    * - routed cells, area (taps included)
      - 132,841, 16,942 um\ :sup:`2`
-     - 133,463, 17,023 um\ :sup:`2`
+     - 136,491, 17,244 um\ :sup:`2`
    * - flat setup, functional, SS
      - +0.3 ps at a flop, 0.0 at borrowing latches
-     - +25.7 ps at a flop, 0.0 at borrowing latches
+     - +13.6 ps at a flop, 0.0 at borrowing latches
    * - flat hold, SS / TT / FF, both modes
      - +19.3 / +9.8 / +4.5 ps
-     - +18.0 / +8.8 / +9.5 ps
+     - +18.0 / +8.4 / +3.5 ps
    * - memory-port inputs, worst setup / hold at SS, flat
      - +315.5 / +96.1 ps
-     - +256.1 / +122.6 ps
+     - +255.2 / +121.6 ps
    * - memory-port outputs, worst setup / hold at SS, flat
      - +160.1 / +265.9 ps
-     - +163.4 / +252.6 ps
+     - +163.2 / +254.0 ps
    * - memory-port inputs, worst setup / hold at FF, flat
      - +441.1 / +40.2 ps
-     - +413.3 / +52.4 ps
+     - +413.0 / +51.6 ps
    * - memory-port outputs, worst setup / hold at FF, flat
      - +377.2 / +121.5 ps
-     - +378.9 / +114.5 ps
+     - +378.8 / +116.0 ps
    * - hold cells on memory-port paths
      - 4,962
-     - 5,900
+     - 5,970
    * - hold cells, share of standard-cell area
      - 3.20% (8,186 cells)
-     - 3.63% (8,938 cells)
+     - 3.60% (9,084 cells)
    * - SLVT share
      - 11.86%
-     - 10.76%
+     - 11.65%
    * - eclk insertion at SS, max / skew across the block
      - 416.6 / 80.3 ps
-     - 414.1 / 81.0 ps
+     - 415.7 / 81.3 ps
    * - hclk insertion at SS, max
      - 666.6 ps
-     - 660.6 ps (limit 700)
+     - 669.6 ps (limit 700)
    * - global-route edges over the adjusted capacity
      - 395, all with free tracks
-     - 66, all with free tracks
+     - 457, all with free tracks
    * - detailed-route violations
      - 0
      - 0
 
-The flat figures come from ``make flat-timing``, ``make hold-classes-top``,
-``make hold-area-top`` and ``make clock-report-flat`` in the same clean
-build. The memory-port slack of top-14 was measured afterwards on the top-14
+The top-15 figures are those of the top rebuilt from synthesis at commit
+``b041ef3`` in the same clean build folder. The flat figures come from
+``make flat-timing``, ``make hold-classes-top``, ``make hold-area-top`` and
+``make clock-report-flat`` in that build. The worst flat hold at FF is on a
+tile output (+3.5 ps at ``tile_tdata[645]``). The memory-port slack of top-14 was measured afterwards on the top-14
 layout with the flat script of this run and the constraints of top-14. The
 memory-port inputs gained hold cells although their early checks did not
 change, because the layout sessions hold SS and FF together and each hold
