@@ -4,8 +4,13 @@ top-15: memory-port budgets from both references, lockup latches re-clocked
 Run top-14 ended in SIGNOFF FAIL with 27 checks passed. The clocks check
 failed on one lockup latch, and the sdc check left the memory-port budgets
 open against the command. Run top-15 rebuilt the top from synthesis with a
-fix for each, from a clean checkout of commit ``6fd77c9`` into an empty build
-folder (``make signoff SIGNOFF_BARS=--release``).
+fix for each. A clean checkout of commit ``6fd77c9`` was built into an empty
+build folder by ``make signoff SIGNOFF_BARS=--release``. A trial of the
+constraint checks then showed the lane chains' scan outputs off (see Trial
+layout and the scan outputs), and the top was rebuilt from synthesis at
+commit ``b041ef3`` in the same build folder, whose lane and lane sign-off
+(run lane-11) stood, since no file of the lane had changed. Run top-15 is
+that second layout.
 
 Causes and fixes
 ----------------
@@ -24,7 +29,7 @@ rounding of the readings. Both references are read by script at the corner
 being timed, the lane's from its insertion table and the latches' from the
 timer. Every budget is then no easier than the specification's from either
 reference. It over-constrains input setup into the lanes and output hold by
-the distance between the two, about 13 ps at SS on this layout.
+the distance between the two, about 12 to 15 ps at SS on this layout.
 
 Lockup latches. The clocks check holds each port register within 50 ps of
 the mean of the port registers. The tree builder had hung each ``eclk``
@@ -33,9 +38,9 @@ falling edge, 10 to 20 ps after the rising one. The clock-tree step now moves
 each latch to the ungated ``eclk`` leaf within 50 um whose falling edge lies
 nearest the flops' mean. It moved 14 of the 24 latches. Timed on the routed
 layout against the mean of the top's ``eclk`` flops, the latest latch went
-from +52.1 ps at FF (``lockup_lane3_chain0``, top-14) to +33.4 ps
-(``lockup_lane5_chain1``). The latches that stay late sit at the south edge,
-where no leaf within reach is earlier.
+from +52.1 ps at FF (``lockup_lane3_chain0``, top-14) to +32.8 ps
+(``lockup_lane2_chain0`` and ``lockup_lane2_chain2``). The latches that
+stay late sit at the south edge, where no leaf within reach is earlier.
 
 Latency figure. ``bench_miss_extra_cycles`` moved from 4 to 5 between runs
 lane-09 and lane-10 with no change to the miss path. Traced cycle by cycle on
@@ -52,6 +57,31 @@ set fell by 0.89 cycles and the figure rose from 3.94 to 4.56. The bench was
 at fault, not the RTL: the latency run now times eight rows of each kind,
 sample i sent on an ``eclk`` cycle that is i modulo 8, and compares the
 means. The figure is 4.92, which rounds to 5.
+
+Trial layout and the scan outputs
+---------------------------------
+
+The first clean rebuild, at commit ``6fd77c9``, was signed off partly and
+then stopped. A sign-off run of its constraint checks on the same scripts
+(``--only sdc,slack,clocks,...``, before the 0.1 ps rounding) had shown the
+memory ports and the lockup latches passing, and one class of item left
+over, which the memory-port rows of top-14 had hidden among their "and more"
+lists::
+
+  OPEN  sdc          20 of 22 items passed, 8977 s
+        fail output_delay/func: scan_out[0]: [-0.007495, 0.0925] ns against the mean clock arrival at SS (min at most 0, max at least 0.1); ...
+        scan_out[11]: [0.01478, 0.1148] ns ...; and 24 more
+
+The constraints counted a lane chain's scan output from its lockup latch,
+which launches it, while the check counts it from the mean arrival of the
+chain's clock at the registers, reading the latch pin's rising edge; the 28
+latches lay up to 14.8 ps from that mean. Commit ``b041ef3`` counts these
+outputs from both references, as the memory ports: the maximum grows by a
+latch later than the mean and the minimum falls by a latch earlier than it,
+each with 0.1 ps in hand. The top was rebuilt from synthesis at that commit
+in the same clean build folder, whose lane and lane sign-off it kept, since
+the lane's files did not change. The stopped run had passed 22 checks by
+then, drc, lvs, crossings, mutants and slack among them.
 
 Results
 -------
@@ -118,9 +148,10 @@ memory-port inputs gained hold cells although their early checks did not
 change, because the layout sessions hold SS and FF together and each hold
 repair also answers the tighter output hold.
 
-A rebuild of the top in the working build folder at the same commit gave
-the same synthesized netlist, DEF, netlist, SPEF and GDS byte for byte, and
-the lane's DEF, netlist and timing views equal those of run lane-10.
+A rebuild of the top from synthesis in the working build folder at commit
+``b041ef3`` gave the same synthesized netlist, DEF, netlist, SPEF and GDS
+byte for byte, as did one at ``6fd77c9`` for the trial layout, and the lane's
+DEF, netlist and timing views equal those of run lane-10.
 
 Sign-off
 --------
