@@ -391,12 +391,12 @@ and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
-lane-10) and TOP15-SIGNOFF (IR drop, per cent) at the top (run top-15). The
+lane-10) and 0.80% at the top (run top-14; the sign-off run of top-15 was still running when these notes were written). The
 analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
 specification, Power, states. Replace these with your memory compiler's
-figures before you close the chip's grid. The block drew TOP15-SIGNOFF
-(power, mW) on the testbench's workload in run top-15.
+figures before you close the chip's grid. The block drew 225.0 mW
+on the testbench's workload in run top-14.
 
 SRAM timing views
 -----------------
@@ -424,11 +424,11 @@ Timing at hand-off
      - flat across the hierarchy
    * - setup slack, SS, functional
      - +40.3 ps (run lane-10)
-     - TOP15-SIGNOFF
+     - 0.0 ps where the lanes' lockup latches borrow (run top-14)
      - +13.6 ps at a flop, 0.0 ps at the lockup latches (run top-15)
    * - hold slack, SS / TT / FF, both modes
      - +30.2 / +14.9 / +7.9 ps (run lane-10)
-     - TOP15-SIGNOFF
+     - +27.6 / +16.7 / +9.3 ps (run top-14)
      - +18.0 / +8.4 / +3.5 ps (run top-15)
    * - hold buffers and delay cells, share of standard-cell area
      - 3.14% (lane-08 layout)
@@ -683,17 +683,17 @@ reports are also listed in ``signoff/pending``.
    * - item
      - state
    * - whole sign-off of the top
-     - TOP15-SIGNOFF, pending the sign-off verdict on run top-15. Run top-14
+     - Pending: the whole release run of top-15 was still running when these notes were written. Run top-14
        ended in SIGNOFF FAIL with 27 checks passed, on the two items below.
    * - clocks check on the eclk lockup latches
-     - TOP15-SIGNOFF, pending the sign-off verdict. In run top-14
+     - Pending the verdict of that run. In run top-14
        ``lockup_lane3_chain0`` was clocked 50.24 ps after the port registers'
        mean at FF, against 50 ps. Run top-15 clocks each latch from a leaf
        near the flops' mean (see Carrollite-GDMA top layout, Lockup latches
        on eclk).
    * - memory-port budgets in the sign-off's constraint check
-     - TOP15-SIGNOFF, pending the sign-off verdict. In run top-14 the check
-       failed them in both modes by about 6 ps, because it counts from the
+     - Pending the verdict of that run. In run top-14 the check
+       failed them in both modes by about 17 ps at SS, because it counts from the
        top's lockup latches and the constraints counted from the lanes'
        registers. The constraints of run top-15 count from whichever of the
        two is tighter (see Port budgets).

@@ -365,7 +365,7 @@ reach lies nearer the mean. These figures are not comparable with the
 sign-off command's, which measures at FF on the routed layout against the
 mean of the port registers. The flat clock report lists flops and SRAM clock
 pins only, so it gives no figure for the latches. The sign-off command's
-figure for run top-15 is TOP15-SIGNOFF.
+run of top-15 was still running when these notes were written.
 
 Port budgets that start inside the lanes
 ----------------------------------------
@@ -522,7 +522,7 @@ once more on its extracted wires, at every corner, keeping 10 ps of setup and
 These slacks are the flow's own report with the three corners loaded
 together, and the hold-cell and SLVT shares come from ``make
 hold-area-top``. They rest on typical-only SRAM views and are estimates. The
-sign-off command's slacks for run top-15 are TOP15-SIGNOFF.
+sign-off command's run of top-15 was still running when these notes were written.
 
 Hold cells by the paths they mend
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

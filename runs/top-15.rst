@@ -156,4 +156,17 @@ DEF, netlist and timing views equal those of run lane-10.
 Sign-off
 --------
 
-SIGNOFF-TOP15
+The top's whole release run (``make signoff-top SIGNOFF_BARS=--release``,
+``signoff run -j 12 --release``) started on the layout of ``b041ef3`` and was
+still running when this record was written. The checks that it had finished
+by then had all passed::
+
+  PASS  crossings    8 of 8 items passed, 270 s
+  PASS  mutants      2 of 2 items passed, 1153 s
+  PASS  lvs          7 of 7 items passed, 1272 s
+  PASS  drc          3 of 3 items passed, 1916 s
+  PASS  power        5 of 5 items passed, 3286 s
+  PASS  slack        36 of 36 items passed, 3932 s
+
+The clocks, sdc, constrained, exceptions, routing, ir, levels, goals and
+record checks were still to come.

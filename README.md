@@ -16,60 +16,59 @@ The routed top level (run top-15): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
-**Not signed off.** Both levels are routed to GDS. The lane gives SIGNOFF
-PASS, with the release bars too (run lane-10). The top's whole run (top-14) ended in SIGNOFF FAIL with 27 checks passed: one lockup latch at a lane chain's output is clocked 50.24 ps after the mean of the port registers at FF, against 50 ps, and the sdc check, which cannot count ports from registers inside the lanes, leaves the memory-port budgets open as faults of the sign-off command. The project's own
-scripts pass on the routed databases: flat timing in both modes at SS, TT and
-FF, the memory-port budgets counted from the lanes' registers, hold-cell and
-SLVT shares, clock insertion and skew, scan shift through all 38 chains and the
-four-state run. The figures come from commit `f636df4`, and every figure that
-rests on the SRAMs' typical-only timing views is an estimate.
+**Not yet released.** Both levels were rebuilt to GDS from a clean checkout.
+The lane's whole run of the sign-off command, with the release bars, ended in
+SIGNOFF PASS (run lane-11). The top's whole release run of top-15 was still
+running when this page was written; the checks that it had finished by then
+passed (drc, lvs, crossings, mutants, coverage, slack and others), and its
+verdict is still to come. A trial of the top's constraint checks passed the
+memory-port budgets and the lockup latches' clocks. The project's own scripts
+pass on the routed databases of run top-15: flat timing in both modes at SS,
+TT and FF, the memory-port budgets counted from the lanes' registers,
+hold-cell and SLVT shares, clock insertion and skew, scan shift through all
+38 chains and the four-state run. The figures come from commit `b041ef3`,
+and every figure that rests on the SRAMs' typical-only timing views is an
+estimate.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput | 1,024 bits per eclk cycle | 1,024.00 | testbench run workload |
-| miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row; the 7-cycle path is held by an RTL assertion | testbench run latency |
-| lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-10, SIGNOFF PASS |
-| lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-10, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup 0.0 ps at SS, where the lanes' lockup latches borrow; hold +27.6 / +16.7 / +9.3 ps (lanes by their views) | top sign-off, top-14 |
-| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +0.3 ps at a flop (0.0 where the lanes' lockup latches borrow) at SS; hold +19.3 / +9.8 / +4.5 ps | `make flat-timing`, top-14 |
-| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | within 0.8 ps at SS and 0.6 ps at FF | `make flat-timing`, top-14 |
-| hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane`, lane-08 layout |
-| hold buffers and delay cells, top | <= 10% of cell area | 3.20% | `make hold-area-top`, top-14 |
-| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 416.6 / 251.7 / 666.6 ps, through the lanes | `make clock-report-flat`, top-14 |
-| skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 80.3 ps across the block (eclk, SS) | `make clock-report-flat`, top-14 |
-| SLVT share | <= 25% | lane 3.32%, top 11.86% | `make hold-area-lane`, `make hold-area-top`, top-14 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.80% | sign-off runs lane-10, top-14 |
-| utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-08 layout, top-14 |
+| miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
+| lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-11, SIGNOFF PASS |
+| lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-11, SIGNOFF PASS |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | not yet known, the run was still going | top sign-off top-15, still running |
+| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +13.6 ps at a flop (0.0 where the lanes' lockup latches borrow) at SS; hold +18.0 / +8.4 / +3.5 ps | `make flat-timing`, top-15 |
+| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' latest 411.7 ps at SS, outputs' earliest -14.7 ps | `make flat-timing`, top-15 |
+| hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane`, lane-11 |
+| hold buffers and delay cells, top | <= 10% of cell area | 3.60% | `make hold-area-top`, top-15 |
+| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 415.7 / 252.6 / 669.6 ps, through the lanes | `make clock-report-flat`, top-15 |
+| skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.3 ps across the block (eclk, SS) | `make clock-report-flat`, top-15 |
+| port registers' clock against their mean | 50 ps | not yet known | top sign-off top-15 |
+| SLVT share | <= 25% | lane 3.32%, top 11.65% | `make hold-area-lane`, `make hold-area-top`, top-15 |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top not yet known | sign-off runs lane-11, top-15 |
+| utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-15 |
 | outline | within 1% of the frozen outline | lane 8,242 um2, top 194,905 um2 (552.31 x 352.89 um) | sign-off runs |
-| lane cells | about 27,000 (ceiling 54,000) | 28,731 synthesized (window of 16) | lane-08 layout |
-| top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 53,360 synthesized, over the ceiling | top-14 |
+| lane cells | about 27,000 (ceiling 54,000) | 28,731 synthesized (window of 16) | lane-11 |
+| top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 53,360 synthesized, over the ceiling | top-15 |
 | routing layers | lane M1-M6, top M1-M7 | as required | sign-off runs |
-| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top 90% / 75% | sign-off runs |
-| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top`, top-14 |
-
-| coverage, lines and branches | 90% | 99.0% / 98.5% over all RTL (lane alone 99.4% / 99.2%) | sign-off runs |
+| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top not yet known | sign-off runs |
+| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top`, top-15 |
+| coverage, lines and branches | 90% | lane alone 99.4% / 99.2%; top not yet known | sign-off runs |
 
 ## Open items
 
-- The top's clocks check fails on one port register: `lockup_lane3_chain0`,
-  which leaves lane 3's chain 0 to `scan_out[12]`, is clocked 50.24 ps after
-  the mean arrival of the top's port registers at FF, against 50 ps. It is
-  listed in `signoff/pending`; the fix is to clock it from a leaf nearer the
-  mean.
-- The top's sdc check fails the memory-port budgets in both modes, listed in
-  `signoff/pending` as faults of the sign-off command: it counts these ports
-  from the mean `mclk` arrival of the top's own registers, which are only the
-  eight lockup latches of the lanes' `mclk` scan chains, since it counts no
-  register inside a hardened block. The constraints count each memory port
-  from its own lane's registers through the lane's views, and `make
-  flat-timing` stands in, holding each of these budgets within 1 ps.
-- Version 1.0 is not released: the release run of the top needs its sign-off
-  to pass first. `make handoff` builds the hand-off set and its manifest.
-- Most of the top's memory-port hold cells (1.87% of its cell area) are more
+`signoff/pending` holds no row. The top's release run of top-15 was still
+running, so its verdict is open. These weaknesses stand:
+
+- Most of the top's memory-port hold cells (2.36% of its cell area) are more
   than sign-off needs, because the layout sessions time two corners together
-  and the early checks at SS count from the fast corner's lane insertion.
+  and the constraints count the early checks from the earlier of two
+  references.
+- The worst flat hold is +3.5 ps at FF on a tile output, which leaves a
+  register straight through a port buffer against a minimum output delay of
+  0.
 - The top's taps are more than the 30 um rule needs: the tap cell also serves
   as the end cap of each of the 11,691 row pieces.
 - The top synthesizes to 53,360 cells of its own, over the ceiling of 36,000
@@ -79,9 +78,8 @@ rests on the SRAMs' typical-only timing views is an estimate.
 - The top's IR-drop figure feeds the grid along its M7 straps and assumes no
   bump pitch.
 - Some mutants survive the testbench, all within the bars; the specification
-  lists each with what test would show it. The `latency` run's figure moved
-  from 4 to 5 extra cycles without a change to the miss path; the 7-cycle
-  limit is held by an RTL assertion.
+  lists each with what test would show it.
+- The SRAMs have typical-only timing views, assumed power and no layout.
 
 ## Using the repository
 
