@@ -391,12 +391,12 @@ and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
-lane-10) and 0.80% at the top (run top-14; the sign-off run of top-15 was still running when these notes were written). The
+lane-10) and 0.80% at the top (run top-15). The
 analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
 specification, Power, states. Replace these with your memory compiler's
-figures before you close the chip's grid. The block drew 225.0 mW
-on the testbench's workload in run top-14.
+figures before you close the chip's grid. The block drew 225.1 mW
+on the testbench's workload in run top-15.
 
 SRAM timing views
 -----------------
@@ -424,11 +424,11 @@ Timing at hand-off
      - flat across the hierarchy
    * - setup slack, SS, functional
      - +40.3 ps (run lane-10)
-     - 0.0 ps where the lanes' lockup latches borrow (run top-14)
+     - 0.0 ps where the lanes' lockup latches borrow (run top-15)
      - +13.6 ps at a flop, 0.0 ps at the lockup latches (run top-15)
    * - hold slack, SS / TT / FF, both modes
      - +30.2 / +14.9 / +7.9 ps (run lane-10)
-     - +27.6 / +16.7 / +9.3 ps (run top-14)
+     - +24.0 / +15.2 / +9.7 ps (run top-15)
      - +18.0 / +8.4 / +3.5 ps (run top-15)
    * - hold buffers and delay cells, share of standard-cell area
      - 3.14% (lane-08 layout)
@@ -674,8 +674,8 @@ for example after the last tile of its last gather has been taken.
 Open items
 ----------
 
-These items stand against the hand-off. The ones that the sign-off command
-reports are also listed in ``signoff/pending``.
+These items stand against the hand-off. The sign-off command reports none
+of them, and ``signoff/pending`` holds no row.
 
 .. list-table::
    :header-rows: 1
@@ -683,23 +683,24 @@ reports are also listed in ``signoff/pending``.
    * - item
      - state
    * - whole sign-off of the top
-     - Pending: the whole release run of top-15 was still running when these notes were written. Run top-14
+     - SIGNOFF PASS with the release bars, 30 checks passed (run top-15). Run top-14
        ended in SIGNOFF FAIL with 27 checks passed, on the two items below.
    * - clocks check on the eclk lockup latches
-     - Pending the verdict of that run. In run top-14
+     - Closed: the clocks check passed in run top-15, the worst port register
+       34.0 ps from the mean. In run top-14
        ``lockup_lane3_chain0`` was clocked 50.24 ps after the port registers'
        mean at FF, against 50 ps. Run top-15 clocks each latch from a leaf
        near the flops' mean (see Carrollite-GDMA top layout, Lockup latches
        on eclk).
    * - memory-port budgets in the sign-off's constraint check
-     - Pending the verdict of that run. In run top-14 the check
+     - Closed: the sdc check passed in run top-15. In run top-14 the check
        failed them in both modes by about 17 ps at SS, because it counts from the
        top's lockup latches and the constraints counted from the lanes'
        registers. The constraints of run top-15 count from whichever of the
        two is tighter (see Port budgets).
    * - release
-     - Version 1.0 is not released; the top's release run needs its sign-off
-       to pass first.
+     - Version 1.0 is released from the layouts of runs lane-11 and top-15,
+       both signed off with the release bars.
    * - hold cells at the top
      - 3.60% of the standard-cell area (run top-15). Most memory-port hold
        cells are more than sign-off needs, because the layout sessions time

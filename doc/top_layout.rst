@@ -364,8 +364,8 @@ The latest latch after the move keeps its own leaf, since no leaf within
 reach lies nearer the mean. These figures are not comparable with the
 sign-off command's, which measures at FF on the routed layout against the
 mean of the port registers. The flat clock report lists flops and SRAM clock
-pins only, so it gives no figure for the latches. The sign-off command's
-run of top-15 was still running when these notes were written.
+pins only, so it gives no figure for the latches. In run top-15 the sign-off
+command found the worst port register 34.0 ps from their mean, against 50 ps.
 
 Port budgets that start inside the lanes
 ----------------------------------------
@@ -522,7 +522,8 @@ once more on its extracted wires, at every corner, keeping 10 ps of setup and
 These slacks are the flow's own report with the three corners loaded
 together, and the hold-cell and SLVT shares come from ``make
 hold-area-top``. They rest on typical-only SRAM views and are estimates. The
-sign-off command's run of top-15 was still running when these notes were written.
+sign-off command's run of top-15 read setup 0.0 ps at SS, where the lockup
+latches borrow, and hold +24.0, +15.2 and +9.7 ps at SS, TT and FF.
 
 Hold cells by the paths they mend
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -31,3 +31,9 @@ top-14,2026-12-23,top,place,0.0,0.0,28.9,,,15432,115547
 top-14,2026-12-23,top,cts,0.0,0.0,10.0,,,,
 top-14,2026-12-23,top,global route,0.0,0.0,10.0,395,,,
 top-14,2026-12-23,top,final,0.0,0.0,9.0,0,0,16942,132841
+lane-11,2026-12-23,lane,final,40.3,0.0,7.9,0,0,5591,
+top-15,2026-12-23,top,place,0.0,0.0,28.9,,,15432,115547
+top-15,2026-12-23,top,cts,0.0,0.0,10.0,,,,
+top-15,2026-12-23,top,global route,0.0,0.0,10.3,457,,,
+top-15,2026-12-23,top,final,0.0,0.0,9.1,0,0,17244,136491
+top-15,2026-12-23,top,sign-off,0.0,0.0,9.7,0,0,16435,

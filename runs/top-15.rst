@@ -157,16 +157,52 @@ Sign-off
 --------
 
 The top's whole release run (``make signoff-top SIGNOFF_BARS=--release``,
-``signoff run -j 12 --release``) started on the layout of ``b041ef3`` and was
-still running when this record was written. The checks that it had finished
-by then had all passed::
+``signoff run -j 12 --release``) on the layout of ``b041ef3`` took 10,528 s
+and ended in SIGNOFF PASS. The lane's release run of the same build (run
+lane-11) had passed, so the levels check passed too::
 
-  PASS  crossings    8 of 8 items passed, 270 s
-  PASS  mutants      2 of 2 items passed, 1153 s
-  PASS  lvs          7 of 7 items passed, 1272 s
-  PASS  drc          3 of 3 items passed, 1916 s
-  PASS  power        5 of 5 items passed, 3286 s
   PASS  slack        36 of 36 items passed, 3932 s
+  PASS  clocks       28 of 28 items passed, 9963 s
+  PASS  sdc          22 of 22 items passed, 9965 s
+  PASS  ir           2 of 2 items passed, 10226 s
+  PASS  routing      5 of 5 items passed, 10506 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS gdma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The clocks, sdc, constrained, exceptions, routing, ir, levels, goals and
-record checks were still to come.
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - top-14
+     - top-15
+   * - verdict
+     - FAIL (27 passed; clocks failed, sdc open)
+     - PASS with the release bars (30 passed)
+   * - setup slack, functional at SS
+     - 0.0 ps (borrowing latches)
+     - 0.0 ps (borrowing latches)
+   * - hold slack at SS, TT and FF
+     - +27.6, +16.7, +9.3 ps
+     - +24.0, +15.2, +9.7 ps
+   * - worst port register from its clock's mean (port_skew_ns)
+     - 50.24 ps
+     - 34.0 ps
+   * - clock_skew_ns
+     - 67.4 ps
+     - 64.8 ps
+   * - power on the workload
+     - 225.0 mW
+     - 225.1 mW
+   * - static IR drop
+     - 0.80%
+     - 0.80%
+   * - mutants caught, all and control
+     - 90%, 75%
+     - 90%, 75%
+   * - lines and branches covered
+     - 99.0%, 98.5%
+     - 99.0%, 98.5%
+
+The record check found every main figure within 2% of those recorded in
+``runs/signoff.csv`` from run top-14, which were not renewed.

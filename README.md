@@ -16,19 +16,17 @@ The routed top level (run top-15): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
-**Not yet released.** Both levels were rebuilt to GDS from a clean checkout.
-The lane's whole run of the sign-off command, with the release bars, ended in
-SIGNOFF PASS (run lane-11). The top's whole release run of top-15 was still
-running when this page was written; the checks that it had finished by then
-passed (drc, lvs, crossings, mutants, coverage, slack and others), and its
-verdict is still to come. A trial of the top's constraint checks passed the
-memory-port budgets and the lockup latches' clocks. The project's own scripts
-pass on the routed databases of run top-15: flat timing in both modes at SS,
-TT and FF, the memory-port budgets counted from the lanes' registers,
-hold-cell and SLVT shares, clock insertion and skew, scan shift through all
-38 chains and the four-state run. The figures come from commit `b041ef3`,
+**Version 1.0, signed off.** Both levels were rebuilt to GDS from a clean
+checkout, and each whole run of the sign-off command, with the release bars,
+ended in SIGNOFF PASS: the lane in run lane-11 and the top in run top-15. The
+project's own scripts pass on the same routed databases: flat timing in both
+modes at SS, TT and FF, the memory-port budgets counted from the lanes'
+registers, hold-cell and SLVT shares, clock insertion and skew, scan shift
+through all 38 chains and the four-state run. The figures come from commit
+`b041ef3` (the lane's from the same clean build, first made at `6fd77c9`, whose lane files are the same),
 and every figure that rests on the SRAMs' typical-only timing views is an
-estimate.
+estimate. The release record in `runs/` gives the run behind each figure and
+the wall time of each step.
 
 ## Targets and results
 
@@ -38,29 +36,29 @@ estimate.
 | miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
 | lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-11, SIGNOFF PASS |
 | lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-11, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | not yet known, the run was still going | top sign-off top-15, still running |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup 0.0 ps at SS, where the lanes' lockup latches borrow; hold +24.0 / +15.2 / +9.7 ps (lanes by their views) | top sign-off top-15, SIGNOFF PASS |
 | flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +13.6 ps at a flop (0.0 where the lanes' lockup latches borrow) at SS; hold +18.0 / +8.4 / +3.5 ps | `make flat-timing`, top-15 |
-| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' latest 411.7 ps at SS, outputs' earliest -14.7 ps | `make flat-timing`, top-15 |
+| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' latest 411.7 ps at SS, outputs' earliest -14.7 ps | `make flat-timing`, top-15; sdc check, top-15 |
 | hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane`, lane-11 |
 | hold buffers and delay cells, top | <= 10% of cell area | 3.60% | `make hold-area-top`, top-15 |
 | insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 415.7 / 252.6 / 669.6 ps, through the lanes | `make clock-report-flat`, top-15 |
 | skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.3 ps across the block (eclk, SS) | `make clock-report-flat`, top-15 |
-| port registers' clock against their mean | 50 ps | not yet known | top sign-off top-15 |
+| port registers' clock against their mean | 50 ps | 34.0 ps | top sign-off top-15 |
 | SLVT share | <= 25% | lane 3.32%, top 11.65% | `make hold-area-lane`, `make hold-area-top`, top-15 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top not yet known | sign-off runs lane-11, top-15 |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.80% | sign-off runs lane-11, top-15 |
 | utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-15 |
 | outline | within 1% of the frozen outline | lane 8,242 um2, top 194,905 um2 (552.31 x 352.89 um) | sign-off runs |
 | lane cells | about 27,000 (ceiling 54,000) | 28,731 synthesized (window of 16) | lane-11 |
 | top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 53,360 synthesized, over the ceiling | top-15 |
 | routing layers | lane M1-M6, top M1-M7 | as required | sign-off runs |
-| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top not yet known | sign-off runs |
+| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top 90% / 75% | sign-off runs |
 | scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top`, top-15 |
-| coverage, lines and branches | 90% | lane alone 99.4% / 99.2%; top not yet known | sign-off runs |
+| coverage, lines and branches | 90% | 99.0% / 98.5% over all RTL (lane alone 99.4% / 99.2%) | sign-off runs |
 
 ## Open items
 
-`signoff/pending` holds no row. The top's release run of top-15 was still
-running, so its verdict is open. These weaknesses stand:
+None of the sign-off command's checks is open at either level, and
+`signoff/pending` holds no row. These weaknesses stand:
 
 - Most of the top's memory-port hold cells (2.36% of its cell area) are more
   than sign-off needs, because the layout sessions time two corners together
