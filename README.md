@@ -23,8 +23,10 @@ project's own scripts pass on the same routed databases: flat timing in both
 modes at SS, TT and FF, the memory-port budgets counted from the lanes'
 registers, hold-cell and SLVT shares, clock insertion and skew, scan shift
 through all 38 chains and the four-state run. The figures come from commit
-`b041ef3` (the lane's from the same clean build, first made at `6fd77c9`, whose lane files are the same),
-and every figure that rests on the SRAMs' typical-only timing views is an
+`b041ef3`. The clean build was started by `make signoff` at `6fd77c9`, which
+built and signed off the lane; after a constraint fix the top was rebuilt
+from synthesis at `b041ef3` in the same build folder and signed off, so the
+step table has two parts. Every figure that rests on the SRAMs' typical-only timing views is an
 estimate. The release record in `runs/` gives the run behind each figure and
 the wall time of each step.
 
