@@ -28,11 +28,13 @@ include tools/flow.mk tools/equiv.mk
 # Content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
 # reruns on a real edit and not on a fresh checkout or a touched file.
+# Each make writes its own temporary file, so two makes that look at one stamp never take each other's file.
 define content_stamp
+CONTENT_STAMPS += $(1)
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "stamp: $$@ changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { echo '$(3)'; sha256sum $(2); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "stamp: $$@ changed"; fi
 endef
 
 FORCE:

@@ -20,10 +20,11 @@ TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/li
 # This file is read before the Makefile defines its own stamp rule, so the top keeps a copy of it, which
 # likewise rewrites a stamp only when the content of its inputs changes.
 define top_stamp
+TOP_STAMPS += $(1)
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "stamp: $$@ changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { echo '$(3)'; sha256sum $(2); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "stamp: $$@ changed"; fi
 endef
 
 .PHONY: synth-top floorplan-top place-top early-top picture-top check-floorplan-top

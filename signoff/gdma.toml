@@ -127,7 +127,8 @@ to = ["u_lane*"]
 modes = ["func"]
 reason = "each lane takes erst_n and mrst_n at its pins and synchronizes them in every domain that it resets"
 
-# mrst_n reaches only the lanes, since the top has no mclk register.
+# mrst_n reaches only the lanes. The top's own mclk registers are the lockup latches between the lanes'
+# mclk chains, which have no reset and take data only from the lanes' mclk scan outputs.
 [[crossing]]
 scheme = "reset"
 from = ["erst_n", "rrst_n"]
