@@ -7,7 +7,7 @@ HOLD_CLASSES_ENV = TOP_DB=$(TOP_BUILD)/final.odb TOP_SPEF=$(TOP_BUILD)/final.spe
                    SRAM_LIBS="$(TOP_SRAM_LIBS)" LANE_VIEW_DIR=$(TOP_LANE_VIEW_DIR)
 CELL_GROWTH = python3 scripts/cell_growth.py --platform $(PLATFORM_DIR) --macro-lef $(TOP_MACRO_LEFS)
 
-.PHONY: hold-classes-top cell-growth-top clock-report-flat test-report-checks
+.PHONY: hold-classes-top cell-growth-top clock-report-flat power-groups-top test-report-checks
 
 # Sort the top's hold cells by the paths they fix, and time hold without them
 hold-classes-top:
@@ -38,6 +38,10 @@ clock-report-flat:
 	  grep -E "^flat_clock: ($$corner|FAIL|pass)" $$out/clock_$$corner.log; \
 	done; \
 	[ -z "$$failed" ] || { echo "clock-report-flat: FAIL at$$failed, see $(REPORTS_BUILD)/clock/clock_CORNER.log"; exit 1; }
+
+# Group the top's power on the workload by kind of cell, from the sign-off's power report
+power-groups-top:
+	python3 scripts/power_groups.py $(SIGNOFF_TOP_OUT)/power/instances.tsv
 
 # Show that each report fails on a bad input
 test-report-checks:

@@ -79,5 +79,12 @@ echo "cases: growth_wrong_netlist"
 $CELL_GROWTH --synth "$LANE_NETLIST" --stage routed="$TOP_BUILD/final.def" > "$out/growth_wrong_netlist.log" 2>&1
 judge growth_wrong_netlist $? "^cell_growth: FAIL: [0-9]+ named cells of no known unit" "$out/growth_wrong_netlist.log"
 
+# Power groups from a table that lost a column
+echo "cases: power_short_row"
+{ printf "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"; printf "u_a\tBUFx2_ASAP7_75t_R\t1e-6\t1e-6\t1e-9\n"; } \
+  > "$out/short_row.tsv"
+python3 scripts/power_groups.py "$out/short_row.tsv" > "$out/power_short_row.log" 2>&1
+judge power_short_row $? "^power_groups: FAIL: .*short_row.tsv:2: 5 columns" "$out/power_short_row.log"
+
 echo "cases: $as_expected failed as expected, $unexpected unexpected"
 [ "$unexpected" -eq 0 ]
