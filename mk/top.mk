@@ -45,7 +45,7 @@ $(TOP_SYNTH)/gdma.v: $(TOP_SYNTH)/inputs.sha
 TOP_LAYOUT_ENV = BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_SYNTH)/gdma.v SDC_FILE=$(TOP_SDC) \
                  MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)"
 
-$(eval $(call top_stamp,$(TOP_BUILD)/floorplan.sha,$(TOP_SYNTH)/gdma.v $(TOP_SDC_FILES) $(TOP_SETTINGS) $(TOP_MACRO_LEFS) flow/top/floorplan.tcl,))
+$(eval $(call top_stamp,$(TOP_BUILD)/floorplan.sha,$(TOP_SYNTH)/gdma.v $(TOP_SDC_FILES) $(TOP_SETTINGS) $(TOP_MACRO_LEFS) flow/top/floorplan.tcl flow/top/taps.tcl,))
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
 	$(TOP_LAYOUT_ENV) $(LAYOUT) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -20 $(TOP_BUILD)/floorplan.log; exit 1; }
 	@grep -E "^floorplan:" $(TOP_BUILD)/floorplan.log

@@ -151,10 +151,10 @@ foreach pass {1 2} {
   }
 
   # Cut rows and place taps
-  # The halos keep cells off the macro edges. The channels between lanes are too narrow for the stock tap
-  # spacing, so the tap cell also serves as the endcap, and every row piece gets a tap at both of its ends.
-  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+  # The halos keep cells off the macro edges. The stock tap placement leaves rows under 14 um beside a macro
+  # without taps, so the taps are placed by script.
+  cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+  source flow/top/taps.tcl
 
   # Measure the taps, and after the first pass clear them and free the blocks
   set tap_area 0.0

@@ -15,7 +15,10 @@ set channel_limit 12.0
 set macro_step 0.432
 set macro_halo 2.0
 set tap_master TAPCELL_ASAP7_75t_R
-set tap_distance 25
+
+# Tap reach
+# The kit allows 30 um from a cell to a tap. The taps keep 1 um inside that, for their snap to the sites.
+set tap_reach 29.0
 
 # Gap above the lanes and north band
 # The top's own logic sits around each lane's staging pair and the shared TLB, and the west band needs only
