@@ -120,8 +120,10 @@ Each staging pair sits at the edges of its lane, buffer 0 mirrored, so that
 both pin edges face the staging channel of 22.7 um between them. The TLB
 ways form two columns, the west one mirrored, with one channel width between
 them, centred over the channel between lanes 3 and 4. Rows keep 2 um from
-every block. The tap cell also serves as the endcap, so every short row piece
-in a channel has a tap at both of its ends.
+every block. ASAP7 has no end cap cell, and its rules ask for a tap within
+30 um of every cell. The taps are spread evenly along each row piece, one in
+each short piece of a channel, so that no point lies more than 29 um from a
+tap of its own row.
 
 Pins
 ----
