@@ -232,7 +232,10 @@ Placement
 After the first placement has ordered the chains, the ports are buffered and
 the cells are placed again, driven by timing. Slew, load and fanout are then
 repaired, setup is repaired by sizing and buffering, and the cells are
-legalized. Timing is reported at the slow corner with the
+legalized. The placer's own repair passes are not kept, because they buffer
+cells that are still spreading. In run top-15 they left 28,286 setup repair
+buffers, half of them driving another such buffer, and 26,513 were still in
+the routed top. Timing is reported at the slow corner with the
 functional mode's derates and uncertainties and ideal clocks.
 
 .. list-table:: Placed top (run top-15)

@@ -52,7 +52,10 @@ set_dont_touch $port_buffers
 puts "place: [llength $port_buffers] port buffers kept"
 
 # Place with timing
-global_placement -timing_driven -density $place_density
+# Keep none of the placer's own repairs. Its passes buffer the cells at 30% and 18% overflow, while they still
+# spread, and kept they left about 28,000 buffers, half of them driving another such buffer. The repairs below
+# buffer the settled cells instead.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
