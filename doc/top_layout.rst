@@ -235,7 +235,9 @@ repaired, setup is repaired by sizing and buffering, and the cells are
 legalized. The placer's own repair passes are not kept, because they buffer
 cells that are still spreading. In run top-15 they left 28,286 setup repair
 buffers, half of them driving another such buffer, and 26,513 were still in
-the routed top. Timing is reported at the slow corner with the
+the routed top. Each lane's lockup latches are then put by its
+``scan_out`` pins, because a lane chain reaches its latch in half a cycle
+while the latch has a whole cycle to its port. Timing is reported at the slow corner with the
 functional mode's derates and uncertainties and ideal clocks.
 
 .. list-table:: Placed top (run top-15)

@@ -56,6 +56,23 @@ puts "place: [llength $port_buffers] port buffers kept"
 # spread, and kept they left about 28,000 buffers, half of them driving another such buffer. The repairs below
 # buffer the settled cells instead.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# Put the lockup latches at their lanes' pins
+# A lane chain reaches its latch in half a cycle, while the latch has a whole cycle to its port. Without the
+# placer's repairs some latches sat near the west-edge ports, 500 um from their lanes, and the half cycle
+# then held the worst setup path at TT. Each latch now sits by its lane's scan_out pin.
+set latches 0
+foreach inst [$block getInsts] {
+  if {![string match lockup_lane* [$inst getName]]} continue
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} { error "place: [$inst getName] is not driven by its lane" }
+  lassign [$driver getAvgXY] found x y
+  $inst setLocation $x [expr {$y + round($macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  $inst setPlacementStatus PLACED
+  incr latches
+}
+if {$latches == 0} { error "place: no lockup latches found" }
+puts "place: $latches lockup latches moved to their lanes' pins"
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
