@@ -48,34 +48,102 @@ while {1} {
 }
 
 # Give the divider's other loads a buffer of their own
-# The divider's output also feeds its scan successor, which can lie far away, and that wire slowed hclk by
-# about 100 ps. The clock path keeps a short wire to the gate.
+# The divider's output also feeds its scan successor and its next-state logic, which can lie far away, and
+# those wires slowed hclk by about 100 ps. The buffer takes every load of the divider and of the chain's
+# buffers but the chain itself, and the clock path keeps a short wire to the gate.
 set fanout [odb::dbInst_create $block [[ord::get_db] findMaster $hclk_fanout_buffer] hclk_divider_fanout]
 set fanout_net [odb::dbNet_create $block hclk_divider_fanout_net]
 [$fanout findITerm A] connect $divided
 [$fanout findITerm Y] connect $fanout_net
-foreach term [$divided getITerms] {
-  set inst [$term getInst]
-  if {![$term isInputSignal] || $inst eq $fanout || $inst eq [lindex $chain 0] || $inst eq $divider} continue
-  $term disconnect
-  $term connect $fanout_net
+set net $divided
+set inverted 0
+foreach next [concat $chain [list $gate]] {
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || $inst eq $next || $inst eq $fanout || ($inst eq $divider && $net eq $divided)} continue
+    if {$inverted} { error "cts: [$inst getName] hangs on an inverted copy of $hclk_divider" }
+    $term disconnect
+    $term connect $fanout_net
+  }
+  if {$next eq $gate} break
+  if {[string match {INV*} [[$next getMaster] getName]]} { set inverted [expr {!$inverted}] }
+  set net [[$next findITerm Y] getNet]
 }
 $divider swapMaster [[ord::get_db] findMaster $hclk_divider_master]
 
+# Keep one inverter between the divider and the gate
+# The divider has only an inverted output, so the gate needs one inverter, and each buffer that placement
+# added on the way cost about 25 ps.
+set inverters [lmap inst $chain { expr {[string match {INV*} [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set kept [expr {[llength $inverters] % 2 ? [lindex $inverters end] : ""}]
+set gate_input [$gate findITerm B1]
+$gate_input disconnect
+if {$kept eq ""} {
+  $gate_input connect $divided
+} else {
+  [$kept findITerm A] disconnect
+  [$kept findITerm A] connect $divided
+  set kept_net [[$kept findITerm Y] getNet]
+  foreach term [$kept_net getITerms] {
+    if {[$term isInputSignal]} { error "cts: [[$term getInst] getName] hangs on the divider's inverter" }
+  }
+  $gate_input connect $kept_net
+  $kept swapMaster [[ord::get_db] findMaster $hclk_inverter_master]
+}
+foreach inst $chain {
+  if {$inst eq $kept} continue
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "cts: [llength $chain] cells between $hclk_divider and the gate, [expr {$kept eq "" ? 0 : 1}] kept"
+set chain [expr {$kept eq "" ? {} : [list $kept]}]
+
 # Move the divider beside the gate
-# The tree builder places the gate at the hclk flops, and the divider and its chain go next to it.
+# The tree builder places the gate at the hclk flops, and the inverter, the divider and its fanout buffer go
+# next to it in that order.
 lassign [$gate getLocation] x y
-foreach inst [concat [list $fanout $divider] $chain] {
+foreach inst [concat $chain [list $divider $fanout]] {
   set x [expr {$x - [[$inst getMaster] getWidth]}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# Feed the hclk leaves straight from the root
+# The builder makes an H-tree of four levels for about a hundred flops. The root buffer beside the gate drives
+# every leaf buffer over the wire about 40 ps sooner, so the buffers between them are removed.
+proc clock_buffer_loads {net} {
+  lmap term [$net getITerms] {
+    expr {[$term isInputSignal] && [string match clkbuf* [[$term getInst] getName]] ? [$term getInst] : [continue]}
+  }
+}
+set roots [clock_buffer_loads [[$gate findITerm Y] getNet]]
+if {[llength $roots] != 1} { error "cts: $hclk_gate drives [llength $roots] tree buffers, not one" }
+set root_net [[[lindex $roots 0] findITerm Y] getNet]
+set pending [clock_buffer_loads $root_net]
+set removed 0
+while {[llength $pending]} {
+  set pending [lassign $pending buffer]
+  set net [[$buffer findITerm Y] getNet]
+  set below [clock_buffer_loads $net]
+  if {![llength $below] || [llength $below] < [llength [$net getITerms]] - 1 || [llength [$net getBTerms]]} continue
+  foreach inst $below {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $root_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  lappend pending {*}$below
+  incr removed
+}
+puts "cts: hclk root drives [llength [clock_buffer_loads $root_net]] leaf buffers, $removed buffers between them removed"
 estimate_parasitics -placement
 
 # Clock the divider from an early net of eclk near the gate
 # hclk reaches its flops through the divider's clock-to-output, the gate and the hclk tree. The divider takes
 # the eclk net nearby whose arrival puts the hclk flops nearest the mean of the eclk flops, but no net ahead
-# of the earliest eclk flop: the divider is itself an eclk flop, and the skew across the block counts it.
+# of the earliest eclk sink, an SRAM clock pin included: the divider is itself an eclk flop, and the skew
+# across the block counts it.
 proc flop_arrivals {clock} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
@@ -89,32 +157,68 @@ proc mean_arrival {clock} {
   set arrivals [flop_arrivals $clock]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
+
+# Find the eclk net within reach of the gate that arrives nearest a target and not before a bound
+proc eclk_net_near {target bound} {
+  set block [ord::get_db_block]
+  set reach [expr {$::hclk_divider_reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  lassign [[$block findInst $::hclk_gate] getLocation] gx gy
+  set best ""
+  set best_arrival 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match {clkbuf*_eclk} [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] bx by
+    if {abs($bx - $gx) + abs($by - $gy) > $reach} continue
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    if {$arrival < $bound} continue
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} { error "cts: no eclk net within $::hclk_divider_reach um of $::hclk_gate" }
+  list $best $best_arrival
+}
+
 set eclk_mean [mean_arrival eclk]
 set eclk_earliest [tcl::mathfunc::min {*}[flop_arrivals eclk]]
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "is_clock"] {
+  set eclk_earliest [expr {min($eclk_earliest, [get_property $pin arrival_max_rise])}]
+}
 set divider_clock [$divider findITerm CLK]
 set hclk_behind [expr {[mean_arrival hclk] - [get_property [get_pins [$divider getName]/CLK] arrival_max_rise]}]
-set target [expr {$eclk_mean - $hclk_behind}]
-lassign [$gate getLocation] gx gy
-set best ""
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match {clkbuf*_eclk} [[$driver getInst] getName]]} continue
-  lassign [[$driver getInst] getLocation] bx by
-  if {abs($bx - $gx) + abs($by - $gy) > $hclk_divider_reach * $dbu} continue
-  set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-  if {$arrival < $eclk_earliest} continue
-  if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
-    set best $net
-    set best_arrival $arrival
-  }
-}
-if {$best eq ""} { error "cts: no eclk net within $hclk_divider_reach um of $hclk_gate" }
+lassign [eclk_net_near [expr {$eclk_mean - $hclk_behind}] $eclk_earliest] best best_arrival
 set old_net [$divider_clock getNet]
 $divider_clock disconnect
 $divider_clock connect $best
-puts [format "cts: %s moved from %s to %s, eclk flops at %.1f ps (earliest %.1f), hclk %.1f ps behind the divider, net at %.1f ps" \
+puts [format "cts: %s moved from %s to %s, eclk flops at %.1f ps (earliest sink %.1f), hclk %.1f ps behind the divider, net at %.1f ps" \
   $hclk_divider [$old_net getName] [$best getName] $eclk_mean $eclk_earliest $hclk_behind $best_arrival]
+estimate_parasitics -placement
+
+# Feed the gate's scan input from an eclk net that puts shifting hclk at the eclk mean
+# In scan shift hclk is eclk through the gate's A1 pin, which the builder hangs on a leaf of its own, balanced
+# against the tree below the gate as it was built. The shorter tree would bring the hclk flops ahead of the
+# eclk flops in shift, where hold on the paths between them is repaired by nobody, because the layout times
+# the functional mode only. The hclk flops then lie behind A1 by about what they lie behind B1.
+set scan_input [$gate findITerm A1]
+set shift_behind [expr {[mean_arrival hclk] - [get_property [get_pins $hclk_gate/B1] arrival_max_rise]}]
+lassign [eclk_net_near [expr {$eclk_mean - $shift_behind}] 0.0] best best_arrival
+set old_net [$scan_input getNet]
+set old_name [$old_net getName]
+set old_arrival [get_property [get_pins $hclk_gate/A1] arrival_max_rise]
+if {$best ne $old_net} {
+  $scan_input disconnect
+  $scan_input connect $best
+  set old_driver [[$old_net getFirstOutput] getInst]
+  if {[llength [$old_net getITerms]] == 1 && [string match {clkbuf*_eclk} [$old_driver getName]]} {
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_net
+  }
+}
+puts [format "cts: %s/A1 moved from %s at %.1f ps to %s at %.1f ps, hclk %.1f ps behind it" \
+  $hclk_gate $old_name $old_arrival [$best getName] $best_arrival $shift_behind]
 
 # Clock the eclk lockup latches from leaves near the mean
 # A lockup latch launches its lane chain's scan output, so sign-off counts it among the port registers, whose

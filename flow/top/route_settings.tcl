@@ -12,6 +12,7 @@ set hclk_divider {u_hclk_divider.divided$_DFF_P_}
 set hclk_gate u_hclk_divider.u_hclk_gate
 set hclk_divider_master SDFHx4_ASAP7_75t_R
 set hclk_fanout_buffer BUFx2_ASAP7_75t_R
+set hclk_inverter_master INVx2_ASAP7_75t_R
 set hclk_divider_reach 60
 set lockup_reach 50
 
