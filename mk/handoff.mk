@@ -58,7 +58,7 @@ HANDOFF_STAMPS = $(LANE_SYNTH)/inputs.sha:$(LANE_SYNTH)/gdma_lane.v \
   $(foreach stage,floorplan pdn gpl place cts grt route,$(LANE_BUILD)/$(stage).sha:$(LANE_BUILD)/$(stage).odb) \
   $(LANE_BUILD)/final.sha:$(LANE_BUILD)/final.def $(LANE_BUILD)/final_views.sha:$(LANE_BUILD)/final_views/gdma_lane_FF.lib \
   $(TOP_SYNTH)/inputs.sha:$(TOP_SYNTH)/gdma.v \
-  $(foreach stage,floorplan pdn place cts grt route eco,$(TOP_BUILD)/$(stage).sha:$(TOP_BUILD)/$(stage).odb) \
+  $(foreach stage,floorplan pdn place cts grt route eco vt,$(TOP_BUILD)/$(stage).sha:$(TOP_BUILD)/$(stage).odb) \
   $(TOP_BUILD)/final.sha:$(TOP_BUILD)/final.def
 HANDOFF_FILES = \
   final-lane@$(LANE_BUILD)/final.gds@gds/gdma_lane.gds \

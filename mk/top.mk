@@ -108,7 +108,13 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha
 	$(TOP_LATE_ENV) $(LAYOUT) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
 	@grep -E "^eco:|Number of violations" $(TOP_BUILD)/eco.log | tail -3
 
-TOP_ROUTED = eco
+# Swap SLVT cells back where the paths keep their setup margin
+$(eval $(call top_stamp,$(TOP_BUILD)/vt.sha,$(TOP_BUILD)/eco.odb $(TOP_SDC_FILES) $(TOP_LATE_SETTINGS) flow/top/vt_swap.tcl,))
+$(TOP_BUILD)/vt.odb: $(TOP_BUILD)/vt.sha
+	$(TOP_LATE_ENV) $(LAYOUT) flow/top/vt_swap.tcl > $(TOP_BUILD)/vt.log 2>&1 || { tail -20 $(TOP_BUILD)/vt.log; exit 1; }
+	@grep -E "^vt: (before|swapped|worst|FAIL)" $(TOP_BUILD)/vt.log
+
+TOP_ROUTED = vt
 $(eval $(call top_stamp,$(TOP_BUILD)/final.sha,$(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_SDC_FILES) $(TOP_LATE_SETTINGS) flow/top/final.tcl,$(TOP_ROUTED)))
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sha
 	ROUTED_STAGE=$(TOP_ROUTED) $(TOP_LATE_ENV) $(LAYOUT) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { tail -20 $(TOP_BUILD)/final.log; exit 1; }

@@ -31,6 +31,14 @@ set routed_hold_margin 5
 # last repair keeps 10 ps of setup in hand.
 set routed_setup_margin 10
 
+# SLVT recovery
+# A swap to RVT adds about 20 ps to a buffer at the slow corner and one to LVT about 8 ps, so a cell is tried
+# at a flavor only with that much setup slack over the routed margin, plus a little for its neighbours.
+set vt_recovery_flavors {R L}
+set vt_recovery_headroom {R 25 L 10}
+set vt_recovery_batch 1000
+set vt_recovery_rounds 12
+
 # Hold cells
 # The delay cells are barred with the other xp cells, and are freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
