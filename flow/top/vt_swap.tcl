@@ -66,6 +66,36 @@ proc broken_endpoints {side scene limit baseline} {
   return $broken
 }
 
+# Find the lane inputs that only flat timing bounds
+# The lanes' views have no check at their reset and synchronizer inputs, so the top sees no slack there. The
+# latest arrival at each such pin must not grow, or the flat path from erst_n misses its bound.
+proc untimed_lane_inputs {} {
+  set pins [dict create]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_lane* [$inst getName]]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set slack [get_property $pin slack_max]
+      set arrival [get_property $pin arrival_max]
+      if {([string is double -strict $slack] && abs($slack) < 1e20) || ![string is double -strict $arrival] ||
+          abs($arrival) >= 1e20} continue
+      dict set pins [get_full_name $pin] $arrival
+    }
+  }
+  return $pins
+}
+
+proc later_lane_inputs {baseline} {
+  set broken {}
+  dict for {name arrival} $baseline {
+    if {[get_property [get_pins $name] arrival_max] <= $arrival + 0.01} continue
+    set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $name] -unconstrained -group_path_count 1 \
+                            -endpoint_path_count 1] 0]
+    if {$path_end eq ""} { stop "no path to $name, whose arrival grew" }
+    lappend broken $path_end
+  }
+  return $broken
+}
+
 proc path_instances {path_end} {
   set names {}
   foreach point [get_property $path_end points] {
@@ -126,6 +156,9 @@ lassign [worst_path max SS] setup_worst_before setup_endpoint_before
 lassign [worst_path min FF] hold_before hold_endpoint_before
 set hold_baseline [endpoints_under min FF $hold_before]
 if {[limit_violations] ne ""} { stop "slew, load or fanout limits fail before the stage" }
+set lane_inputs [untimed_lane_inputs]
+if {![dict size $lane_inputs]} { stop "no untimed lane input found" }
+puts "vt: [dict size $lane_inputs] lane inputs without a check keep their latest arrival"
 puts [format "vt: before %d SLVT cells, %.2f%% of %d, %d setup endpoints at SS under %s ps, worst hold at FF %.1f ps" \
   [dict get $counts_before SL] [slvt_share $counts_before] [dict get $counts_before cells] [dict size $setup_before] \
   $routed_setup_margin $hold_before]
@@ -211,7 +244,7 @@ while {[llength $untried]} {
   # Step back where setup, hold or a limit broke
   for {set round 1} {1} {incr round} {
     set broken [concat [broken_endpoints max SS $routed_setup_margin $setup_before] \
-                  [broken_endpoints min FF $hold_before $hold_baseline]]
+                  [broken_endpoints min FF $hold_before $hold_baseline] [later_lane_inputs $lane_inputs]]
     set limits [limit_violations]
     if {![llength $broken] && $limits eq ""} break
     if {$round > $vt_recovery_rounds + 2} { stop "batch $batch_number still breaks [llength $broken] endpoints after [expr {$round - 1}] rounds" }
@@ -264,7 +297,8 @@ while {[llength $untried]} {
 set counts_after [flavor_counts]
 lassign [worst_path max SS] setup_after setup_endpoint
 lassign [worst_path min FF] hold_after hold_endpoint
-set broken [concat [broken_endpoints max SS $routed_setup_margin $setup_before] [broken_endpoints min FF $hold_before $hold_baseline]]
+set broken [concat [broken_endpoints max SS $routed_setup_margin $setup_before] [broken_endpoints min FF $hold_before $hold_baseline] \
+              [later_lane_inputs $lane_inputs]]
 if {[llength $broken]} { stop "[llength $broken] endpoints worse than before the stage" }
 if {[limit_violations] ne ""} { stop "slew, load or fanout limits fail after the stage" }
 set swapped [dict create L 0 R 0]
@@ -297,9 +331,10 @@ foreach inst [$block getInsts] {
     set slack ""
   } else {
     set path_end [lindex [find_timing_paths -path_delay max -scenes SS -through [get_pins -of_objects [get_cells $name]] \
-                            -group_path_count 1 -endpoint_path_count 1] 0]
+                            -unconstrained -group_path_count 1 -endpoint_path_count 1] 0]
     if {$path_end eq ""} { stop "no setup path through $name, which kept SLVT" }
-    set slack [format "%.1f ps" [get_property $path_end slack]]
+    set slack [get_property $path_end slack]
+    set slack [expr {abs($slack) >= 1e20 ? "untimed" : [format "%.1f ps" $slack]}]
     set class "[path_unit [get_property $path_end startpoint]] to [path_unit [get_property $path_end endpoint]]"
   }
   dict incr units $class
