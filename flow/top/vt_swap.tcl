@@ -174,6 +174,25 @@ foreach bterm [$block getBTerms] {
     if {[$inst isDoNotTouch] && [string match {BUF*} [[$inst getMaster] getName]]} { dict set port_buffers [$inst getName] 1 }
   }
 }
+# Keep the reset trees
+# The path from erst_n into u_lane7 runs to a pin that the lane's view does not check, so only flat timing
+# bounds it, by 1000 ps. It is left as the routed repair built it.
+set reset_cells [dict create]
+set nets [lmap port {erst_n mrst_n rrst_n} { [$block findBTerm $port] getNet }]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] ||
+        [dict exists $reset_cells [$inst getName]]} continue
+    dict set reset_cells [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
+  }
+}
+puts "vt: [dict size $reset_cells] buffers on the reset trees stay"
 set original [dict create]
 set current [dict create]
 set kept_clock 0
@@ -190,14 +209,14 @@ foreach inst [$block getInsts] {
     incr kept_clock
     continue
   }
-  if {[$inst isDoNotTouch] && ![dict exists $port_buffers [$inst getName]]} {
+  if {[dict exists $reset_cells [$inst getName]] || ([$inst isDoNotTouch] && ![dict exists $port_buffers [$inst getName]])} {
     incr kept_fixed
     continue
   }
   dict set original [$inst getName] $master
   dict set current [$inst getName] SL
 }
-puts "vt: [dict size $original] SLVT cells may change, $kept_clock on the clock network and $kept_fixed other dont_touch cells stay"
+puts "vt: [dict size $original] SLVT cells may change, $kept_clock on the clock network and $kept_fixed on reset trees or dont_touch stay"
 
 proc cell_slack {name} {
   set worst 1e30
