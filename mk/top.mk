@@ -128,3 +128,11 @@ $(TOP_BUILD)/top_routed.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 doc/figures/top_routed.png: $(TOP_BUILD)/top_routed.png
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Prove the placed top equal to its RTL
+# The lanes and the SRAMs stand as cells of their Liberty views on both sides, named by real path because
+# the check runs in its own folder and refuses symbolic links.
+.PHONY: equiv-top
+equiv-top: EQUIV_LIBS += $(realpath $(TOP_MACRO_LIBS))
+equiv-top: $(TOP_BUILD)/place.odb
+	$(call prove_equivalence,$(TOP_BUILD)/equiv,gdma,$(TOP_RTL),$(TOP_BUILD)/place.v,$(TOP_SYNTH)/stages,eclk mclk rclk,scan_out,scan_en)
