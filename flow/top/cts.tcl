@@ -275,6 +275,55 @@ foreach latch [$block getInsts] {
 puts "cts: $moved_latches lockup latches moved to other eclk leaves"
 estimate_parasitics -placement
 
+# Clock the mclk lockup latches near their lanes' registers
+# The memory ports' budgets count from the later and the earlier of the lane's registers and the latches, so a
+# latch that lags its lane stretches every output's hold budget by the lag. The builder balanced the latches
+# against the lanes' pins and left them about 40 ps behind the lanes' registers (run top-16), which cost the
+# outputs thousands of hold cells. Each latch takes the mclk net within reach whose falling edge, less half
+# the period, lies nearest its lane's registers.
+set mclk_half [expr {[get_property [get_clocks mclk] period] / 2.0}]
+set mclk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match {clkbuf*_mclk} [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] x y
+  set arrival [expr {[get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_fall] - $mclk_half}]
+  lappend mclk_nets [list $net $x $y $arrival]
+}
+if {![llength $mclk_nets]} { error "cts: no mclk net found for the lockup latches" }
+set moved_latches 0
+foreach latch [$block getInsts] {
+  if {![regexp {^lockup_lane(\d+)_} [$latch getName]  -> lane]} continue
+  set clock_term [$latch findITerm CLK]
+  set old_net [$clock_term getNet]
+  set old_driver [$old_net getFirstOutput]
+  if {$old_driver eq "NULL" || ![string match {clkbuf*_mclk} [[$old_driver getInst] getName]]} continue
+  set lane_pin [get_pins u_lane$lane/mclk]
+  set target [expr {[get_property $lane_pin arrival_max_rise] + [lane_insertion mclk SS $lane_pin]}]
+  set old_arrival [expr {[get_property [get_pins [$latch getName]/CLK] arrival_max_fall] - $mclk_half}]
+  lassign [$latch getLocation] lx ly
+  set best $old_net
+  set best_arrival $old_arrival
+  foreach candidate $mclk_nets {
+    lassign $candidate net x y arrival
+    if {abs($x - $lx) + abs($y - $ly) > $mclk_lockup_reach * $dbu} continue
+    if {abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best ne $old_net} {
+    $clock_term disconnect
+    $clock_term connect $best
+    incr moved_latches
+  }
+  puts [format "cts: %s from %s at %+.1f ps to %s at %+.1f ps against lane %d's registers" [$latch getName] \
+    [$old_net getName] [expr {$old_arrival - $target}] [$best getName] [expr {$best_arrival - $target}] $lane]
+}
+puts "cts: $moved_latches lockup latches moved to other mclk nets"
+estimate_parasitics -placement
+
 # Reorder the top's chains by clock leaf
 # Stitching by location left most shift paths between flops on different leaves, where skew made them miss
 # hold. Each chain keeps its flops, ports and end flops, and now runs leaf by leaf, so only the hops between

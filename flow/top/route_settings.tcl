@@ -15,6 +15,8 @@ set hclk_fanout_buffer BUFx2_ASAP7_75t_R
 set hclk_inverter_master INVx2_ASAP7_75t_R
 set hclk_divider_reach 60
 set lockup_reach 50
+# The mclk tree has no leaves among the latches, so their nets are sought along its trunk.
+set mclk_lockup_reach 120
 
 # Timing repair
 set cts_setup_margin 10
