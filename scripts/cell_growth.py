@@ -60,8 +60,8 @@ STORAGE = [
         r"|^u_walk_port\.(walk_req|response)_data\[|^u_walk_queue\.send_data\["
         r"|^g_staging\[\d+\]\.u_staging\.entry_address\[")),
     ("lookup tables", re.compile(
-        r"^u_shared_tlb\.(vpn|inv_vpn|rsp_ppn|id|rsp_id|entry_context|inv_context|slot)\[|^u_context_table\.pasid\["
-        r"|^u_walk_queue\.(vpn|ppn|slot_context)\[|^u_dealer\.row_base\[")),
+        r"^u_shared_tlb\.g_(entry|invalidate|response)\[\d+\]\.(stored|copy|response)_|^u_context_table\.g_pasid\["
+        r"|^u_walk_queue\.g_slot\[\d+\]\.(request|answer)_|^u_dealer\.g_row_base\[")),
 ]
 
 

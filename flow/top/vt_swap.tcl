@@ -84,10 +84,13 @@ proc untimed_lane_inputs {} {
   return $pins
 }
 
+# A swap beside such a path moves its arrival by a fraction of a picosecond through slews and loads, which
+# flat timing then judges, so only a growth over 1 ps counts as broken.
+set vt_lane_input_growth 1.0
 proc later_lane_inputs {baseline} {
   set broken {}
   dict for {name arrival} $baseline {
-    if {[get_property [get_pins $name] arrival_max] <= $arrival + 0.01} continue
+    if {[get_property [get_pins $name] arrival_max] <= $arrival + $::vt_lane_input_growth} continue
     set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $name] -unconstrained -group_path_count 1 \
                             -endpoint_path_count 1] 0]
     if {$path_end eq ""} { stop "no path to $name, whose arrival grew" }
@@ -278,8 +281,14 @@ while {[llength $untried]} {
         }]
         if {[llength $on_path]} break
       }
+      # A path that no swapped cell touches takes the whole batch back
       if {![llength $on_path]} {
-        stop "[get_full_name [get_property $path_end endpoint]] broke with no swapped cell on or beside its path"
+        puts "vt: batch $batch_number: [get_full_name [get_property $path_end endpoint]] broke with no swapped cell on or beside its path, the batch steps back"
+        dict for {name slack} $in_batch {
+          if {[dict get $current $name] ne "SL"} { lappend on_path [list $name $slack] }
+        }
+        foreach entry $on_path { dict set back [lindex $entry 0] 1 }
+        continue
       }
       set on_path [lsort -real -increasing -index 1 $on_path]
       set half [expr {$last ? [llength $on_path] : ([llength $on_path] + 1) / 2}]
