@@ -58,6 +58,7 @@ set walk_arrival [at_mean_arrival walk_clk]
 # Measure both mclk references once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set lane_offsets [lane_mclk_offsets {0 1 2 3 4 5 6 7}]
+  set lane_output_offsets [lane_mclk_offsets {0 1 2 3 4 5 6 7} outputs]
 }
 
 # Time scan data on each chain's clock
@@ -123,6 +124,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     lassign [dict get $lane_offsets $lane] later earlier
     set_input_delay -clock mclk -reference_pin $pin -max [expr {400 + $later}] $memory_inputs
     set_input_delay -clock mclk -reference_pin $pin -min [expr {0 + $earlier}] $memory_inputs
+    lassign [dict get $lane_output_offsets $lane] later earlier
     set_output_delay -clock mclk -reference_pin $pin -max [expr {400 - $earlier}] $memory_outputs
     set_output_delay -clock mclk -reference_pin $pin -min [expr {0 - $later}] $memory_outputs
   } else {

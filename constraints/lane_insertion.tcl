@@ -1,8 +1,8 @@
 # Lane clock insertion for the top's constraints
 
 # Pick the corners to read
-# A sign-off or flat session times one corner. A layout session holds the slow and fast corners at once, so
-# each delay takes the corner's insertion that gives the tighter check there.
+# A sign-off or flat session times one corner. A layout session holds the slow and fast corners at once, and
+# each delay takes the corner where its check binds.
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set lane_slow_corner $::env(SIGNOFF_CORNER)
   set lane_fast_corner $::env(SIGNOFF_CORNER)
@@ -93,25 +93,34 @@ proc top_register_arrival {clock corner} {
 # The sign-off counts an mclk budget from the top's own mclk registers, and the specification from the lane's
 # registers, which lie some ps apart. Each lane's delays count from its mclk pin by the later of the two for
 # input -max and output -min, and by the earlier one for input -min and output -max, so that every budget is
-# at least as tight as the specification's from either. Returns {lane {later earlier}} in ps.
-# The tighter reference meets its budget exactly, so 0.1 ps is kept in hand against the readings' rounding.
+# at least as tight as the specification's from either. Returns {lane {later earlier}} in ps for the inputs
+# or the outputs. The tighter reference meets its budget exactly, so 0.1 ps is kept in hand against the
+# readings' rounding.
+# A layout session holds both corners with one set of delays, and each delay takes the offsets of the corner
+# where its check binds: setup and input hold at the slow corner, output hold at the fast one. Timed one corner
+# at a time without hold cells, inputs missed hold only at SS and outputs only at FF (runs top-15 and top-16),
+# and the fast corner's input offsets had made the layout pad every input for SS by the two corners' gap.
 set lane_rounding 0.1
-proc lane_mclk_offsets {lanes} {
-  set top_slow [top_register_arrival mclk $::lane_slow_corner]
-  set top_fast [top_register_arrival mclk $::lane_fast_corner]
+proc lane_mclk_offsets {lanes {kind inputs}} {
+  set hold_corner [expr {$kind eq "inputs" ? $::lane_slow_corner : $::lane_fast_corner}]
+  set setup_corner $::lane_slow_corner
+  set late_corner [expr {$kind eq "inputs" ? $setup_corner : $hold_corner}]
+  set early_corner [expr {$kind eq "inputs" ? $hold_corner : $setup_corner}]
+  set top_late [top_register_arrival mclk $late_corner]
+  set top_early [top_register_arrival mclk $early_corner]
   set offsets {}
   foreach lane $lanes {
     set pin [get_pins u_lane$lane/mclk]
-    set lane_slow [lane_insertion mclk $::lane_slow_corner $pin]
-    set lane_fast [lane_insertion mclk $::lane_fast_corner $pin]
-    set top_slow_offset $lane_slow
-    set top_fast_offset $lane_fast
-    if {$top_slow ne "" && $top_fast ne ""} {
-      set top_slow_offset [expr {$top_slow - [clock_arrival_at mclk $::lane_slow_corner $pin rise]}]
-      set top_fast_offset [expr {$top_fast - [clock_arrival_at mclk $::lane_fast_corner $pin rise]}]
+    set lane_late [lane_insertion mclk $late_corner $pin]
+    set lane_early [lane_insertion mclk $early_corner $pin]
+    set top_late_offset $lane_late
+    set top_early_offset $lane_early
+    if {$top_late ne "" && $top_early ne ""} {
+      set top_late_offset [expr {$top_late - [clock_arrival_at mclk $late_corner $pin rise]}]
+      set top_early_offset [expr {$top_early - [clock_arrival_at mclk $early_corner $pin rise]}]
     }
-    set later [expr {max($lane_slow, $top_slow_offset) + $::lane_rounding}]
-    set earlier [expr {min($lane_fast, $top_fast_offset) - $::lane_rounding}]
+    set later [expr {max($lane_late, $top_late_offset) + $::lane_rounding}]
+    set earlier [expr {min($lane_early, $top_early_offset) - $::lane_rounding}]
     dict set offsets $lane [list $later $earlier]
   }
   return $offsets
