@@ -196,6 +196,33 @@ while {[llength $nets]} {
   }
 }
 puts "vt: [dict size $reset_cells] buffers on the reset trees stay"
+
+# Keep the scan ports' wires
+# In functional mode a scan port has a budget of 100 ps, which the top's timing counts from the mean of the
+# top's own flops and flat timing from the mean of all flops, about 80 ps earlier. The buffers between a scan
+# port and its chain's end flop or latch therefore stay as the routed repair built them (run top-16 missed
+# flat setup on scan_out[34] by 29.7 ps after their swap).
+set scan_cells [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]] && ![string match {scan_out*} [$bterm getName]]} continue
+  set pending [list [$bterm getNet]]
+  set forward [string match {scan_in*} [$bterm getName]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [dict exists $scan_cells [$inst getName]]} continue
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      dict set scan_cells [$inst getName] 1
+      foreach other [$inst getITerms] {
+        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend pending [$other getNet] }
+      }
+    }
+  }
+}
+puts "vt: [dict size $scan_cells] buffers on the scan ports' wires stay"
 set original [dict create]
 set current [dict create]
 set kept_clock 0
@@ -212,7 +239,7 @@ foreach inst [$block getInsts] {
     incr kept_clock
     continue
   }
-  if {[dict exists $reset_cells [$inst getName]] || ([$inst isDoNotTouch] && ![dict exists $port_buffers [$inst getName]])} {
+  if {[dict exists $reset_cells [$inst getName]] || [dict exists $scan_cells [$inst getName]] || ([$inst isDoNotTouch] && ![dict exists $port_buffers [$inst getName]])} {
     incr kept_fixed
     continue
   }
