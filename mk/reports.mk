@@ -40,8 +40,9 @@ clock-report-flat:
 	[ -z "$$failed" ] || { echo "clock-report-flat: FAIL at$$failed, see $(REPORTS_BUILD)/clock/clock_CORNER.log"; exit 1; }
 
 # Group the top's power on the workload by kind of cell, from the sign-off's power report
+POWER_UNITS = u_shared_tlb u_walk_queue u_registers u_dealer u_context_table
 power-groups-top:
-	python3 scripts/power_groups.py $(SIGNOFF_TOP_OUT)/power/instances.tsv
+	python3 scripts/power_groups.py $(SIGNOFF_TOP_OUT)/power/instances.tsv --units $(POWER_UNITS)
 
 # Show that each report fails on a bad input
 test-report-checks:

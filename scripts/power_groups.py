@@ -60,6 +60,7 @@ def read_instances(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("instances", help="the sign-off's power/instances.tsv")
+    parser.add_argument("--units", nargs="*", default=[], help="top units whose registers and clock gates to list")
     args = parser.parse_args()
     try:
         rows = read_instances(args.instances)
@@ -96,6 +97,15 @@ def main():
     for group in ["registers", "clock tree", *LAYOUT_BUFFER, "other logic"]:
         print(f"power_groups: {group:22s} {counts.get(group, 0):8d} {1e3 * totals.get(group, 0.0):9.3f}")
     print(f"power_groups: {'top standard cells':22s} {'':8s} {1e3 * cell_total:9.3f}")
+    # List the registers and clock gates of the named units
+    for unit in args.units:
+        flops = [row for row in rows if row[0].startswith(unit + ".") and REGISTER.match(row[1]) and not row[1].startswith("ICG")]
+        gates = [row for row in rows if row[0].startswith(unit + ".") and row[1].startswith("ICG")]
+        if not flops:
+            print(f"power_groups: FAIL: no register of unit {unit}")
+            return 1
+        print(f"power_groups: unit {unit}: {len(flops)} registers {1e3 * sum(row[5] for row in flops):.3f} mW, "
+              f"{len(gates)} clock gates {1e3 * sum(row[5] for row in gates):.3f} mW")
     all_leakage = sum(leakage.values())
     shares = ", ".join(f"{vt}VT {1e3 * leakage.get(vt, 0.0):.3f}" for vt in ("SL", "L", "R"))
     print(f"power_groups: standard-cell leakage {1e3 * all_leakage:.3f} mW ({shares})")
