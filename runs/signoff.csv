@@ -2,17 +2,17 @@ name,figure,value
 gdma,bench_cycles,8192
 gdma,bench_miss_extra_cycles,5
 gdma,bench_row_bits_per_cycle,1024
-gdma,cell_area_um2,16131.8
-gdma,core_area_um2,192955
-gdma,die_area_um2,194905
+gdma,cell_area_um2,16086.2
+gdma,core_area_um2,191553
+gdma,die_area_um2,193495
 gdma,excepted_endpoints,860
 gdma,exceptions,18
 gdma,hold_slack_ns,0.009322
 gdma,max_delays_ns,11
 gdma,period_ns,1
-gdma,power_mw,224.964
+gdma,power_mw,220.761
 gdma,setup_slack_ns,0
-gdma,synth_cells,53360
+gdma,synth_cells,49317
 gdma,timed_endpoints,102361
 gdma,wire_length_um,1.30362e+06
 gdma_lane,bench_cycles,8192
