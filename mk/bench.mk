@@ -20,7 +20,7 @@ BENCH_TB       := $(BENCH_UNITS) tb/gdma_tb.sv
 BENCH_SOURCES  := $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_EXE      := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-poppy xcheck bench-json
+.PHONY: bench xcheck bench-json
 
 # Build the bench in Verilator
 $(BENCH_EXE): $(BENCH_SOURCES) tb/gdma_ports.svh mk/bench.mk
