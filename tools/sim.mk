@@ -17,6 +17,7 @@ $(POPPY_DIR)/xcheck.f: $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_UNITS
 	  $(BENCH_UNITS) tb/gdma_xcheck_tb.sv > $@
 
 # Run every test in Poppy, four-state
+.PHONY: bench-poppy
 bench-poppy: $(POPPY_DIR)/bench.f
 	@echo "bench: running $(BENCH_TOP) in Poppy"
 	@tb/run_bench.sh $(POPPY_DIR) $(BENCH_TESTS) -- \
