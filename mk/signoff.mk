@@ -52,10 +52,12 @@ SIGNOFF_DONE = $(foreach step,signoff-lane final-top signoff-top $(SIGNOFF_SCRIP
 signoff-steps: $(SIGNOFF_DONE)
 
 # Rebuild both levels to GDS, run the sign-off command on each and then the own scripts
-# The lane is built first. Its sign-off then runs beside the top's build, and the own scripts beside each other
+# The lane and all its views are built first. Its sign-off then runs beside the top's build, and the own scripts beside each other
 # and beside the top's sign-off, SIGNOFF_JOBS steps at a time. Every step runs, and the target fails at the end
 # if any failed.
-signoff: build/lane/final.gds build/lane/final_views/gdma_lane_FF.lib $(SCAN_CELLS)
+SIGNOFF_LANE_VIEWS = build/lane/final_views/gdma_lane.lef \
+  $(foreach corner,SS TT FF,build/lane/final_views/gdma_lane_$(corner).lib build/lane/final_views/gdma_lane_$(corner).clock)
+signoff: build/lane/final.gds $(SIGNOFF_LANE_VIEWS) $(SCAN_CELLS)
 	@rm -rf $(SIGNOFF_STEPS_DIR)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps; \
