@@ -194,3 +194,65 @@ runs.
      - ereset: ``erst_n`` while ``memL_arvalid`` is high and
        ``memL_arready`` is low, with AXI stability checked
      - passes: testbench at a4a3017
+
+Release 1.1
+-----------
+
+The plan for release 1.1, which recovers power and area at the top, was
+reviewed against the budgets and the mode changes before it was carried out.
+The findings below were checked against the reports of the released layout
+and the plan was fixed for each. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - covered yet
+   * - P1
+     - A target on the top's whole leakage could not be met. The 20 SRAMs
+       leak 2.578 mW of the 2.805 mW by their views, and all SLVT cells of
+       the top together leak about 0.2 mW, so the target would have led to
+       leaving the SRAMs out of the figure or to spending setup margin for
+       no gain.
+     - serious
+     - The target is the SLVT share of the top's standard cells, at most
+       6%. Their leakage, SRAMs excluded, is recorded against 0.227 mW and
+       the saving is shown at its true size.
+     - SLVT share from the hold-area report and standard-cell leakage from
+       the power groups of the sign-off's per-instance power, on run top-16
+     - passes: SLVT 2.59% and standard-cell leakage 0.095 mW against 0.227 mW, run top-16
+   * - P2
+     - A skew target of 100 ps across the eclk and hclk registers could only
+       be met by clocking the divider about 250 ps early and leaving it out
+       of the skew, while the sign-off counts it as an eclk sink (194 ps of
+       skew in a run that clocked it early). That would change how the
+       insertion and skew requirement is measured.
+     - serious
+     - The divider stays an eclk sink in every skew figure. The gain comes
+       from the path between the divider's clock pin and the hclk flops, and
+       the target is hclk insertion of at most 600 ps at SS in functional
+       mode, with skew across the block at most 100 ps with the divider
+       counted.
+     - flat clock report with the divider counted, and the sign-off's
+       clock skew, on run top-16
+     - passes: hclk 578.8 to 587.3 ps at SS, skew across the block 81.1 ps with the divider (384.7 ps) inside the eclk range, run top-16; the sign-off's clock skew on top-16 is not yet in
+   * - P3
+     - In scan shift, hclk is eclk through the A1 pin of the divider's gate,
+       while the layout stages time only the functional constraints. Moving
+       the divider alone leaves shift-mode hclk late, so removing the
+       padding between eclk and hclk for functional mode fails shift-mode
+       hold. Moving the A1 feed as well makes shift-mode hclk early, and the
+       hclk-to-eclk paths then need shift-mode hold cells that no layout
+       stage adds.
+     - serious
+     - Targets are stated for each mode together with the source of A1, and
+       shift-mode hold is timed at SS, TT and FF before any padding between
+       eclk and hclk is removed.
+     - flat timing in shift mode at SS, TT and FF and the sign-off's hold in
+       both modes, on run top-16
+     - passes: flat hold in shift mode +26.1, +15.2 and +9.0 ps at SS, TT and FF, shifting hclk 393.4 to 401.9 ps against an eclk mean of 387.7 ps, run top-16; the sign-off's hold in both modes on top-16 is not yet in

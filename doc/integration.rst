@@ -1,7 +1,7 @@
 Carrollite-GDMA integration notes
 =================================
 
-You place Carrollite-GDMA (``gdma``) as one hard block of 552.31 x 352.89 um.
+You place Carrollite-GDMA (``gdma``) as one hard block of 548.32 x 352.89 um.
 It contains eight placed copies of the hardened lane ``gdma_lane``, one over
 each memory port, and a top level with the staging SRAMs, the shared TLB, the
 tile reader and the register ring stop. The chip
@@ -107,7 +107,7 @@ arrival. Balance your side of each synchronous interface against the mean.
 The trees were built to the limits in Carrollite-GDMA specification, Clock
 trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
 
-.. list-table:: Insertion delay on the layout of run top-15, timed flat (``make clock-report-flat``)
+.. list-table:: Insertion delay on the layout of run top-16, timed flat (``make clock-report-flat``)
    :header-rows: 1
 
    * - clock
@@ -117,29 +117,30 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - FF, min / mean / max (ps)
    * - ``eclk``
      - 67,288
-     - 334.4 / 374.0 / 415.7
-     - 252.5 / 282.5 / 324.5
-     - 206.8 / 231.4 / 273.4
+     - 361.6 / 387.7 / 442.7
+     - 272.9 / 293.9 / 343.0
+     - 223.2 / 241.3 / 287.6
    * - ``hclk``
      - 104
-     - 651.7 / 661.3 / 669.6
-     - 477.9 / 486.0 / 493.0
-     - 380.2 / 387.7 / 394.0
+     - 578.8 / 584.5 / 587.3
+     - 438.7 / 443.9 / 446.6
+     - 360.0 / 364.8 / 367.4
    * - ``mclk``
      - 19,184
-     - 244.0 / 248.3 / 252.6
-     - 185.1 / 189.6 / 193.1
-     - 151.6 / 156.6 / 160.1
+     - 244.7 / 248.7 / 252.6
+     - 186.3 / 190.6 / 194.1
+     - 153.0 / 157.9 / 161.5
    * - ``rclk``
      - 172
-     - 147.1 / 150.9 / 155.3
-     - 113.1 / 116.5 / 120.4
-     - 93.8 / 97.0 / 100.3
+     - 228.9 / 239.3 / 242.6
+     - 176.8 / 183.9 / 186.1
+     - 147.2 / 152.5 / 154.1
 
-The skew of ``eclk`` is 81.3 ps across the block and at most 20.7 ps within a
-lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 290 ps
-after the ``eclk`` mean, because the divider's own flop is clocked no earlier
-than the earliest ``eclk`` flop. The clock-tree reports of the hand-off set
+The skew of ``eclk`` is 81.1 ps across the block and at most 20.7 ps within a
+lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 197 ps
+after the ``eclk`` mean at SS, because the divider's own flop is clocked no
+earlier than the earliest ``eclk`` sink. In scan shift ``hclk`` is ``eclk``
+and arrives 393.4 to 401.9 ps at SS, near the ``eclk`` mean. The clock-tree reports of the hand-off set
 give these figures, with the slew at the sinks, for the delivered layout.
 
 Walk clock
@@ -227,14 +228,14 @@ Your budget of 400 ps therefore holds from either reference. The lane's
 reference is its mean insertion from the pin to its registers, read from the
 lane's views (``gdma_lane_CORNER.clock``) at the slew on the pin. The
 latches' reference is their mean falling-edge arrival less half the period,
-which the constraints take from the timer. On the layout of run top-15 the
-latches lie about 12 to 15 ps after the lanes' registers at SS and 6 to
-7.5 ps after them at FF, as ``make flat-timing`` reads them.
+which the constraints take from the timer. On the layout of run top-16 the
+latches lie 13 to 15 ps ahead of the lanes' registers at SS and 9.5 to 11 ps
+ahead of them at FF, as ``make flat-timing`` reads them.
 
-The mean ``mclk`` arrival at a lane's registers is 248.3 ps at SS, 189.6 ps
-at TT and 156.6 ps at FF on average over the lanes. The mean ``eclk`` arrival
-at the top's own registers is 375.6 ps at SS, 284.0 ps at TT and 233.2 ps at
-FF (``make flat-timing`` on the layout of run top-15).
+The mean ``mclk`` arrival at a lane's registers is 248.7 ps at SS, 190.6 ps
+at TT and 157.9 ps at FF over all lanes. The mean ``eclk`` arrival at the
+top's own registers is 409.0 ps at SS, 312.4 ps at TT and 258.5 ps at FF
+(``make clock-report-flat`` on the layout of run top-16).
 
 Walk port
 ^^^^^^^^^
@@ -337,7 +338,7 @@ flops of one clock only. Each lane chain leaves its lane through a lockup
 latch (``DLLx1``) on the chain's own clock, which the top adds between the
 lane's ``scan_out`` pin and the port.
 
-.. list-table:: Scan chains of the layout of run top-15
+.. list-table:: Scan chains of the layout of run top-16
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -373,7 +374,7 @@ The longest chain takes 5,365 shift cycles, 53.7 us at 100 MHz. The top's
 chains are ordered by clock leaf after the trees are built, and the chain
 report in the build folder gives that order. ``make scan-sim-top`` shifts a
 pattern through all 38 chains of the routed netlist and compares each with
-the report. In run top-15 all 38 chains passed at their reported lengths.
+the report. In run top-16 all 38 chains passed at their reported lengths.
 No test patterns are delivered.
 
 Power
@@ -391,12 +392,12 @@ and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
-lane-10) and 0.80% at the top (run top-15). The
+lane-10) and 0.80% at the top (run top-15, release 1.0). The
 analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
 specification, Power, states. Replace these with your memory compiler's
-figures before you close the chip's grid. The block drew 225.1 mW
-on the testbench's workload in run top-15.
+figures before you close the chip's grid. The block drew 220.8 mW
+on the testbench's workload in run top-16, against 225.1 mW in release 1.0.
 
 SRAM timing views
 -----------------
@@ -424,19 +425,19 @@ Timing at hand-off
      - flat across the hierarchy
    * - setup slack, SS, functional
      - +40.3 ps (run lane-10)
-     - 0.0 ps where the lanes' lockup latches borrow (run top-15)
-     - +13.6 ps at a flop, 0.0 ps at the lockup latches (run top-15)
+     - release run of top-16 not yet in; 0.0 ps at borrowing latches in release 1.0 (run top-15)
+     - +10.1 ps (run top-16)
    * - hold slack, SS / TT / FF, both modes
      - +30.2 / +14.9 / +7.9 ps (run lane-10)
-     - +24.0 / +15.2 / +9.7 ps (run top-15)
-     - +18.0 / +8.4 / +3.5 ps (run top-15)
+     - release run of top-16 not yet in; +24.0 / +15.2 / +9.7 ps in release 1.0 (run top-15)
+     - +26.1 / +15.2 / +9.0 ps (run top-16)
    * - hold buffers and delay cells, share of standard-cell area
      - 3.14% (lane-08 layout)
-     - 3.60% (run top-15)
+     - 3.51% (run top-16)
      -
    * - SLVT share of cells
      - 3.32% (lane-08 layout)
-     - 11.65% (run top-15)
+     - 2.59% (run top-16)
      -
 
 The lane's figures and the top-alone slacks come from the sign-off runs, the
@@ -683,30 +684,18 @@ of them, and ``signoff/pending`` holds no row.
    * - item
      - state
    * - whole sign-off of the top
-     - SIGNOFF PASS with the release bars, 30 checks passed (run top-15). Run top-14
-       ended in SIGNOFF FAIL with 27 checks passed, on the two items below.
-   * - clocks check on the eclk lockup latches
-     - Closed: the clocks check passed in run top-15, the worst port register
-       34.0 ps from the mean. In run top-14
-       ``lockup_lane3_chain0`` was clocked 50.24 ps after the port registers'
-       mean at FF, against 50 ps. Run top-15 clocks each latch from a leaf
-       near the flops' mean (see Carrollite-GDMA top layout, Lockup latches
-       on eclk).
-   * - memory-port budgets in the sign-off's constraint check
-     - Closed: the sdc check passed in run top-15. In run top-14 the check
-       failed them in both modes by about 17 ps at SS, because it counts from the
-       top's lockup latches and the constraints counted from the lanes'
-       registers. The constraints of run top-15 count from whichever of the
-       two is tighter (see Port budgets).
+     - The top's whole release run on the layout of run top-16 had not ended
+       when this was written. Release 1.0 (run top-15) passed with the release
+       bars, 30 checks.
    * - release
-     - Version 1.0 is released from the layouts of runs lane-11 and top-15,
-       both signed off with the release bars.
+     - Version 1.0 is the signed-off release (runs lane-11 and top-15).
+       Version 1.1 (runs lane-11 and top-16) is a candidate until the top's
+       release run passes.
    * - hold cells at the top
-     - 3.60% of the standard-cell area (run top-15). Most memory-port hold
-       cells are more than sign-off needs, because the layout sessions time
-       two corners together.
+     - 3.51% of the standard-cell area (run top-16). The 3,770 memory-port
+       hold cells are more than any corner needs when timed alone.
    * - size of the top
-     - 53,360 synthesized cells of its own against a first plan of 18,000 and
+     - 49,317 synthesized cells of its own against a first plan of 18,000 and
        a ceiling of 36,000, mostly storage that the full rate needs. The plan
        is now 53,000.
    * - power feed

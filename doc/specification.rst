@@ -162,6 +162,7 @@ gates and valid flags, so the 500 ps budgets at the port do not meet the
 slice's registered ready, and the slice's second register holds a beat that
 arrives while the output waits, so the stream keeps one beat per cycle under
 backpressure. The slice adds one cycle from an SRAM read to the port.
+
 * Completion is signalled early only when all the words still missing from
   the tile are already in the write FIFO and will be written within the read
   latency.
@@ -380,7 +381,10 @@ flops, which leaves little room. ``hclk`` starts at the divider output, one
 flop and one gate behind ``eclk``, so it arrives late against ``eclk`` and
 paths from ``eclk`` into ``hclk`` need hold padding. The walk-port logic is
 placed in the west band beside the divider, so that those paths stay few and
-short.
+short. The path from the divider's clock pin to the ``hclk`` flops is kept to
+one inverter into the gate and one buffer level below the gate's root, so
+that ``hclk`` arrives within 600 ps at SS and a later ECO keeps 100 ps of its
+limit.
 The staging SRAM clock pins also arrive late against the lanes, and their 10%
 derate adds to the hold margin needed at their inputs.
 
@@ -558,6 +562,28 @@ The lane's power grid stays on M6 and below, and the top reaches the lane's
 supply pins with M7 straps. The top's supplies are fed at bump sites on a
 regular pitch, not over each strap.
 
+Clock gating
+^^^^^^^^^^^^
+
+Words that are written far less often than once a cycle sit behind
+integrated clock gates (``gdma_clock_gate``), so their flops are clocked
+only on a write. At the top these are the shared TLB's request entries,
+walk-slot numbers, lane responses, invalidate copies and fill capture, the
+walk queue's slot requests, slot answers and request word, the context
+table's PASIDs, the dealer's row bases, descriptor fields, base sum and
+tile size, and the register block's counters, invalidate registers and
+access words: 3,125 of the 4,025 flops of these five units, behind 100
+gates. Each gate's enable is exactly the word's write condition, and a
+register with a reset also opens its gate while the reset is asserted, so
+every register holds the same value in every cycle as it would on a free
+clock. The gates take ``scan_en`` from the top's port, like the FIFOs' gates,
+so the chains shift through them. Pipeline stages, state and the register
+block's ``answer_data``, which loads every cycle, stay on the free clock.
+
+The lane's FIFOs and staging entries were gated from the start. A flop
+behind a gate draws 0.1 to 0.5 uW on the workload and a free-running one
+about 1.2 uW, so the gating is worth about 3 mW at the top.
+
 Area and cell budgets
 ---------------------
 
@@ -596,10 +622,10 @@ logic between flops and on paths into ``hclk`` and the SRAMs.
      - 28,731
    * - ``gdma``, own logic
      - 18,000, now 53,000
-     - 53,360
+     - 49,317
    * - ``gdma`` with eight lanes
      - 234,000, now 283,000
-     - 283,208
+     - 279,165
    * - ``WINDOW_ENTRIES``
      - 24
      - 16
@@ -643,9 +669,11 @@ the frozen netlists at the starting utilization.
      - 548.05 x 352.89
 
 The tile stream's register slice came after the freeze, for the flat timing
-miss on the tile outputs, and took the top to 53,360 cells. Its die is now
-552.31 x 352.89 um, 0.8% wider than the frozen outline and within the 1% that
-the outline allows.
+miss on the tile outputs, and took the top to 53,360 cells. The clock gates
+of release 1.1 replaced the hold multiplexers of the gated words and took it
+to 49,317 cells, and the taps placed by their 30 um rule alone take less
+area than the end caps did. The die is now 548.32 x 352.89 um, 0.05% wider
+than the frozen outline and within the 1% that the outline allows.
 
 The lane's core is its cell and tap area over 0.58, and the die is 1:3 with
 margins of 0.864 um at the sides and 1.08 um at the ends, rounded to whole
@@ -812,7 +840,7 @@ Mutants that the testbench lets through
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The sign-off command's mutant runs draw 30 mutants over all modules and 20
-more in control logic at each level. The testbench catches 27 of 30 and 15
+more in control logic at each level. The testbench catches 26 of 30 and 15
 of 20 at the top, and 27 of 30 and 17 of 20 in the lane. The survivors
 fall into two groups.
 
@@ -858,6 +886,11 @@ fall into two groups.
        a memory-port reset (``gdma_lane_staging_writer.v``)
      - ``mrst_n`` asserted while a lane writes the words of a null row; the
        row then starts over and its words are written twice
+   * - bit 9 of context 2's PASID stuck at 0 in the context table's
+       compare (``gdma_context_table.v``)
+     - two PASIDs that differ only in bit 9, both mapped, with rows of the
+       one that has the bit set; the testbench uses too few contexts to
+       reach that pair
 
 The micro_tlb run checks the replacement order given in Translation. It
 sends one page at a time to every lane and waits for its tile, so that each

@@ -11,7 +11,7 @@ Carrollite-GDMA specification, section Floorplan.
 .. figure:: figures/top_routed.png
    :width: 100%
 
-   The routed top (run top-15), without the supply straps. Lanes are light
+   The routed top (run top-16), without the supply straps. Lanes are light
    blue and SRAMs green; the pink columns are each lane's tile word on M7,
    running from its staging pair to the north edge.
 
@@ -45,8 +45,9 @@ date.
      - the clock trees with their repairs, the global route with its repairs,
        and the detailed route with fill
    * - ``make final-top``
-     - the repair on the routed layout (``eco.odb``), the final database,
-       netlist, DEF and SPEF, and ``build/top/final.gds``
+     - the repair on the routed layout (``eco.odb``), the SLVT recovery
+       (``vt.odb``), the final database, netlist, DEF and SPEF, and
+       ``build/top/final.gds``
    * - ``make picture-routed-top``
      - ``doc/figures/top_routed.png``
 
@@ -93,7 +94,7 @@ while the west band holds only about 1,000 um\ :sup:`2` of cells.
 The width follows from 52% utilization, counting the lanes and SRAMs as
 blocks and the taps of a first pass.
 
-.. list-table:: Area at the first floorplan (run top-15)
+.. list-table:: Area at the first floorplan (run top-16)
    :header-rows: 1
 
    * - item
@@ -103,18 +104,18 @@ blocks and the taps of a first pass.
    * - 16 ``fakeram_256x128`` and 4 ``fakeram7_128x64``
      - 23,916
    * - top cells after synthesis
-     - 9,668
+     - 9,314
    * - taps
-     - 809
+     - 433
    * - core at 52%, 350.73 um high
-     - 192,954, so 550.2 um wide
+     - 191,555, so 546.2 um wide
 
 Lanes step by 63.936 um, a whole number of both the site (0.054 um) and the
 M5 track pitch (0.048 um), so every copy keeps its pins on the top's tracks.
 The channels between lanes are then 11.66 um, under the 12 um limit, and the
-east strip matches them. The west band takes the rest of the width, 38.66 um,
-and the die is 552.31 x 352.89 um, 0.8% above the outline frozen with the RTL
-(548.05 x 352.89 um) because the tile stream's register slice came later.
+east strip matches them. The west band takes the rest of the width, 34.67 um,
+and the die is 548.32 x 352.89 um, 0.05% above the outline frozen with the
+RTL (548.05 x 352.89 um).
 
 Each staging pair sits at the edges of its lane, buffer 0 mirrored, so that
 both pin edges face the staging channel of 22.7 um between them. The TLB
@@ -237,28 +238,29 @@ repaired, setup is repaired by sizing and buffering, and the cells are
 legalized. The placer's own repair passes are not kept, because they buffer
 cells that are still spreading. In run top-15 they left 28,286 setup repair
 buffers, half of them driving another such buffer, and 26,513 were still in
-the routed top. Each lane's lockup latches are then put by its
+the routed top, against 9,337 in run top-16. Each lane's lockup latches are then put by its
 ``scan_out`` pins, because a lane chain reaches its latch in half a cycle
 while the latch has a whole cycle to its port. Timing is reported at the slow corner with the
 functional mode's derates and uncertainties and ideal clocks.
 
-.. list-table:: Placed top (run top-15)
+.. list-table:: Placed top (run top-16)
    :header-rows: 1
 
    * - figure
      - value
    * - cells beside the blocks, taps included
-     - 115,547
+     - 88,120
    * - their area
-     - 15,432 um\ :sup:`2`
+     - 13,931 um\ :sup:`2`
    * - worst setup slack
-     - 0.0 ps where the lanes' lockup latches borrow, +80.5 ps at a flop
-   * - total negative slack
-     - 0
+     - -146.0 ps, from ``lockup_lane7_chain1`` to ``scan_out[29]``
    * - worst hold slack, ideal clocks
-     - +28.9 ps
+     - +23.9 ps
 
-No tile path is among the worst paths: every ``tile_`` output leaves a
+The worst path is a lane chain's scan output, whose port buffer the placer
+leaves halfway along the wire. The clock-tree step moves the scan ports'
+buffers to their pins, and no path misses after the tree. No tile path is
+among the worst paths: every ``tile_`` output leaves a
 register of the output slice, and ``tile_tready`` reaches only that slice.
 In the first layout of run top-14, without the channel blockages below, two
 scan ports failed with the token budget of the functional mode:
@@ -266,9 +268,7 @@ scan ports failed with the token budget of the functional mode:
 north-east corner, by 11.0 ps, and a lane chain's input by 6.3 ps. The tree
 step now moves the scan ports' buffers to their pins, where repair can buffer
 the long wires.
-These figures rest on typical-only SRAM views, so they are estimates. The
-floorplan and placement of run top-15 are the same as those of run top-14,
-because its changes take effect once the trees are built.
+These figures rest on typical-only SRAM views, so they are estimates.
 
 
 Clock trees
@@ -282,18 +282,28 @@ are clocked with the flops around them.
 hclk comes from the divider's register through the AO22 gate. The tree
 builder places the gate at the hclk flops, in the west band. After the tree
 is built, the divider and the cells between it and the gate are moved beside
-the gate, a buffer takes the divider's other loads (its scan successor), and
-the divider is fed from an eclk net within 60 um of the gate. Of those nets
-it takes the one whose arrival puts the hclk flops nearest the mean of the
-eclk flops, but never one ahead of the earliest eclk flop, because the
-divider is itself an eclk flop and counts in the skew across the block. In
-run top-13 the divider was clocked 190 ps ahead of every other flop, and the
-sign-off figure ``clock_skew_ns`` of 194 ps spanned it and a top flop. hclk
-now arrives about 290 ps after the eclk mean at the slow corner, within its
-700 ps cap, and the paths between eclk and hclk, in the walk port, absorb it.
+the gate. One inverter stays between the divider's output and the gate's B1
+pin, a buffer takes the divider's other loads (its scan successor and
+next-state logic), and the root buffer at the gate drives the hclk leaf
+buffers directly, without the builder's middle levels. The divider is fed
+from an eclk net within 60 um of the gate. Of those nets it takes the one
+whose arrival puts the hclk flops nearest the mean of the eclk flops, but
+never one ahead of the earliest eclk sink, SRAM clock pins included, because
+the divider is itself an eclk flop and counts in the skew across the block.
+In run top-13 the divider was clocked 190 ps ahead of every other flop, and
+the sign-off figure ``clock_skew_ns`` of 194 ps spanned it and a top flop.
 The divider is a ``SDFHx4`` for a sharp edge into the gate.
 
-.. list-table:: Clock insertion from the block pins through the lanes, flat, run top-15
+In scan shift, hclk is eclk through the gate's A1 pin. A1 takes the eclk net
+near the gate whose arrival puts the shifting hclk flops nearest the eclk
+mean, so shift mode times hclk as the eclk flops, whatever the length of the
+functional path through the divider. The targets are hclk at most 600 ps at
+SS in functional mode, with the divider no earlier than the earliest eclk
+sink, and shifting hclk at the eclk mean. In run top-16 functional hclk
+arrives 578.8 to 587.3 ps at SS, the divider 384.7 ps, and shifting hclk
+393.4 to 401.9 ps against an eclk mean of 387.7 ps.
+
+.. list-table:: Clock insertion from the block pins through the lanes, flat, run top-16
    :header-rows: 1
 
    * - clock
@@ -305,33 +315,32 @@ The divider is a ``SDFHx4`` for a sharp edge into the gate.
      - limit (ps)
    * - ``eclk``
      - 67,288
-     - 334.4 to 415.7
-     - 252.5 to 324.5
-     - 206.8 to 273.4
-     - 81.3
+     - 361.6 to 442.7
+     - 272.9 to 343.0
+     - 223.2 to 287.6
+     - 81.1
      - 590, skew 100
    * - ``hclk``
      - 104
-     - 651.7 to 669.6
-     - 477.9 to 493.0
-     - 380.2 to 394.0
-     - 17.9
+     - 578.8 to 587.3
+     - 438.7 to 446.6
+     - 360.0 to 367.4
+     - 8.5
      - 700
    * - ``mclk``
      - 19,184
-     - 244.0 to 252.6
-     - 185.1 to 193.1
-     - 151.6 to 160.1
-     - 8.6
+     - 244.7 to 252.6
+     - 186.3 to 194.1
+     - 153.0 to 161.5
+     - 7.9
      - 590, skew 100
 
 The sinks are every flop and SRAM clock pin of the top and of the eight
-lanes. The hclk divider is reported apart, at 375.2 ps at SS, inside the eclk
-range. The earliest eclk sink at SS is an SRAM of lane 5's staging pair and
-the latest a flop of the register block (``u_registers``). Within a lane the
-skew is at most 20.7 ps on ``eclk`` and 5.7 ps on ``mclk`` at SS. ``make
+lanes. The hclk divider is reported apart, at 384.7 ps at SS, inside the eclk
+range. The earliest eclk sink at SS is a flop of lane 5's staging writer and
+the latest a flop of the shared TLB's invalidate copies. ``make
 clock-report-flat`` writes these figures for each corner, with the slew at
-the sinks.
+the sinks and the skew within each lane.
 
 Lockup latches on eclk
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -374,6 +383,20 @@ mean of the port registers. The flat clock report lists flops and SRAM clock
 pins only, so it gives no figure for the latches. In run top-15 the sign-off
 command found the worst port register 34.0 ps from their mean, against 50 ps.
 
+Lockup latches on mclk
+^^^^^^^^^^^^^^^^^^^^^^
+
+The memory ports' budgets count from the later or the earlier of the lane's
+registers and the ``mclk`` lockup latches (see the next section), so a latch
+that lags its lane stretches every output's hold budget by the lag. The tree
+builder balances the latches against the lanes' pins and left them 30 to 50
+ps behind the lanes' registers. The clock-tree step therefore moves each
+``mclk`` latch to the ``mclk`` net within 120 um whose falling edge, less half
+the period, lies nearest its lane's registers. The tree has no leaf among the
+latches, so the nets are sought along its trunk. In run top-16 each latch
+moved to a trunk net 13 to 15 ps ahead of its lane's registers at the tree's
+estimate.
+
 Port budgets that start inside the lanes
 ----------------------------------------
 
@@ -406,19 +429,27 @@ lane's view step writes that insertion for each corner against the slew at
 the pin (``gdma_lane_CORNER.clock`` beside the timing views), and the
 constraints read it at the slew that the top's tree delivers. The latches'
 reference is their mean falling-edge arrival, less half the period, taken
-from the timer and counted from the arrival at the lane's pin. A session
-that holds several corners takes the later reference from the slow corner
-and the earlier one from the fast corner. A lane chain's scan output counts
-from its lockup latch, which launches it.
+from the timer and counted from the arrival at the lane's pin. A layout
+session holds the slow and fast corners with one set of delays, and each
+delay takes the offsets of the corner where its check binds: setup and input
+hold at the slow corner, output hold at the fast one. Timed one corner at a
+time without their hold cells, the memory inputs of run top-15 missed hold
+only at SS and its outputs only at FF. Taking the fast corner's offsets for
+every early check, as the layout did before, had padded every input for SS by
+the distance between the corners' references. A session of one corner, as
+sign-off and flat timing use, reads the same delays as before. A lane
+chain's scan output counts from its lockup latch, which launches it.
 
 ``make flat-timing`` measures each budget from the mean arrival at the
 registers of its own lane and requires it to be no easier than the
 specification's, to within 1 ps, the accuracy of the lane's insertion table.
-On the layout of run top-15 the check reads the latches about 12 to 15 ps
-after the lanes' registers at SS and 6 to 7.5 ps after them at FF, so the
-latest inputs and the earliest outputs carry that distance.
+On the layout of run top-16 the check reads the latches 13 to 15 ps ahead of
+the lanes' registers at SS and 9.5 to 11 ps ahead at FF, so the earliest
+inputs and the latest outputs carry that distance. In run top-15 the latches
+lay 12 to 15 ps behind the lanes' registers, and the latest inputs and the
+earliest outputs carried it.
 
-.. list-table:: ``mclk`` port budgets from the lanes' registers, flat, run top-15
+.. list-table:: ``mclk`` port budgets from the lanes' registers, flat, run top-16
    :header-rows: 1
 
    * - ports
@@ -426,72 +457,66 @@ latest inputs and the earliest outputs carry that distance.
      - FF
      - required, within 1 ps
    * - memory-port inputs, latest
-     - 411.7 to 414.7 ps
-     - 405.8 to 407.4 ps
+     - 400.9 ps
+     - 400.7 ps
      - 400 ps at least
    * - memory-port inputs, earliest
-     - 0.7 ps
-     - 0.5 ps
+     - -15.3 to -13.0 ps
+     - -11.1 to -9.5 ps
      - 0 ps at most
    * - memory-port outputs, latest
-     - 399.3 ps
-     - 399.5 ps
+     - 413.0 to 415.3 ps
+     - 409.5 to 411.1 ps
      - 400 ps at least
    * - memory-port outputs, earliest
-     - -14.7 to -11.7 ps
-     - -7.4 to -5.8 ps
+     - -0.9 ps
+     - -0.7 ps
      - 0 ps at most
 
 The scan inputs of the lanes' ``mclk`` chains read the same offsets against
-their own budget (111.7 to 114.7 ps at SS against 100 ps in the functional
-mode). All 48 budgets pass at each corner in both modes.
+their own budget (100.9 ps at SS against 100 ps in the functional mode). All
+48 budgets pass at each corner in both modes.
 
-The memory ports' own slack changed as follows. The top-14 column is the flat
-timing of the layout of run top-14 with the constraints of that run, which
-counted from the lanes' registers alone. Each column is timed against its own
-constraints, in the functional mode, one corner at a time, and gives the
-worst port over the eight lanes.
+The memory ports' own slack changed as follows. Each column is timed against
+its own constraints, in the functional mode, one corner at a time, and gives
+the worst port over the eight lanes.
 
-.. list-table:: Memory ports, flat, before and after the two references
+.. list-table:: Memory ports, flat, before and after the per-check corners
    :header-rows: 1
 
    * - figure
-     - run top-14
      - run top-15
+     - run top-16
    * - worst setup slack, inputs, SS
-     - +315.5 ps
      - +255.2 ps
+     - +285.7 ps
    * - worst hold slack, inputs, SS
-     - +96.1 ps
      - +121.6 ps
+     - +92.1 ps
    * - worst setup slack, outputs, SS
-     - +160.1 ps
      - +163.2 ps
+     - +202.9 ps
    * - worst hold slack, outputs, SS
-     - +265.9 ps
      - +254.0 ps
+     - +155.7 ps
    * - worst setup slack, inputs, FF
-     - +441.1 ps
      - +413.0 ps
+     - +429.4 ps
    * - worst hold slack, inputs, FF
-     - +40.2 ps
      - +51.6 ps
+     - +31.5 ps
    * - worst setup slack, outputs, FF
-     - +377.2 ps
      - +378.8 ps
+     - +392.1 ps
    * - worst hold slack, outputs, FF
-     - +121.5 ps
      - +116.0 ps
+     - +65.9 ps
    * - hold cells on memory-port paths
-     - 4,962
      - 5,970
+     - 3,770
    * - hold cells in all, share of standard-cell area
-     - 8,186, 3.20%
      - 9,084, 3.60%
-
-The slacks move by more than the distance between the references, since the
-layout differs from the clock trees on as well. The memory-port hold cells
-grew by 1,008 (see Hold cells by the paths they mend).
+     - 8,945, 3.51%
 
 Routing and repair
 ------------------
@@ -508,29 +533,44 @@ Hold repair after the tree may add up to 15% of the cells. The global route
 uses M2 to M7 for signals and M4 to M7 for clocks, with the layers' capacity
 reduced by 25% for the detailed router. The routed layout is then repaired
 once more on its extracted wires, at every corner, keeping 10 ps of setup and
-5 ps of hold in hand, before the final extraction.
+5 ps of hold in hand.
 
-.. list-table:: Routed top (run top-15)
+The repairs put SLVT buffers in whatever the slack of their path, so a last
+stage before the final extraction swaps SLVT cells back (``flow/top/vt_swap.tcl``,
+``vt.odb``). It times the extracted wires at SS and FF and takes the SLVT
+cells in batches of 1,000, those with the most setup slack first. A cell goes
+to RVT where its path has the routed setup margin plus 25 ps, else to LVT
+with 10 ps over it. After each batch, the cells on a path that fell under the
+margin at SS, under the earlier worst hold at FF, or broke a slew or load
+limit step back one flavor, half of them a round. The flavors share their
+footprints, so the swap needs no new routing. Cells on the clock network,
+on the reset trees and on the wires between the scan ports and their chains'
+ends keep their flavor: the top times a scan port's functional budget from
+the mean of its own flops, about 80 ps later than flat timing's mean of all
+flops, and its reset paths run to lane pins whose views have no check. The
+stage writes the SLVT cells that stay, by the units of their worst paths, to
+``build/top/vt_kept.rpt``.
+
+.. list-table:: Routed top (run top-16)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, SS, extracted
-     - +13.6 ps at a flop, 0.0 ps where the lanes' lockup latches borrow
+     - +10.1 ps
    * - worst hold slack, extracted
-     - +9.1 ps, at FF
+     - +9.0 ps, at FF
    * - detailed-route violations
      - 0
    * - hold cells, share of standard-cell area
-     - 3.60% (9,084 cells, 591.7 of 16,435.1 um\ :sup:`2`)
+     - 3.51% (8,945 cells, 565.3 of 16,086.2 um\ :sup:`2`)
    * - SLVT share of cells
-     - 11.65%
+     - 2.59%, from 12.57% before the SLVT stage
 
 These slacks are the flow's own report with the three corners loaded
 together, and the hold-cell and SLVT shares come from ``make
 hold-area-top``. They rest on typical-only SRAM views and are estimates. The
-sign-off command's run of top-15 read setup 0.0 ps at SS, where the lockup
-latches borrow, and hold +24.0, +15.2 and +9.7 ps at SS, TT and FF.
+sign-off command's figures of each run are in its run record.
 
 Hold cells by the paths they mend
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -542,7 +582,7 @@ ordered by leaf and the memory ports counted from the lanes' registers,
 hold cells took 9.65% of the area, 6.12% of it on scan shift paths and 2.67%
 on memory-port paths.
 
-.. list-table:: Hold cells of run top-15
+.. list-table:: Hold cells of run top-16
    :header-rows: 1
 
    * - class
@@ -551,54 +591,52 @@ on memory-port paths.
      - share
      - endpoints failing without them, functional mode, SS / TT / FF
    * - memory-port paths
-     - 5,970
-     - 387.4
-     - 2.36%
-     - 198 / 0 / 29
+     - 3,770
+     - 239.8
+     - 1.49%
+     - 0 / 0 / 0
    * - scan shift between flops
-     - 1,075
-     - 65.9
-     - 0.40%
-     - 5 / 33 / 143
+     - 1,829
+     - 112.7
+     - 0.70%
+     - 11 / 70 / 257
    * - other functional paths
-     - 2,036
-     - 138.3
-     - 0.84%
-     - 88 / 136 / 209
+     - 3,341
+     - 212.4
+     - 1.32%
+     - 34 / 82 / 251
    * - scan and functional loads
-     - 3
-     - 0.2
+     - 5
+     - 0.3
      - 0.00%
      -
    * - all
-     - 9,084
-     - 591.7
-     - 3.60%
+     - 8,945
+     - 565.3
+     - 3.51%
      -
 
 Endpoints are sorted into the three classes of path only, so the cells that
 feed both kinds of load have no endpoint count of their own. The functional
-paths that fail by most without their hold cells (226.8 ps at SS) run from
-eclk into hclk, which arrives about 290 ps after eclk since the divider may
-no longer be clocked early.
+paths that fail by most without their hold cells (116.5 ps at SS) run from
+eclk into hclk.
 
-Most memory-port hold cells are more than sign-off needs. The layout sessions
-hold the slow and fast corners together, so each early check counts from the
-other corner's reference. An input's hold at SS counts from the fast
-corner's earlier reference, and an output's hold at FF from the slow
-corner's later one, which is now that of the lockup latches. Timed one corner
-at a time without the hold cells, 198 inputs would miss at SS, by 6.0 ps at
-most, and 29 outputs at FF, by 3.9 ps at most.
+The memory-port hold cells are more than any corner needs: timed one corner
+at a time without them, no memory-port path misses hold, and the worst input
+keeps +92.1 ps at SS with them. The layout's own checks set them, which time
+the lanes by their views at the lanes' pins and keep the repair's hold
+margin. In run top-15, whose layout counted every early check from the fast
+corner's offsets, 5,970 cells sat on these paths.
 
 Cell growth
 ^^^^^^^^^^^
 
 ``make cell-growth-top`` follows the top's cells from synthesis to the routed
 database by origin and by the stage whose layout first holds them. In run
-top-15 the 53,360 synthesized cells (9,668 um\ :sup:`2`) became 136,491
-cells (17,244 um\ :sup:`2`) beside the blocks, fill and decap aside.
+top-16 the 49,317 synthesized cells (9,314 um\ :sup:`2`) became 114,716
+cells (16,520 um\ :sup:`2`) beside the blocks, fill and decap aside.
 
-.. list-table:: Routed top by origin (run top-15)
+.. list-table:: Routed top by origin (run top-16)
    :header-rows: 1
 
    * - class
@@ -606,123 +644,141 @@ cells (17,244 um\ :sup:`2`) beside the blocks, fill and decap aside.
      - area (um\ :sup:`2`)
      - share
    * - synthesized, unchanged or resized
-     - 31,217
-     - 3,387.9
-     - 19.65%
+     - 27,362
+     - 3,115.0
+     - 18.85%
    * - synthesized flops, swapped for scan flops
      - 21,733
-     - 8,015.9
-     - 46.48%
-   * - taps at the ends of row pieces
-     - 23,382
-     - 681.8
-     - 3.95%
-   * - taps within rows
-     - 4,373
-     - 127.5
-     - 0.74%
+     - 8,183.2
+     - 49.54%
+   * - row taps
+     - 14,859
+     - 433.3
+     - 2.62%
    * - port buffers
      - 4,127
      - 361.0
-     - 2.09%
+     - 2.19%
    * - timing repair buffers and remapped gates
-     - 26,872
-     - 2,384.1
-     - 13.83%
+     - 9,555
+     - 870.6
+     - 5.27%
    * - slew, load and wire-length repair, long-wire buffers
-     - 14,088
-     - 1,361.1
-     - 7.89%
+     - 26,133
+     - 2,568.0
+     - 15.55%
    * - clock tree
-     - 1,637
-     - 332.1
-     - 1.93%
+     - 1,948
+     - 415.4
+     - 2.51%
    * - hold cells
-     - 8,994
-     - 584.4
-     - 3.39%
+     - 8,927
+     - 564.1
+     - 3.41%
    * - lockup latches and other inserted cells
-     - 68
-     - 8.6
+     - 72
+     - 8.8
      - 0.05%
 
-The taps are more than the 30 um rule needs. The tap cell also serves as
-the end cap, so each of the 11,691 row pieces that the blocks cut from the
-rows has a tap at both ends, and the farthest point from a tap is 24.95 um.
-Taps at most 60 um apart without end caps would need about 14,679. This
-stays as it is in run top-15. The 410 synthesized cells that are gone were
-buffers removed or logic rebuilt by repair. The hold-cell count here
-differs from the table above by the 90 delay cells that other repairs put
-in, which the hold-area count includes.
+In run top-15 the timing repair buffers were 26,872 cells (13.83% of the
+area) and the slew, load and wire-length repair 14,088 cells (7.89%), since
+the placer's own repair passes were kept. Slew and load repair now takes
+more of the buffers, which the placer had left in place before, so the
+repair buffers of every kind fell by 13%, from 40,960 to 35,688. The 222
+synthesized cells that are gone were buffers removed or logic rebuilt by
+repair. The hold-cell count here differs from the table above by the 18
+delay cells that other repairs put in, which the hold-area count includes.
 
-.. list-table:: Synthesized top by unit (run top-15)
+The taps are placed by the 30 um rule alone: 14,859 in 11,691 row pieces,
+one in each short piece of a channel and spread evenly along the longer
+ones, with the farthest point of a row piece 27.3 um from a tap of its own
+row. In run top-15 the tap cell also served as the end cap, which gave
+27,755 taps. Of the 14,859, 9,285 sit in the channels between lanes, staging
+pairs and TLB columns, 1,854 in the west band and the east strip, and 3,720
+in the open core.
+
+.. list-table:: Synthesized top by unit (run top-16)
    :header-rows: 1
 
    * - unit
      - cells
      - flops
      - of them storage
+     - clock gates
      - area share
    * - tile reader
-     - 6,530
+     - 6,527
      - 4,572
      - 4,304
-     - 16.1%
+     - 32
+     - 16.7%
    * - tile stream slice
-     - 7,588
+     - 7,592
      - 2,121
      - 2,116
-     - 12.3%
+     - 18
+     - 12.8%
    * - shared TLB
-     - 8,601
+     - 6,947
      - 1,658
-     - 1,352 lookup tables
-     - 12.1%
+     - 1,376 lookup tables
+     - 49
+     - 10.9%
    * - staging units, eight
-     - 17,561
+     - 17,622
      - 9,264
      - 8,704
-     - 38.0%
+     - 64
+     - 39.5%
    * - index FIFOs
-     - 2,845
+     - 2,796
      - 1,264
      - 1,232
-     - 5.6%
-   * - walk queue
-     - 3,088
-     - 676
-     - 608
-     - 4.4%
+     - 16
+     - 5.8%
    * - register ring
-     - 2,740
+     - 2,546
      - 728
      - 320
-     - 4.3%
+     - 7
+     - 4.2%
+   * - walk queue
+     - 2,074
+     - 676
+     - 624
+     - 17
+     - 3.8%
    * - dealer
-     - 2,176
+     - 1,476
      - 794
      - 584
-     - 3.8%
+     - 12
+     - 3.2%
    * - context table
-     - 1,097
+     - 496
      - 336
      - 320
-     - 1.7%
+     - 16
+     - 1.2%
    * - invalidate, walk port, tile queue, resets, scan and status
-     - 1,134
+     - 1,241
      - 320
      - 208
-     - 1.8%
+     - 4
+     - 2.0%
    * - all
-     - 53,360
+     - 49,317
      - 21,733
-     - 19,748
+     - 19,788
+     - 235
      - 100%
 
 Unnamed logic is given to the unit of the nearest named cells that it feeds,
 so the tile reader's output select counts with the slice. Of the 21,733
-flops, 17,204 hold FIFO and buffer words and 2,544 hold lookup tables in
-flops, and 1,985 are control. Storage for the full rate, the staging write
-FIFOs, the tile reader's FIFO and slice, and the index FIFOs, is 61% of the
-top's synthesized area, which supports that it, and not control logic, sets
-the top's size.
+flops, 17,204 hold FIFO and buffer words and 2,584 hold lookup tables in
+flops, and 1,945 are control. Storage for the full rate, the staging write
+FIFOs, the tile reader's FIFO and slice, and the index FIFOs, took 61% of the
+top's synthesized area in run top-15, which supports that it, and not control
+logic, sets the top's size. The shared TLB, walk queue, dealer and context table shrank
+by 3,969 cells from run top-15, since their gated words need no hold
+multiplexer.

@@ -37,3 +37,7 @@ top-15,2026-12-23,top,cts,0.0,0.0,10.0,,,,
 top-15,2026-12-23,top,global route,0.0,0.0,10.3,457,,,
 top-15,2026-12-23,top,final,0.0,0.0,9.1,0,0,17244,136491
 top-15,2026-12-23,top,sign-off,0.0,0.0,9.7,0,0,16435,
+top-16,2026-12-23,top,place,-146.0,-146.0,23.9,,,13931,88120
+top-16,2026-12-23,top,cts,-2.1,-2.1,10.0,,,,
+top-16,2026-12-23,top,global route,0.0,0.0,10.4,910,,,
+top-16,2026-12-23,top,final,10.1,0.0,9.0,0,0,16520,114716

@@ -12,23 +12,25 @@ staging SRAMs (`fakeram_256x128`) and the four ways of a shared TLB
 
 <img src="doc/figures/top_routed.png" width="560" alt="routed top level">
 
-The routed top level (run top-15): the eight lanes along the south edge, each
+The routed top level (run top-16): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
-**Version 1.0, signed off.** Both levels were rebuilt to GDS from a clean
-checkout, and each whole run of the sign-off command, with the release bars,
-ended in SIGNOFF PASS: the lane in run lane-11 and the top in run top-15. The
-project's own scripts pass on the same routed databases: flat timing in both
-modes at SS, TT and FF, the memory-port budgets counted from the lanes'
-registers, hold-cell and SLVT shares, clock insertion and skew, scan shift
-through all 38 chains and the four-state run. The figures come from commit
-`b041ef3`. The clean build was started by `make signoff` at `6fd77c9`, which
-built and signed off the lane; after a constraint fix the top was rebuilt
-from synthesis at `b041ef3` in the same build folder and signed off, so the
-step table has two parts. Every figure that rests on the SRAMs' typical-only timing views is an
-estimate. The release record in `runs/` gives the run behind each figure and
-the wall time of each step.
+**Version 1.1 candidate; the top's release run is not yet in.** Release
+1.1 recovers power and area at the top (run top-16); the lane is that of
+release 1.0. One uninterrupted `make signoff SIGNOFF_BARS=--release` from a
+clean checkout of commit `466d5c9` rebuilt both levels to GDS. The lane's
+release run passed (SIGNOFF PASS, 27 checks) and every project script passed
+on the routed databases: flat timing in both modes at SS, TT and FF, the
+memory-port budgets, hold-cell and SLVT shares, clock insertion and skew,
+scan shift through all 38 chains and the four-state run. The top's whole
+release run on that build had not ended when this was written, so the top
+is not signed off at 1.1 yet; version 1.0 (commit `49aa920`) stays the
+signed-off release until it passes. The figures below come from commit
+`466d5c9`, whose layouts equal those of run top-16 byte for byte. Every
+figure that rests on the SRAMs' typical-only timing views is an estimate.
+The release record in `runs/` gives the run behind each figure and the wall
+time of each step.
 
 ## Targets and results
 
@@ -38,47 +40,75 @@ the wall time of each step.
 | miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
 | lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-11, SIGNOFF PASS |
 | lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-11, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup 0.0 ps at SS, where the lanes' lockup latches borrow; hold +24.0 / +15.2 / +9.7 ps (lanes by their views) | top sign-off top-15, SIGNOFF PASS |
-| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +13.6 ps at a flop (0.0 where the lanes' lockup latches borrow) at SS; hold +18.0 / +8.4 / +3.5 ps | `make flat-timing`, top-15 |
-| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' latest 411.7 ps at SS, outputs' earliest -14.7 ps | `make flat-timing`, top-15; sdc check, top-15 |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | run of the power, size and placement checks only so far; the top's release run is not yet in | top sign-off top-16 |
+| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +10.1 ps at SS; hold +26.1 / +15.2 / +9.0 ps | `make flat-timing`, top-16 |
+| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' earliest -15.3 ps at SS, outputs' latest 415.3 ps | `make flat-timing`, top-16 |
 | hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane`, lane-11 |
-| hold buffers and delay cells, top | <= 10% of cell area | 3.60% | `make hold-area-top`, top-15 |
-| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 415.7 / 252.6 / 669.6 ps, through the lanes | `make clock-report-flat`, top-15 |
-| skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.3 ps across the block (eclk, SS) | `make clock-report-flat`, top-15 |
-| port registers' clock against their mean | 50 ps | 34.0 ps | top sign-off top-15 |
-| SLVT share | <= 25% | lane 3.32%, top 11.65% | `make hold-area-lane`, `make hold-area-top`, top-15 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.80% | sign-off runs lane-11, top-15 |
-| utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-15 |
-| outline | within 1% of the frozen outline | lane 8,242 um2, top 194,905 um2 (552.31 x 352.89 um) | sign-off runs |
+| hold buffers and delay cells, top | <= 10% of cell area | 3.51% | `make hold-area-top`, top-16 |
+| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 442.7 / 252.6 / 587.3 ps, through the lanes | `make clock-report-flat`, top-16 |
+| skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.1 ps across the block (eclk, SS) | `make clock-report-flat`, top-16 |
+| port registers' clock against their mean | 50 ps | 34.0 ps in release 1.0; top-16's release run not yet in | top sign-off |
+| SLVT share | <= 25% | lane 3.32%, top 2.59% | `make hold-area-lane`, `make hold-area-top`, top-16 |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.80% (release 1.0; top-16's release run not yet in) | sign-off runs lane-11, top-16 |
+| utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-16 |
+| outline | within 1% of the frozen outline | lane 8,242 um2, top 193,495 um2 (548.32 x 352.89 um) | sign-off runs |
 | lane cells | about 27,000 (ceiling 54,000) | 28,731 synthesized (window of 16) | lane-11 |
-| top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 53,360 synthesized, over the ceiling | top-15 |
+| top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 49,317 synthesized, over the ceiling | top-16 |
 | routing layers | lane M1-M6, top M1-M7 | as required | sign-off runs |
-| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top 90% / 75% | sign-off runs |
-| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top`, top-15 |
-| coverage, lines and branches | 90% | 99.0% / 98.5% over all RTL (lane alone 99.4% / 99.2%) | sign-off runs |
+| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top 86.7% / 75% (CI run on the 1.1 RTL) | sign-off runs |
+| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top`, top-16 |
+| coverage, lines and branches | 90% | 99.0% / 98.3% (CI run on the 1.1 RTL) over all RTL (lane alone 99.4% / 99.2%) | sign-off runs |
+
+## Release 1.0 to 1.1
+
+Release 1.1 changes the top alone, for power and area that its function and
+sign-off did not need. The lane is that of release 1.0.
+
+| figure | 1.0 (top-15) | 1.1 (top-16) |
+|---|---|---|
+| top power on the workload | 225.14 mW | 220.76 mW |
+| top's standard cells on the workload | 33.05 mW | 28.64 mW |
+| standard-cell leakage, SRAMs aside | 0.227 mW | 0.095 mW |
+| registers of the shared TLB, walk queue, register block, dealer and context table | 4.66 mW | 1.08 mW, and 0.09 mW in their clock gates |
+| synthesized cells of the top's own | 53,360 | 49,317 |
+| standard-cell area | 16,435 um2 | 16,086 um2 |
+| timing-repair buffers | 26,513 | 9,337 |
+| hold cells, all / on memory-port paths | 9,084 (3.60%) / 5,970 | 8,945 (3.51%) / 3,770 |
+| taps | 27,755 | 14,859 |
+| SLVT share | 11.65% | 2.59% |
+| hclk insertion at SS, functional | 669.6 ps | 587.3 ps |
+| eclk skew across the block, SS | 81.3 ps | 81.1 ps |
 
 ## Open items
 
-None of the sign-off command's checks is open at either level, and
-`signoff/pending` holds no row. These weaknesses stand:
+`signoff/pending` holds no row, and the lane's release run passed. These
+weaknesses stand:
 
-- Most of the top's memory-port hold cells (2.36% of its cell area) are more
-  than sign-off needs, because the layout sessions time two corners together
-  and the constraints count the early checks from the earlier of two
-  references.
-- The worst flat hold is +3.5 ps at FF on a tile output, which leaves a
-  register straight through a port buffer against a minimum output delay of
-  0.
-- The top's taps are more than the 30 um rule needs: the tap cell also serves
-  as the end cap of each of the 11,691 row pieces.
-- The top synthesizes to 53,360 cells of its own, over the ceiling of 36,000
+- The top's memory-port paths carry 3,770 hold cells (1.49% of its cell
+  area), against a target of 1,500, after three attempts. None is needed by
+  any corner timed alone: the layout's own checks set them, which time the
+  lanes by their views at the lanes' pins and keep the repair's hold margin.
+  A scripted stage that removes the cells that no corner needs was not
+  written.
+- The sign-off record's slack, endpoint, exception and wire-length rows were
+  not renewed by a run of their own checks. The release run compares them
+  with the record.
+- The top synthesizes to 49,317 cells of its own, over the ceiling of 36,000
   that the limits derive from the first plan of 18,000 (the size check allows
-  54,000). Storage for the full rate is 61% of the top's area; the
-  specification now plans 53,000.
+  54,000). Storage for the full rate is most of the top's area.
+- The eclk trees reach their sinks about 27 ps later than in release 1.0
+  (442.7 ps at most at SS, against 590 ps). The cause was not traced.
+- Global route leaves 910 edges over the adjusted capacity, twice as many as
+  release 1.0. The detailed route is clean.
+- The register block's `answer_data` (256 flops) still loads every cycle.
+- The SLVT stage keeps the reset trees, the scan ports' wires and the clock
+  network as routed, by rule, since the top's own timing does not see their
+  flat bounds.
 - The top's IR-drop figure feeds the grid along its M7 straps and assumes no
   bump pitch.
 - Some mutants survive the testbench, all within the bars; the specification
-  lists each with what test would show it.
+  lists each with what test would show it, among them a new one in the
+  context table's PASID compare.
 - The SRAMs have typical-only timing views, assumed power and no layout.
 
 ## Using the repository
