@@ -255,4 +255,4 @@ and the plan was fixed for each. No requirement was eased.
        eclk and hclk is removed.
      - flat timing in shift mode at SS, TT and FF and the sign-off's hold in
        both modes, on run top-16
-     - passes: flat hold in shift mode +26.1, +15.2 and +9.0 ps at SS, TT and FF, shifting hclk 393.4 to 401.9 ps against an eclk mean of 387.7 ps, run top-16; the sign-off's hold in both modes on top-16 is not yet in
+     - passes: flat hold in shift mode +26.1, +15.2 and +9.0 ps at SS, TT and FF, shifting hclk 393.4 to 401.9 ps against an eclk mean of 387.7 ps, run top-16; the sign-off's slack check passed in both modes in the release run of top-16

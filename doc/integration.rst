@@ -425,11 +425,11 @@ Timing at hand-off
      - flat across the hierarchy
    * - setup slack, SS, functional
      - +40.3 ps (run lane-10)
-     - release run of top-16 not yet in; 0.0 ps at borrowing latches in release 1.0 (run top-15)
+     - slack check passed in the release run of top-16 (36 of 36 items)
      - +10.1 ps (run top-16)
    * - hold slack, SS / TT / FF, both modes
      - +30.2 / +14.9 / +7.9 ps (run lane-10)
-     - release run of top-16 not yet in; +24.0 / +15.2 / +9.7 ps in release 1.0 (run top-15)
+     - slack check passed in the release run of top-16; +24.0 / +15.2 / +9.7 ps in release 1.0 (run top-15)
      - +26.1 / +15.2 / +9.0 ps (run top-16)
    * - hold buffers and delay cells, share of standard-cell area
      - 3.14% (lane-08 layout)
@@ -684,13 +684,13 @@ of them, and ``signoff/pending`` holds no row.
    * - item
      - state
    * - whole sign-off of the top
-     - The top's whole release run on the layout of run top-16 had not ended
-       when this was written. Release 1.0 (run top-15) passed with the release
-       bars, 30 checks.
+     - The top's whole release run on the layout of run top-16 fails its
+       gate-level check: from one random start the final netlist sends a walk
+       request that is not the sync after ``erst_n``. Release 1.0 (run
+       top-15) passed with the release bars, 30 checks.
    * - release
      - Version 1.0 is the signed-off release (runs lane-11 and top-15).
-       Version 1.1 (runs lane-11 and top-16) is a candidate until the top's
-       release run passes.
+       Version 1.1 (runs lane-11 and top-16) is a candidate, not signed off.
    * - hold cells at the top
      - 3.51% of the standard-cell area (run top-16). The 3,770 memory-port
        hold cells are more than any corner needs when timed alone.

@@ -580,9 +580,9 @@ clock. The gates take ``scan_en`` from the top's port, like the FIFOs' gates,
 so the chains shift through them. Pipeline stages, state and the register
 block's ``answer_data``, which loads every cycle, stay on the free clock.
 
-The lane's FIFOs and staging entries were gated from the start. A flop
-behind a gate draws 0.1 to 0.5 uW on the workload and a free-running one
-about 1.2 uW, so the gating is worth about 3 mW at the top.
+The FIFO and staging words were gated from the start. On the workload the
+registers of the five units drew 4.66 mW on a free clock and draw 1.08 mW
+behind their gates, which add 0.09 mW (runs top-15 and top-16).
 
 Area and cell budgets
 ---------------------

@@ -2,7 +2,8 @@ Release 1.1
 ===========
 
 Version 1.1 is the top of run top-16 and the lane of release 1.0 (run
-lane-11), whose files did not change. It recovers power and area at the top
+lane-11), whose files did not change. It is a candidate, not signed off: the
+top's release run fails its gate-level check (see Open). It recovers power and area at the top
 that its function and sign-off did not need: timing-repair buffers, taps,
 SLVT cells, free-running storage, and part of the memory-port hold cells,
 and it brings hclk back from the edge of its insertion limit.
@@ -91,8 +92,8 @@ with wall times on this machine's 15 cores and the steps side by side.
      - under 1
      - 2
    * - signoff-top
-     - running
-     - -
+     - FAIL on gatesim (see run top-16)
+     - not ended when this was written
      - 12
 
 What 1.1 changed
@@ -160,7 +161,9 @@ stage that would remove the cells that no corner needs was not written.
 Open
 ----
 
-- The top's release run: not ended when this record was written; version 1.1 is a candidate until it passes.
+- The top's release run fails its gate-level check on the final netlist
+  from one random start (see run top-16). Version 1.1 is a candidate, and
+  version 1.0 stays the signed-off release.
 - The memory-port hold cells, as above.
 - The sign-off record's slack, endpoint, exception and wire-length rows were
   not renewed by their own checks before the release run, which compares

@@ -245,7 +245,33 @@ Runs of the sign-off command on this layout so far:
   record runs): power 220.76 mW on the workload, 49,317 synthesized cells,
   16,086 um\ :sup:`2` of standard cells, die 193,495 um\ :sup:`2`, all
   three checks passed.
-- The whole release run, in the clean release build (see Release 1.1): not ended when this record was written.
+- The whole release run, in the clean release build (see Release 1.1),
+  fails its gate-level check. The bench passes on the synthesized netlist
+  from all four starts, and on the final netlist from three of them; from
+  the random start of seed 2 every test of the final netlist fails on the
+  same error::
+
+    FAIL  gatesim      12 of 24 items passed, 625 s
+          fail final/test=workload: fails from seed2: BENCH FAIL, after: ERROR at 44.500 ns:
+          first walk request after erst_n is 462c77150874c37b, not a sync with ID 0
+
+  The rest of each test runs as it should (the workload reaches 1,024 bits
+  a cycle). A walk request with a word left from power-up reaches the walk
+  port just after the reset, before the sync, so a register of the walk
+  path did not take its reset. The final netlist equals the synthesized one
+  by the equivalence check, so the difference lies in how the layout clocks
+  or resets it from power-up. The hclk path changed most in this run (the
+  divider's drive, the leaf buffers fed from the root, the A1 feed), and the
+  walk queue's request word is now behind a clock gate. The cause was not
+  found before this record was written, and the miss stands in
+  ``signoff/pending``. These checks of the same run had passed by then::
+
+    PASS  size, structure, design, bench, equiv, rtl, coverage, crossings, mutants
+    PASS  drc          3 of 3 items passed, 2080 s
+    PASS  lvs          7 of 7 items passed, 2130 s
+    PASS  placement    4 of 4 items passed, 2702 s
+    PASS  parasitics, electrical, corners
+    PASS  slack        36 of 36 items passed, 3058 s
 
 On a trial layout of the merged changes, before the per-check corners of
 the memory-port budgets and the scan-port rule of the SLVT stage, ``--only

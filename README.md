@@ -16,21 +16,25 @@ The routed top level (run top-16): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
-**Version 1.1 candidate; the top's release run is not yet in.** Release
-1.1 recovers power and area at the top (run top-16); the lane is that of
-release 1.0. One uninterrupted `make signoff SIGNOFF_BARS=--release` from a
-clean checkout of commit `466d5c9` rebuilt both levels to GDS. The lane's
-release run passed (SIGNOFF PASS, 27 checks) and every project script passed
-on the routed databases: flat timing in both modes at SS, TT and FF, the
-memory-port budgets, hold-cell and SLVT shares, clock insertion and skew,
-scan shift through all 38 chains and the four-state run. The top's whole
-release run on that build had not ended when this was written, so the top
-is not signed off at 1.1 yet; version 1.0 (commit `49aa920`) stays the
-signed-off release until it passes. The figures below come from commit
-`466d5c9`, whose layouts equal those of run top-16 byte for byte. Every
-figure that rests on the SRAMs' typical-only timing views is an estimate.
-The release record in `runs/` gives the run behind each figure and the wall
-time of each step.
+**Version 1.1 candidate, not signed off.** Release 1.1 recovers power and
+area at the top (run top-16); the lane is that of release 1.0. One
+uninterrupted `make signoff SIGNOFF_BARS=--release` from a clean checkout of
+commit `466d5c9` rebuilt both levels to GDS. The lane's release run passed
+(SIGNOFF PASS, 27 checks), and every project script passed on the routed
+databases: flat timing in both modes at SS, TT and FF, the memory-port
+budgets, hold-cell and SLVT shares, clock insertion and skew, scan shift
+through all 38 chains and the four-state run. The top's release run fails
+its gate-level check: from one of its random start states the final netlist
+sends a walk request that is not the sync after `erst_n`, in every test,
+while the synthesized netlist passes from every start. Its other checks had
+passed as far as the run had got when this was written (slack, electrical,
+placement, DRC, LVS, crossings, equivalence, mutants and coverage among
+them). The cause is not found yet, and the miss stands in `signoff/pending`.
+Version 1.0 (commit `49aa920`) stays the signed-off release. The figures
+below come from commit `466d5c9`, whose layouts equal those of run top-16
+byte for byte. Every figure that rests on the SRAMs' typical-only timing
+views is an estimate. The release record in `runs/` gives the run behind
+each figure and the wall time of each step.
 
 ## Targets and results
 
@@ -40,7 +44,7 @@ time of each step.
 | miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
 | lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-11, SIGNOFF PASS |
 | lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-11, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | run of the power, size and placement checks only so far; the top's release run is not yet in | top sign-off top-16 |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | slack check passed, 36 of 36 items, in the top's release run (which fails on its gate-level check) | top sign-off top-16 |
 | flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +10.1 ps at SS; hold +26.1 / +15.2 / +9.0 ps | `make flat-timing`, top-16 |
 | memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' earliest -15.3 ps at SS, outputs' latest 415.3 ps | `make flat-timing`, top-16 |
 | hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane`, lane-11 |
@@ -81,8 +85,9 @@ sign-off did not need. The lane is that of release 1.0.
 
 ## Open items
 
-`signoff/pending` holds no row, and the lane's release run passed. These
-weaknesses stand:
+`signoff/pending` holds one row: the top's gate-level check fails on the
+final netlist from one random start (see above). The lane's release run
+passed. These weaknesses stand:
 
 - The top's memory-port paths carry 3,770 hold cells (1.49% of its cell
   area), against a target of 1,500, after three attempts. None is needed by
