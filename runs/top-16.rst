@@ -256,15 +256,20 @@ Runs of the sign-off command on this layout so far:
           first walk request after erst_n is 462c77150874c37b, not a sync with ID 0
 
   The rest of each test runs as it should (the workload reaches 1,024 bits
-  a cycle). A walk request with a word left from power-up reaches the walk
-  port just after the reset, before the sync, so a register of the walk
-  path did not take its reset. The final netlist equals the synthesized one
-  by the equivalence check, so the difference lies in how the layout clocks
-  or resets it from power-up. The hclk path changed most in this run (the
-  divider's drive, the leaf buffers fed from the root, the A1 feed), and the
-  walk queue's request word is now behind a clock gate. The cause was not
-  found before this record was written, and the miss stands in
-  ``signoff/pending``. These checks of the same run had passed by then::
+  a cycle). The word ``462c77150874c37b`` is a power-up value, and it is
+  well formed (bit 63 and bits 61 to 59 clear). The walk port keeps a
+  request that was offered when the reset came until it is accepted, as the
+  interface asks, and drops only a word with reserved bits set, which "can
+  only be power-up state". A request that the power-up state of the walk
+  queue offers before the synchronized reset reaches it is therefore kept
+  through the reset and sent ahead of the sync, while the bench's IOMMU saw
+  no request held when ``erst_n`` came. That reading comes from the RTL and
+  the failing word and was not traced in a simulation. The rule and its
+  filter are those of release 1.0, and the final netlist passes from three
+  starts and equals the synthesized one by the equivalence check, so the new
+  netlist only changed which random start meets the rule. The RTL fix, which
+  must tell a power-up request from one offered before a later reset, was
+  not made, and the miss stands in ``signoff/pending``. These checks of the same run had passed by then::
 
     PASS  size, structure, design, bench, equiv, rtl, coverage, crossings, mutants
     PASS  drc          3 of 3 items passed, 2080 s

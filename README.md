@@ -29,7 +29,13 @@ sends a walk request that is not the sync after `erst_n`, in every test,
 while the synthesized netlist passes from every start. Its other checks had
 passed as far as the run had got when this was written (slack, electrical,
 placement, DRC, LVS, crossings, equivalence, mutants and coverage among
-them). The cause is not found yet, and the miss stands in `signoff/pending`.
+them). The failing word is well formed, and the walk port keeps a request
+that was offered when the reset came until it is accepted, as its interface
+rule asks, dropping only words with reserved bits set. A request that the
+power-up state offers before the synchronized reset arrives is therefore
+kept and sent before the sync. The rule and its power-up filter are those
+of release 1.0; the new netlist only changed which random start meets them.
+The RTL fix is not made, and the miss stands in `signoff/pending`.
 Version 1.0 (commit `49aa920`) stays the signed-off release. The figures
 below come from commit `466d5c9`, whose layouts equal those of run top-16
 byte for byte. Every figure that rests on the SRAMs' typical-only timing
