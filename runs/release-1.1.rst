@@ -92,8 +92,8 @@ with wall times on this machine's 15 cores and the steps side by side.
      - under 1
      - 2
    * - signoff-top
-     - FAIL on gatesim (see run top-16)
-     - not ended when this was written
+     - FAIL (gatesim and record; 27 passed)
+     - 11,915
      - 12
 
 What 1.1 changed
@@ -161,8 +161,12 @@ stage that would remove the cells that no corner needs was not written.
 Open
 ----
 
-- The top's release run fails its gate-level check on the final netlist
-  from one random start (see run top-16). Version 1.1 is a candidate, and
+- The top's release run ended in SIGNOFF FAIL after 11,915 s, 27 checks
+  passed: gatesim fails on the final netlist from one random start (see run
+  top-16), and record fails on ``excepted_endpoints`` (864 against 860
+  recorded, a row that the record runs did not renew). The whole build took
+  13,733 s. ``runs/release-1.1-steps.tsv`` is the step table that
+  ``make signoff`` wrote. Version 1.1 is a candidate, and
   version 1.0 stays the signed-off release.
 - The memory-port hold cells, as above.
 - The sign-off record's slack, endpoint, exception and wire-length rows were

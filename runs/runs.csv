@@ -41,3 +41,4 @@ top-16,2026-12-23,top,place,-146.0,-146.0,23.9,,,13931,88120
 top-16,2026-12-23,top,cts,-2.1,-2.1,10.0,,,,
 top-16,2026-12-23,top,global route,0.0,0.0,10.4,910,,,
 top-16,2026-12-23,top,final,10.1,0.0,9.0,0,0,16520,114716
+top-16,2026-12-24,top,sign-off,13.6,0.0,8.6,,0,16086,

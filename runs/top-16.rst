@@ -246,7 +246,11 @@ Runs of the sign-off command on this layout so far:
   16,086 um\ :sup:`2` of standard cells, die 193,495 um\ :sup:`2`, all
   three checks passed.
 - The whole release run, in the clean release build (see Release 1.1),
-  fails its gate-level check. The bench passes on the synthesized netlist
+  ended in SIGNOFF FAIL after 11,915 s with 27 checks passed: setup +13.6 ps
+  at SS, hold +25.9 / +15.2 / +8.6 ps, worst port register 36.7 ps from its
+  mean, clock skew 65.0 ps, IR drop 0.78%, power 220.76 mW. The record check
+  fails on ``excepted_endpoints`` (864 against 860 recorded), a row that the
+  record runs did not renew. The gate-level check fails. The bench passes on the synthesized netlist
   from all four starts, and on the final netlist from three of them; from
   the random start of seed 2 every test of the final netlist fails on the
   same error::

@@ -23,13 +23,16 @@ commit `466d5c9` rebuilt both levels to GDS. The lane's release run passed
 (SIGNOFF PASS, 27 checks), and every project script passed on the routed
 databases: flat timing in both modes at SS, TT and FF, the memory-port
 budgets, hold-cell and SLVT shares, clock insertion and skew, scan shift
-through all 38 chains and the four-state run. The top's release run fails
-its gate-level check: from one of its random start states the final netlist
-sends a walk request that is not the sync after `erst_n`, in every test,
-while the synthesized netlist passes from every start. Its other checks had
-passed as far as the run had got when this was written (slack, electrical,
-placement, DRC, LVS, crossings, equivalence, mutants and coverage among
-them). The failing word is well formed, and the walk port keeps a request
+through all 38 chains and the four-state run. The top's release run
+(11,915 s) ended in SIGNOFF FAIL with 27 checks passed and two failed. Its
+gate-level check fails: from one of its random start states the final
+netlist sends a walk request that is not the sync after `erst_n`, in every
+test, while the synthesized netlist passes from every start. Its record
+check fails on one figure: 864 endpoints under exceptions against 860
+recorded, a row that the record runs of this release did not renew. Slack
+(setup +13.6 ps at SS, hold +25.9 / +15.2 / +8.6 ps), clocks (worst port
+register 36.7 ps from its mean), sdc, IR drop (0.78%), power (220.76 mW),
+DRC, LVS and the rest passed. The failing word is well formed, and the walk port keeps a request
 that was offered when the reset came until it is accepted, as its interface
 rule asks, dropping only words with reserved bits set. A request that the
 power-up state offers before the synchronized reset arrives is therefore
@@ -50,16 +53,16 @@ each figure and the wall time of each step.
 | miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
 | lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-11, SIGNOFF PASS |
 | lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-11, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | slack check passed, 36 of 36 items, in the top's release run (which fails on its gate-level check) | top sign-off top-16 |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +13.6 ps at SS; hold +25.9 / +15.2 / +8.6 ps (lanes by their views) | top sign-off top-16 (run SIGNOFF FAIL on gatesim and record) |
 | flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +10.1 ps at SS; hold +26.1 / +15.2 / +9.0 ps | `make flat-timing`, top-16 |
 | memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' earliest -15.3 ps at SS, outputs' latest 415.3 ps | `make flat-timing`, top-16 |
 | hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane`, lane-11 |
 | hold buffers and delay cells, top | <= 10% of cell area | 3.51% | `make hold-area-top`, top-16 |
 | insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 442.7 / 252.6 / 587.3 ps, through the lanes | `make clock-report-flat`, top-16 |
 | skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.1 ps across the block (eclk, SS) | `make clock-report-flat`, top-16 |
-| port registers' clock against their mean | 50 ps | 34.0 ps in release 1.0; top-16's release run not yet in | top sign-off |
+| port registers' clock against their mean | 50 ps | 36.7 ps | top sign-off top-16 |
 | SLVT share | <= 25% | lane 3.32%, top 2.59% | `make hold-area-lane`, `make hold-area-top`, top-16 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.80% (release 1.0; top-16's release run not yet in) | sign-off runs lane-11, top-16 |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.78% | sign-off runs lane-11, top-16 |
 | utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-16 |
 | outline | within 1% of the frozen outline | lane 8,242 um2, top 193,495 um2 (548.32 x 352.89 um) | sign-off runs |
 | lane cells | about 27,000 (ceiling 54,000) | 28,731 synthesized (window of 16) | lane-11 |
@@ -91,8 +94,9 @@ sign-off did not need. The lane is that of release 1.0.
 
 ## Open items
 
-`signoff/pending` holds one row: the top's gate-level check fails on the
-final netlist from one random start (see above). The lane's release run
+`signoff/pending` holds two rows: the top's gate-level check fails on the
+final netlist from one random start, and the record's count of excepted
+endpoints is not renewed (see above). The lane's release run
 passed. These weaknesses stand:
 
 - The top's memory-port paths carry 3,770 hold cells (1.49% of its cell
