@@ -59,7 +59,10 @@ partner's handshakes legal.
   ``erst_n`` asserts keeps presenting it, with the same payload, until it is
   accepted, and then starts no new transfer until the reset has ended. A tile
   cut short in this way ends without ``tile_tlast``, and the receiver must
-  drop it.
+  drop it. The walk port keeps its request only while ``rrst_n`` is high.
+  With ``rrst_n`` low as well, as at power-up, the whole block is in reset
+  and ``walk_req_valid`` falls within 3 ``hclk`` cycles, because a request
+  left over from power-up would otherwise reach the IOMMU ahead of the sync.
 * During ``erst_n`` alone, each memory port keeps ``memL_rready`` high and
   discards the returns of every read that it had issued, a read still being
   presented at the reset included, counting them off by ``memL_rlast``. It
