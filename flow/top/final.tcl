@@ -16,13 +16,15 @@ write_verilog $out/final.v
 puts "final: written $out/final.odb, final.def and final.v"
 
 # Extract the routed wires
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $out/final.spef
 read_spef $out/final.spef
+
+# Read the constraints on the extracted wires, so that the budgets count from the routed clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 # Report functional timing at each corner
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/final_setup.rpt

@@ -10,17 +10,20 @@ foreach lef $::env(MACRO_LEFS) {
 read_db $out/eco.odb
 set block [ord::get_db_block]
 
-# Read the constraints against the built tree, with scan_en free
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-source $platform/setRC.tcl
-
 # Time the routed wires
+source $platform/setRC.tcl
 puts "vt: extracting the routed wires"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/vt_routed.spef
 read_spef $out/vt_routed.spef
+
+# Read the constraints against the built tree, with scan_en free
+# The port budgets count from the mean clock arrival, which the constraints measure when they are read. Read
+# before extraction, they took it without wire delay, about 10 ps early on eclk at SS, and the stage spent
+# margin on input paths that sign-off then missed.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
 
 proc stop {text} {
   puts "vt: FAIL: $text"
