@@ -182,6 +182,80 @@ proc eclk_net_near {target bound} {
   list $best $best_arrival
 }
 
+# Clone the clock gates whose tree reaches far
+# The builder gives a gate's flops one tree from the gate, even where they lie hundreds of um apart. The
+# placement estimate prices the long branch at the speed of the short one, but routed it lagged: one of the
+# dealer's row bases reached nine of its flops 75 ps after the eclk mean in the first layout of run top-17,
+# which put the skew across the block at 108 ps. A tree buffer that lies beyond reach of its gate gets a copy
+# of the gate beside it, with the same enable, clocked from the eclk net nearby that arrives nearest the gate.
+set eclk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match {clkbuf*_eclk} [[$driver getInst] getName]]} continue
+  lappend eclk_nets [list $net {*}[[$driver getInst] getLocation] \
+    [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]]
+}
+proc eclk_net_at {x y reach target} {
+  set best ""
+  set best_arrival 0.0
+  foreach entry $::eclk_nets {
+    lassign $entry net bx by arrival
+    if {abs($bx - $x) + abs($by - $y) > $reach} continue
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  list $best $best_arrival
+}
+set gate_arrivals [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    dict set gate_arrivals [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+}
+set clone_reach [expr {$gate_clone_reach * $dbu}]
+set net_reach [expr {$hclk_divider_reach * $dbu}]
+set cloned 0
+foreach gate_inst [$block getInsts] {
+  if {![string match ICG* [[$gate_inst getMaster] getName]]} continue
+  set gated [[$gate_inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set gate_name [$gate_inst getName]
+  # The database escapes the brackets of bus indices in names, and the timer does not.
+  set gate_arrival [dict get $gate_arrivals [string map {\\ {}} $gate_name]]
+  lassign [$gate_inst getLocation] gx gy
+  set copy 0
+  foreach buffer [clock_buffer_loads $gated] {
+    lassign [$buffer getLocation] bx by
+    if {abs($bx - $gx) + abs($by - $gy) <= $clone_reach} continue
+    lassign [eclk_net_at $bx $by $net_reach $gate_arrival] clock_net clock_arrival
+    if {$clock_net eq ""} continue
+    incr copy
+    set clone [odb::dbInst_create $block [$gate_inst getMaster] "${gate_name}_copy$copy"]
+    foreach term [$gate_inst getITerms] {
+      set pin [[$term getMTerm] getName]
+      if {$pin in {CLK GCLK} || [$term getNet] eq "NULL"} continue
+      [$clone findITerm $pin] connect [$term getNet]
+    }
+    [$clone findITerm CLK] connect $clock_net
+    set branch [odb::dbNet_create $block "[$gated getName]_copy$copy"]
+    $branch setSigType CLOCK
+    [$clone findITerm GCLK] connect $branch
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $branch
+    $clone setLocation $bx $by
+    $clone setPlacementStatus PLACED
+    puts [format "cts: %s copied beside %s, %.0f um away, clocked from %s at %.1f ps against %.1f ps" \
+      $gate_name [$buffer getName] [expr {(abs($bx - $gx) + abs($by - $gy)) / double($dbu)}] [$clock_net getName] \
+      $clock_arrival $gate_arrival]
+    incr cloned
+  }
+}
+puts "cts: $cloned clock gates copied"
+estimate_parasitics -placement
+
 set eclk_mean [mean_arrival eclk]
 set eclk_earliest [tcl::mathfunc::min {*}[flop_arrivals eclk]]
 foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "is_clock"] {

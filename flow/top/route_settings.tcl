@@ -14,6 +14,10 @@ set hclk_divider_master SDFHx4_ASAP7_75t_R
 set hclk_fanout_buffer BUFx2_ASAP7_75t_R
 set hclk_inverter_master INVx2_ASAP7_75t_R
 set hclk_divider_reach 60
+
+# A clock gate gets a copy beside each of its tree buffers that lies farther away than this.
+set gate_clone_reach 60
+
 set lockup_reach 50
 # The mclk tree has no leaves among the latches, so their nets are sought along its trunk.
 set mclk_lockup_reach 120

@@ -299,7 +299,15 @@ while {[llength $untried]} {
                   [broken_endpoints min FF $hold_before $hold_baseline] [later_lane_inputs $lane_inputs]]
     set limits [limit_violations]
     if {![llength $broken] && $limits eq ""} break
-    if {$round > $vt_recovery_rounds + 2} { stop "batch $batch_number still breaks [llength $broken] endpoints after [expr {$round - 1}] rounds" }
+    # Take back a batch that does not settle, and end there, since later batches have less slack to give
+    if {$round > $vt_recovery_rounds + 2} {
+      puts "vt: batch $batch_number still breaks [llength $broken] endpoints after [expr {$round - 1}] rounds, the batch steps back and the stage ends"
+      dict for {name slack} $in_batch {
+        if {[dict get $current $name] ne "SL"} { swap $name SL }
+      }
+      set untried {}
+      break
+    }
     set last [expr {$round >= $vt_recovery_rounds}]
     set back [dict create]
     foreach path_end $broken {
