@@ -762,6 +762,13 @@ translations would survive in the SRAMs and serve a new PASID that is given
 the same context number. Without the sync, a response to a walk sent before
 the reset could be taken as the answer to a new walk with the same ID.
 
+A walk request that is being presented when ``erst_n`` asserts stays until
+the IOMMU takes it, because the IOMMU is not reset with the block. That rule
+holds only while ``rrst_n`` is high. With the ring in reset as well, as at
+power-up, the whole block is in reset and the port drops its request, since
+its registers start at random values and could otherwise present a
+well-formed request ahead of the sync.
+
 Scan and modes
 --------------
 

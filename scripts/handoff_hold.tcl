@@ -40,10 +40,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Read the constraints against the built trees and the extracted wires
+# The wires come first: the port budgets count from the clock arrival measured when the constraints are read.
+read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(SDC_FILE)} error]} { fail "$::env(SDC_FILE) stops with $error" }
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
 puts "hold: $level $mode at $corner"
 
 # Find the worst hold slack
