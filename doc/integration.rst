@@ -107,7 +107,7 @@ arrival. Balance your side of each synchronous interface against the mean.
 The trees were built to the limits in Carrollite-GDMA specification, Clock
 trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
 
-.. list-table:: Insertion delay on the layout of run top-16, timed flat (``make clock-report-flat``)
+.. list-table:: Insertion delay on the layout of run top-17, timed flat (``make clock-report-flat``)
    :header-rows: 1
 
    * - clock
@@ -117,30 +117,30 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - FF, min / mean / max (ps)
    * - ``eclk``
      - 67,288
-     - 361.6 / 387.7 / 442.7
-     - 272.9 / 293.9 / 343.0
-     - 223.2 / 241.3 / 287.6
+     - 330.2 / 363.5 / 416.1
+     - 249.7 / 274.6 / 316.4
+     - 204.7 / 224.9 / 262.0
    * - ``hclk``
      - 104
-     - 578.8 / 584.5 / 587.3
-     - 438.7 / 443.9 / 446.6
-     - 360.0 / 364.8 / 367.4
+     - 520.5 / 534.0 / 541.2
+     - 389.7 / 401.0 / 407.2
+     - 316.1 / 326.1 / 331.7
    * - ``mclk``
      - 19,184
-     - 244.7 / 248.7 / 252.6
-     - 186.3 / 190.6 / 194.1
-     - 153.0 / 157.9 / 161.5
+     - 242.7 / 248.0 / 252.9
+     - 183.9 / 189.6 / 194.2
+     - 150.6 / 156.9 / 161.5
    * - ``rclk``
      - 172
-     - 228.9 / 239.3 / 242.6
-     - 176.8 / 183.9 / 186.1
-     - 147.2 / 152.5 / 154.1
+     - 149.6 / 154.2 / 159.8
+     - 115.0 / 118.7 / 124.5
+     - 95.6 / 99.1 / 104.8
 
-The skew of ``eclk`` is 81.1 ps across the block and at most 20.7 ps within a
-lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 197 ps
+The skew of ``eclk`` is 85.9 ps across the block and at most 20.7 ps within a
+lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 170 ps
 after the ``eclk`` mean at SS, because the divider's own flop is clocked no
 earlier than the earliest ``eclk`` sink. In scan shift ``hclk`` is ``eclk``
-and arrives 393.4 to 401.9 ps at SS, near the ``eclk`` mean. The clock-tree reports of the hand-off set
+and arrives 367.3 to 387.9 ps at SS, near the ``eclk`` mean. The clock-tree reports of the hand-off set
 give these figures, with the slew at the sinks, for the delivered layout.
 
 Walk clock
@@ -228,14 +228,14 @@ Your budget of 400 ps therefore holds from either reference. The lane's
 reference is its mean insertion from the pin to its registers, read from the
 lane's views (``gdma_lane_CORNER.clock``) at the slew on the pin. The
 latches' reference is their mean falling-edge arrival less half the period,
-which the constraints take from the timer. On the layout of run top-16 the
-latches lie 13 to 15 ps ahead of the lanes' registers at SS and 9.5 to 11 ps
-ahead of them at FF, as ``make flat-timing`` reads them.
+which the constraints take from the timer. On the layout of run top-17 the
+latches lie 8.0 to 12.5 ps ahead of the lanes' registers at SS and 6.7 to
+10.8 ps ahead of them at FF, as ``make flat-timing`` reads them.
 
-The mean ``mclk`` arrival at a lane's registers is 248.7 ps at SS, 190.6 ps
-at TT and 157.9 ps at FF over all lanes. The mean ``eclk`` arrival at the
-top's own registers is 409.0 ps at SS, 312.4 ps at TT and 258.5 ps at FF
-(``make clock-report-flat`` on the layout of run top-16).
+The mean ``mclk`` arrival at a lane's registers is 248.0 ps at SS, 189.6 ps
+at TT and 156.9 ps at FF over all lanes. The mean ``eclk`` arrival at the
+top's own registers and SRAMs is 367.1 ps at SS, 278.4 ps at TT and 229.3 ps
+at FF (``make clock-report-flat`` on the layout of run top-17).
 
 Walk port
 ^^^^^^^^^
@@ -338,7 +338,7 @@ flops of one clock only. Each lane chain leaves its lane through a lockup
 latch (``DLLx1``) on the chain's own clock, which the top adds between the
 lane's ``scan_out`` pin and the port.
 
-.. list-table:: Scan chains of the layout of run top-16
+.. list-table:: Scan chains of the layout of run top-17
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -374,7 +374,7 @@ The longest chain takes 5,365 shift cycles, 53.7 us at 100 MHz. The top's
 chains are ordered by clock leaf after the trees are built, and the chain
 report in the build folder gives that order. ``make scan-sim-top`` shifts a
 pattern through all 38 chains of the routed netlist and compares each with
-the report. In run top-16 all 38 chains passed at their reported lengths.
+the report. In run top-17 all 38 chains passed at their reported lengths.
 No test patterns are delivered.
 
 Power
@@ -392,12 +392,12 @@ and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
-lane-10) and 0.80% at the top (run top-15, release 1.0). The
+lane-10) and 0.89% at the top (run top-17). The
 analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
 specification, Power, states. Replace these with your memory compiler's
-figures before you close the chip's grid. The block drew 220.8 mW
-on the testbench's workload in run top-16, against 225.1 mW in release 1.0.
+figures before you close the chip's grid. The block drew 220.7 mW
+on the testbench's workload in run top-17, against 225.1 mW in release 1.0.
 
 SRAM timing views
 -----------------
@@ -425,19 +425,19 @@ Timing at hand-off
      - flat across the hierarchy
    * - setup slack, SS, functional
      - +40.3 ps (run lane-10)
-     - slack check passed in the release run of top-16 (36 of 36 items)
-     - +10.1 ps (run top-16)
+     - slack check passed on the layout of top-17 (36 of 36 items)
+     - +8.1 ps (run top-17)
    * - hold slack, SS / TT / FF, both modes
      - +30.2 / +14.9 / +7.9 ps (run lane-10)
-     - slack check passed in the release run of top-16; +24.0 / +15.2 / +9.7 ps in release 1.0 (run top-15)
-     - +26.1 / +15.2 / +9.0 ps (run top-16)
+     - slack check passed on the layout of top-17; +24.0 / +15.2 / +9.7 ps in release 1.0 (run top-15)
+     - +23.2 / +15.4 / +7.7 ps (run top-17)
    * - hold buffers and delay cells, share of standard-cell area
      - 3.14% (lane-08 layout)
-     - 3.51% (run top-16)
+     - 3.46% (run top-17)
      -
    * - SLVT share of cells
      - 3.32% (lane-08 layout)
-     - 2.59% (run top-16)
+     - 3.01% (run top-17)
      -
 
 The lane's figures and the top-alone slacks come from the sign-off runs, the
@@ -684,18 +684,20 @@ of them, and ``signoff/pending`` holds no row.
    * - item
      - state
    * - whole sign-off of the top
-     - The top's whole release run on the layout of run top-16 fails its
-       gate-level check: from one random start the final netlist sends a walk
-       request that is not the sync after ``erst_n``. Release 1.0 (run
+     - On the layout of run top-17, run a few checks at a time, every check
+       of the sign-off command passed but the clock check, which fails on
+       the clock slew at four ``mclk`` lockup latches (63.1 ps at TT against
+       60 ps). The one uninterrupted clean build and release run that signs
+       the block off has not yet run. Release 1.0 (run
        top-15) passed with the release bars, 30 checks.
    * - release
      - Version 1.0 is the signed-off release (runs lane-11 and top-15).
-       Version 1.1 (runs lane-11 and top-16) is a candidate, not signed off.
+       Version 1.1 (runs lane-11 and top-17) is a candidate, not signed off.
    * - hold cells at the top
-     - 3.51% of the standard-cell area (run top-16). The 3,770 memory-port
+     - 3.46% of the standard-cell area (run top-17). The 3,704 memory-port
        hold cells are more than any corner needs when timed alone.
    * - size of the top
-     - 49,317 synthesized cells of its own against a first plan of 18,000 and
+     - 49,312 synthesized cells of its own against a first plan of 18,000 and
        a ceiling of 36,000, mostly storage that the full rate needs. The plan
        is now 53,000.
    * - power feed

@@ -11,7 +11,7 @@ Carrollite-GDMA specification, section Floorplan.
 .. figure:: figures/top_routed.png
    :width: 100%
 
-   The routed top (run top-16), without the supply straps. Lanes are light
+   The routed top (run top-17), without the supply straps. Lanes are light
    blue and SRAMs green; the pink columns are each lane's tile word on M7,
    running from its staging pair to the north edge.
 
@@ -238,7 +238,7 @@ repaired, setup is repaired by sizing and buffering, and the cells are
 legalized. The placer's own repair passes are not kept, because they buffer
 cells that are still spreading. In run top-15 they left 28,286 setup repair
 buffers, half of them driving another such buffer, and 26,513 were still in
-the routed top, against 9,337 in run top-16. Each lane's lockup latches are then put by its
+the routed top, against 9,337 in run top-16 and 6,488 in run top-17. Each lane's lockup latches are then put by its
 ``scan_out`` pins, because a lane chain reaches its latch in half a cycle
 while the latch has a whole cycle to its port. Timing is reported at the slow corner with the
 functional mode's derates and uncertainties and ideal clocks.
@@ -279,6 +279,16 @@ starts the lanes' clock pins early, so that the lanes' flops and the top's
 come out level. The SRAM clock pins stay on the register tree, where they
 are clocked with the flops around them.
 
+The builder gives each clock gate one tree for all its flops, even where they
+lie hundreds of um apart, and the placement estimate prices a long branch of
+that tree as a short one. In the first layout of run top-17 one of the
+dealer's row bases reached nine of its flops through a 94 um branch, 75 ps
+after the eclk mean once routed, and the skew across the block came to
+108.4 ps at SS. After the tree is built, every tree buffer that lies more
+than 60 um from its gate therefore gets a copy of the gate beside it, with
+the same enable and scan enable, clocked from the eclk net within 60 um
+whose arrival is nearest the gate's own. Run top-17 has 24 such copies.
+
 hclk comes from the divider's register through the AO22 gate. The tree
 builder places the gate at the hclk flops, in the west band. After the tree
 is built, the divider and the cells between it and the gate are moved beside
@@ -299,11 +309,10 @@ near the gate whose arrival puts the shifting hclk flops nearest the eclk
 mean, so shift mode times hclk as the eclk flops, whatever the length of the
 functional path through the divider. The targets are hclk at most 600 ps at
 SS in functional mode, with the divider no earlier than the earliest eclk
-sink, and shifting hclk at the eclk mean. In run top-16 functional hclk
-arrives 578.8 to 587.3 ps at SS, the divider 384.7 ps, and shifting hclk
-393.4 to 401.9 ps against an eclk mean of 387.7 ps.
+sink, and shifting hclk at the eclk mean. In run top-17 functional hclk
+arrives 520.5 to 541.2 ps at SS and the divider 338.6 ps.
 
-.. list-table:: Clock insertion from the block pins through the lanes, flat, run top-16
+.. list-table:: Clock insertion from the block pins through the lanes, flat, run top-17
    :header-rows: 1
 
    * - clock
@@ -315,30 +324,30 @@ arrives 578.8 to 587.3 ps at SS, the divider 384.7 ps, and shifting hclk
      - limit (ps)
    * - ``eclk``
      - 67,288
-     - 361.6 to 442.7
-     - 272.9 to 343.0
-     - 223.2 to 287.6
-     - 81.1
+     - 330.2 to 416.1
+     - 249.7 to 316.4
+     - 204.7 to 262.0
+     - 85.9
      - 590, skew 100
    * - ``hclk``
      - 104
-     - 578.8 to 587.3
-     - 438.7 to 446.6
-     - 360.0 to 367.4
-     - 8.5
+     - 520.5 to 541.2
+     - 389.7 to 407.2
+     - 316.1 to 331.7
+     - 20.7
      - 700
    * - ``mclk``
      - 19,184
-     - 244.7 to 252.6
-     - 186.3 to 194.1
-     - 153.0 to 161.5
-     - 7.9
+     - 242.7 to 252.9
+     - 183.9 to 194.2
+     - 150.6 to 161.5
+     - 10.2
      - 590, skew 100
 
 The sinks are every flop and SRAM clock pin of the top and of the eight
-lanes. The hclk divider is reported apart, at 384.7 ps at SS, inside the eclk
-range. The earliest eclk sink at SS is a flop of lane 5's staging writer and
-the latest a flop of the shared TLB's invalidate copies. ``make
+lanes. The hclk divider is reported apart, at 338.6 ps at SS, inside the eclk
+range. The earliest eclk sink at SS is the clock pin of a staging SRAM of
+lane 6 and the latest a flop of the shared TLB. ``make
 clock-report-flat`` writes these figures for each corner, with the slew at
 the sinks and the skew within each lane.
 
@@ -549,23 +558,29 @@ ends keep their flavor: the top times a scan port's functional budget from
 the mean of its own flops, about 80 ps later than flat timing's mean of all
 flops, and its reset paths run to lane pins whose views have no check. The
 stage writes the SLVT cells that stay, by the units of their worst paths, to
-``build/top/vt_kept.rpt``.
+``build/top/vt_kept.rpt``. A batch that still breaks an endpoint after its
+rounds goes back to SLVT whole, and the stage ends there, since the later
+batches have less slack. The stage reads the constraints only after it has
+extracted the wires: the port budgets count from the register nearest the
+mean clock arrival, chosen when the constraints are read, and chosen on
+arrivals without wire delay it lay 10 ps early on eclk, so the stage spent
+margin on the index inputs that the sign-off then missed (run top-17).
 
-.. list-table:: Routed top (run top-16)
+.. list-table:: Routed top (run top-17)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, SS, extracted
-     - +10.1 ps
+     - +10.3 ps
    * - worst hold slack, extracted
-     - +9.0 ps, at FF
+     - +7.7 ps, at FF
    * - detailed-route violations
      - 0
    * - hold cells, share of standard-cell area
-     - 3.51% (8,945 cells, 565.3 of 16,086.2 um\ :sup:`2`)
+     - 3.46% (8,841 cells, 554.3 of 16,031.0 um\ :sup:`2`)
    * - SLVT share of cells
-     - 2.59%, from 12.57% before the SLVT stage
+     - 3.01%, from 13.51% before the SLVT stage
 
 These slacks are the flow's own report with the three corners loaded
 together, and the hold-cell and SLVT shares come from ``make
@@ -582,7 +597,7 @@ ordered by leaf and the memory ports counted from the lanes' registers,
 hold cells took 9.65% of the area, 6.12% of it on scan shift paths and 2.67%
 on memory-port paths.
 
-.. list-table:: Hold cells of run top-16
+.. list-table:: Hold cells of run top-17
    :header-rows: 1
 
    * - class
@@ -591,39 +606,39 @@ on memory-port paths.
      - share
      - endpoints failing without them, functional mode, SS / TT / FF
    * - memory-port paths
-     - 3,770
-     - 239.8
-     - 1.49%
+     - 3,704
+     - 234.8
+     - 1.46%
      - 0 / 0 / 0
    * - scan shift between flops
-     - 1,829
-     - 112.7
-     - 0.70%
-     - 11 / 70 / 257
+     - 1,574
+     - 97.5
+     - 0.61%
+     - 20 / 85 / 267
    * - other functional paths
-     - 3,341
-     - 212.4
-     - 1.32%
-     - 34 / 82 / 251
+     - 3,551
+     - 221.3
+     - 1.38%
+     - 27 / 49 / 125
    * - scan and functional loads
-     - 5
-     - 0.3
-     - 0.00%
+     - 12
+     - 0.8
+     - 0.01%
      -
    * - all
-     - 8,945
-     - 565.3
-     - 3.51%
+     - 8,841
+     - 554.3
+     - 3.46%
      -
 
 Endpoints are sorted into the three classes of path only, so the cells that
 feed both kinds of load have no endpoint count of their own. The functional
-paths that fail by most without their hold cells (116.5 ps at SS) run from
+paths that fail by most without their hold cells (108.2 ps at SS) run from
 eclk into hclk.
 
 The memory-port hold cells are more than any corner needs: timed one corner
 at a time without them, no memory-port path misses hold, and the worst input
-keeps +92.1 ps at SS with them. The layout's own checks set them, which time
+keeps +96.7 ps at SS with them (run top-17). The layout's own checks set them, which time
 the lanes by their views at the lanes' pins and keep the repair's hold
 margin. In run top-15, whose layout counted every early check from the fast
 corner's offsets, 5,970 cells sat on these paths.

@@ -1,15 +1,16 @@
 Release 1.1
 ===========
 
-Version 1.1 is the top of run top-16 and the lane of release 1.0 (run
+Version 1.1 is the top of run top-17 and the lane of release 1.0 (run
 lane-11), whose files did not change. It is a candidate, not signed off: the
-top's release run fails its gate-level check (see Open). It recovers power and area at the top
-that its function and sign-off did not need: timing-repair buffers, taps,
-SLVT cells, free-running storage, and part of the memory-port hold cells,
-and it brings hclk back from the edge of its insertion limit.
+one uninterrupted clean build and sign-off that a release needs has not yet
+run on the layout of top-17 (see Open). It recovers power and area at the
+top that its function and sign-off did not need: timing-repair buffers,
+taps, SLVT cells, free-running storage, and part of the memory-port hold
+cells, and it brings hclk back from the edge of its insertion limit.
 
-How it was built
-----------------
+The first clean build
+---------------------
 
 The sign-off figures of the top moved by more than the 2% that the record
 check allows (its synthesized cells by 7.6%), so a run of the sign-off
@@ -42,8 +43,22 @@ lock check of both release runs had nothing to compare and ended N/A.
 in the same clone with the locked files beside it, and passed (13 of 13
 files, 0 pending rows off the list).
 
-Steps and wall times
---------------------
+After the first clean build
+---------------------------
+
+The clean build of commit ``466d5c9`` (run top-16) failed the top's
+gate-level check and its record check. Run top-17 mends the walk port's
+power-up request in the RTL, and two faults that its first layouts then
+showed: the SLVT stage's clock reference for the port budgets (a setup miss
+of 0.4 ps at SS in sign-off) and a clock gate's long tree branch (eclk skew
+across the block 108.4 ps at SS). The layout of top-17 was built at commit
+``ba6093c``. On it the sign-off command ran in parts, each with ``--only``
+and its own output folder, and the record was renewed with ``--record``.
+Every check that ran passed, and every project script passed. Run top-17
+lists the runs and their figures.
+
+Steps and wall times of the first clean build
+---------------------------------------------
 
 The table is the step table of ``make signoff`` (``build/signoff-steps``),
 with wall times on this machine's 15 cores and the steps side by side.
@@ -99,6 +114,8 @@ with wall times on this machine's 15 cores and the steps side by side.
 What 1.1 changed
 ----------------
 
+The release 1.1 column gives the figures of run top-17.
+
 .. list-table::
    :header-rows: 1
 
@@ -110,24 +127,24 @@ What 1.1 changed
    * - timing-repair buffers
      - at least 25% fewer, setup met at SS
      - 26,513
-     - 9,337 (-65%), flat setup +10.1 ps at SS
+     - 6,488 (-76%), flat setup +8.1 ps at SS
      - met
    * - hold cells on memory-port paths
      - at most 1,500, flat hold met at SS, TT and FF in both modes
      - 5,970
-     - 3,770, flat hold met
+     - 3,704, flat hold met
      - missed after three attempts (see run top-16)
    * - flop power of the shared TLB, walk queue, register block, dealer
        and context table
      - halved
      - 4.65 mW
-     - 1.08 mW, and 0.09 mW in their 101 clock gates
-     - met (-75%)
+     - 1.08 mW, and 0.09 mW in their clock gates
+     - met (-77%)
    * - hclk insertion at SS, functional
      - at most 600 ps, skew across the block at most 100 ps with the
        divider counted
      - 669.6 ps, 81.3 ps
-     - 587.3 ps, 81.1 ps
+     - 541.2 ps, 85.9 ps
      - met
    * - taps
      - at most 16,000
@@ -137,12 +154,12 @@ What 1.1 changed
    * - SLVT share
      - at most 6%
      - 11.65%
-     - 2.59%
+     - 3.01%
      - met
    * - standard-cell leakage, SRAMs aside
      - recorded
      - 0.227 mW
-     - 0.095 mW, 0.059 mW of it in SLVT cells
+     - 0.101 mW, 0.066 mW of it in SLVT cells
      - recorded
    * - steps of ``make signoff`` that remake what another reads
      - none
@@ -161,17 +178,17 @@ stage that would remove the cells that no corner needs was not written.
 Open
 ----
 
-- The top's release run ended in SIGNOFF FAIL after 11,915 s, 27 checks
-  passed: gatesim fails on the final netlist from one random start (see run
-  top-16), and record fails on ``excepted_endpoints`` (864 against 860
-  recorded, a row that the record runs did not renew). The whole build took
-  13,733 s. ``runs/release-1.1-steps.tsv`` is the step table that
-  ``make signoff`` wrote. Version 1.1 is a candidate, and
-  version 1.0 stays the signed-off release.
+- The first clean build's top release run (commit ``466d5c9``, run top-16)
+  ended in SIGNOFF FAIL after 11,915 s with 27 checks passed: gatesim
+  failed on the final netlist from one random start, and record on
+  ``excepted_endpoints`` (864 against 860 recorded). The whole build took
+  13,733 s, and ``runs/release-1.1-steps.tsv`` is its step table. Both
+  faults are mended in run top-17.
+- One uninterrupted ``make signoff SIGNOFF_BARS=--release`` from a clean
+  checkout has not run on the layout of top-17, so version 1.1 is a
+  candidate, and version 1.0 stays the signed-off release. The hand-off set
+  was not rebuilt on the layout of top-17.
 - The memory-port hold cells, as above.
-- The sign-off record's slack, endpoint, exception and wire-length rows were
-  not renewed by their own checks before the release run, which compares
-  them. The wire length was measured by the same method on the DEF (1.3224e6
-  um against 1.3036e6 recorded) and the slack is within the record's 20 ps.
-- The lock check of the release runs was N/A, and was run apart (see How it
-  was built).
+- The lock check of the first clean build's release runs was N/A, and was
+  run apart (see The first clean build). Its runs on top-17 passed with the
+  locked files beside the checkout.

@@ -42,3 +42,7 @@ top-16,2026-12-23,top,cts,-2.1,-2.1,10.0,,,,
 top-16,2026-12-23,top,global route,0.0,0.0,10.4,910,,,
 top-16,2026-12-23,top,final,10.1,0.0,9.0,0,0,16520,114716
 top-16,2026-12-24,top,sign-off,13.6,0.0,8.6,,0,16086,
+top-17,2026-12-24,top,place,-140.6,-190.9,22.8,,,14054,88451
+top-17,2026-12-24,top,cts,-24.7,-47.8,9.0,,,,
+top-17,2026-12-24,top,global route,26.5,0.0,10.0,9174,,,
+top-17,2026-12-24,top,final,10.3,0.0,7.7,0,0,16031,

@@ -2,18 +2,18 @@ name,figure,value
 gdma,bench_cycles,8192
 gdma,bench_miss_extra_cycles,5
 gdma,bench_row_bits_per_cycle,1024
-gdma,cell_area_um2,16086.2
+gdma,cell_area_um2,16031
 gdma,core_area_um2,191553
 gdma,die_area_um2,193495
-gdma,excepted_endpoints,860
+gdma,excepted_endpoints,864
 gdma,exceptions,18
-gdma,hold_slack_ns,0.009322
+gdma,hold_slack_ns,0.009352
 gdma,max_delays_ns,11
 gdma,period_ns,1
-gdma,power_mw,220.761
-gdma,setup_slack_ns,0
-gdma,synth_cells,49317
-gdma,timed_endpoints,102361
+gdma,power_mw,220.714
+gdma,setup_slack_ns,0.013191
+gdma,synth_cells,49312
+gdma,timed_endpoints,102601
 gdma,wire_length_um,1.30362e+06
 gdma_lane,bench_cycles,8192
 gdma_lane,bench_miss_extra_cycles,5
