@@ -46,3 +46,4 @@ top-17,2026-12-24,top,place,-140.6,-190.9,22.8,,,14054,88451
 top-17,2026-12-24,top,cts,-24.7,-47.8,9.0,,,,
 top-17,2026-12-24,top,global route,26.5,0.0,10.0,9174,,,
 top-17,2026-12-24,top,final,10.3,0.0,7.7,0,0,16031,
+top-17,2026-12-24,top,sign-off,13.2,0.0,9.4,,0,16031,

@@ -211,6 +211,7 @@ in SIGNOFF PASS (28 checks), which the top's levels check reads.
   PASS  gatesim      24 of 24 items passed, 1643 s
   PASS  placement, macros, grid, routing, electrical, corners, parasitics
   PASS  lvs          7 of 7 items passed, 3102 s
+  PASS  drc          3 of 3 items passed, 1598 s
   PASS  power        220.7 mW on the run test=workload, mode func, corner TT
   PASS  ir           0.89129 % (at most 2), 6.24 mV at clkbuf_9_6__f_eclk
   PASS  slack        36 of 36 items passed (setup +13.2 ps, hold +9.4 ps)
@@ -220,8 +221,7 @@ in SIGNOFF PASS (28 checks), which the top's levels check reads.
         fail slew/shift/TT: 63.099 ps (at most 60), lockup_lane4_chain3/CLK; 4 of 21765 pins over
   N/A   antenna, frozen, rebuilt, faults
 
-The DRC check was run again alone with more threads and had not ended when
-this record was written; the router reports no violation.
+The DRC check, run again alone at 9 threads, passed (3 of 3 items, 1,598 s).
 
 The clock check's other figures pass: clock skew 84.6 ps, port registers
 19.8 ps from their mean. The four pins over the slew limit are the ``mclk``

@@ -29,7 +29,7 @@ gate beside its far buffers bring to 85.9 ps. On this layout the sign-off
 command ran in parts (`--only`), the record was renewed by `--record`, and
 every project script passed (see run top-17). Every check passed but the
 clock check, which fails on the clock slew at four `mclk` lockup latches
-(63.1 ps at TT against 60 ps). The DRC check on this layout was still running when this was written; the router reports no violation. The one uninterrupted `make signoff SIGNOFF_BARS=--release`
+(63.1 ps at TT against 60 ps). The one uninterrupted `make signoff SIGNOFF_BARS=--release`
 from a clean checkout, which the release needs, has not been run on this
 layout. Version 1.0 (commit `49aa920`) stays the signed-off release. The
 figures below come from the layouts of commit `ba6093c`. Every figure that
