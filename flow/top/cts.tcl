@@ -366,36 +366,85 @@ foreach net [$block getNets] {
   lappend mclk_nets [list $net $x $y $arrival]
 }
 if {![llength $mclk_nets]} { error "cts: no mclk net found for the lockup latches" }
-set moved_latches 0
+
+# Give each mclk latch a buffer beside it
+# Hung straight on trunk nets, four latches shared one net up to 100 um from its driver and saw 63 ps of clock
+# slew at TT (run top-17, limit 60). A buffer beside the latch keeps its clock pin on a short wire, and its
+# delay counts in the choice of net below.
+set latch_buffers {}
 foreach latch [$block getInsts] {
-  if {![regexp {^lockup_lane(\d+)_} [$latch getName]  -> lane]} continue
+  if {![regexp {^lockup_lane(\d+)_} [$latch getName] -> lane]} continue
   set clock_term [$latch findITerm CLK]
   set old_net [$clock_term getNet]
   set old_driver [$old_net getFirstOutput]
   if {$old_driver eq "NULL" || ![string match {clkbuf*_mclk} [[$old_driver getInst] getName]]} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $mclk_lockup_buffer] "[$latch getName]_clkbuf"]
+  set leaf [odb::dbNet_create $block "[$latch getName]_clk"]
+  $leaf setSigType CLOCK
+  $clock_term disconnect
+  $clock_term connect $leaf
+  [$buffer findITerm Y] connect $leaf
+  [$buffer findITerm A] connect $old_net
+  lassign [$latch getLocation] lx ly
+  $buffer setLocation $lx $ly
+  $buffer setPlacementStatus PLACED
+  lappend latch_buffers [list $latch $lane $buffer]
+}
+if {![llength $latch_buffers]} { error "cts: no mclk lockup latch found" }
+estimate_parasitics -placement
+
+# Choose each latch buffer's net
+set moved_latches 0
+foreach entry $latch_buffers {
+  lassign $entry latch lane buffer
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
   set lane_pin [get_pins u_lane$lane/mclk]
   set target [expr {[get_property $lane_pin arrival_max_rise] + [lane_insertion mclk SS $lane_pin]}]
   set old_arrival [expr {[get_property [get_pins [$latch getName]/CLK] arrival_max_fall] - $mclk_half}]
+  set buffer_delay [expr {[get_property [get_pins [$latch getName]/CLK] arrival_max_fall] - \
+    [get_property [get_pins [$buffer getName]/A] arrival_max_fall]}]
   lassign [$latch getLocation] lx ly
   set best $old_net
   set best_arrival $old_arrival
   foreach candidate $mclk_nets {
     lassign $candidate net x y arrival
     if {abs($x - $lx) + abs($y - $ly) > $mclk_lockup_reach * $dbu} continue
-    if {abs($arrival - $target) < abs($best_arrival - $target)} {
+    if {abs($arrival + $buffer_delay - $target) < abs($best_arrival - $target)} {
       set best $net
-      set best_arrival $arrival
+      set best_arrival [expr {$arrival + $buffer_delay}]
     }
   }
   if {$best ne $old_net} {
-    $clock_term disconnect
-    $clock_term connect $best
+    $input disconnect
+    $input connect $best
     incr moved_latches
   }
-  puts [format "cts: %s from %s at %+.1f ps to %s at %+.1f ps against lane %d's registers" [$latch getName] \
-    [$old_net getName] [expr {$old_arrival - $target}] [$best getName] [expr {$best_arrival - $target}] $lane]
+  puts [format "cts: %s from %s at %+.1f ps to %s at %+.1f ps against lane %d's registers, buffer %.1f ps" \
+    [$latch getName] [$old_net getName] [expr {$old_arrival - $target}] [$best getName] \
+    [expr {$best_arrival - $target}] $lane $buffer_delay]
 }
 puts "cts: $moved_latches lockup latches moved to other mclk nets"
+
+# Remove the clock buffers left without loads
+set removed_buffers 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match {clkbuf_*} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} continue
+    lappend idle $inst $output
+  }
+  if {![llength $idle]} break
+  foreach {inst output} $idle {
+    puts "cts: [$inst getName] removed, it clocks nothing"
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed_buffers
+  }
+}
+puts "cts: $removed_buffers idle clock buffers removed"
 estimate_parasitics -placement
 
 # Reorder the top's chains by clock leaf

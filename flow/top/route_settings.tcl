@@ -21,6 +21,7 @@ set gate_clone_reach 60
 set lockup_reach 50
 # The mclk tree has no leaves among the latches, so their nets are sought along its trunk.
 set mclk_lockup_reach 120
+set mclk_lockup_buffer BUFx4f_ASAP7_75t_L
 
 # Timing repair
 set cts_setup_margin 10
