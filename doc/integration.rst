@@ -107,7 +107,7 @@ arrival. Balance your side of each synchronous interface against the mean.
 The trees were built to the limits in Carrollite-GDMA specification, Clock
 trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
 
-.. list-table:: Insertion delay on the layout of run top-17, timed flat (``make clock-report-flat``)
+.. list-table:: Insertion delay on the layout of run top-18, timed flat (``make clock-report-flat``)
    :header-rows: 1
 
    * - clock
@@ -117,30 +117,30 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - FF, min / mean / max (ps)
    * - ``eclk``
      - 67,288
-     - 330.2 / 363.5 / 416.1
-     - 249.7 / 274.6 / 316.4
-     - 204.7 / 224.9 / 262.0
+     - 329.8 / 363.8 / 411.2
+     - 250.1 / 274.8 / 312.1
+     - 205.1 / 225.1 / 257.5
    * - ``hclk``
      - 104
-     - 520.5 / 534.0 / 541.2
-     - 389.7 / 401.0 / 407.2
-     - 316.1 / 326.1 / 331.7
+     - 520.5 / 534.4 / 541.8
+     - 389.6 / 401.3 / 407.5
+     - 316.0 / 326.4 / 331.9
    * - ``mclk``
      - 19,184
-     - 242.7 / 248.0 / 252.9
-     - 183.9 / 189.6 / 194.2
-     - 150.6 / 156.9 / 161.5
+     - 241.8 / 247.0 / 251.5
+     - 183.2 / 188.8 / 193.0
+     - 149.9 / 156.1 / 160.5
    * - ``rclk``
      - 172
-     - 149.6 / 154.2 / 159.8
-     - 115.0 / 118.7 / 124.5
-     - 95.6 / 99.1 / 104.8
+     - 149.1 / 153.8 / 160.6
+     - 114.4 / 118.3 / 125.0
+     - 95.1 / 98.8 / 105.1
 
-The skew of ``eclk`` is 85.9 ps across the block and at most 20.7 ps within a
+The skew of ``eclk`` is 81.4 ps across the block and at most 20.7 ps within a
 lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 170 ps
 after the ``eclk`` mean at SS, because the divider's own flop is clocked no
 earlier than the earliest ``eclk`` sink. In scan shift ``hclk`` is ``eclk``
-and arrives 367.3 to 387.9 ps at SS, near the ``eclk`` mean. The clock-tree reports of the hand-off set
+and arrives 367.7 to 389.0 ps at SS, near the ``eclk`` mean. The clock-tree reports of the hand-off set
 give these figures, with the slew at the sinks, for the delivered layout.
 
 Walk clock
@@ -228,14 +228,14 @@ Your budget of 400 ps therefore holds from either reference. The lane's
 reference is its mean insertion from the pin to its registers, read from the
 lane's views (``gdma_lane_CORNER.clock``) at the slew on the pin. The
 latches' reference is their mean falling-edge arrival less half the period,
-which the constraints take from the timer. On the layout of run top-17 the
-latches lie 8.0 to 12.5 ps ahead of the lanes' registers at SS and 6.7 to
-10.8 ps ahead of them at FF, as ``make flat-timing`` reads them.
+which the constraints take from the timer. On the layout of run top-18 the
+latches lie 14.6 to 18.7 ps after the lanes' registers at SS and 3.5 to
+7.3 ps after them at FF, as ``make flat-timing`` reads them.
 
-The mean ``mclk`` arrival at a lane's registers is 248.0 ps at SS, 189.6 ps
-at TT and 156.9 ps at FF over all lanes. The mean ``eclk`` arrival at the
-top's own registers and SRAMs is 367.1 ps at SS, 278.4 ps at TT and 229.3 ps
-at FF (``make clock-report-flat`` on the layout of run top-17).
+The mean ``mclk`` arrival at a lane's registers is 247.0 ps at SS, 188.8 ps
+at TT and 156.1 ps at FF over all lanes. The mean ``eclk`` arrival at the
+top's own registers and SRAMs is 367.2 ps at SS, 278.5 ps at TT and 229.4 ps
+at FF (``make clock-report-flat`` on the layout of run top-18).
 
 Walk port
 ^^^^^^^^^
@@ -338,7 +338,7 @@ flops of one clock only. Each lane chain leaves its lane through a lockup
 latch (``DLLx1``) on the chain's own clock, which the top adds between the
 lane's ``scan_out`` pin and the port.
 
-.. list-table:: Scan chains of the layout of run top-17
+.. list-table:: Scan chains of the layout of run top-18
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -374,7 +374,7 @@ The longest chain takes 5,365 shift cycles, 53.7 us at 100 MHz. The top's
 chains are ordered by clock leaf after the trees are built, and the chain
 report in the build folder gives that order. ``make scan-sim-top`` shifts a
 pattern through all 38 chains of the routed netlist and compares each with
-the report. In run top-17 all 38 chains passed at their reported lengths.
+the report. In run top-18 all 38 chains passed at their reported lengths.
 No test patterns are delivered.
 
 Power

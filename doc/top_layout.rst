@@ -11,7 +11,7 @@ Carrollite-GDMA specification, section Floorplan.
 .. figure:: figures/top_routed.png
    :width: 100%
 
-   The routed top (run top-17), without the supply straps. Lanes are light
+   The routed top (run top-18), without the supply straps. Lanes are light
    blue and SRAMs green; the pink columns are each lane's tile word on M7,
    running from its staging pair to the north edge.
 
@@ -309,10 +309,10 @@ near the gate whose arrival puts the shifting hclk flops nearest the eclk
 mean, so shift mode times hclk as the eclk flops, whatever the length of the
 functional path through the divider. The targets are hclk at most 600 ps at
 SS in functional mode, with the divider no earlier than the earliest eclk
-sink, and shifting hclk at the eclk mean. In run top-17 functional hclk
-arrives 520.5 to 541.2 ps at SS and the divider 338.6 ps.
+sink, and shifting hclk at the eclk mean. In run top-18 functional hclk
+arrives 520.5 to 541.8 ps at SS and the divider 339.0 ps.
 
-.. list-table:: Clock insertion from the block pins through the lanes, flat, run top-17
+.. list-table:: Clock insertion from the block pins through the lanes, flat, run top-18
    :header-rows: 1
 
    * - clock
@@ -324,28 +324,28 @@ arrives 520.5 to 541.2 ps at SS and the divider 338.6 ps.
      - limit (ps)
    * - ``eclk``
      - 67,288
-     - 330.2 to 416.1
-     - 249.7 to 316.4
-     - 204.7 to 262.0
-     - 85.9
+     - 329.8 to 411.2
+     - 250.1 to 312.1
+     - 205.1 to 257.5
+     - 81.4
      - 590, skew 100
    * - ``hclk``
      - 104
-     - 520.5 to 541.2
-     - 389.7 to 407.2
-     - 316.1 to 331.7
-     - 20.7
+     - 520.5 to 541.8
+     - 389.6 to 407.5
+     - 316.0 to 331.9
+     - 21.3
      - 700
    * - ``mclk``
      - 19,184
-     - 242.7 to 252.9
-     - 183.9 to 194.2
-     - 150.6 to 161.5
-     - 10.2
+     - 241.8 to 251.5
+     - 183.2 to 193.0
+     - 149.9 to 160.5
+     - 9.7
      - 590, skew 100
 
 The sinks are every flop and SRAM clock pin of the top and of the eight
-lanes. The hclk divider is reported apart, at 338.6 ps at SS, inside the eclk
+lanes. The hclk divider is reported apart, at 339.0 ps at SS, inside the eclk
 range. The earliest eclk sink at SS is the clock pin of a staging SRAM of
 lane 6 and the latest a flop of the shared TLB. ``make
 clock-report-flat`` writes these figures for each corner, with the slew at
@@ -406,6 +406,16 @@ latches, so the nets are sought along its trunk. In run top-16 each latch
 moved to a trunk net 13 to 15 ps ahead of its lane's registers at the tree's
 estimate.
 
+Hung straight on the trunk, the latches of four lanes shared one net, whose
+wire ran up to 100 um from its driver to them, and in run top-17 the latches
+of lanes 4 to 7 had 60.3 to 63.1 ps of clock slew at TT, against the kit's
+60 ps. Each ``mclk`` latch therefore gets a buffer of its own (BUFx4f) beside
+it, whose input takes the trunk net, and the buffer's delay (about 21 ps at
+SS) counts in the choice of net. The step then removes every clock buffer
+that no longer reaches a load, such as the leaves that the latches left. In
+run top-18 the latches have about 7 ps of clock slew at TT and arrive 1 to
+14 ps after their lanes' registers at the tree's estimate.
+
 Port budgets that start inside the lanes
 ----------------------------------------
 
@@ -454,9 +464,10 @@ registers of its own lane and requires it to be no easier than the
 specification's, to within 1 ps, the accuracy of the lane's insertion table.
 On the layout of run top-16 the check reads the latches 13 to 15 ps ahead of
 the lanes' registers at SS and 9.5 to 11 ps ahead at FF, so the earliest
-inputs and the latest outputs carry that distance. In run top-15 the latches
-lay 12 to 15 ps behind the lanes' registers, and the latest inputs and the
-earliest outputs carried it.
+inputs and the latest outputs carry that distance. In runs top-15 and top-18
+the latches lay behind the lanes' registers (top-18: 14.6 to 18.7 ps at SS
+and 3.5 to 7.3 ps at FF), and the latest inputs and the earliest outputs
+carry it.
 
 .. list-table:: ``mclk`` port budgets from the lanes' registers, flat, run top-16
    :header-rows: 1
@@ -566,21 +577,21 @@ mean clock arrival, chosen when the constraints are read, and chosen on
 arrivals without wire delay it lay 10 ps early on eclk, so the stage spent
 margin on the index inputs that the sign-off then missed (run top-17).
 
-.. list-table:: Routed top (run top-17)
+.. list-table:: Routed top (run top-18)
    :header-rows: 1
 
    * - figure
      - value
    * - worst setup slack, SS, extracted
-     - +10.3 ps
+     - +10.2 ps
    * - worst hold slack, extracted
-     - +7.7 ps, at FF
+     - +9.5 ps, at FF
    * - detailed-route violations
      - 0
    * - hold cells, share of standard-cell area
-     - 3.46% (8,841 cells, 554.3 of 16,031.0 um\ :sup:`2`)
+     - 3.16% (8,414 cells, 509.9 of 16,123.9 um\ :sup:`2`)
    * - SLVT share of cells
-     - 3.01%, from 13.51% before the SLVT stage
+     - 2.35%, from 13.23% before the SLVT stage
 
 These slacks are the flow's own report with the three corners loaded
 together, and the hold-cell and SLVT shares come from ``make
@@ -597,7 +608,7 @@ ordered by leaf and the memory ports counted from the lanes' registers,
 hold cells took 9.65% of the area, 6.12% of it on scan shift paths and 2.67%
 on memory-port paths.
 
-.. list-table:: Hold cells of run top-17
+.. list-table:: Hold cells of run top-18
    :header-rows: 1
 
    * - class
@@ -606,39 +617,39 @@ on memory-port paths.
      - share
      - endpoints failing without them, functional mode, SS / TT / FF
    * - memory-port paths
-     - 3,704
-     - 234.8
-     - 1.46%
+     - 3,238
+     - 189.7
+     - 1.18%
      - 0 / 0 / 0
    * - scan shift between flops
-     - 1,574
-     - 97.5
-     - 0.61%
-     - 20 / 85 / 267
+     - 1,734
+     - 106.9
+     - 0.66%
+     - 23 / 84 / 261
    * - other functional paths
-     - 3,551
-     - 221.3
-     - 1.38%
-     - 27 / 49 / 125
+     - 3,436
+     - 213.0
+     - 1.32%
+     - 24 / 38 / 156
    * - scan and functional loads
-     - 12
-     - 0.8
-     - 0.01%
+     - 6
+     - 0.4
+     - 0.00%
      -
    * - all
-     - 8,841
-     - 554.3
-     - 3.46%
+     - 8,414
+     - 509.9
+     - 3.16%
      -
 
 Endpoints are sorted into the three classes of path only, so the cells that
 feed both kinds of load have no endpoint count of their own. The functional
-paths that fail by most without their hold cells (108.2 ps at SS) run from
+paths that fail by most without their hold cells (104.8 ps at SS) run from
 eclk into hclk.
 
 The memory-port hold cells are more than any corner needs: timed one corner
 at a time without them, no memory-port path misses hold, and the worst input
-keeps +96.7 ps at SS with them (run top-17). The layout's own checks set them, which time
+keeps +93.3 ps at SS with them (run top-18). The layout's own checks set them, which time
 the lanes by their views at the lanes' pins and keep the repair's hold
 margin. In run top-15, whose layout counted every early check from the fast
 corner's offsets, 5,970 cells sat on these paths.
