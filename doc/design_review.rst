@@ -224,8 +224,8 @@ and the plan was fixed for each. No requirement was eased.
        6%. Their leakage, SRAMs excluded, is recorded against 0.227 mW and
        the saving is shown at its true size.
      - SLVT share from the hold-area report and standard-cell leakage from
-       the power groups of the sign-off's per-instance power, on run top-17
-     - passes: SLVT 3.01% and standard-cell leakage 0.101 mW against 0.227 mW, run top-17
+       the power groups of the sign-off's per-instance power, on run top-18
+     - passes: SLVT 2.35% and standard-cell leakage 0.092 mW against 0.227 mW, run top-18
    * - P2
      - A skew target of 100 ps across the eclk and hclk registers could only
        be met by clocking the divider about 250 ps early and leaving it out
@@ -239,8 +239,8 @@ and the plan was fixed for each. No requirement was eased.
        mode, with skew across the block at most 100 ps with the divider
        counted.
      - flat clock report with the divider counted, and the sign-off's
-       clock skew, on run top-17
-     - passes: hclk 520.5 to 541.2 ps at SS, skew across the block 85.9 ps with the divider (338.6 ps) inside the eclk range, run top-17; the sign-off's clock skew on top-17 is 84.6 ps
+       clock skew, on run top-18
+     - passes: hclk 520.5 to 541.8 ps at SS, skew across the block 81.4 ps with the divider (339.0 ps) inside the eclk range, run top-18; the sign-off's clock skew on top-18 is 78.9 ps
    * - P3
      - In scan shift, hclk is eclk through the A1 pin of the divider's gate,
        while the layout stages time only the functional constraints. Moving
@@ -254,5 +254,5 @@ and the plan was fixed for each. No requirement was eased.
        shift-mode hold is timed at SS, TT and FF before any padding between
        eclk and hclk is removed.
      - flat timing in shift mode at SS, TT and FF and the sign-off's hold in
-       both modes, on run top-17
-     - passes: flat hold in shift mode +23.2, +15.4 and +7.7 ps at SS, TT and FF, shifting hclk 367.3 to 387.9 ps against an eclk mean of 363.5 ps, run top-17; the sign-off's slack check passed in both modes on top-17 (36 of 36)
+       both modes, on run top-18
+     - passes: flat hold in shift mode +24.5, +15.3 and +9.5 ps at SS, TT and FF, shifting hclk 367.7 to 389.0 ps against an eclk mean of 363.8 ps, run top-18; the sign-off's slack check passed in both modes on top-18 (36 of 36)

@@ -392,12 +392,12 @@ and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
-lane-10) and 0.89% at the top (run top-17). The
+lane-10) and 0.88% at the top (run top-18). The
 analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
 specification, Power, states. Replace these with your memory compiler's
-figures before you close the chip's grid. The block drew 220.7 mW
-on the testbench's workload in run top-17, against 225.1 mW in release 1.0.
+figures before you close the chip's grid. The block drew 220.9 mW
+on the testbench's workload in run top-18, against 225.1 mW in release 1.0.
 
 SRAM timing views
 -----------------
@@ -425,19 +425,19 @@ Timing at hand-off
      - flat across the hierarchy
    * - setup slack, SS, functional
      - +40.3 ps (run lane-10)
-     - slack check passed on the layout of top-17 (36 of 36 items)
-     - +8.1 ps (run top-17)
+     - +4.5 ps (run top-18, SIGNOFF PASS)
+     - +4.4 ps (run top-18)
    * - hold slack, SS / TT / FF, both modes
      - +30.2 / +14.9 / +7.9 ps (run lane-10)
-     - slack check passed on the layout of top-17; +24.0 / +15.2 / +9.7 ps in release 1.0 (run top-15)
-     - +23.2 / +15.4 / +7.7 ps (run top-17)
+     - +24.3 / +15.1 / +9.2 ps (run top-18, SIGNOFF PASS)
+     - +24.5 / +15.3 / +9.5 ps (run top-18)
    * - hold buffers and delay cells, share of standard-cell area
      - 3.14% (lane-08 layout)
-     - 3.46% (run top-17)
+     - 3.16% (run top-18)
      -
    * - SLVT share of cells
      - 3.32% (lane-08 layout)
-     - 3.01% (run top-17)
+     - 2.35% (run top-18)
      -
 
 The lane's figures and the top-alone slacks come from the sign-off runs, the
@@ -684,17 +684,14 @@ of them, and ``signoff/pending`` holds no row.
    * - item
      - state
    * - whole sign-off of the top
-     - On the layout of run top-17, run a few checks at a time, every check
-       of the sign-off command passed but the clock check, which fails on
-       the clock slew at four ``mclk`` lockup latches (63.1 ps at TT against
-       60 ps). The one uninterrupted clean build and release run that signs
-       the block off has not yet run. Release 1.0 (run
-       top-15) passed with the release bars, 30 checks.
+     - The clean release build of the layout of run top-18 ended in SIGNOFF
+       PASS at both levels with the release bars (the top 30 checks, the lane
+       28), and every project script passed.
    * - release
-     - Version 1.0 is the signed-off release (runs lane-11 and top-15).
-       Version 1.1 (runs lane-11 and top-17) is a candidate, not signed off.
+     - Version 1.1 (runs lane-11 and top-18) is the signed-off release.
+       Version 1.0 (runs lane-11 and top-15) was the one before it.
    * - hold cells at the top
-     - 3.46% of the standard-cell area (run top-17). The 3,704 memory-port
+     - 3.16% of the standard-cell area (run top-18). The 3,238 memory-port
        hold cells are more than any corner needs when timed alone.
    * - size of the top
      - 49,312 synthesized cells of its own against a first plan of 18,000 and

@@ -1,13 +1,13 @@
 Release 1.1
 ===========
 
-Version 1.1 is the top of run top-17 and the lane of release 1.0 (run
-lane-11), whose files did not change. It is a candidate, not signed off: the
-one uninterrupted clean build and sign-off that a release needs has not yet
-run on the layout of top-17 (see Open). It recovers power and area at the
-top that its function and sign-off did not need: timing-repair buffers,
-taps, SLVT cells, free-running storage, and part of the memory-port hold
-cells, and it brings hclk back from the edge of its insertion limit.
+Version 1.1 is the top of run top-18 and the lane of release 1.0 (run
+lane-11), whose files did not change. It was signed off by one uninterrupted
+clean build and sign-off of commit ``c85422b`` (see The release build). It
+recovers power and area at the top that its function and sign-off did not
+need: timing-repair buffers, taps, SLVT cells, free-running storage, and part
+of the memory-port hold cells, and it brings hclk back from the edge of its
+insertion limit.
 
 The first clean build
 ---------------------
@@ -56,6 +56,67 @@ across the block 108.4 ps at SS). The layout of top-17 was built at commit
 and its own output folder, and the record was renewed with ``--record``.
 Every check that ran passed, and every project script passed. Run top-17
 lists the runs and their figures.
+
+The release build
+-----------------
+
+The layout of top-17 failed only the clock check, on the clock slew at four
+``mclk`` lockup latches, and run top-18 mends it with a buffer beside each
+latch. ``make signoff SIGNOFF_BARS=--release SIGNOFF_TOP_THREADS=12`` then ran
+from a fresh clone of commit ``c85422b`` into an empty build folder, with the
+locked files beside the clone, in one run of 12,606 s. Every step passed, and
+both levels ended in SIGNOFF PASS with the release bars (the lane 28 checks,
+the top 30, the lock check among them). The record check passed against the
+record renewed on top-17. The top's GDS equals that of the working build of
+the same commit byte for byte. No step's log shows a stage run of another
+level. ``make handoff`` built the hand-off set and its manifest (49 files,
+from ``c85422b``) in the same build folder after the run, with every layout
+stamp held so that no stage could run. ``runs/release-1.1-steps.tsv`` is the
+step table of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - seconds
+     - threads
+   * - signoff-lane
+     - pass
+     - 1,898
+     - 4
+   * - final-top
+     - pass
+     - 614
+     - 8
+   * - signoff-top
+     - pass (SIGNOFF PASS, 30 checks)
+     - 10,708
+     - 12
+   * - hold-area-lane, hold-area-top
+     - pass
+     - 0, 6
+     - 2
+   * - clock-report-lane, clock-report-flat
+     - pass
+     - 5, 411
+     - 2
+   * - flat-timing
+     - pass
+     - 855
+     - 2
+   * - hold-classes-top
+     - pass
+     - 167
+     - 2
+   * - scan-sim-lane, scan-sim-top
+     - pass
+     - 2, 22
+     - 2
+   * - xcheck
+     - pass
+     - 1
+     - 2
 
 Steps and wall times of the first clean build
 ---------------------------------------------
@@ -114,7 +175,7 @@ with wall times on this machine's 15 cores and the steps side by side.
 What 1.1 changed
 ----------------
 
-The release 1.1 column gives the figures of run top-17.
+The release 1.1 column gives the figures of run top-18.
 
 .. list-table::
    :header-rows: 1
@@ -127,12 +188,12 @@ The release 1.1 column gives the figures of run top-17.
    * - timing-repair buffers
      - at least 25% fewer, setup met at SS
      - 26,513
-     - 6,488 (-76%), flat setup +8.1 ps at SS
+     - 6,421 (-76%), flat setup +4.4 ps at SS
      - met
    * - hold cells on memory-port paths
      - at most 1,500, flat hold met at SS, TT and FF in both modes
      - 5,970
-     - 3,704, flat hold met
+     - 3,238, flat hold met
      - missed after three attempts (see run top-16)
    * - flop power of the shared TLB, walk queue, register block, dealer
        and context table
@@ -144,7 +205,7 @@ The release 1.1 column gives the figures of run top-17.
      - at most 600 ps, skew across the block at most 100 ps with the
        divider counted
      - 669.6 ps, 81.3 ps
-     - 541.2 ps, 85.9 ps
+     - 541.8 ps, 81.4 ps
      - met
    * - taps
      - at most 16,000
@@ -154,12 +215,12 @@ The release 1.1 column gives the figures of run top-17.
    * - SLVT share
      - at most 6%
      - 11.65%
-     - 3.01%
+     - 2.35%
      - met
    * - standard-cell leakage, SRAMs aside
      - recorded
      - 0.227 mW
-     - 0.101 mW, 0.066 mW of it in SLVT cells
+     - 0.092 mW, 0.057 mW of it in SLVT cells
      - recorded
    * - steps of ``make signoff`` that remake what another reads
      - none
@@ -181,14 +242,9 @@ Open
 - The first clean build's top release run (commit ``466d5c9``, run top-16)
   ended in SIGNOFF FAIL after 11,915 s with 27 checks passed: gatesim
   failed on the final netlist from one random start, and record on
-  ``excepted_endpoints`` (864 against 860 recorded). The whole build took
-  13,733 s, and ``runs/release-1.1-steps.tsv`` is its step table. Both
-  faults are mended in run top-17.
-- One uninterrupted ``make signoff SIGNOFF_BARS=--release`` from a clean
-  checkout has not run on the layout of top-17, so version 1.1 is a
-  candidate, and version 1.0 stays the signed-off release. The hand-off set
-  was not rebuilt on the layout of top-17.
-- The memory-port hold cells, as above.
-- The lock check of the first clean build's release runs was N/A, and was
-  run apart (see The first clean build). Its runs on top-17 passed with the
-  locked files beside the checkout.
+  ``excepted_endpoints`` (864 against 860 recorded). Both faults are mended
+  in run top-17, and the release build of ``c85422b`` passed.
+- The memory-port hold cells, as above (3,238 against 1,500).
+- The record's routed wire length (1,315,168 um in the release run) was
+  last renewed before top-17; it lies within the 2% that the record check
+  allows.

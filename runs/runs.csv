@@ -47,3 +47,7 @@ top-17,2026-12-24,top,cts,-24.7,-47.8,9.0,,,,
 top-17,2026-12-24,top,global route,26.5,0.0,10.0,9174,,,
 top-17,2026-12-24,top,final,10.3,0.0,7.7,0,0,16031,
 top-17,2026-12-24,top,sign-off,13.2,0.0,9.4,,0,16031,
+top-18,2026-12-24,top,cts,-23.2,-45.8,10.0,,,,
+top-18,2026-12-24,top,global route,-9.1,-9.1,10.1,2078,,,
+top-18,2026-12-24,top,final,10.2,0.0,9.5,0,0,16124,
+top-18,2026-12-24,top,sign-off,4.5,0.0,9.2,,0,16124,

@@ -110,3 +110,45 @@ Flat setup at SS fell by 3.7 ps. The worst path now runs from the top's
 layout's own timing of the top alone ended at +10.2 ps at its worst endpoint.
 The memory-port paths carry 466 fewer hold cells, although
 their outputs' hold now counts from the later latches.
+
+Sign-off on this layout
+-----------------------
+
+The clean release build of commit ``c85422b``
+(``make signoff SIGNOFF_BARS=--release SIGNOFF_TOP_THREADS=12``, from a
+fresh clone into an empty build folder, with the locked files beside it) ran
+in one piece for 12,606 s and passed every step. Both levels ended in SIGNOFF
+PASS with the release bars::
+
+  SIGNOFF PASS gdma_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  slack        36 of 36 items passed, 3653 s
+  PASS  clocks       28 of 28 items passed, 9773 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS gdma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Sign-off figures of the top
+   :header-rows: 1
+
+   * - figure
+     - top-17 (in parts)
+     - top-18 (release run)
+   * - setup / hold slack
+     - +13.2 / +9.4 ps
+     - +4.5 / +9.2 ps
+   * - clock skew, port registers from their mean, worst clock slew
+     - 84.6 ps, 19.8 ps, 63.1 ps (failed)
+     - 78.9 ps, 21.3 ps, 43.0 ps
+   * - power on the workload
+     - 220.71 mW
+     - 220.94 mW
+   * - static IR drop
+     - 0.89%
+     - 0.88%
+   * - standard-cell area
+     - 16,031 um\ :sup:`2`
+     - 16,124 um\ :sup:`2`
+
+The record check passed against ``runs/signoff.csv`` as renewed on top-17,
+so the file was not renewed. ``make handoff`` then built the hand-off set
+(49 files, manifest from ``c85422b``) in the same build folder on this
+layout, with every layout stamp held (``make -o``) so that no stage could run.

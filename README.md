@@ -12,29 +12,23 @@ staging SRAMs (`fakeram_256x128`) and the four ways of a shared TLB
 
 <img src="doc/figures/top_routed.png" width="560" alt="routed top level">
 
-The routed top level (run top-17): the eight lanes along the south edge, each
+The routed top level (run top-18): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
-**Version 1.1 candidate, not signed off.** Release 1.1 recovers power and
-area at the top; the lane is that of release 1.0. The top's layout is that
-of run top-17, built at commit `ba6093c`. It mends three faults that came
-to light after run top-16. The walk port kept a request left over from
-power-up through the first reset and sent it ahead of the sync, which
-failed the gate-level check from one random start. The SLVT stage measured
-the port budgets from a clock reference chosen before extraction and gave
-up margin that sign-off then missed by 0.4 ps. A clock gate's long tree
-branch put the eclk skew across the block at 108.4 ps, which copies of the
-gate beside its far buffers bring to 85.9 ps. On this layout the sign-off
-command ran in parts (`--only`), the record was renewed by `--record`, and
-every project script passed (see run top-17). Every check passed but the
-clock check, which fails on the clock slew at four `mclk` lockup latches
-(63.1 ps at TT against 60 ps). The one uninterrupted `make signoff SIGNOFF_BARS=--release`
-from a clean checkout, which the release needs, has not been run on this
-layout. Version 1.0 (commit `49aa920`) stays the signed-off release. The
-figures below come from the layouts of commit `ba6093c`. Every figure that
-rests on the SRAMs' typical-only timing views is an estimate. The release
-record in `runs/` gives the run behind each figure.
+**Version 1.1, signed off.** Release 1.1 recovers power and area at the
+top; the lane is that of release 1.0. The top's layout is that of run
+top-18, built at commit `c85422b`. One uninterrupted
+`make signoff SIGNOFF_BARS=--release` from a clean checkout of that commit
+into an empty build folder rebuilt both levels to GDS and passed every step
+in 12,606 s: the sign-off command gave SIGNOFF PASS for the lane (28 checks)
+and for the top (30 checks), and every project script passed. The top's GDS
+equals that of the working build of the same commit byte for byte. The
+hand-off set was built on that layout. Version 1.0 (commit `49aa920`) was the
+previous signed-off release. The figures below come from the layouts of
+commit `c85422b`. Every figure that rests on the SRAMs' typical-only timing
+views is an estimate. The release record in `runs/` gives the run behind
+each figure.
 
 ## Targets and results
 
@@ -44,55 +38,50 @@ record in `runs/` gives the run behind each figure.
 | miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
 | lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-11, SIGNOFF PASS |
 | lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-11, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +13.2 ps at SS; worst hold +9.4 ps (lanes by their views) | top sign-off slack check on top-17, 36 of 36 items |
-| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +8.1 ps at SS; hold +23.2 / +15.4 / +7.7 ps | `make flat-timing`, top-17 |
-| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' earliest -12.5 ps at SS, outputs' latest 412.5 ps | `make flat-timing`, top-17 |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +4.5 ps at SS; worst hold +9.2 ps (lanes by their views) | top sign-off top-18, SIGNOFF PASS |
+| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +4.4 ps at SS; hold +24.5 / +15.3 / +9.5 ps | `make flat-timing`, top-18 |
+| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' `-max` 415.3 to 419.4 ps at SS | `make flat-timing`, top-18 |
 | hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane`, lane-11 |
-| hold buffers and delay cells, top | <= 10% of cell area | 3.46% | `make hold-area-top`, top-17 |
-| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 416.1 / 252.9 / 541.2 ps, through the lanes | `make clock-report-flat`, top-17 |
-| skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 85.9 ps across the block (eclk, SS) | `make clock-report-flat`, top-17 |
-| port registers' clock against their mean | 50 ps | 19.8 ps | top sign-off clock check on top-17 |
-| SLVT share | <= 25% | lane 3.32%, top 3.01% | `make hold-area-lane`, `make hold-area-top`, top-17 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.89% | sign-off runs lane-11, top-17 |
-| utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-17 |
+| hold buffers and delay cells, top | <= 10% of cell area | 3.16% | `make hold-area-top`, top-18 |
+| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 411.2 / 251.5 / 541.8 ps, through the lanes | `make clock-report-flat`, top-18 |
+| skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.4 ps across the block (eclk, SS) | `make clock-report-flat`, top-18 |
+| port registers' clock against their mean | 50 ps | 21.3 ps | top sign-off top-18 |
+| SLVT share | <= 25% | lane 3.32%, top 2.35% | `make hold-area-lane`, `make hold-area-top`, top-18 |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.88% | sign-off runs lane-11, top-18 |
+| utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-18 |
 | outline | within 1% of the frozen outline | lane 8,242 um2, top 193,495 um2 (548.32 x 352.89 um) | sign-off runs |
 | lane cells | about 27,000 (ceiling 54,000) | 28,731 synthesized (window of 16) | lane-11 |
-| top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 49,312 synthesized, over the ceiling | top-17 |
+| top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 49,312 synthesized, over the ceiling | top-18 |
 | routing layers | lane M1-M6, top M1-M7 | as required | sign-off runs |
-| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top 86.7% / 75% | sign-off runs lane-11, top-17 |
-| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top`, top-17 |
-| coverage, lines and branches | 90% | 99.0% / 98.3% over all RTL (lane alone 99.4% / 99.2%) | sign-off runs lane-11, top-17 |
+| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top 86.7% / 75% | sign-off runs lane-11, top-18 |
+| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top`, top-18 |
+| coverage, lines and branches | 90% | 99.0% / 98.3% over all RTL (lane alone 99.4% / 99.2%) | sign-off runs lane-11, top-18 |
 
 ## Release 1.0 to 1.1
 
 Release 1.1 changes the top alone, for power and area that its function and
 sign-off did not need. The lane is that of release 1.0.
 
-| figure | 1.0 (top-15) | 1.1 (top-17) |
+| figure | 1.0 (top-15) | 1.1 (top-18) |
 |---|---|---|
-| top power on the workload | 225.14 mW | 220.71 mW |
-| top's standard cells on the workload | 33.05 mW | 28.59 mW |
-| standard-cell leakage, SRAMs aside | 0.227 mW | 0.101 mW |
+| top power on the workload | 225.14 mW | 220.94 mW |
+| top's standard cells on the workload | 33.05 mW | 28.82 mW |
+| standard-cell leakage, SRAMs aside | 0.227 mW | 0.092 mW |
 | registers of the shared TLB, walk queue, register block, dealer and context table | 4.66 mW | 1.08 mW, and 0.09 mW in their clock gates |
 | synthesized cells of the top's own | 53,360 | 49,312 |
-| standard-cell area | 16,435 um2 | 16,031 um2 |
-| timing-repair buffers | 26,513 | 6,488 |
-| hold cells, all / on memory-port paths | 9,084 (3.60%) / 5,970 | 8,841 (3.46%) / 3,704 |
+| standard-cell area | 16,435 um2 | 16,124 um2 |
+| timing-repair buffers | 26,513 | 6,421 |
+| hold cells, all / on memory-port paths | 9,084 (3.60%) / 5,970 | 8,414 (3.16%) / 3,238 |
 | taps | 27,755 | 14,859 |
-| SLVT share | 11.65% | 3.01% |
-| hclk insertion at SS, functional | 669.6 ps | 541.2 ps |
-| eclk skew across the block, SS | 81.3 ps | 85.9 ps |
+| SLVT share | 11.65% | 2.35% |
+| hclk insertion at SS, functional | 669.6 ps | 541.8 ps |
+| eclk skew across the block, SS | 81.3 ps | 81.4 ps |
 
 ## Open items
 
-The release needs one uninterrupted `make signoff SIGNOFF_BARS=--release`
-from a clean checkout on the layout of run top-17, which has not run yet.
-`signoff/pending` holds one row: the sign-off's clock check fails on the
-clock slew at the four `mclk` lockup latches of lanes 4 to 7, 63.1 ps at TT
-against 60 ps, because the clock-tree step hangs all four on one `mclk`
-trunk net. These weaknesses stand:
+`signoff/pending` is empty. These weaknesses stand:
 
-- The top's memory-port paths carry 3,704 hold cells (1.46% of its cell
+- The top's memory-port paths carry 3,238 hold cells (1.18% of its cell
   area), against a target of 1,500, after three attempts. None is needed by
   any corner timed alone: the layout's own checks set them, which time the
   lanes by their views at the lanes' pins and keep the repair's hold margin.
@@ -100,18 +89,15 @@ trunk net. These weaknesses stand:
   written. The routed repair reads the constraints before it extracts the
   wires, as the SLVT stage did, so its input budgets count from a clock
   reference about 10 ps early; its effect on the hold cells was not traced.
-- The record's routed wire length was not renewed on top-17, since only the
-  routing check measures it and that part ran without `--record`.
-- The hand-off set (49 files) was rebuilt on the layout of top-17 in the
-  working build folder, not by a clean build.
+- A few copies of clock gates have up to 81.7 ps of slew at their clock pin
+  at TT (run top-18). The sign-off's 60 ps bar counts register clock pins
+  only, and the Liberty limit holds.
 - The top synthesizes to 49,312 cells of its own, over the ceiling of 36,000
   that the limits derive from the first plan of 18,000 (the size check allows
   54,000). Storage for the full rate is most of the top's area.
-- Global route leaves 9,174 edges over the adjusted capacity, against 910 in
-  run top-16, all with free tracks. The cause was not traced. The detailed
-  route is clean.
-- The SLVT stage ended at its twelfth batch, which did not settle, and left
-  3.01% SLVT against 2.59% in run top-16.
+- Global route leaves 2,078 edges over the adjusted capacity (9,174 in run
+  top-17, 910 in top-16), all with free tracks. The cause was not traced.
+  The detailed route is clean.
 - The register block's `answer_data` (256 flops) still loads every cycle.
 - The SLVT stage keeps the reset trees, the scan ports' wires and the clock
   network as routed, by rule, since the top's own timing does not see their
