@@ -238,7 +238,7 @@ repaired, setup is repaired by sizing and buffering, and the cells are
 legalized. The placer's own repair passes are not kept, because they buffer
 cells that are still spreading. In run top-15 they left 28,286 setup repair
 buffers, half of them driving another such buffer, and 26,513 were still in
-the routed top, against 9,337 in run top-16 6,488 in run top-17 and 6,421 in run top-18. Each lane's lockup latches are then put by its
+the routed top, against 9,337 in run top-16, 6,488 in run top-17 and 6,421 in run top-18. Each lane's lockup latches are then put by its
 ``scan_out`` pins, because a lane chain reaches its latch in half a cycle
 while the latch has a whole cycle to its port. Timing is reported at the slow corner with the
 functional mode's derates and uncertainties and ideal clocks.
