@@ -8,6 +8,9 @@ at the block's ports and registers, and at the ports of the lane partition
 can meet on one address or resource, the outcome is stated, or it is stated
 that the order is free.
 
+This page describes release 1.2. Release 1.1 differs from it only in the
+registers that the tables mark as added in release 1.2 (see Registers).
+
 All ports are active high unless the name ends in ``_n``. Every valid/ready
 pair follows the AXI4 rules: a source that asserts valid keeps it and its
 payload stable until ready is seen high on a rising clock edge.
@@ -472,9 +475,15 @@ Registers
 ^^^^^^^^^
 
 Addresses are byte addresses within the block. Lane L's registers start at
-``0x400 + 0x40 * L``. Lane offsets 0x24 to 0x3C are unmapped. A read of
+``0x400 + 0x40 * L``, so its last register, ``WINDOW_HITS``, is at
+``0x424 + 0x40 * L`` (0x424 for lane 0 to 0x5E4 for lane 7). Lane offsets
+0x28 to 0x3C are unmapped (0x428 to 0x43C in lane 0, 0x5E8 to 0x5FC in
+lane 7). In release 1.1, lane offset 0x24 was unmapped as well. A read of
 ``STATUS`` collects every lane's status and takes about 10 ``eclk`` cycles
 longer than other reads.
+
+Every register and field below dates from release 1.0 unless its
+description names a later release.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -490,7 +499,9 @@ longer than other reads.
    * - 0x004
      - ``CONFIG``
      - RO
-     - bits 7:0 window entries of a lane, bits 15:8 lanes (8)
+     - bits 7:0 window entries of a lane, bits 15:8 lanes (8), bits 23:16
+       revision, added in release 1.2, which reads 1 (0 in releases 1.0
+       and 1.1)
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -588,12 +599,20 @@ longer than other reads.
      - ``ROWS_FAILED``
      - RO
      - rows failed by a memory error or a memory-port reset, wraps
+   * - 0x24
+     - ``WINDOW_HITS``
+     - RO
+     - rows that joined an entry of the coalescing window (see Window hits),
+       wraps, added in release 1.2
 
 A lane holds up to 4 fault records, oldest first. A translation fault is
 recorded once for its page. A failed read is recorded once for each row with
 cause 2, and a memory-port reset once with cause 3 and the page of the oldest
 lost row. When the records are full, a new one is lost and bit 4 of
 ``LANE_STATUS`` is set, but its rows are still replayed.
+
+A write to a lane counter (offsets 0x14 to 0x24) is answered without error
+and changes nothing.
 
 Translation in a lane
 ---------------------
@@ -650,6 +669,47 @@ again only when the pointer reaches it. The window's own requests to the
 shared TLB are not lookups and are not counted: the request after a retry
 response, the request for each faulted page on a replay, and the request for
 the waiting rows of an entry left stale by an invalidate.
+
+Window hits
+^^^^^^^^^^^
+
+``WINDOW_HITS`` counts the rows that the window takes on a page that it
+already holds, so that no entry is allocated for them. A row hits when its
+context number and page match an entry that is not invalid, whether the
+entry is waiting for a translation, holds it, is faulted or is stale. Null
+rows never count. A row that waits for an entry counts once, when the window
+takes it.
+
+If you send a lane N non-null rows on P distinct pages of one context after
+its ``erst_n``, with no invalidate in between and P no greater than the
+number of window entries (``CONFIG`` bits 7:0), ``WINDOW_HITS`` reads
+exactly N - P once the lane has taken all N rows. The memory's timing does
+not change this, because an entry keeps its translation after its rows are
+written.
+
+Outside that case, the count follows from these rules:
+
+* Entries become invalid only at ``erst_n``, or when an invalidate matches a
+  translated entry that has no open rows (a row that joins it in the same
+  cycle counts as open). An invalidate leaves every other matching entry
+  valid, so the rows that later arrive on its page still count as hits. A
+  row that joins a stale entry looks its page up again, and its micro-TLB
+  miss, if any, also counts in ``UTLB_MISSES``.
+* A row on a page whose entry was allocated in the cycle before hits it.
+* Rows read again on a replay are issued from the completion tracker and do
+  not pass the window again, so they are not counted again.
+* Once every entry holds a page, a row on a new page reuses the least
+  recently used entry that has no open rows, so a page that returns after
+  its entry was reused takes an entry again and that row does not count.
+* ``erst_n`` clears the count, as it clears every lane counter. ``mrst_n`` or
+  ``rrst_n`` alone leaves it.
+
+Every lane counter takes its event through one register, so it changes one
+cycle after the event. For ``WINDOW_HITS`` that register is in the window,
+and a row that the window takes on a rising edge of ``eclk`` is counted on
+the next edge. A micro-TLB miss is registered in the window and then once more
+before its counter, so for rows taken on the same edge ``UTLB_MISSES``
+changes one cycle after ``WINDOW_HITS``.
 
 Faults and replay
 -----------------

@@ -10,6 +10,11 @@ finished 32 KB tile leaves on the 1,024-bit tile stream. The ports, registers
 and their behaviour are specified in Carrollite-GDMA interface, and this page
 does not repeat them.
 
+This page describes release 1.2, which adds a window-hit counter to each
+lane (see Coalescing window) and a revision field to ``CONFIG``. Release 1.1
+differs only in those two registers. The figures of synthesis, layout and
+sign-off on this page are those of release 1.1.
+
 The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C). It is a top level that holds eight placed copies of one hardened lane.
 
@@ -207,7 +212,9 @@ that, entries are taken back and rows wait on lookups, so the rate falls. The
 lane cannot deadlock, because an entry frees once its rows are written.
 
 The match-and-allocate step is a single-cycle loop through all entries. It
-uses most of the period and most of the SLVT allowance of the lane.
+uses most of the period and most of the SLVT allowance of the lane. The
+window therefore registers each row's hit before the lane registers count it
+in ``WINDOW_HITS``, so the loop drives one flop and not the counter.
 
 Translation
 -----------
@@ -646,8 +653,10 @@ RTL freeze
 ^^^^^^^^^^
 
 The RTL is frozen. Later changes need a reason from a report, a review
-finding or a failing test, named in their commit. The outline follows from
-the frozen netlists at the starting utilization.
+finding or a failing test, named in their commit. Release 1.2 changes the
+frozen RTL by one ECO, the window-hit counter of the lane and the revision
+field of ``CONFIG``. The outline follows from the frozen netlists at the
+starting utilization.
 
 .. list-table::
    :header-rows: 1
