@@ -6,15 +6,15 @@ POPPY_SEED    ?= 1
 POPPY_OPTIONS := --seed $(POPPY_SEED) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
                  --cache $(POPPY_DIR)/cache
 
-$(POPPY_DIR)/bench.f: $(BENCH_SOURCES) tb/gdma_ports.svh mk/bench.mk tools/sim.mk
+$(POPPY_DIR)/bench.f: $(BENCH_SOURCES) $(BENCH_INCLUDE)/gdma_ports.svh mk/bench.mk tools/sim.mk
 	@mkdir -p $(POPPY_DIR)
-	@printf '%s\n' --timescale 1ns/1ps -I tb $(BENCH_SOURCES) > $@
+	@printf '%s\n' --timescale 1ns/1ps -I $(BENCH_INCLUDE) $(BENCH_SOURCES) > $@
 
 $(POPPY_DIR)/xcheck.f: $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_UNITS) \
-                       tb/gdma_xcheck_tb.sv tb/gdma_ports.svh mk/bench.mk tools/sim.mk
+                       $(XCHECK_TB) $(BENCH_INCLUDE)/gdma_ports.svh mk/bench.mk tools/sim.mk
 	@mkdir -p $(POPPY_DIR)
-	@printf '%s\n' --timescale 1ns/1ps -I tb $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) \
-	  $(BENCH_UNITS) tb/gdma_xcheck_tb.sv > $@
+	@printf '%s\n' --timescale 1ns/1ps -I $(BENCH_INCLUDE) $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) \
+	  $(BENCH_UNITS) $(XCHECK_TB) > $@
 
 # Run every test in Poppy, four-state
 .PHONY: bench-poppy
