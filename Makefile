@@ -227,3 +227,6 @@ signoff-lane: $(LANE_BUILD)/final.gds
 
 ALL += $(LANE_VIEWS) $(LANE_BUILD)/lane_placed.png
 all: $(ALL)
+
+# Release 1.2, a functional ECO on the routed layouts above
+include mk/eco/*.mk

@@ -17,17 +17,19 @@ BENCH_RTL      := $(sort $(wildcard rtl/*.v))
 BENCH_UNITS    := tb/gdma_model.sv tb/gdma_memory.sv tb/gdma_iommu.sv tb/gdma_ring.sv \
                   tb/gdma_index_driver.sv tb/gdma_tile_sink.sv
 BENCH_TB       := $(BENCH_UNITS) tb/gdma_tb.sv
+BENCH_INCLUDE  ?= tb
+XCHECK_TB      ?= tb/gdma_xcheck_tb.sv
 BENCH_SOURCES  := $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_EXE      := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 .PHONY: bench xcheck bench-json
 
 # Build the bench in Verilator
-$(BENCH_EXE): $(BENCH_SOURCES) tb/gdma_ports.svh mk/bench.mk
+$(BENCH_EXE): $(BENCH_SOURCES) $(BENCH_INCLUDE)/gdma_ports.svh mk/bench.mk
 	@mkdir -p $(BENCH_DIR)/verilator
 	@echo "bench: building $(BENCH_TOP) in Verilator"
 	@verilator --binary --timing --assert -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-	  -Wno-style -Itb --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) \
+	  -Wno-style -I$(BENCH_INCLUDE) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { grep -A3 '%Error' $(BENCH_DIR)/verilator/build.log | head -40; exit 1; }
 

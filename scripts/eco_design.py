@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Design description of an ECO, from the frozen one, on the patched copies of the RTL and testbench"""
+
+import argparse
+import json
+import sys
+
+
+def moved(path, folder):
+    for source in ("rtl/", "tb/"):
+        if path.startswith(source):
+            return f"{folder}/{path}"
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("frozen", help="design description of the frozen release")
+    parser.add_argument("out")
+    parser.add_argument("--folder", required=True, help="folder that holds the patched rtl/ and tb/")
+    parser.add_argument("--tests", nargs="*", default=[], help="bench runs that the ECO adds")
+    args = parser.parse_args()
+    design = json.load(open(args.frozen))
+    design["files"] = [moved(path, args.folder) for path in design["files"]]
+    design["inc"] = [moved(path + "/", args.folder).rstrip("/") for path in design.get("inc", [])]
+    bench = design.get("bench")
+    if not bench:
+        print(f"eco: {args.frozen} has no bench", file=sys.stderr)
+        return 1
+    bench["files"] = [moved(path, args.folder) for path in bench["files"]]
+    bench["inc"] = [moved(path + "/", args.folder).rstrip("/") for path in bench.get("inc", [])]
+    known = set(bench["plusargs"])
+    bench["plusargs"] += [f"+test={test}" for test in args.tests if f"+test={test}" not in known]
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"eco: wrote {args.out}, {len(design['files'])} design files, {len(bench['plusargs'])} bench runs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
