@@ -5,12 +5,16 @@ CI_LANE_VIEWS = $(LANE_BUILD)/views
 
 # The top's bench is judged with its mutants and coverage.
 CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS ?= lock design-top design-lane gpl-lane equiv-lane early-lane synth-top early-top \
+# The ECO configurations' bench and mutants run on the patched copies, and the GDS compare of release 1.1
+# is shown to fail on a changed file.
+CI_ECO_CHECKS ?= lock,design,bench,mutants
+CI_STEPS ?= lock design-top design-lane eco-designs design-lane-eco design-top-eco test-compare-release-1.1 \
+            gpl-lane equiv-lane early-lane synth-top early-top \
             check-floorplan-lane-gpl test-flow-checks scan-sim-lane-gpl test-scan-sim-gpl
 
 .PHONY: ci
 ci:
-	@CI_STEPS="$(CI_STEPS)" CI_TOP_CHECKS="$(CI_TOP_CHECKS)" CI_LANE_DEF=$(LANE_BUILD)/gpl.def CI_LANE_VIEWS=$(CI_LANE_VIEWS) \
+	@CI_STEPS="$(CI_STEPS)" CI_TOP_CHECKS="$(CI_TOP_CHECKS)" CI_ECO_CHECKS="$(CI_ECO_CHECKS)" CI_LANE_DEF=$(LANE_BUILD)/gpl.def CI_LANE_VIEWS=$(CI_LANE_VIEWS) \
 	  CI_TOP_NETLIST=$(TOP_SYNTH)/gdma.v scripts/ci_steps.sh
 
 # Shift the lane's chains in its globally placed netlist, where they are first stitched

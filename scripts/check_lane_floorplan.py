@@ -111,8 +111,10 @@ def read_def(path):
         words = entry.split()
         if words[0] != "-":
             raise CheckError(f"{path}: unread net entry {entry[:60]}")
+        # Connections come before the first property, so a routed DEF's wires are not read as pins
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
         design["nets"][plain(words[1])] = [
-            (plain(owner), pin) for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+            (plain(owner), pin) for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
         ]
 
     match = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)

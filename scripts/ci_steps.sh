@@ -73,6 +73,10 @@ for step in "${steps[@]}"; do
     early-top)   run_step early-top signoff_step "$log_dir/signoff-early-top" signoff/gdma.toml --early "${CI_TOP_NETLIST:?}" \
                    -D lane_views="${CI_LANE_VIEWS:?}" ;;
     synth-top)   run_step synth-top make --no-print-directory synth-top TOP_LANE_VIEW_DIR="${CI_LANE_VIEWS:?}" ;;
+    design-lane-eco) run_step design-lane-eco signoff_step "$log_dir/signoff-design-lane-eco" signoff/gdma_lane_eco.toml \
+                       --only "${CI_ECO_CHECKS:?}" ;;
+    design-top-eco)  run_step design-top-eco signoff_step "$log_dir/signoff-design-top-eco" signoff/gdma_eco.toml \
+                       --only "${CI_ECO_CHECKS:?}" ;;
     *)           run_step "$step" make --no-print-directory "$step" ;;
   esac
 done

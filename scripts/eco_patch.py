@@ -16,6 +16,8 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 # The scan twin of the synthesized flop, same drive and threshold
 SCAN_FLOP = {"DFFHQNx1_ASAP7_75t_R": "SDFHx1_ASAP7_75t_R", "DFFHQNx1_ASAP7_75t_L": "SDFHx1_ASAP7_75t_L",
              "DFFHQNx1_ASAP7_75t_SL": "SDFHx1_ASAP7_75t_SL"}
+# Clock buffers for a new leaf, by drive
+LEAF_BUFFERS = ["BUFx4f_ASAP7_75t_L", "BUFx6f_ASAP7_75t_L", "BUFx8_ASAP7_75t_L"]
 WORDS = 64
 BITS = WORDS * 64
 # A net whose value is this rare under the patterns is not trusted as a match
@@ -423,11 +425,14 @@ def eclk_leaves(frozen, places, cluster):
                 clean = False
                 break
             chain_net = pins["A"]
-        if clean and chain_net == "eclk":
-            loads = len(frozen.loads.get(net, []))
+        # Leaves that clock gates hang on are balanced early for the gated branches, so flops join
+        # only leaves whose sinks are all flops
+        sinks = frozen.loads.get(net, [])
+        flops_only = all(frozen.insts[sink][0].startswith(("SDF", "DFF")) for sink, _ in sinks)
+        if clean and chain_net == "eclk" and flops_only:
             leaves.append({"net": net, "buffer": instance, "master": frozen.insts[instance][0],
-                           "parent": frozen.insts[instance][1]["A"], "loads": loads,
-                           "place": places[instance], "spare": cluster - loads})
+                           "parent": frozen.insts[instance][1]["A"], "loads": len(sinks),
+                           "place": places[instance], "spare": cluster - len(sinks)})
     if not leaves:
         raise PatchError("no eclk leaf without a clock gate")
     return leaves
@@ -444,19 +449,21 @@ def hook_clocks(flops, leaves, patch, cluster, reach):
             yield name, leaf["net"]
         else:
             pending.append((name, place))
-    group, made = [], 0
-    for index, (name, place) in enumerate(pending):
-        group.append((name, place))
-        if len(group) == cluster - 4 or index == len(pending) - 1:
-            middle = centroid(dict(group), [n for n, _ in group])
-            nearest = min(leaves, key=lambda leaf: (distance(leaf["place"], middle), leaf["net"]))
-            net = f"clknet_leaf_eco{made}_eclk"
-            patch.cell(f"clkbuf_leaf_eco{made}_eclk", nearest["master"], {"A": nearest["parent"], "Y": net}, middle)
-            made += 1
-            log(f"new eclk leaf {net} beside {nearest['buffer']} for {len(group)} flops")
-            for member, _ in group:
-                yield member, net
-            group = []
+    # New leaves share the pending flops evenly, each a sibling of the nearest full leaf, with a buffer
+    # sized to its share of that leaf's load, so that its sinks are clocked with their neighbours
+    count = -(-len(pending) // (cluster - 4)) if pending else 0
+    for made in range(count):
+        group = pending[made::count]
+        middle = centroid(dict(group), [n for n, _ in group])
+        nearest = min(leaves, key=lambda leaf: (distance(leaf["place"], middle), leaf["net"]))
+        drive = int(re.search(r"BUFx(\d+)", nearest["master"]).group(1)) * len(group) / max(nearest["loads"], 1)
+        master = min(LEAF_BUFFERS, key=lambda cell: (abs(int(re.search(r"BUFx(\d+)", cell).group(1)) - drive), cell))
+        net = f"clknet_leaf_eco{made}_eclk"
+        patch.cell(f"clkbuf_leaf_eco{made}_eclk", master, {"A": nearest["parent"], "Y": net}, middle)
+        log(f"new eclk leaf {net} ({master}) beside {nearest['buffer']} ({nearest['master']}, "
+            f"{nearest['loads']} sinks) for {len(group)} flops")
+        for member, _ in group:
+            yield member, net
 
 
 def stitch(chains, flops, frozen, patch, places, clock):
@@ -730,21 +737,30 @@ def top_patch(args, cells, frozen, new, places):
                {"A": picked, "B": write_n, "C": start_net, "Y": read}, flop_place)
     bit2 = patch.net("config_bit2")
     patch.cell("eco_config_bit2", "INVx1_ASAP7_75t_R", {"A": address_n[2], "Y": bit2}, flop_place)
-    # The data input closes a path of the register ring that has little setup margin, so where an inverter
-    # drives it, a NAND of the inverter's input and the inverted read takes the place of inverter and OR.
+    # The data input closes a path of the register ring that has little setup margin. Where an inverter of
+    # an OA332 drives it, the read joins the OA332's C pair, which the late address path does not reach:
+    # D = ~((A) & (B) & (C1 | C2)), so gating C1 and C2 with ~read sets D on a read and leaves the rest.
     old = frozen.insts[flop][1]["D"]
-    source, source_pin = frozen.driver[old]
+    source, _ = frozen.driver[old]
     source_master, source_pins = frozen.insts[source]
-    if re.match(r"INVx\d", source_master):
+    gate = frozen.driver.get(source_pins.get("A", ""), (None, None))[0]
+    gate_master, gate_pins = frozen.insts[gate] if gate else ("", {})
+    if re.match(r"INVx\d", source_master) and gate_master.startswith("OA332") and \
+            len(frozen.loads.get(source_pins["A"], [])) == 1:
         read_n = patch.net("config_read_bit2_n")
         patch.cell("eco_config_read_bit2", "NAND2x1_ASAP7_75t_R", {"A": read, "B": bit2, "Y": read_n}, flop_place)
-        patch.cell("eco_response_bit16", "NAND2x1_ASAP7_75t_SL", {"A": source_pins["A"], "B": read_n, "Y": merged},
-                   flop_place)
-        log(f"CONFIG bit 16 merges before {source} ({source_master}), which is left without a load")
-    else:
-        read2 = patch.net("config_read_bit2")
-        patch.cell("eco_config_read_bit2", "AND2x2_ASAP7_75t_R", {"A": read, "B": bit2, "Y": read2}, flop_place)
-        patch.cell("eco_response_bit16", "OR2x2_ASAP7_75t_R", {"A": old, "B": read2, "Y": merged}, flop_place)
+        for pin in ("C1", "C2"):
+            gated = patch.net(f"config_gate_{pin}")
+            patch.cell(f"eco_config_gate_{pin}", "AND2x2_ASAP7_75t_R", {"A": gate_pins[pin], "B": read_n, "Y": gated},
+                       places[gate])
+            patch.rewire(gate, pin, gated)
+        log(f"CONFIG bit 16 joins {gate} ({gate_master}) at C1 and C2, ahead of {source}")
+        if verify(frozen, new, patch, values, ports):
+            raise PatchError("the patched netlist differs from the new one")
+        return patch
+    read2 = patch.net("config_read_bit2")
+    patch.cell("eco_config_read_bit2", "AND2x2_ASAP7_75t_R", {"A": read, "B": bit2, "Y": read2}, flop_place)
+    patch.cell("eco_response_bit16", "OR2x2_ASAP7_75t_R", {"A": old, "B": read2, "Y": merged}, flop_place)
     patch.rewire(flop, "D", merged)
     if verify(frozen, new, patch, values, ports):
         raise PatchError("the patched netlist differs from the new one")
