@@ -38,7 +38,7 @@ eco-rtl: $(ECO_RTL_DIR)/.patched
 eco-tb: $(ECO_TB_DIR)/.patched
 
 # Describe each ECO design on the patched copies, with the bench runs that the ECO adds
-ECO_BENCH_TESTS = window_hits
+ECO_BENCH_TESTS = window_hits hits_fault hits_invalidate hits_null hits_stall hits_evict hits_ereset revision
 ECO_DESIGNS = $(ECO_DIR)/gdma.json $(ECO_DIR)/gdma_lane.json
 eco-designs: $(ECO_DESIGNS)
 $(ECO_DIR)/%.json: designs/%.json scripts/eco_design.py $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched mk/eco/lane.mk
