@@ -229,4 +229,4 @@ ALL += $(LANE_VIEWS) $(LANE_BUILD)/lane_placed.png
 all: $(ALL)
 
 # Release 1.2, a functional ECO on the routed layouts above
-include mk/eco/lane.mk mk/eco/top.mk mk/eco/scripts.mk mk/eco/signoff.mk
+include mk/eco/lane.mk mk/eco/top.mk mk/eco/scripts.mk mk/eco/signoff.mk mk/eco/handoff.mk

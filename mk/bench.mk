@@ -19,6 +19,7 @@ BENCH_UNITS    := tb/gdma_model.sv tb/gdma_memory.sv tb/gdma_iommu.sv tb/gdma_ri
 BENCH_TB       := $(BENCH_UNITS) tb/gdma_tb.sv
 BENCH_INCLUDE  ?= tb
 XCHECK_TB      ?= tb/gdma_xcheck_tb.sv
+BENCH_DEFINES  ?=
 BENCH_SOURCES  := $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_EXE      := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
@@ -29,7 +30,7 @@ $(BENCH_EXE): $(BENCH_SOURCES) $(BENCH_INCLUDE)/gdma_ports.svh mk/bench.mk
 	@mkdir -p $(BENCH_DIR)/verilator
 	@echo "bench: building $(BENCH_TOP) in Verilator"
 	@verilator --binary --timing --assert -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-	  -Wno-style -I$(BENCH_INCLUDE) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) \
+	  -Wno-style $(BENCH_DEFINES) -I$(BENCH_INCLUDE) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { grep -A3 '%Error' $(BENCH_DIR)/verilator/build.log | head -40; exit 1; }
 

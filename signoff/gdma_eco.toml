@@ -9,10 +9,11 @@ start = "build/top/final.def"
 keep = ["pins", "outline", "placement"]
 reason = "release 1.2 adds its cells to the routed top of release 1.1 on the ECO lane's views and moves none"
 
-# Eight cells: the word-9 term of the lane decode and the revision bit of CONFIG
+# Nine cells for the word-9 term of the lane decode and the revision bit of CONFIG, and the buffers that
+# the repair puts on the ring address nets that they load (34 in the first build)
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 60
 
 [[goal]]
 figure = "cells_moved"

@@ -9,7 +9,8 @@ start = "build/lane/final.def"
 keep = ["pins", "outline", "placement"]
 reason = "release 1.2 adds its cells to the routed lane of release 1.1 and moves none"
 
-# About 210 cells: 35 scan flops, the counter's logic, the tap and the read select
+# 211 cells of the patch (35 scan flops, two clock leaves, the counter's logic, the tap and the read select)
+# and the repair's buffers (41 in the first build)
 [[goal]]
 figure = "cells_added"
 max = 300

@@ -66,3 +66,11 @@ bench-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
 	@$(MAKE) --no-print-directory bench $(ECO_BENCH) BENCH_TESTS="$(BENCH_TESTS) $(ECO_BENCH_TESTS)"
 bench-poppy-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
 	@$(MAKE) --no-print-directory bench-poppy $(ECO_BENCH) BENCH_TESTS="$(BENCH_TESTS) $(ECO_BENCH_TESTS)"
+
+# Wrap the window-hit counter from a preloaded count
+# The preload names the RTL's counter registers, which the netlists lack, so the run has a build of its own
+# and stays out of the sign-off's bench list.
+.PHONY: bench-wrap-eco
+bench-wrap-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
+	@$(MAKE) --no-print-directory bench $(ECO_BENCH) BENCH_DIR=$(ECO_DIR)/bench-wrap BENCH_DEFINES=-DGDMA_BENCH_PRELOAD \
+	  BENCH_TESTS=hits_wrap
