@@ -18,7 +18,8 @@ def main():
     parser.add_argument("frozen", help="design description of the frozen release")
     parser.add_argument("out")
     parser.add_argument("--folder", required=True, help="folder that holds the patched rtl/ and tb/")
-    parser.add_argument("--tests", nargs="*", default=[], help="bench runs that the ECO adds")
+    parser.add_argument("--runs", nargs="+", required=True,
+                        help="the ECO's bench runs, each a comma-separated list of tests that one simulation runs in turn")
     args = parser.parse_args()
     design = json.load(open(args.frozen))
     design["files"] = [moved(path, args.folder) for path in design["files"]]
@@ -29,8 +30,14 @@ def main():
         return 1
     bench["files"] = [moved(path, args.folder) for path in bench["files"]]
     bench["inc"] = [moved(path + "/", args.folder).rstrip("/") for path in bench.get("inc", [])]
-    known = set(bench["plusargs"])
-    bench["plusargs"] += [f"+test={test}" for test in args.tests if f"+test={test}" not in known]
+    # Every test of the frozen release keeps a place in the ECO's runs
+    frozen_tests = [entry.split("=", 1)[1] for entry in bench["plusargs"]]
+    listed = [test for run in args.runs for test in run.split(",")]
+    lost = [test for test in frozen_tests if test not in listed]
+    if lost:
+        print(f"eco: the ECO's runs leave out {' '.join(lost)}", file=sys.stderr)
+        return 1
+    bench["plusargs"] = [f"+test={run}" for run in args.runs]
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -37,12 +37,15 @@ $(ECO_TB_DIR)/.patched: $(ECO_DIR)/tb.sha
 eco-rtl: $(ECO_RTL_DIR)/.patched
 eco-tb: $(ECO_TB_DIR)/.patched
 
-# Describe each ECO design on the patched copies, with the bench runs that the ECO adds
-ECO_BENCH_TESTS = window_hits hits_fault hits_invalidate hits_null hits_stall hits_evict hits_ereset revision
+# Describe each ECO design on the patched copies
+# The sign-off allows a bench twelve runs, so each new test runs after a related test of release 1.1 in one
+# simulation, from a fresh reset.
+ECO_BENCH_RUNS = workload shapes,hits_null faults,hits_fault invalidate,hits_invalidate ereset,hits_ereset mreset rreset \
+                 backpressure,hits_stall window,hits_evict micro_tlb,window_hits ring,revision latency
 ECO_DESIGNS = $(ECO_DIR)/gdma.json $(ECO_DIR)/gdma_lane.json
 eco-designs: $(ECO_DESIGNS)
 $(ECO_DIR)/%.json: designs/%.json scripts/eco_design.py $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched mk/eco/lane.mk
-	python3 scripts/eco_design.py $< $@ --folder $(ECO_DIR) --tests $(ECO_BENCH_TESTS)
+	python3 scripts/eco_design.py $< $@ --folder $(ECO_DIR) --runs $(ECO_BENCH_RUNS)
 
 # Lane ECO
 ECO_LANE_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(LANE_RTL))

@@ -63,9 +63,9 @@ xcheck-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
 # The top-level testbench on the patched RTL, in both simulators
 .PHONY: bench-eco bench-poppy-eco
 bench-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
-	@$(MAKE) --no-print-directory bench $(ECO_BENCH) BENCH_TESTS="$(BENCH_TESTS) $(ECO_BENCH_TESTS)"
+	@$(MAKE) --no-print-directory bench $(ECO_BENCH) BENCH_TESTS="$(ECO_BENCH_RUNS)"
 bench-poppy-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
-	@$(MAKE) --no-print-directory bench-poppy $(ECO_BENCH) BENCH_TESTS="$(BENCH_TESTS) $(ECO_BENCH_TESTS)"
+	@$(MAKE) --no-print-directory bench-poppy $(ECO_BENCH) BENCH_TESTS="$(ECO_BENCH_RUNS)"
 
 # Wrap the window-hit counter from a preloaded count
 # The preload names the RTL's counter registers, which the netlists lack, so the run has a build of its own
