@@ -3,11 +3,11 @@
 # The release 1.1 target runs on the ECO's folders. The stamps cover the frozen stages of release 1.1 that
 # the ECO starts from and every ECO stage after them.
 ECO_HANDOFF_STAMPS = $(LANE_SYNTH)/inputs.sha:$(LANE_SYNTH)/gdma_lane.v \
-  $(foreach stage,floorplan pdn gpl place cts grt route,$(LANE_BUILD)/$(stage).sha:$(LANE_BUILD)/$(stage).odb) \
-  $(LANE_BUILD)/final.sha:$(LANE_BUILD)/final.def \
+  $(foreach stage,floorplan pdn gpl place cts grt route,$(FROZEN_LANE_BUILD)/$(stage).sha:$(FROZEN_LANE_BUILD)/$(stage).odb) \
+  $(FROZEN_LANE_BUILD)/final.sha:$(FROZEN_LANE_BUILD)/final.def \
   $(TOP_SYNTH)/inputs.sha:$(TOP_SYNTH)/gdma.v \
-  $(foreach stage,floorplan pdn place cts grt route eco vt,$(TOP_BUILD)/$(stage).sha:$(TOP_BUILD)/$(stage).odb) \
-  $(TOP_BUILD)/final.sha:$(TOP_BUILD)/final.def \
+  $(foreach stage,floorplan pdn place cts grt route eco vt,$(FROZEN_TOP_BUILD)/$(stage).sha:$(FROZEN_TOP_BUILD)/$(stage).odb) \
+  $(FROZEN_TOP_BUILD)/final.sha:$(FROZEN_TOP_BUILD)/final.def \
   $(ECO_DIR)/rtl.sha:$(ECO_RTL_DIR)/.patched \
   $(ECO_LANE_SYNTH)/inputs.sha:$(ECO_LANE_SYNTH)/gdma_lane.v \
   $(ECO_LANE_BUILD)/patch.sha:$(ECO_LANE_BUILD)/patch.tcl $(ECO_LANE_BUILD)/eco.sha:$(ECO_LANE_BUILD)/eco.odb \

@@ -1,5 +1,9 @@
 # Release 1.2: functional ECO on the routed layouts of release 1.1
 
+# The frozen levels' folders, named apart from LANE_BUILD and TOP_BUILD, which the runs of the project's
+# scripts on the ECO layouts override
+FROZEN_LANE_BUILD := build/lane
+FROZEN_TOP_BUILD := build/top
 ECO_DIR = build/eco
 ECO_RTL_DIR = $(ECO_DIR)/rtl
 ECO_TB_DIR = $(ECO_DIR)/tb
@@ -70,19 +74,19 @@ $(ECO_LANE_SYNTH)/gdma_lane.v: $(ECO_LANE_SYNTH)/inputs.sha
 
 # Find what the patched netlist adds to the frozen routed lane
 # The frozen lane's netlist and DEF come from its final stage, and its chain report from its placement.
-$(eval $(call eco_stamp,$(ECO_LANE_BUILD)/patch.sha,$(LANE_BUILD)/final.def $(ECO_LANE_SYNTH)/gdma_lane.v scripts/eco_patch.py,))
+$(eval $(call eco_stamp,$(ECO_LANE_BUILD)/patch.sha,$(FROZEN_LANE_BUILD)/final.def $(ECO_LANE_SYNTH)/gdma_lane.v scripts/eco_patch.py,))
 $(ECO_LANE_BUILD)/patch.tcl: $(ECO_LANE_BUILD)/patch.sha
-	python3 scripts/eco_patch.py --level lane --frozen $(LANE_BUILD)/final.v --frozen-def $(LANE_BUILD)/final.def \
-	  --new $(ECO_LANE_SYNTH)/gdma_lane.v --chains $(LANE_BUILD)/scan_chains.rpt \
+	python3 scripts/eco_patch.py --level lane --frozen $(FROZEN_LANE_BUILD)/final.v --frozen-def $(FROZEN_LANE_BUILD)/final.def \
+	  --new $(ECO_LANE_SYNTH)/gdma_lane.v --chains $(FROZEN_LANE_BUILD)/scan_chains.rpt \
 	  --chains-out $(ECO_LANE_BUILD)/scan_chains.rpt --out $@ --platform $(PLATFORM_DIR) \
 	  > $(ECO_LANE_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/patch.log; exit 1; }
 	@grep "^eco:" $(ECO_LANE_BUILD)/patch.log | tail -4
 
 # Add the new cells to the routed lane, place and route them
-$(eval $(call eco_stamp,$(ECO_LANE_BUILD)/eco.sha,$(LANE_BUILD)/$(LANE_ROUTED).odb $(ECO_LANE_BUILD)/patch.tcl $(LANE_SDC) \
+$(eval $(call eco_stamp,$(ECO_LANE_BUILD)/eco.sha,$(FROZEN_LANE_BUILD)/$(LANE_ROUTED).odb $(ECO_LANE_BUILD)/patch.tcl $(LANE_SDC) \
   $(LANE_LATE_SETTINGS) flow/lane/eco.tcl flow/eco_edit.tcl tools/eco_route.tcl,))
 $(ECO_LANE_BUILD)/eco.odb: $(ECO_LANE_BUILD)/eco.sha
-	FROZEN_DB=$(LANE_BUILD)/$(LANE_ROUTED).odb ECO_PATCH=$(ECO_LANE_BUILD)/patch.tcl $(ECO_LANE_ENV) \
+	FROZEN_DB=$(FROZEN_LANE_BUILD)/$(LANE_ROUTED).odb ECO_PATCH=$(ECO_LANE_BUILD)/patch.tcl $(ECO_LANE_ENV) \
 	  $(LAYOUT) flow/lane/eco.tcl > $(ECO_LANE_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/eco.log; exit 1; }
 	@grep -E "^eco:" $(ECO_LANE_BUILD)/eco.log
 
@@ -101,9 +105,9 @@ ECO_LANE_VIEWS = $(ECO_LANE_BUILD)/final_views/gdma_lane.lef $(foreach corner,$(
                  $(ECO_LANE_BUILD)/final_views/gdma_lane_$(corner).clock)
 final-views-lane-eco: $(ECO_LANE_VIEWS)
 
-$(eval $(call eco_stamp,$(ECO_LANE_BUILD)/final_views.sha,$(ECO_LANE_BUILD)/final.def $(LANE_BUILD)/views.sdc $(LANE_SETTINGS) flow/lane/final_views.tcl flow/lane/insertion.tcl,))
+$(eval $(call eco_stamp,$(ECO_LANE_BUILD)/final_views.sha,$(ECO_LANE_BUILD)/final.def $(FROZEN_LANE_BUILD)/views.sdc $(LANE_SETTINGS) flow/lane/final_views.tcl flow/lane/insertion.tcl,))
 $(ECO_LANE_BUILD)/final_views/gdma_lane_%.lib: $(ECO_LANE_BUILD)/final_views.sha
-	CORNER=$* VIEW_SDC=$(LANE_BUILD)/views.sdc VIEW_DIR=$(ECO_LANE_BUILD)/final_views $(ECO_LANE_ENV) $(LAYOUT) flow/lane/final_views.tcl \
+	CORNER=$* VIEW_SDC=$(FROZEN_LANE_BUILD)/views.sdc VIEW_DIR=$(ECO_LANE_BUILD)/final_views $(ECO_LANE_ENV) $(LAYOUT) flow/lane/final_views.tcl \
 	  > $(ECO_LANE_BUILD)/final_views_$*.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/final_views_$*.log; exit 1; }
 	@grep -E "^views:" $(ECO_LANE_BUILD)/final_views_$*.log
 $(ECO_LANE_BUILD)/final_views/gdma_lane.lef: $(ECO_LANE_BUILD)/final_views/gdma_lane_SS.lib
@@ -112,17 +116,17 @@ $(ECO_LANE_BUILD)/final_views/gdma_lane_%.clock: $(ECO_LANE_BUILD)/final_views/g
 
 # Show that the ECO left the lane's pins as they were
 .PHONY: pins-lane-eco test-pins-lane-eco
-pins-lane-eco: $(ECO_LANE_BUILD)/final_views/gdma_lane.lef $(LANE_BUILD)/final_views/gdma_lane.lef
-	python3 scripts/compare_pins.py $(LANE_BUILD)/final_views/gdma_lane.lef $(ECO_LANE_BUILD)/final_views/gdma_lane.lef
-test-pins-lane-eco: $(LANE_BUILD)/final_views/gdma_lane.lef
-	@sed '0,/RECT /s/RECT  *\([0-9.]*\) /RECT 0.001 /' $(LANE_BUILD)/final_views/gdma_lane.lef > $(ECO_LANE_BUILD)/moved_pin.lef
-	@if python3 scripts/compare_pins.py $(LANE_BUILD)/final_views/gdma_lane.lef $(ECO_LANE_BUILD)/moved_pin.lef > $(ECO_LANE_BUILD)/moved_pin.log 2>&1; \
+pins-lane-eco: $(ECO_LANE_BUILD)/final_views/gdma_lane.lef $(FROZEN_LANE_BUILD)/final_views/gdma_lane.lef
+	python3 scripts/compare_pins.py $(FROZEN_LANE_BUILD)/final_views/gdma_lane.lef $(ECO_LANE_BUILD)/final_views/gdma_lane.lef
+test-pins-lane-eco: $(FROZEN_LANE_BUILD)/final_views/gdma_lane.lef
+	@sed '0,/RECT /s/RECT  *\([0-9.]*\) /RECT 0.001 /' $(FROZEN_LANE_BUILD)/final_views/gdma_lane.lef > $(ECO_LANE_BUILD)/moved_pin.lef
+	@if python3 scripts/compare_pins.py $(FROZEN_LANE_BUILD)/final_views/gdma_lane.lef $(ECO_LANE_BUILD)/moved_pin.lef > $(ECO_LANE_BUILD)/moved_pin.log 2>&1; \
 	  then echo "test-pins-lane-eco: FAIL, a moved pin shape passed"; exit 1; \
 	  else grep "^pins:" $(ECO_LANE_BUILD)/moved_pin.log | tail -2; echo "test-pins-lane-eco: PASS, a moved pin shape fails"; fi
 
 # Check the ECO lane against its floorplan and scan targets
 check-floorplan-lane-eco: $(ECO_LANE_BUILD)/final.def
-	python3 scripts/check_lane_floorplan.py --floorplan $(LANE_BUILD)/floorplan.def --chains $(ECO_LANE_BUILD)/scan_chains.rpt \
+	python3 scripts/check_lane_floorplan.py --floorplan $(FROZEN_LANE_BUILD)/floorplan.def --chains $(ECO_LANE_BUILD)/scan_chains.rpt \
 	  --settings flow/lane/settings.tcl --platform $(PLATFORM_DIR) --slvt-limit $(SLVT_LIMIT_PCT) --placed $(ECO_LANE_BUILD)/final.def
 
 # Sign off the ECO lane

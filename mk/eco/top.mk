@@ -27,18 +27,18 @@ $(ECO_TOP_SYNTH)/gdma.v: $(ECO_TOP_SYNTH)/inputs.sha
 	@grep "^synth:" $(ECO_TOP_SYNTH)/synth.log
 
 # Find what the patched netlist changes in the frozen routed top
-$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/patch.sha,$(TOP_BUILD)/final.def $(ECO_TOP_SYNTH)/gdma.v scripts/eco_patch.py,))
+$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/patch.sha,$(FROZEN_TOP_BUILD)/final.def $(ECO_TOP_SYNTH)/gdma.v scripts/eco_patch.py,))
 $(ECO_TOP_BUILD)/patch.tcl: $(ECO_TOP_BUILD)/patch.sha
-	python3 scripts/eco_patch.py --level top --frozen $(TOP_BUILD)/final.v --frozen-def $(TOP_BUILD)/final.def \
+	python3 scripts/eco_patch.py --level top --frozen $(FROZEN_TOP_BUILD)/final.v --frozen-def $(FROZEN_TOP_BUILD)/final.def \
 	  --new $(ECO_TOP_SYNTH)/gdma.v --out $@ --platform $(PLATFORM_DIR) \
 	  > $(ECO_TOP_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/patch.log; exit 1; }
 	@grep "^eco:" $(ECO_TOP_BUILD)/patch.log | tail -6
 
 # Add the new cells to the routed top on the ECO lane's views, place and route them
-$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/eco.sha,$(TOP_BUILD)/$(TOP_ROUTED).odb $(ECO_TOP_BUILD)/patch.tcl $(TOP_SDC_FILES) \
+$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/eco.sha,$(FROZEN_TOP_BUILD)/$(TOP_ROUTED).odb $(ECO_TOP_BUILD)/patch.tcl $(TOP_SDC_FILES) \
   $(ECO_LANE_VIEWS) $(TOP_LATE_SETTINGS) flow/top/functional_eco.tcl flow/eco_edit.tcl tools/eco_route.tcl tools/routed_repair.tcl,))
 $(ECO_TOP_BUILD)/eco.odb: $(ECO_TOP_BUILD)/eco.sha
-	FROZEN_DB=$(TOP_BUILD)/$(TOP_ROUTED).odb ECO_PATCH=$(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_ENV) \
+	FROZEN_DB=$(FROZEN_TOP_BUILD)/$(TOP_ROUTED).odb ECO_PATCH=$(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_ENV) \
 	  $(LAYOUT) flow/top/functional_eco.tcl > $(ECO_TOP_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/eco.log; exit 1; }
 	@grep -E "^eco:" $(ECO_TOP_BUILD)/eco.log
 
