@@ -256,3 +256,67 @@ and the plan was fixed for each. No requirement was eased.
      - flat timing in shift mode at SS, TT and FF and the sign-off's hold in
        both modes, on run top-18
      - passes: flat hold in shift mode +24.5, +15.3 and +9.5 ps at SS, TT and FF, shifting hclk 367.7 to 389.0 ps against an eclk mean of 363.8 ps, run top-18; the sign-off's slack check passed in both modes on top-18 (36 of 36)
+
+Release 1.2
+-----------
+
+The plan for release 1.2, a functional ECO on the routed layouts of release
+1.1, was reviewed against the RTL, the flow scripts and the figures of
+release 1.1 before it was carried out. The plan was fixed for each finding
+below. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - covered yet
+   * - E1
+     - Software reads lane 0's ``WINDOW_HITS`` at 0x424. The top's register
+       block decoded lane words 0 to 8 only (``address[5:2] <= 8``), so the
+       access was answered at the top with an error and never reached the
+       lane. The testbench of release 1.1 checked that 0x424 and 0x5E4
+       answer with an error.
+     - serious
+     - The top forwards lane word 9. The new term sits on the address side
+       of the final gate of ``reg_req_valid``, never in series after the
+       lane-active select, because ``top_active`` to ``reg_req_valid`` is the
+       top's worst setup path. The testbench's unmapped list starts at 0x28.
+     - testbench runs ``ring,revision`` (word 9 of every lane without error,
+       0x428 to 0x5FC with error) on the patched RTL and, at gate level, on
+       both ECO netlists; flat setup at ``reg_req_valid`` before and after
+       (runs top-18 and top-19)
+     - the RTL runs pass in both simulators; ``top_active`` to
+       ``reg_req_valid[6]`` +4.4 ps before and +4.5 ps after, flat at SS
+       (run top-19), with the word term moved to a new AO21 on the address
+       side
+   * - E2
+     - The eclk leaf nearest the tap flop could be one behind a window
+       entry's tag or page gate. The tap would then be clocked only when that
+       entry allocates, when ``take_read & row_hit`` is always 0, and the
+       count would stay near 0.
+     - moderate
+     - New flops take only leaves with no clock gate between them and the
+       ``eclk`` pin.
+     - the sign-off's equivalence check on the ECO netlist (clocks and
+       registers) and the N - P run at gate level
+     - the ECO takes only leaves reached from ``eclk`` through buffers, whose
+       sinks are all flops; the lane's ``equiv`` and ``rtl`` checks pass
+       (run lane-12)
+   * - E3
+     - About 35 new flops placed together would all join one of the three
+       ``eclk`` chains, which would then differ by about 35, where the lane's
+       chain check allows 2.
+     - moderate
+     - The new flops are spread over the three ``eclk`` chains, and the
+       chain report is rewritten.
+     - the lane's floorplan and chain check on the ECO layout, and the scan
+       shift simulations of the lane and the top
+     - passes: chains of 1,920, 1,920 and 1,919 flops, 8,157 of 8,157 scan
+       flops on the chains, and 38 of 38 chains shift at the top (runs
+       lane-12 and top-19)
+

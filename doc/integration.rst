@@ -11,12 +11,43 @@ interface. The sizes, budgets and floorplan are derived in Carrollite-GDMA
 specification. These notes tell you what you receive, how to connect and time
 the block, and what is still open.
 
-The block is not signed off. Every measured figure below names the run that
-measured it, and every figure that rests on the SRAMs' timing views is an
-estimate. The lane's outline is that of Carrollite-GDMA specification, RTL
+These notes describe release 1.2, whose layouts are those of runs lane-12
+and top-19. Every measured figure below names the run that measured it, and
+every figure that rests on the SRAMs' timing views is an estimate. The lane's outline is that of Carrollite-GDMA specification, RTL
 freeze. The block is 0.8% wider than its frozen outline (548.05 um), within
 the 1% that the outline allows, because the tile stream's register slice
 came after the freeze.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds a window-hit counter to each lane (``WINDOW_HITS``) and a
+revision field to ``CONFIG``, as an ECO on the routed layouts of release 1.1
+(see Carrollite-GDMA interface). No start cell of either level moved, and
+nothing changes at the block's boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - block and lane pins
+     - none: the lane's abstract has the same 750 pins and 806 shapes, and
+       the block's pins, outline and placement are frozen
+   * - lane GDS and Liberty views (SS, TT, FF)
+     - rebuilt from the ECO lane (run lane-12), with 252 more cells; the
+       timing arcs move by a few picoseconds, for example the setup of
+       ``reg_req_addr[3]`` at SS by +1.9 ps
+   * - scan chains
+     - each lane's ``eclk`` chains hold 1,920, 1,920 and 1,919 flops (1,908
+       each before), and chain 2 of every lane now shifts out inverted; the
+       top's own chains are unchanged
+   * - block GDS, netlist and SPEF
+     - rebuilt from the ECO top (run top-19), with 43 more cells in the
+       register block and on the ring's address nets
+   * - software
+     - ``CONFIG`` bits 23:16 read 1; lane offset 0x24 (top addresses 0x424
+       to 0x5E4) answers without error
 
 The hardened lane
 -----------------
@@ -338,7 +369,7 @@ flops of one clock only. Each lane chain leaves its lane through a lockup
 latch (``DLLx1``) on the chain's own clock, which the top adds between the
 lane's ``scan_out`` pin and the port.
 
-.. list-table:: Scan chains of the layout of run top-18
+.. list-table:: Scan chains of the layout of run top-19
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -348,7 +379,7 @@ lane's ``scan_out`` pin and the port.
    * - 4L to 4L+2
      - chains 0 to 2 of lane L
      - ``eclk``
-     - 1,908 each
+     - 1,920, 1,920 and 1,919 (chain 2 shifts out inverted)
    * - 4L+3
      - chain 3 of lane L
      - ``mclk``
@@ -374,7 +405,7 @@ The longest chain takes 5,365 shift cycles, 53.7 us at 100 MHz. The top's
 chains are ordered by clock leaf after the trees are built, and the chain
 report in the build folder gives that order. ``make scan-sim-top`` shifts a
 pattern through all 38 chains of the routed netlist and compares each with
-the report. In run top-18 all 38 chains passed at their reported lengths.
+the report. In run top-19 all 38 chains passed at their reported lengths.
 No test patterns are delivered.
 
 Power

@@ -51,3 +51,7 @@ top-18,2026-12-24,top,cts,-23.2,-45.8,10.0,,,,
 top-18,2026-12-24,top,global route,-9.1,-9.1,10.1,2078,,,
 top-18,2026-12-24,top,final,10.2,0.0,9.5,0,0,16124,
 top-18,2026-12-24,top,sign-off,4.5,0.0,9.2,,0,16124,
+lane-12,2026-12-24,lane,eco final,31.6,0.0,8.9,1,0,5623,
+lane-12,2026-12-24,lane,sign-off,40.3,0.0,7.9,,0,5623,34584
+top-19,2026-12-24,top,eco final,6.0,0.0,9.5,0,0,16127,
+top-19,2026-12-24,top,sign-off,4.5,0.0,9.2,,0,16127,

@@ -15,6 +15,10 @@ gdma,setup_slack_ns,0.013191
 gdma,synth_cells,49312
 gdma,timed_endpoints,102601
 gdma,wire_length_um,1.30362e+06
+gdma_eco,bench_cycles,8192
+gdma_eco,bench_miss_extra_cycles,5
+gdma_eco,bench_row_bits_per_cycle,1024
+gdma_eco,power_mw,220.998
 gdma_lane,bench_cycles,8192
 gdma_lane,bench_miss_extra_cycles,5
 gdma_lane,bench_row_bits_per_cycle,1024
@@ -31,3 +35,19 @@ gdma_lane,setup_slack_ns,0.040322
 gdma_lane,synth_cells,28731
 gdma_lane,timed_endpoints,33119
 gdma_lane,wire_length_um,205899
+gdma_lane_eco,bench_cycles,8192
+gdma_lane_eco,bench_miss_extra_cycles,5
+gdma_lane_eco,bench_row_bits_per_cycle,1024
+gdma_lane_eco,cell_area_um2,5623.45
+gdma_lane_eco,core_area_um2,7860.6
+gdma_lane_eco,die_area_um2,8242.25
+gdma_lane_eco,excepted_endpoints,744
+gdma_lane_eco,exceptions,16
+gdma_lane_eco,hold_slack_ns,0.007934
+gdma_lane_eco,max_delays_ns,1
+gdma_lane_eco,period_ns,1
+gdma_lane_eco,power_mw,8.24038
+gdma_lane_eco,setup_slack_ns,0.040321
+gdma_lane_eco,synth_cells,28931
+gdma_lane_eco,timed_endpoints,33259
+gdma_lane_eco,wire_length_um,208564

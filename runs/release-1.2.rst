@@ -1,0 +1,118 @@
+Release 1.2
+===========
+
+Version 1.2 adds the window-hit counter of each lane (``WINDOW_HITS``) and
+the revision field of ``CONFIG`` as a functional ECO on the routed layouts of
+release 1.1: run lane-12 on the lane of lane-11 and run top-19 on the top of
+top-18. It is not signed off yet: the uninterrupted clean ``make signoff``
+that the release needs has not run. Version 1.1 stays the signed-off
+release.
+
+How the ECO is built
+--------------------
+
+The RTL of release 1.1, its testbench, constraints and flow scripts are
+unchanged, and ``make`` still rebuilds the layouts of release 1.1 from them.
+The change stands in ``eco/`` as a patch to the RTL and a patch to the
+testbench and reference model, which ``make`` applies to copies in the build
+folder. Each level's ECO is a scripted stage on its routed database:
+
+#. The patched RTL is synthesized with the frozen level's settings.
+#. ``scripts/eco_patch.py`` finds what the new netlist adds or changes,
+   reusing frozen nets that carry the same value under 4,096 patterns, and
+   checks that every register's next state in the patched netlist equals the
+   new netlist's.
+#. The layout stage adds the new cells with every start cell held, places
+   and routes them in the router's edit session, repairs setup, hold, slew
+   and load on the new and touched nets only, and puts the fillers back.
+#. The final stage extracts, times and writes the level as the frozen
+   level's final stage does, and the lane's views are rebuilt from the ECO
+   lane, one corner a session.
+
+The frozen check leaves fillers out. With the routed databases of release
+1.1, fillers included, as its start, it counted 0 cells removed and 0 moved
+at both levels, although 1,165 fillers in the lane and 130 at the top gave
+way to new cells, so the ``[frozen]`` tables list no exception.
+
+The GDS of release 1.1
+----------------------
+
+``runs/release-1.1.gds.sha256`` holds the checksums of both GDS files of the
+release 1.1 build (commit ``c85422b``). ``make compare-release-1.1`` compares
+the rebuilt files with them and ``make test-compare-release-1.1`` shows that
+the compare fails on a changed file. In the working build, whose GDS files
+were written again from the checked-out scripts this session, both equal the
+record.
+
+Sign-off
+--------
+
+The ECO configurations include the locked limits and name their own goals:
+cells added at most 300 in the lane and 60 at the top, and no cell moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - verdict
+   * - ``gdma_lane_eco``, ``--record``
+     - whole, working build
+     - SIGNOFF PASS, 28 checks; the record's 16 figures written
+   * - ``gdma_lane_eco``, ``--release``
+     - whole, working build
+     - SIGNOFF PASS, 29 checks, the record among them (18 of 18 figures within 2%)
+   * - ``gdma_eco``, layout and timing checks
+     - ``--only``, working build
+     - @TOPLAYOUT@
+   * - ``gdma_eco``, testbench, power and level checks, ``--record``
+     - ``--only``, working build
+     - lock, design, bench (17 of 17), coverage, power, gatesim (24 of 24), ir, mutants and levels pass; goals could not judge the layout figures, which this run does not measure, and the record took its 4 figures
+
+The testbench of release 1.2 runs twelve runs, the sign-off's most: each new
+test runs after a related test of release 1.1 in one simulation, from a
+fresh reset of the design and the reference model. The twelve take 48 s
+together in the lane's sign-off, over the 40 s that the sign-off advises.
+
+Project scripts on the ECO layouts
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make flat-timing-eco``
+     - setup +4.5 ps at SS; hold +24.5 / +15.3 / +9.5 ps in both modes
+   * - ``make clock-report-flat-eco``
+     - eclk 329.8 to 411.2 ps (skew 81.4 ps), hclk 520.5 to 541.8 ps, mclk
+       241.8 to 251.5 ps at SS
+   * - ``make clock-report-lane-eco``
+     - eclk skew 20.7 / 15.7 / 13.9 ps at SS / TT / FF
+   * - ``make hold-area-lane-eco``, ``make hold-area-top-eco``
+     - 3.14% and 3.17%; SLVT 3.33% and 2.36%
+   * - ``make hold-classes-top-eco``
+     - 8,426 hold cells, 3,238 on memory-port paths
+   * - ``make check-floorplan-lane-eco``
+     - passes; chains 1,920, 1,920, 1,919 and 2,398
+   * - ``make pins-lane-eco``, ``make test-pins-lane-eco``
+     - 750 pins and 806 shapes equal; a moved shape fails
+   * - ``make scan-sim-lane-eco``, ``make scan-sim-top-eco``
+     - 4 of 4 and 38 of 38 chains shift
+   * - ``make xcheck-eco``
+     - passes
+   * - the testbench on the patched RTL, in Verilator and in the four-state
+       simulator, outside ``make``
+     - the eight new tests pass in both simulators; the run of ``window``
+       fails in the four-state simulator on releases 1.1 and 1.2 alike
+
+Not done
+--------
+
+- The clean ``make signoff`` of release 1.2, and with it the top's whole run
+  with the release bars.
+- The hand-off set and its manifest from the ECO layouts (``make
+  handoff-eco`` is written and was not run to its end).
+- ``make bench-wrap-eco`` in the make flow: the wrap test passed in a
+  separate build with the preload define (Verilator and the four-state
+  simulator), outside ``make``.

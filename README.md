@@ -12,23 +12,26 @@ staging SRAMs (`fakeram_256x128`) and the four ways of a shared TLB
 
 <img src="doc/figures/top_routed.png" width="560" alt="routed top level">
 
-The routed top level (run top-18): the eight lanes along the south edge, each
+The routed top level (run top-19): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
-**Version 1.1, signed off.** Release 1.1 recovers power and area at the
-top; the lane is that of release 1.0. The top's layout is that of run
-top-18, built at commit `c85422b`. One uninterrupted
-`make signoff SIGNOFF_BARS=--release` from a clean checkout of that commit
-into an empty build folder rebuilt both levels to GDS and passed every step
-in 12,606 s: the sign-off command gave SIGNOFF PASS for the lane (28 checks)
-and for the top (30 checks), and every project script passed. The top's GDS
-equals that of the working build of the same commit byte for byte. The
-hand-off set was built on that layout. Version 1.0 (commit `49aa920`) was the
-previous signed-off release. The figures below come from the layouts of
-commit `c85422b`. Every figure that rests on the SRAMs' typical-only timing
-views is an estimate. The release record in `runs/` gives the run behind
-each figure.
+**Version 1.2, not yet signed off.** Release 1.2 adds a window-hit counter
+to each lane (`WINDOW_HITS`, lane offset 0x24) and a revision field to
+`CONFIG`, as a functional ECO on the routed layouts of release 1.1 (runs
+lane-12 and top-19): no start cell moved, and the pins, outline and
+placement of both levels are those of release 1.1. The RTL and testbench
+changes stand as patches in `eco/`, which `make` applies to copies, so the
+frozen sources still rebuild release 1.1. The figures below come from the
+layouts of commit `@COMMIT@`. On them the sign-off command gave the ECO lane
+SIGNOFF PASS with the release bars (28 checks), and the ECO top passed every
+check in two runs, one of its layout and timing checks and one of its
+testbench, power and level checks; every project script passed on the ECO
+layouts. One uninterrupted `make signoff` from a clean checkout, which
+rebuilds release 1.1, compares its GDS with the release record and signs off
+both ECO levels, has not been run yet, so version 1.1 (commit `c85422b`)
+stays the signed-off release. Every figure that rests on the SRAMs'
+typical-only timing views is an estimate.
 
 ## Targets and results
 
@@ -77,9 +80,53 @@ sign-off did not need. The lane is that of release 1.0.
 | hclk insertion at SS, functional | 669.6 ps | 541.8 ps |
 | eclk skew across the block, SS | 81.3 ps | 81.4 ps |
 
+## Release 1.1 to 1.2
+
+Release 1.2 changes the function at both levels by an ECO and leaves every
+start cell in place. Sign-off figures come from the ECO configurations' runs,
+the others from the project's scripts.
+
+| figure | 1.1 (lane-11, top-18) | 1.2 (lane-12, top-19) |
+|---|---|---|
+| cells added, lane / top | | 252 / 43 (211 and 9 of the patches, the rest repair buffers), none moved or removed |
+| lane setup, SS (sign-off) | +40.3 ps | +40.3 ps |
+| lane hold, SS / TT / FF (sign-off) | +30.2 / +14.9 / +7.9 ps | +30.2 / +14.9 / +7.9 ps |
+| top setup, SS; worst hold (sign-off) | +4.5 ps; +9.2 ps | +4.5 ps; +9.2 ps |
+| flat setup, SS; `top_active` to `reg_req_valid[6]` | +4.4 ps | +4.5 ps |
+| flat hold, SS / TT / FF, both modes | +24.5 / +15.3 / +9.5 ps | +24.5 / +15.3 / +9.5 ps |
+| eclk skew, in a lane / across the block, SS | 20.7 / 81.4 ps | 20.7 / 81.4 ps |
+| insertion at SS, eclk / mclk / hclk | 411.2 / 251.5 / 541.8 ps | 411.2 / 251.5 / 541.8 ps |
+| hold cells, lane / top | 3.14% / 3.16% | 3.14% / 3.17% |
+| SLVT share, lane / top | 3.32% / 2.35% | 3.33% / 2.36% |
+| lane power on the workload (sign-off) | 8.18 mW | 8.24 mW |
+| static IR drop, lane / top | 0.28% / 0.88% | 0.28% / 0.87% |
+| lane scan chains on eclk | 1,908 each | 1,920 / 1,920 / 1,919 |
+| lane synthesized cells | 28,731 | 28,931 |
+
 ## Open items
 
-`signoff/pending` is empty. These weaknesses stand:
+`signoff/pending` is empty. These items of release 1.2 are open:
+
+- The clean `make signoff` of release 1.2 has not run, so neither ECO
+  configuration has a whole run with the release bars on a clean build, and
+  the top's has no whole run at all: its checks passed in two runs of the
+  working build. The top's sign-off record holds only the figures of its
+  second run.
+- The hand-off set and its manifest were not rebuilt from the ECO layouts.
+- The counter's wrap is tested from a preloaded count in a build of its own
+  (`make bench-wrap-eco`), since the preload names RTL registers that the
+  netlists lack; the sign-off's bench does not run it.
+- The sign-off's mutant draw placed none of its mutants in the new logic.
+  Six mutants placed by hand in the tap, the counter, its reset, the word
+  decode and the revision were each caught by the new runs.
+- The one-cycle lag of the registered tap is stated but not measured: a ring
+  read cannot be tied to one `eclk` cycle.
+- In the four-state simulator (`make bench-poppy`) the `window` run of
+  release 1.1 fails on both releases (a lane counts 4 micro-TLB misses where
+  the bench expects 3); it passes in Verilator, which the sign-off runs. The
+  cause was not traced.
+
+These weaknesses of release 1.1 stand:
 
 - The top's memory-port paths carry 3,238 hold cells (1.18% of its cell
   area), against a target of 1,500, after three attempts. None is needed by
