@@ -290,10 +290,11 @@ below. No requirement was eased.
        0x428 to 0x5FC with error) on the patched RTL and, at gate level, on
        both ECO netlists; flat setup at ``reg_req_valid`` before and after
        (runs top-18 and top-19)
-     - the RTL runs pass in both simulators; ``top_active`` to
-       ``reg_req_valid[6]`` +4.4 ps before and +4.5 ps after, flat at SS
-       (run top-19), with the word term moved to a new AO21 on the address
-       side
+     - passes: the run ``ring,revision`` passes on the patched RTL and, in
+       the sign-off's gate-level runs, on both ECO netlists (lane 24 of 24,
+       top 24 of 24); ``top_active`` to ``reg_req_valid[6]`` +4.4 ps before
+       and +4.5 ps after, flat at SS (run top-19), with the word term moved
+       to a new AO21 on the address side
    * - E2
      - The eclk leaf nearest the tap flop could be one behind a window
        entry's tag or page gate. The tap would then be clocked only when that
@@ -304,9 +305,10 @@ below. No requirement was eased.
        ``eclk`` pin.
      - the sign-off's equivalence check on the ECO netlist (clocks and
        registers) and the N - P run at gate level
-     - the ECO takes only leaves reached from ``eclk`` through buffers, whose
-       sinks are all flops; the lane's ``equiv`` and ``rtl`` checks pass
-       (run lane-12)
+     - passes: the ECO takes only leaves reached from ``eclk`` through
+       buffers, whose sinks are all flops; the lane's ``equiv`` and ``rtl``
+       checks pass, and the run ``micro_tlb,window_hits`` (exact N - P in
+       every lane) passes at gate level on the ECO lane (run lane-12)
    * - E3
      - About 35 new flops placed together would all join one of the three
        ``eclk`` chains, which would then differ by about 35, where the lane's

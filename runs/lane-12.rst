@@ -129,6 +129,13 @@ gave SIGNOFF PARTIAL with 22 checks passed and none failed::
      -
      - 750 pins and 806 shapes equal
 
-The testbench checks (``bench``, ``gatesim``, ``coverage``, ``mutants``) of
-the ECO configuration were not run on this layout: the patched bench first
-held 20 runs, against the sign-off's limit of 12.
+The whole sign-off of the ECO configuration then ran twice on this layout.
+A run with ``--record`` gave SIGNOFF PASS (28 checks) and wrote the lane's
+16 figures to the record, and a run with ``--release`` gave SIGNOFF PASS
+(29 checks, the record's 18 items within 2%). Its testbench holds the
+twelve runs of release 1.2, in which each new test follows a related test of
+release 1.1 (bench 16 of 16, gatesim 24 of 24 on the resynthesized and the
+routed ECO netlists, mutants 90% of all and 85% of control, lines 99.4% and
+branches 99.2%). The first try held twenty runs, one for each test, and
+failed the design check (at most 12). No mutant of the sign-off's draw fell
+in the new logic.

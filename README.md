@@ -23,7 +23,7 @@ lane-12 and top-19): no start cell moved, and the pins, outline and
 placement of both levels are those of release 1.1. The RTL and testbench
 changes stand as patches in `eco/`, which `make` applies to copies, so the
 frozen sources still rebuild release 1.1. The figures below come from the
-layouts of commit `@COMMIT@`. On them the sign-off command gave the ECO lane
+layouts of commit `7d2ac86`. On them the sign-off command gave the ECO lane
 SIGNOFF PASS with the release bars (28 checks), and the ECO top passed every
 check in two runs, one of its layout and timing checks and one of its
 testbench, power and level checks; every project script passed on the ECO
@@ -39,26 +39,26 @@ typical-only timing views is an estimate.
 |---|---|---|---|
 | sustained throughput | 1,024 bits per eclk cycle | 1,024.00 | testbench run workload |
 | miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
-| lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-11, SIGNOFF PASS |
-| lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-11, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +4.5 ps at SS; worst hold +9.2 ps (lanes by their views) | top sign-off top-18, SIGNOFF PASS |
-| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +4.4 ps at SS; hold +24.5 / +15.3 / +9.5 ps | `make flat-timing`, top-18 |
-| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' `-max` 415.3 to 419.4 ps at SS | `make flat-timing`, top-18 |
-| hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane`, lane-11 |
-| hold buffers and delay cells, top | <= 10% of cell area | 3.16% | `make hold-area-top`, top-18 |
-| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 411.2 / 251.5 / 541.8 ps, through the lanes | `make clock-report-flat`, top-18 |
-| skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.4 ps across the block (eclk, SS) | `make clock-report-flat`, top-18 |
+| lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-12, SIGNOFF PASS |
+| lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-12, SIGNOFF PASS |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +4.5 ps at SS; worst hold +9.2 ps (lanes by their views) | top sign-off top-19, slack check passed |
+| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +4.5 ps at SS; hold +24.5 / +15.3 / +9.5 ps | `make flat-timing-eco`, top-19 |
+| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' `-max` 415.3 to 419.4 ps at SS | `make flat-timing`, top-18 (top-19 unchanged) |
+| hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane-eco`, lane-12 |
+| hold buffers and delay cells, top | <= 10% of cell area | 3.17% | `make hold-area-top-eco`, top-19 |
+| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 411.2 / 251.5 / 541.8 ps, through the lanes | `make clock-report-flat-eco`, top-19 |
+| skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.4 ps across the block (eclk, SS) | `make clock-report-flat-eco`, top-19 |
 | port registers' clock against their mean | 50 ps | 21.3 ps | top sign-off top-18 |
-| SLVT share | <= 25% | lane 3.32%, top 2.35% | `make hold-area-lane`, `make hold-area-top`, top-18 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.88% | sign-off runs lane-11, top-18 |
+| SLVT share | <= 25% | lane 3.33%, top 2.36% | `make hold-area-lane-eco`, `make hold-area-top-eco`, lane-12, top-19 |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.87% | sign-off runs lane-12, top-19 |
 | utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-18 |
 | outline | within 1% of the frozen outline | lane 8,242 um2, top 193,495 um2 (548.32 x 352.89 um) | sign-off runs |
-| lane cells | about 27,000 (ceiling 54,000) | 28,731 synthesized (window of 16) | lane-11 |
+| lane cells | about 27,000 (ceiling 54,000) | 28,931 synthesized (window of 16) | lane-12 |
 | top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 49,312 synthesized, over the ceiling | top-18 |
 | routing layers | lane M1-M6, top M1-M7 | as required | sign-off runs |
-| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top 86.7% / 75% | sign-off runs lane-11, top-18 |
-| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top`, top-18 |
-| coverage, lines and branches | 90% | 99.0% / 98.3% over all RTL (lane alone 99.4% / 99.2%) | sign-off runs lane-11, top-18 |
+| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top 86.7% / 75% | sign-off runs lane-12, top-19 |
+| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top-eco`, top-19 |
+| coverage, lines and branches | 90% | 99.0% / 98.3% over all RTL (lane alone 99.4% / 99.2%) | sign-off runs lane-12, top-19 |
 
 ## Release 1.0 to 1.1
 
@@ -172,10 +172,13 @@ verdict SIGNOFF PASS counts as signed off.
 | `make bench` | every run of the top-level testbench in the simulator |
 | `make model` | the two protocol models (about 5 minutes, not in CI) |
 | `make final-lane`, `make final-top` | either level to GDS |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own scripts, side by side, with each step's wall time |
-| `make flat-timing`, `make clock-report-flat`, `make hold-area-top`, `make hold-classes-top`, `make scan-sim-top`, `make xcheck` | the project's own scripts, each also run by `make signoff` |
+| `make signoff` | release 1.1 rebuilt to GDS and compared with its release record, the ECO of release 1.2 built on it, the sign-off command on both ECO levels, and the project's own scripts on the ECO layouts, side by side, with each step's wall time; the configurations of release 1.1 are not signed off again |
+| `make final-lane-eco`, `make final-top-eco` | the release 1.2 ECO of either level on the routed layouts of release 1.1, from the patches in `eco/` |
+| `make compare-release-1.1` | the rebuilt GDS of both levels of release 1.1 against the checksums of its release build |
+| `make bench-eco`, `make bench-wrap-eco` | the testbench of release 1.2 on the patched RTL, and the counter's wrap from a preloaded count in a build of its own |
+| `make flat-timing`, `make clock-report-flat`, `make hold-area-top`, `make hold-classes-top`, `make scan-sim-top`, `make xcheck` | the project's own scripts on the layouts of release 1.1; each has a twin ending in `-eco` for the ECO layouts, which `make signoff` runs |
 | `make cell-growth-top` | the top's cells from synthesis to the routed layout, by origin and by unit |
-| `make handoff` | the hand-off set for chip integration, with its manifest, in `build/handoff` |
+| `make handoff`, `make handoff-eco` | the hand-off set for chip integration, with its manifest, in `build/handoff`, from the layouts of release 1.1 or of the ECO |
 | `make` | every result that the committed files define |
 
 Keep `build/` as a link to a folder outside the checkout if you want results
