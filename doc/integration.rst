@@ -138,7 +138,7 @@ arrival. Balance your side of each synchronous interface against the mean.
 The trees were built to the limits in Carrollite-GDMA specification, Clock
 trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
 
-.. list-table:: Insertion delay on the layout of run top-18, timed flat (``make clock-report-flat``)
+.. list-table:: Insertion delay on the layout of run top-19, timed flat (``make clock-report-flat-eco``)
    :header-rows: 1
 
    * - clock
@@ -259,14 +259,14 @@ Your budget of 400 ps therefore holds from either reference. The lane's
 reference is its mean insertion from the pin to its registers, read from the
 lane's views (``gdma_lane_CORNER.clock``) at the slew on the pin. The
 latches' reference is their mean falling-edge arrival less half the period,
-which the constraints take from the timer. On the layout of run top-18 the
+which the constraints take from the timer. On the layout of run top-18, whose trees run top-19 keeps, the
 latches lie 14.6 to 18.7 ps after the lanes' registers at SS and 3.5 to
 7.3 ps after them at FF, as ``make flat-timing`` reads them.
 
 The mean ``mclk`` arrival at a lane's registers is 247.0 ps at SS, 188.8 ps
 at TT and 156.1 ps at FF over all lanes. The mean ``eclk`` arrival at the
 top's own registers and SRAMs is 367.2 ps at SS, 278.5 ps at TT and 229.4 ps
-at FF (``make clock-report-flat`` on the layout of run top-18).
+at FF (``make clock-report-flat-eco`` on the layout of run top-19).
 
 Walk port
 ^^^^^^^^^
@@ -423,12 +423,13 @@ and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
-lane-10) and 0.88% at the top (run top-18). The
+lane-12) and 0.87% at the top (run top-19). The
 analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
 specification, Power, states. Replace these with your memory compiler's
-figures before you close the chip's grid. The block drew 220.9 mW
-on the testbench's workload in run top-18, against 225.1 mW in release 1.0.
+figures before you close the chip's grid. The block drew 221.0 mW
+on the testbench's workload in run top-19, against 220.9 mW in release 1.1
+and 225.1 mW in release 1.0.
 
 SRAM timing views
 -----------------
@@ -455,25 +456,25 @@ Timing at hand-off
      - top alone
      - flat across the hierarchy
    * - setup slack, SS, functional
-     - +40.3 ps (run lane-10)
-     - +4.5 ps (run top-18, SIGNOFF PASS)
-     - +4.4 ps (run top-18)
+     - +40.3 ps (run lane-12, SIGNOFF PASS)
+     - +4.5 ps (run top-19, slack check)
+     - +4.5 ps (run top-19)
    * - hold slack, SS / TT / FF, both modes
-     - +30.2 / +14.9 / +7.9 ps (run lane-10)
-     - +24.3 / +15.1 / +9.2 ps (run top-18, SIGNOFF PASS)
-     - +24.5 / +15.3 / +9.5 ps (run top-18)
+     - +30.2 / +14.9 / +7.9 ps (run lane-12, SIGNOFF PASS)
+     - +24.2 / +15.1 / +9.2 ps (run top-19, slack check)
+     - +24.5 / +15.3 / +9.5 ps (run top-19)
    * - hold buffers and delay cells, share of standard-cell area
-     - 3.14% (lane-08 layout)
-     - 3.16% (run top-18)
+     - 3.14% (run lane-12)
+     - 3.17% (run top-19)
      -
    * - SLVT share of cells
-     - 3.32% (lane-08 layout)
-     - 2.35% (run top-18)
+     - 3.33% (run lane-12)
+     - 2.36% (run top-19)
      -
 
 The lane's figures and the top-alone slacks come from the sign-off runs, the
-top's hold-cell and SLVT shares from ``make hold-area-top`` and the flat
-figures from ``make flat-timing``. The hold reports of the hand-off set are
+shares from ``make hold-area-lane-eco`` and ``make hold-area-top-eco`` and
+the flat figures from ``make flat-timing-eco``. The hold reports of the hand-off set are
 the flow's own and read slightly differently from the sign-off figures,
 because the sign-off command extracts the wires itself.
 
@@ -714,13 +715,15 @@ of them, and ``signoff/pending`` holds no row.
 
    * - item
      - state
-   * - whole sign-off of the top
-     - The clean release build of the layout of run top-18 ended in SIGNOFF
-       PASS at both levels with the release bars (the top 30 checks, the lane
-       28), and every project script passed.
+   * - whole sign-off of release 1.2
+     - The ECO lane (run lane-12) ended in SIGNOFF PASS with the release bars.
+       The ECO top (run top-19) passed each check in one of three partial
+       runs of the working build, and the project's scripts passed on both ECO layouts. The clean
+       ``make signoff`` of release 1.2 has not run.
    * - release
-     - Version 1.1 (runs lane-11 and top-18) is the signed-off release.
-       Version 1.0 (runs lane-11 and top-15) was the one before it.
+     - Version 1.2 (runs lane-12 and top-19) is not signed off yet. Version
+       1.1 (runs lane-11 and top-18) is the signed-off release, and its GDS
+       files are recorded by checksum.
    * - hold cells at the top
      - 3.16% of the standard-cell area (run top-18). The 3,238 memory-port
        hold cells are more than any corner needs when timed alone.

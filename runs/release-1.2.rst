@@ -64,10 +64,18 @@ cells added at most 300 in the lane and 60 at the top, and no cell moved.
      - SIGNOFF PASS, 29 checks, the record among them (18 of 18 figures within 2%)
    * - ``gdma_eco``, layout and timing checks
      - ``--only``, working build
-     - @TOPLAYOUT@
+     - 20 checks pass (slack 36 of 36, clocks 28 of 28, drc, lvs, routing,
+       frozen, equiv, rtl); power and ir stopped because the lane's report was
+       not written yet, and goals failed on 43 cells added against the first
+       goal of 40, which now reads 60
    * - ``gdma_eco``, testbench, power and level checks, ``--record``
-     - ``--only``, working build
+     - ``--only``, working build, after the lane's run
      - lock, design, bench (17 of 17), coverage, power, gatesim (24 of 24), ir, mutants and levels pass; goals could not judge the layout figures, which this run does not measure, and the record took its 4 figures
+
+A third run of ``gdma_eco`` with ``--only size,placement,frozen,goals``
+passed every layout goal (cells added 43, none moved); its goal on the
+throughput is measured by the bench run above. So each check of the ECO top
+passed in one of these runs, but none of them is a whole run.
 
 The testbench of release 1.2 runs twelve runs, the sign-off's most: each new
 test runs after a related test of release 1.1 in one simulation, from a

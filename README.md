@@ -24,10 +24,10 @@ placement of both levels are those of release 1.1. The RTL and testbench
 changes stand as patches in `eco/`, which `make` applies to copies, so the
 frozen sources still rebuild release 1.1. The figures below come from the
 layouts of commit `7d2ac86`. On them the sign-off command gave the ECO lane
-SIGNOFF PASS with the release bars (28 checks), and the ECO top passed every
-check in two runs, one of its layout and timing checks and one of its
-testbench, power and level checks; every project script passed on the ECO
-layouts. One uninterrupted `make signoff` from a clean checkout, which
+SIGNOFF PASS with the release bars (29 checks), and each check of the ECO
+top passed in one of three partial runs (its layout and timing checks, its
+testbench, power and level checks, and its layout goals); every project
+script passed on the ECO layouts. One uninterrupted `make signoff` from a clean checkout, which
 rebuilds release 1.1, compares its GDS with the release record and signs off
 both ECO levels, has not been run yet, so version 1.1 (commit `c85422b`)
 stays the signed-off release. Every figure that rests on the SRAMs'
@@ -48,7 +48,7 @@ typical-only timing views is an estimate.
 | hold buffers and delay cells, top | <= 10% of cell area | 3.17% | `make hold-area-top-eco`, top-19 |
 | insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 411.2 / 251.5 / 541.8 ps, through the lanes | `make clock-report-flat-eco`, top-19 |
 | skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.4 ps across the block (eclk, SS) | `make clock-report-flat-eco`, top-19 |
-| port registers' clock against their mean | 50 ps | 21.3 ps | top sign-off top-18 |
+| port registers' clock against their mean | 50 ps | 21.3 ps | top sign-off top-19 |
 | SLVT share | <= 25% | lane 3.33%, top 2.36% | `make hold-area-lane-eco`, `make hold-area-top-eco`, lane-12, top-19 |
 | static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.87% | sign-off runs lane-12, top-19 |
 | utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-18 |
@@ -109,8 +109,8 @@ the others from the project's scripts.
 
 - The clean `make signoff` of release 1.2 has not run, so neither ECO
   configuration has a whole run with the release bars on a clean build, and
-  the top's has no whole run at all: its checks passed in two runs of the
-  working build. The top's sign-off record holds only the figures of its
+  the top's has no whole run at all: its checks passed in three partial runs
+  of the working build. The top's sign-off record holds only the figures of its
   second run.
 - The hand-off set and its manifest were not rebuilt from the ECO layouts.
 - The counter's wrap is tested from a preloaded count in a build of its own
