@@ -74,3 +74,8 @@ bench-poppy-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
 bench-wrap-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
 	@$(MAKE) --no-print-directory bench $(ECO_BENCH) BENCH_DIR=$(ECO_DIR)/bench-wrap BENCH_DEFINES=-DGDMA_BENCH_PRELOAD \
 	  BENCH_TESTS=hits_wrap
+
+# Draw the routed ECO top; the picture in doc/figures is a copy of this one
+.PHONY: picture-routed-top-eco
+picture-routed-top-eco: $(ECO_TOP_BUILD)/final.def
+	@$(MAKE) --no-print-directory $(ECO_HOLD) doc/figures/top_routed.png $(ECO_ON_TOP)
