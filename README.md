@@ -119,6 +119,9 @@ the others from the project's scripts.
 - The sign-off's mutant draw placed none of its mutants in the new logic.
   Six mutants placed by hand in the tap, the counter, its reset, the word
   decode and the revision were each caught by the new runs.
+- The ECO lane's mutant draw leaves one control survivor that the
+  specification does not list: `row_is_null` stuck at 1 in the staging
+  writer's `in_row` term. It has no test yet and was not analysed.
 - The one-cycle lag of the registered tap is stated but not measured: a ring
   read cannot be tied to one `eclk` cycle.
 - In the four-state simulator (`make bench-poppy`) the `window` run of
