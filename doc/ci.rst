@@ -6,8 +6,12 @@ the steps need and then runs ``make ci``. The run checks the testbench with
 its coverage and mutants, builds the lane from synthesis to its first global
 placement, proves that netlist equal to the RTL, shifts its scan chains,
 signs off the constraints of both levels before routing and checks the
-design descriptions. It takes about 20 minutes with ``THREADS=8``, 15 of
-them in the top's mutant runs.
+design descriptions. It also applies the release 1.2 patches and runs the
+testbench and mutants of both ECO configurations, and shows that the compare
+of release 1.1's GDS fails on a changed file. It aims at 20 minutes, but with
+the ECO configurations' mutant runs it took 46 minutes with ``THREADS=8``
+(a run of ``.ci/run`` in a fresh clone of commit ``a1c76f2``), most of them in the
+three mutant runs.
 
 Steps
 -----
@@ -32,6 +36,18 @@ step's log is ``build/ci/STEP.log``.
    * - ``design-lane``
      - ``signoff run signoff/gdma_lane.toml --only lock,design``
      - as above
+   * - ``eco-designs``
+     - ``make eco-designs``: the patches of ``eco/`` applied to copies of
+       ``rtl/`` and ``tb/``, and the ECO design descriptions
+     - a patch does not apply, or a test of release 1.1 is left out of the
+       ECO's runs
+   * - ``design-lane-eco``, ``design-top-eco``
+     - ``signoff run`` on ``signoff/gdma_lane_eco.toml`` and
+       ``signoff/gdma_eco.toml`` with ``--only lock,design,bench,mutants``
+     - as for ``design-top``
+   * - ``test-compare-release-1.1``
+     - the GDS compare of release 1.1 on two changed files
+     - the compare passes them
    * - ``gpl-lane``
      - the lane through the first global placement, then
        ``flow/check_placed.tcl`` in the functional and shift modes
