@@ -481,7 +481,8 @@ because the sign-off command extracts the wires itself.
 Hand-off set
 ------------
 
-``make handoff`` collects every delivered view into ``build/handoff``. It
+``make handoff`` collects every delivered view into ``build/handoff``, and
+``make handoff-eco`` does the same from the ECO layouts of release 1.2. It
 builds what is out of date first, so it can run from a clean checkout. It
 runs the reports on the routed databases and then writes the manifest. If a
 report cannot be made, a file is missing or empty, or a stage was built from

@@ -114,13 +114,17 @@ Project scripts on the ECO layouts
      - the eight new tests pass in both simulators; the run of ``window``
        fails in the four-state simulator on releases 1.1 and 1.2 alike
 
+Hand-off
+--------
+
+``make handoff-eco`` built the hand-off set on the ECO layouts in the working
+build: 49 files, their manifest from commit ``2600808``, every step passed
+(level hold reports, flat timing, the flat clock report and both hold-cell
+shares). ``make bench-wrap-eco`` passed the counter's wrap from a preloaded
+count in a bench build of its own.
+
 Not done
 --------
 
 - The clean ``make signoff`` of release 1.2, and with it the top's whole run
   with the release bars.
-- The hand-off set and its manifest from the ECO layouts (``make
-  handoff-eco`` is written and was not run to its end).
-- ``make bench-wrap-eco`` in the make flow: the wrap test passed in a
-  separate build with the preload define (Verilator and the four-state
-  simulator), outside ``make``.

@@ -27,7 +27,8 @@ layouts of commit `7d2ac86`. On them the sign-off command gave the ECO lane
 SIGNOFF PASS with the release bars (29 checks), and each check of the ECO
 top passed in one of three partial runs (its layout and timing checks, its
 testbench, power and level checks, and its layout goals); every project
-script passed on the ECO layouts. One uninterrupted `make signoff` from a clean checkout, which
+script passed on the ECO layouts. `make handoff-eco` built the hand-off set
+(49 files, manifest from commit `2600808`) on the ECO layouts. One uninterrupted `make signoff` from a clean checkout, which
 rebuilds release 1.1, compares its GDS with the release record and signs off
 both ECO levels, has not been run yet, so version 1.1 (commit `c85422b`)
 stays the signed-off release. Every figure that rests on the SRAMs'
@@ -112,7 +113,6 @@ the others from the project's scripts.
   the top's has no whole run at all: its checks passed in three partial runs
   of the working build. The top's sign-off record holds only the figures of its
   second run.
-- The hand-off set and its manifest were not rebuilt from the ECO layouts.
 - The counter's wrap is tested from a preloaded count in a build of its own
   (`make bench-wrap-eco`), since the preload names RTL registers that the
   netlists lack; the sign-off's bench does not run it.
