@@ -349,12 +349,15 @@ are in Carrollite-GDMA interface, Clocks and resets.
        high and drain the reads they had issued. Software must send the lost
        gathers again.
    * - ``mrst_n``
-     - A read that had not fully returned becomes a failed row with
-       cause 3 in its lane's fault record. The tile that holds it waits, and
+     - A read whose last beat had not yet left the lane's read-data FIFO
+       becomes a failed row with cause 3 in its lane's fault record. The tile that holds it waits, and
        a replay reads it again.
    * - ``rrst_n``
      - A ring request in flight inside the block is dropped without a
-       response. The requester must time it out and send it again.
+       response, although its access may already have been made. The
+       requester must time it out and send it again. Before you send a
+       ``FAULT_POP`` again, read ``FAULT_INFO`` and ``FAULT_VPN``. If the
+       oldest record has changed, the pop was done.
 
 Scan
 ----
@@ -668,8 +671,9 @@ Start a gather
 #. Take the tiles from the tile stream. ``tile_tuser`` carries the gather
    tag and the row count, and bit 25 marks the gather's last tile.
 
-If the PASID has no context number and all 16 are in use, the index stream
-stalls until an invalidate releases one.
+If the PASID has no context number and all 16 are in use, the block takes the
+descriptor and one more beat, and then holds ``idx_tready`` low until an
+invalidate releases one.
 
 Handle a fault and replay
 ^^^^^^^^^^^^^^^^^^^^^^^^^

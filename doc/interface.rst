@@ -46,11 +46,13 @@ Clocks and resets
      - out
      - ``hclk`` (``eclk`` divided by 2) forwarded with the walk port
 
-Each reset is synchronized inside every partition that uses it. Hold a reset
-low for at least 4 cycles of its own clock and of every clock of a crossing
-that it takes part in (so ``erst_n`` and ``mrst_n`` for 4 cycles of both
-``eclk`` and ``mclk``, and ``erst_n`` and ``rrst_n`` for 4 cycles of
-``rclk``).
+Each reset is synchronized inside every partition that uses it. A reset
+reaches the registers through a two-stage synchronizer, so a port can still
+start or accept a transfer on the first three edges of its clock after the
+pin falls. Hold a reset low for at least 4 cycles of its own clock and of
+every clock of a crossing that it takes part in (so ``erst_n`` and ``mrst_n``
+for 4 cycles of both ``eclk`` and ``mclk``, and ``erst_n`` and ``rrst_n`` for
+4 cycles of ``rclk``).
 
 A reset of one domain alone resets both halves of every crossing that the
 domain takes part in. While a domain is in reset, no port of that domain
@@ -75,16 +77,17 @@ partner's handshakes legal.
   that drive them, so ``memL_arvalid`` and ``memL_rready`` are low while it is
   asserted, and a read that was being presented is dropped and failed.
 
-After ``mrst_n`` alone, every read that had not fully returned is retired as
-failed. Its row is reported (cause 3 in the lane's fault record) and is read
-again on the next replay command. After ``erst_n`` all gathers in flight are
-lost, and every translation is discarded. ``idx_tready`` rises again once the
-block is ready, and the block accepts an index beat in the first cycle in
-which ``idx_tready`` is high. The shared TLB clears its 128 sets, and the walk
-port sends a sync request, before the first translation after the reset is
-looked up (see Walk port). After ``rrst_n`` alone, a ring request being served
-inside the block is dropped and no response is sent for it. Ring flits keep
-passing through during ``rrst_n`` (see Register ring).
+After ``mrst_n`` alone, every read whose last beat had not yet left the lane's
+read-data FIFO is retired as failed. Its row is reported (cause 3 in the
+lane's fault record) and is read again on the next replay command. After
+``erst_n`` all gathers in flight are lost, and every translation is discarded.
+``idx_tready`` rises again once the block is ready, and the block accepts an
+index beat in the first cycle in which ``idx_tready`` is high. The shared TLB
+clears its 128 sets, and the walk port sends a sync request, before the first
+translation after the reset is looked up (see Walk port). After ``rrst_n``
+alone, a ring request being served inside the block is dropped and no response
+is sent for it, although its access may already have been made. Ring flits
+keep passing through during ``rrst_n`` (see Register ring).
 
 Index stream
 ------------
@@ -163,8 +166,10 @@ A malformed packet is handled as follows, and sets ``STATUS.malformed``. Index
 beats after the one that holds position ``count - 1`` are dropped up to and
 including ``idx_tlast``. An ``idx_tlast`` before position ``count - 1`` ends
 the gather, and the missing positions are taken as null indices. A beat with
-``idx_tuser`` high in the middle of a packet ends the current gather in the
-same way and starts a new one.
+``idx_tuser`` high before the packet's ``idx_tlast`` ends the current gather
+in the same way and starts a new one. It sets ``STATUS.malformed`` only if
+positions of the gather were still missing. Index beats outside a packet are
+dropped and set ``STATUS.malformed``.
 
 Tiles
 ^^^^^
@@ -385,8 +390,9 @@ whose read bit is clear, is a translation fault. A sync request asks the IOMMU
 to answer every earlier request first and then the sync itself. After
 ``erst_n``, the block sends a sync request with walk ID 0, and sends no walk
 until the sync response has arrived. It discards every walk response from the
-reset until the sync response. Lookups go on meanwhile, and their walks wait. ``walk_rsp_ready``
-is low while ``erst_n`` is asserted.
+reset until the sync response. A sync response that answers a sync sent
+before the reset also ends the wait. Lookups go on meanwhile, and their walks
+wait. ``walk_rsp_ready`` is low while ``erst_n`` is asserted.
 
 Register ring
 -------------
@@ -461,15 +467,19 @@ and later inserts its response, with ``response`` set and the other fields
 copied, into the first empty ring cycle. A write response echoes the write
 data. The block serves one request at a time. A request that arrives while
 one is being served is answered at once, in the same ring cycle, with
-``error`` and ``retry`` set. Reads of unmapped addresses return 0 with ``error`` set, and
-writes to them are ignored with ``error`` set.
+``response``, ``error`` and ``retry`` set and the other fields copied. Reads
+of unmapped addresses return 0 with ``error`` set, and writes to them are
+ignored with ``error`` set. An address that is not a multiple of 4 is
+unmapped.
 
 The ring's pass-through stage is never reset, so flits keep moving while
 ``rrst_n`` is asserted and no flit is lost. A request to this block that
 arrives while the register side cannot take it (during ``rrst_n`` or
 ``erst_n``, and until both halves of the crossing between ``rclk`` and
 ``eclk`` are out of reset, at most 8 ``rclk`` cycles after the later reset
-ends) is answered at once with ``error`` and ``retry`` set, as when busy.
+ends) is answered at once with ``error`` and ``retry`` set, as when busy. A
+request that ``erst_n`` cuts off while it is served is answered with
+``error`` and ``retry`` set.
 
 Registers
 ^^^^^^^^^
@@ -550,7 +560,7 @@ description names a later release.
    * - 0x08C
      - ``WALKS``
      - RO
-     - walk requests sent, wraps
+     - walks sent (type 0), wraps. The sync request is not counted.
 
 .. list-table:: Lane registers (offset from the lane's base)
    :header-rows: 1
@@ -563,8 +573,10 @@ description names a later release.
      - ``LANE_STATUS``
      - RO, W1C
      - bit 0 idle (no open row), bit 1 fault record valid, bit 2 memory error
-       seen (sticky), bit 3 memory-port reset seen (sticky), bit 4 fault
-       records lost (sticky), bit 5 invalidate in progress
+       seen (sticky), bit 3 memory-port reset seen (sticky, set by each
+       ``mrst_n`` that comes while ``erst_n`` is high, whether or not reads
+       were lost), bit 4 fault records lost (sticky), bit 5 invalidate in
+       progress
    * - 0x04
      - ``FAULT_VPN``
      - RO
@@ -608,8 +620,9 @@ description names a later release.
 A lane holds up to 4 fault records, oldest first. A translation fault is
 recorded once for its page. A failed read is recorded once for each row with
 cause 2, and a memory-port reset once with cause 3 and the page of the oldest
-lost row. When the records are full, a new one is lost and bit 4 of
-``LANE_STATUS`` is set, but its rows are still replayed.
+lost row. An ``mrst_n`` that loses no read makes no record. When the records
+are full, a new one is lost and bit 4 of ``LANE_STATUS`` is set, but its rows
+are still replayed.
 
 A write to a lane counter (offsets 0x14 to 0x24) is answered without error
 and changes nothing.
@@ -741,8 +754,9 @@ Context numbers
 ---------------
 
 The top maps each PASID to a 4-bit context number. A descriptor whose PASID
-has no number takes the lowest free one. When all 16 are in use, the index
-stream stalls until an invalidate releases one. The numbers are listed in the
+has no number takes the lowest free one. When all 16 are in use, the block
+takes the descriptor and one more beat, and then holds ``idx_tready`` low until
+an invalidate releases one. The numbers are listed in the
 ``CTX`` registers.
 
 Where requests meet
@@ -765,6 +779,9 @@ Where requests meet
    * - invalidate while a walk for the page is outstanding
      - the walk's response is not installed; lanes waiting on it look the
        page up again; the invalidate completes after that response
+   * - a miss after an invalidate on a page whose walk from before it is
+       outstanding
+     - a second walk is sent; the first one's response is not installed
    * - invalidate while a hit is in the miss pipeline
      - the hit is returned as a retry and the lane looks the page up again
    * - lookup during an invalidate's sweep, on the invalidated context or page
@@ -781,7 +798,8 @@ Where requests meet
      - lost reads are failed rows, recorded and read again on replay; no row
        is written twice
    * - ``rrst_n`` alone in mid-traffic
-     - a request being served is dropped without a response
+     - a request being served is dropped without a response, although its
+       access may already have been made
 
 Scan
 ----
@@ -957,7 +975,7 @@ AXI4 needs valid to fall in the cycle after the handshake. All ports are on ``ec
    * - ``reg_req_valid``
      - 1
      - in
-     - register access, one at a time
+     - register access, one cycle, the next only after ``reg_rsp_valid``
    * - ``reg_req_write``
      - 1
      - in

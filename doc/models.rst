@@ -76,8 +76,9 @@ Lane pipeline model
 
 The lane model contains these parts:
 
-* the index port with the header rule of the lane ports (a tile's header is
-  taken only when tile u-2 is complete in the lane), tile numbers modulo 4
+* the index port with the rule of the lane ports that a lane starts tile u
+  only when tile u-2 is complete in the lane (the model takes the header as
+  the tile starts), tile numbers modulo 4
 * the index queue with the two tiles in staging, each row slot with its
   page, completion, issued and failed bits
 * two window entries, one per page, each translating, ready or faulted
@@ -304,9 +305,15 @@ models.
        and walks in flight span at most two epochs.
    * - A lookup takes the current epoch when it reads the shared TLB.
      - A request still on its way to the top has read nothing old.
-   * - A miss joins an outstanding walk for its page whatever the walk's epoch.
-       A stale walk answers every waiting lane with retry, a fault included.
-     - One walk per page, and the retry makes the lane look up again.
+   * - A miss joins an outstanding walk for its page only if the walk is of
+       the current epoch. Otherwise a second walk is sent for the page, and
+       the first one's response is not installed. A stale walk answers every
+       waiting lane with retry, a fault included.
+     - A walk from before an invalidate may return the old mapping, and a
+       miss after the invalidate needs a walk of its own. A lane that waits on
+       the stale walk looks up again after the retry. The message model
+       checks the other rule, in which a miss joins the page's one walk
+       whatever the walk's epoch.
    * - An invalidate leaves a faulted window entry as it is.
      - The entry holds no translation, and looking it up again would record
        the fault twice before a replay.

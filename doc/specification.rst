@@ -89,10 +89,10 @@ row on a new page takes a free entry, or else the least recently used entry
 with no open rows, and starts a micro-TLB lookup. When all entries have open
 rows, the lane stops taking indices.
 
-A lane accepts the header of tile u only when its rows of tile u-2 have all
-been written. The data of an issued row can then be written as soon as
-they reach the head of the in-order R FIFO, so a row held back by a fault
-does not block the rows behind it.
+A lane starts tile u only when its rows of tile u-2 have all been written. The
+data of an issued row can then be written as soon as they reach the head of
+the in-order R FIFO, so a row held back by a fault does not block the rows
+behind it.
 
 At the top, each lane has a staging unit in the channel between its two
 staging SRAMs. The staging unit holds a short write FIFO fed from the lane by
