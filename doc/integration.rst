@@ -292,7 +292,8 @@ Register ring
 The block takes the request flits whose ``node`` field equals ``ring_node``
 and passes all other flits on in one ``rclk`` cycle. It serves one request at
 a time and answers a request that arrives while it is busy at once, with
-``error`` set. Your ring master must retry such a request.
+``error`` and ``retry`` set. A request that ``erst_n`` cuts off is answered in
+the same way. Your ring master must retry such a request.
 
 Resets
 ------
@@ -346,8 +347,8 @@ are in Carrollite-GDMA interface, Clocks and resets.
        beat that is being presented is held until accepted, and no further
        beat follows, so a tile can end without ``tile_tlast``. The matrix
        fabric must drop such a tile. The memory ports keep ``memL_rready``
-       high and drain the reads they had issued. Software must send the lost
-       gathers again.
+       high and drain the reads they had issued. A ring request being served
+       is answered with ``retry``. Software must send the lost gathers again.
    * - ``mrst_n``
      - A read whose last beat had not yet left the lane's read-data FIFO
        becomes a failed row with cause 3 in its lane's fault record. The tile that holds it waits, and
@@ -703,7 +704,10 @@ Invalidate and release a context
 #. Write ``INV_CMD`` with bit 0 set, bit 1 for one page, and bit 2 to release
    the context number when the invalidate is done.
 #. Read ``INV_STATUS`` until bit 1 (done) is set. Bit 2 shows that the PASID
-   had no context number, so there was nothing to invalidate.
+   had no context number, so there was nothing to invalidate. While you poll,
+   serve fault records as in Handle a fault and replay, because a read under
+   the invalidated translation can wait behind a tile that waits for a
+   replay, and the invalidate is done only after that replay.
 
 A second ``INV_CMD`` while one is busy is ignored, so wait for done before you
 start the next. Release a context only when none of its gathers is in flight,

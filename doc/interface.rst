@@ -167,9 +167,9 @@ beats after the one that holds position ``count - 1`` are dropped up to and
 including ``idx_tlast``. An ``idx_tlast`` before position ``count - 1`` ends
 the gather, and the missing positions are taken as null indices. A beat with
 ``idx_tuser`` high before the packet's ``idx_tlast`` ends the current gather
-in the same way and starts a new one. It sets ``STATUS.malformed`` only if
-positions of the gather were still missing. Index beats outside a packet are
-dropped and set ``STATUS.malformed``.
+in the same way and starts a new one. A descriptor that follows a packet
+without ``idx_tlast`` ends that packet and sets ``STATUS.malformed``. Index
+beats outside a packet are dropped and set ``STATUS.malformed``.
 
 Tiles
 ^^^^^
@@ -552,11 +552,11 @@ description names a later release.
    * - 0x084
      - ``STLB_HITS``
      - RO
-     - shared-TLB lookups that hit, wraps
+     - lane requests to the shared TLB whose first lookup hit, wraps
    * - 0x088
      - ``STLB_MISSES``
      - RO
-     - shared-TLB lookups that missed, wraps
+     - lane requests to the shared TLB whose first lookup missed, wraps
    * - 0x08C
      - ``WALKS``
      - RO
@@ -678,10 +678,12 @@ its pages hit. Its fill pointer starts at entry 0 after ``erst_n``.
 
 A page therefore stays in the micro-TLB until the sixteenth fill after its
 own, or until an invalidate removes it. An entry made invalid is filled
-again only when the pointer reaches it. The window's own requests to the
-shared TLB are not lookups and are not counted: the request after a retry
-response, the request for each faulted page on a replay, and the request for
-the waiting rows of an entry left stale by an invalidate.
+again only when the pointer reaches it. The window also sends requests of its
+own to the shared TLB: the request after a retry response, the request for
+each faulted page on a replay, and the request for the waiting rows of an
+entry left stale by an invalidate. ``UTLB_MISSES`` does not count them, but
+``STLB_HITS`` and ``STLB_MISSES`` do. Each request counts once, by its first
+lookup, even when it is looked up again because every walk ID was in use.
 
 Window hits
 ^^^^^^^^^^^
@@ -750,6 +752,11 @@ is busy is ignored. With bit 2 set, the context number is freed when the
 invalidate is done. Software must release a context only when none of its
 gathers is in flight.
 
+A lane writes a row to staging only when the tile two before it has been
+written, so a read under an old translation can wait behind a tile that waits
+for a replay (see Faults and replay). The invalidate is then done only after
+that replay, so serve the fault records while you poll ``INV_STATUS``.
+
 Context numbers
 ---------------
 
@@ -790,7 +797,10 @@ Where requests meet
      - cannot happen: a buffer is written only after the reader has issued
        its last read of it, and read only after its last write
    * - ring request while another is served
-     - answered at once with ``error`` set
+     - answered at once with ``error`` and ``retry`` set
+   * - ``erst_n`` while a ring request is served
+     - answered with ``error`` and ``retry`` set, also when the request was
+       served in the last ``rclk`` cycle before the link dropped
    * - ``erst_n`` alone in mid-traffic
      - gathers in flight are lost; memory ports drain their reads; no stale
        read or row is issued or written after the reset
@@ -947,7 +957,8 @@ AXI4 needs valid to fall in the cycle after the handshake. All ports are on ``ec
    * - ``tlb_inv_done``
      - 1
      - out
-     - one cycle, when the lane has finished the invalidate
+     - one cycle, when the lane holds no matching translation and no read
+       under one is outstanding
    * - ``stg_valid``
      - 1
      - out
@@ -1028,9 +1039,10 @@ Rules of the lane ports:
   micro-TLB, whose fill pointer does not step. A micro-TLB lookup in the
   cycle in which the lane applies a matching invalidate misses.
 * The lane answers each ``tlb_inv_valid`` with one ``tlb_inv_done`` once its
-  micro-TLB and window hold no matching translation and every read issued
-  before the invalidate has returned or failed. The top sends the next
-  invalidate only after that.
+  micro-TLB and window hold no matching translation and every read that it
+  issued under a matching translation has returned or failed. Reads under
+  other translations do not delay it. The top sends the next invalidate only
+  after that.
 * A lane writes the 8 words of a row to one buffer. It marks word 7 with
   ``stg_row_done`` only if the row's read returned without error, or the row
   is null (all zeros). The top counts a row into its buffer on

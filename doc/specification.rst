@@ -74,7 +74,9 @@ through them.
      - the ``mclk`` side of the read port, with asynchronous FIFOs for AR
        and R
    * - staging writer
-     - splits each 256-bit beat into two 128-bit words for the staging port
+     - splits each 256-bit beat into two 128-bit words for the staging port,
+       and writes null rows, the older tile's ahead of any read row of the
+       newer tile
    * - completion tracker
      - a completion bit and an issued bit for each row slot of the two
        tiles in staging, the fault records and replay
@@ -150,6 +152,13 @@ made up. Three rules keep both SRAMs busy in steady state:
   word is written. Buffer release is made inside the staging unit that
   performs the reads, so a writer can write a buffer in the cycle after its
   last read.
+* A null row needs no read, so the staging writer keeps the null rows of
+  both tiles in staging as one bit for each slot and writes them in tile
+  order. A null row of the older tile goes ahead of any read row of the
+  newer tile. A null row of the newer tile waits until the older tile is
+  written or a read of the newer tile heads the issue order, because the
+  staging unit holds every word behind one for a buffer that the tile reader
+  has not released. The window never stalls for null rows.
 
 Two conditions keep these signals safe when the tile stream or the memory
 stalls, because a read could otherwise overtake its write, or a write its
@@ -727,6 +736,17 @@ sweep has not reached yet. Such a hit would carry the new epoch and would
 otherwise be installed. The sweep and the lanes' ``tlb_inv_done`` together
 decide when ``INV_STATUS.done`` is set.
 
+A lane marks, one cycle after the invalidate, each row slot whose read is in
+flight under a window entry that the invalidate left stale. Such an entry
+issues no read until it is translated again, so the marks are exactly the
+reads under the removed translations. The lane answers ``tlb_inv_done`` when
+no mark is left, or when every read issued before the invalidate has retired.
+Only one invalidate is in a lane at a time, and an RTL assertion holds this.
+
+The shared TLB counts a lane request once, by its first lookup. A request
+that finds every walk ID in use goes back to pending and is looked up again,
+and a flag for each request entry keeps those lookups out of the counters.
+
 Resets
 ------
 
@@ -868,9 +888,6 @@ fall into two groups.
    * - ``top_seen`` of lane 7 stuck at 1 (``gdma_lane.v``)
      - the top sends the lane nothing until its own ready, and both sides
        leave the same ``erst_n``
-   * - full guard of the null-row FIFO stuck at 1 (``gdma_lane_fifo.v``)
-     - the window stops taking null rows at three entries, so the FIFO is
-       never pushed when full; an RTL assertion holds this
    * - active flags of the asynchronous FIFOs and a synchronizer's reset
        value (``gdma_async_fifo.v``, ``gdma_sync.v``)
      - both halves are reset together by any reset of four cycles or more,

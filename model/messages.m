@@ -426,9 +426,10 @@ ruleset l : Lane do
         end;
       end;
 
-      -- Mark the reads that the done must wait for
+      -- Mark the reads under the removed translations, which the done must wait for
       for i : 0..READ_DEPTH-1 do
-        if i < lane[l].read_count & !lane[l].read[i].discard then
+        if i < lane[l].read_count & !lane[l].read[i].discard
+           & in_scope(message.page, message.whole, lane[l].read[i].page) then
           lane[l].read[i].old := true;
         end;
       end;

@@ -128,8 +128,15 @@ reason = "scan_mode holds every synchronized reset released while the chains shi
 # Register ring between rclk and eclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.acknowledge", "u_registers.link_active", "u_ring_stop.request_toggle"]
-reason = "request toggle, acknowledge toggle and link state, each through a two-stage gdma_sync"
+from = ["u_ring_stop.request_toggle"]
+reason = "request toggle through a two-stage gdma_sync"
+
+# A link reset moves acknowledge and link_active on one eclk edge, and the two reconverge in the ring stop.
+# This check does not judge reconvergence, so the ring stop's own testbench sweeps the skew between them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge", "u_registers.link_active"]
+reason = "acknowledge toggle and link state, each through a two-stage gdma_sync; the ring stop answers an acknowledge as served only if link_ready is still high one rclk cycle later, so the pair may resolve up to one rclk cycle apart in either order"
 
 [[crossing]]
 scheme = "qualified"

@@ -44,8 +44,9 @@ eco-tb: $(ECO_TB_DIR)/.patched
 # Describe each ECO design on the patched copies
 # The sign-off allows a bench twelve runs, so each new test runs after a related test of release 1.1 in one
 # simulation, from a fresh reset.
-ECO_BENCH_RUNS = workload shapes,hits_null faults,hits_fault invalidate,hits_invalidate ereset,hits_ereset mreset rreset \
-                 backpressure,hits_stall window,hits_evict micro_tlb,window_hits ring,revision latency
+ECO_BENCH_RUNS = workload,workload_null shapes,hits_null,malformed_descriptor faults,hits_fault,invalidate_fault \
+                 invalidate,hits_invalidate ereset,hits_ereset mreset rreset backpressure,hits_stall window,hits_evict \
+                 micro_tlb,window_hits,stlb_misses ring,revision latency
 ECO_DESIGNS = $(ECO_DIR)/gdma.json $(ECO_DIR)/gdma_lane.json
 eco-designs: $(ECO_DESIGNS)
 $(ECO_DIR)/%.json: designs/%.json scripts/eco_design.py $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched mk/eco/lane.mk
@@ -81,6 +82,19 @@ $(ECO_LANE_BUILD)/patch.tcl: $(ECO_LANE_BUILD)/patch.sha
 	  --chains-out $(ECO_LANE_BUILD)/scan_chains.rpt --out $@ --platform $(PLATFORM_DIR) \
 	  > $(ECO_LANE_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/patch.log; exit 1; }
 	@grep "^eco:" $(ECO_LANE_BUILD)/patch.log | tail -4
+
+# Show that the patch's check fails on a patch that leaves out the copied cones
+.PHONY: test-patch-lane-eco
+test-patch-lane-eco: $(ECO_LANE_SYNTH)/gdma_lane.v
+	@mkdir -p $(ECO_LANE_BUILD)/test-patch
+	@if python3 scripts/eco_patch.py --level lane --frozen $(FROZEN_LANE_BUILD)/final.v --frozen-def $(FROZEN_LANE_BUILD)/final.def \
+	  --new $(ECO_LANE_SYNTH)/gdma_lane.v --chains $(FROZEN_LANE_BUILD)/scan_chains.rpt --no-general \
+	  --chains-out $(ECO_LANE_BUILD)/test-patch/scan_chains.rpt --out $(ECO_LANE_BUILD)/test-patch/patch.tcl --platform $(PLATFORM_DIR) \
+	  > $(ECO_LANE_BUILD)/test-patch/patch.log 2>&1; \
+	  then echo "test-patch-lane-eco: FAIL, a patch without the copied cones passed its check"; exit 1; fi
+	@grep -E "^eco: check: .*, [1-9][0-9]* differ$$" $(ECO_LANE_BUILD)/test-patch/patch.log \
+	  || { echo "test-patch-lane-eco: FAIL, the script stopped before its check"; tail -3 $(ECO_LANE_BUILD)/test-patch/patch.log; exit 1; }
+	@echo "test-patch-lane-eco: PASS, a patch without the copied cones fails its check"
 
 # Add the new cells to the routed lane, place and route them
 $(eval $(call eco_stamp,$(ECO_LANE_BUILD)/eco.sha,$(FROZEN_LANE_BUILD)/$(LANE_ROUTED).odb $(ECO_LANE_BUILD)/patch.tcl $(LANE_SDC) \

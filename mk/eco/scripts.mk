@@ -56,7 +56,7 @@ hold-classes-top-eco: $(ECO_TOP_BUILD)/final.def
 scan-sim-top-eco: $(ECO_TOP_BUILD)/final.def $(ECO_LANE_BUILD)/final.def
 	@$(MAKE) --no-print-directory $(ECO_HOLD) scan-sim-top SCAN_TOP_NETLIST=$(ECO_TOP_BUILD)/final.v \
 	  SCAN_LANE_NETLIST=$(ECO_LANE_BUILD)/final.v SCAN_LANE_REPORT=$(ECO_LANE_BUILD)/scan_chains.rpt \
-	  SCAN_TOP_DIR=build/scan-top-eco
+	  SCAN_TOP_REPORT=$(ECO_TOP_BUILD)/scan_chains.rpt SCAN_TOP_DIR=build/scan-top-eco
 xcheck-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
 	@$(MAKE) --no-print-directory xcheck $(ECO_BENCH)
 
@@ -66,6 +66,19 @@ bench-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
 	@$(MAKE) --no-print-directory bench $(ECO_BENCH) BENCH_TESTS="$(ECO_BENCH_RUNS)"
 bench-poppy-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
 	@$(MAKE) --no-print-directory bench-poppy $(ECO_BENCH) BENCH_TESTS="$(ECO_BENCH_RUNS)"
+
+# Cut a ring access off with erst_n at skewed crossings, in the ring stop's own testbench
+# The skew lies inside one wire's delay bound, so only a bench of the ring stop with timed wires shows it.
+RING_STOP_BENCH_DIR = $(ECO_DIR)/bench-ring-stop
+.PHONY: bench-ring-stop-eco
+bench-ring-stop-eco: $(ECO_RTL_DIR)/.patched $(ECO_TB_DIR)/.patched
+	@mkdir -p $(RING_STOP_BENCH_DIR)
+	@echo "bench: building gdma_ring_stop_tb in Verilator"
+	@verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module gdma_ring_stop_tb \
+	  -Mdir $(RING_STOP_BENCH_DIR) -o Vgdma_ring_stop_tb $(ECO_TB_DIR)/gdma_ring_stop_tb.sv \
+	  $(addprefix $(ECO_RTL_DIR)/,gdma_ring_stop.v gdma_sync.v gdma_reset_sync.v) > $(RING_STOP_BENCH_DIR)/build.log 2>&1 \
+	  || { grep -A3 '%Error' $(RING_STOP_BENCH_DIR)/build.log | head -20; exit 1; }
+	@tb/run_bench.sh $(RING_STOP_BENCH_DIR) ring_stop -- $(RING_STOP_BENCH_DIR)/Vgdma_ring_stop_tb +seed=1
 
 # Wrap the window-hit counter from a preloaded count
 # The preload names the RTL's counter registers, which the netlists lack, so the run has a build of its own
