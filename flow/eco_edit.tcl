@@ -52,6 +52,7 @@ proc eco_rewire {name pin net} {
   set old [$term getNet]
   if {$old ne "NULL"} {
     lappend ::eco_touched_nets $old
+    lappend ::eco_touched_names [$old getName]
   }
   $term disconnect
   $term connect [eco_net $net]
@@ -114,24 +115,27 @@ proc eco_hold_start {} {
   set ::eco_new_cells {}
   set ::eco_new_nets {}
   set ::eco_touched_nets {}
+  set ::eco_touched_names {}
   puts "eco: [expr {[llength $::eco_start_cells] / 2}] start cells held, [llength $::eco_start_fillers] fillers noted"
 }
 
-# Repair setup, hold, slew and load on the new and touched nets only
-# Every start cell is held, and so is every net that the patch neither created nor gave a pin, so the
-# repair sizes new cells and buffers only the nets that the patch changed. The caller sets the margins
-# that tools/routed_repair.tcl reads.
-proc eco_repair_new {} {
+# Hold every start cell and every net that the patch neither created nor gave a pin, so a repair sizes
+# new cells and buffers only the nets that the patch changed. With nets free, the repair may also buffer
+# the frozen nets, which adds cells and moves none.
+proc eco_hold_others {{nets_held 1}} {
   set block [ord::get_db_block]
+  # The new cells are all but the start cells, since a repair may have taken some of the patch's away
+  set start_set [dict create]
+  foreach {inst status} $::eco_start_cells {
+    dict set start_set $inst 1
+  }
   set new_cells [dict create]
-  foreach inst $::eco_new_cells {
-    dict set new_cells $inst 1
-  }
   set new_nets [dict create]
-  foreach net [concat $::eco_new_nets $::eco_touched_nets] {
-    dict set new_nets $net 1
-  }
-  foreach inst $::eco_new_cells {
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_set $inst] || [string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set new_cells $inst 1
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -139,23 +143,58 @@ proc eco_repair_new {} {
       }
     }
   }
+  foreach name $::eco_touched_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set new_nets $net 1
+    }
+  }
   foreach inst [$block getInsts] {
     if {![dict exists $new_cells $inst] && ![string match FILLER* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }
   }
-  foreach net [$block getNets] {
-    if {![dict exists $new_nets $net]} {
-      $net setDoNotTouch 1
+  if {$nets_held} {
+    foreach net [$block getNets] {
+      if {![dict exists $new_nets $net]} {
+        $net setDoNotTouch 1
+      }
     }
   }
-  uplevel #0 source tools/routed_repair.tcl
+}
+
+proc eco_release_others {} {
+  set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
   foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
+}
+
+# Repair setup, hold, slew and load on the new and touched nets of the routed layout only
+# The caller sets the margins that tools/routed_repair.tcl reads.
+proc eco_repair_new {} {
+  eco_hold_others
+  uplevel #0 source tools/routed_repair.tcl
+  eco_release_others
+}
+
+# Take every signal and clock wire off, for a whole new route on the held placement
+proc eco_unroute {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "eco: wires of $count nets taken off"
 }
 
 # Release the start cells, put back the fillers and fill the gaps around the new cells

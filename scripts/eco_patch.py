@@ -32,12 +32,13 @@ def log(message):
     print(f"eco: {message}", flush=True)
 
 
-def read_liberty(platform):
+def read_liberty(platform, macros=()):
     paths = []
     for vt in ("RVT", "LVT", "SLVT"):
         paths += sorted(glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*_{vt}_SS_nldm_2*.lib*"))
     if not paths:
         raise PatchError(f"no Liberty files under {platform}/lib/NLDM")
+    paths += list(macros)
     cells = {}
     for path in paths:
         text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
@@ -46,15 +47,16 @@ def read_liberty(platform):
             end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
             body = text[match.end():end]
             pins = {}
-            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+            for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", body):
                 segment = body[pin.end():pin.end() + 4000]
                 head = segment.split("timing")[0]
                 direction = re.search(r"direction\s*:\s*\"?(\w+)\"?", segment)
                 function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", head)
                 pins[pin.group(1)] = (direction.group(1) if direction else None,
                                       function.group(1) if function else None)
-            sequential = bool(re.search(r"\b(ff|latch)\s*\(|clock_gating_integrated_cell", body))
-            cells[match.group(1)] = {"pins": pins, "seq": sequential}
+            macro = path in macros
+            sequential = macro or bool(re.search(r"\b(ff|latch)\s*\(|clock_gating_integrated_cell", body))
+            cells[match.group(1)] = {"pins": pins, "seq": sequential, "macro": macro}
     return cells
 
 
@@ -127,6 +129,10 @@ class Netlist:
     def sequential(self, name):
         library = self.cells.get(self.insts[name][0])
         return library is None or library["seq"]
+
+    def register(self, name):
+        master, pins = self.insts[name]
+        return master in self.cells and self.cells[master]["seq"] and "D" in pins
 
     def flop_output(self, name):
         master, pins = self.insts[name]
@@ -240,6 +246,7 @@ class Patch:
         self.rewires = []
         self.count = 0
         self.names = set(frozen.insts)
+        self.where = {}
 
     def net(self, hint):
         self.count += 1
@@ -308,7 +315,7 @@ class Matcher:
         return min(nets, key=lambda net: (distance(where(net), point), net))
 
 
-def copy_cone(net, new, matcher, patch, mapping, near, new_registers):
+def copy_cone(net, new, matcher, patch, mapping, near, new_registers, register_of=None):
     """Net of the patched layout that carries the value of a net of the new netlist"""
     if net in mapping:
         return mapping[net]
@@ -322,13 +329,16 @@ def copy_cone(net, new, matcher, patch, mapping, near, new_registers):
         return net
     instance, pin = source
     if new.sequential(instance):
+        start = (register_of or {}).get(instance, instance)
         if instance in new_registers:
             mapping[net] = new_registers[instance]
-        elif instance in matcher.frozen.insts:
-            frozen_pin, frozen_net = matcher.frozen.flop_output(instance)
+        elif start in matcher.frozen.insts and matcher.frozen.register(start):
+            frozen_pin, frozen_net = matcher.frozen.flop_output(start)
             if frozen_pin != pin:
                 raise PatchError(f"register {instance} drives {pin} here and {frozen_pin} in the frozen netlist")
             mapping[net] = frozen_net
+        elif start in matcher.frozen.insts and pin in matcher.frozen.insts[start][1]:
+            mapping[net] = matcher.frozen.insts[start][1][pin]
         else:
             raise PatchError(f"register {instance} is in neither netlist's patch")
         return mapping[net]
@@ -336,17 +346,38 @@ def copy_cone(net, new, matcher, patch, mapping, near, new_registers):
     if found:
         mapping[net] = matcher.nearest(found, near)
         return mapping[net]
+    # Name every output of the copied cell first, so a cell with two outputs is copied once
     master, pins = new.insts[instance]
-    output = patch.net(net)
-    mapping[net] = output
+    library = new.cells[master]["pins"]
     connections = {}
     for cell_pin, cell_net in pins.items():
-        if cell_pin == pin:
-            connections[cell_pin] = output
-        else:
-            connections[cell_pin] = copy_cone(cell_net, new, matcher, patch, mapping, near, new_registers)
-    patch.cell(f"eco_{instance.strip('_')}", master, connections, near)
-    return output
+        if library.get(cell_pin, (None,))[0] == "output":
+            connections[cell_pin] = patch.net(cell_net)
+            if cell_pin == pin or cell_net not in mapping:
+                mapping[cell_net] = connections[cell_pin]
+    for cell_pin, cell_net in pins.items():
+        if cell_pin not in connections:
+            connections[cell_pin] = copy_cone(cell_net, new, matcher, patch, mapping, near, new_registers, register_of)
+    # Place the copy between its inputs' drivers and the endpoint that it serves, so a long cone spreads
+    # along its path instead of piling up at the endpoint
+    points = [near]
+    for cell_pin, cell_net in connections.items():
+        if library.get(cell_pin, (None,))[0] != "input":
+            continue
+        if cell_net in patch.where:
+            points.append(patch.where[cell_net])
+        elif cell_net in matcher.frozen.driver and matcher.frozen.driver[cell_net][0] in matcher.places:
+            points.append(matcher.places[matcher.frozen.driver[cell_net][0]])
+    place = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    for cell_pin, cell_net in connections.items():
+        if library.get(cell_pin, (None,))[0] == "output":
+            patch.where[cell_net] = place
+    name, copy = f"eco_{instance.strip('_')}", 1
+    while name in patch.names:
+        copy += 1
+        name = f"eco_{instance.strip('_')}_{copy}"
+    patch.cell(name, master, connections, place)
+    return mapping[net]
 
 
 def register_named(names, base):
@@ -402,6 +433,13 @@ def sources_for(design, values, port_values):
                 if pin in pins:
                     bits = values[name]
                     sources[pins[pin]] = pack(~bits if pin == "QN" else bits)
+    for name, (master, pins) in design.insts.items():
+        library = design.cells.get(master)
+        if library and library.get("macro"):
+            for pin, net in pins.items():
+                if library["pins"].get(pin, (None,))[0] == "output":
+                    seed = zlib.crc32(f"{name}/{pin}".encode())
+                    sources[net] = pack(np.random.default_rng(seed).random(BITS) < 0.5)
     for net in list(design.loads):
         if net not in design.driver and net not in sources and not net.startswith("1'b"):
             seed = zlib.crc32(net.encode())
@@ -439,6 +477,7 @@ def eclk_leaves(frozen, places, cluster):
 
 
 def hook_clocks(flops, leaves, patch, cluster, reach):
+    patch.leaves = getattr(patch, "leaves", 0)
     """Give each new flop the nearest free eclk leaf, or a new leaf beside the nearest one"""
     pending = []
     for name, place in flops:
@@ -456,10 +495,18 @@ def hook_clocks(flops, leaves, patch, cluster, reach):
         group = pending[made::count]
         middle = centroid(dict(group), [n for n, _ in group])
         nearest = min(leaves, key=lambda leaf: (distance(leaf["place"], middle), leaf["net"]))
+        if nearest["parent"] is None or not nearest["master"].startswith("BUF"):
+            log(f"{len(group)} flops join {nearest['net']}, driven by {nearest['master']}, which has no sibling buffer")
+            for member, _ in group:
+                yield member, nearest["net"]
+            continue
+        clock = re.sub(r".*_", "", nearest["net"])
+        made = patch.leaves
+        patch.leaves += 1
         drive = int(re.search(r"BUFx(\d+)", nearest["master"]).group(1)) * len(group) / max(nearest["loads"], 1)
         master = min(LEAF_BUFFERS, key=lambda cell: (abs(int(re.search(r"BUFx(\d+)", cell).group(1)) - drive), cell))
-        net = f"clknet_leaf_eco{made}_eclk"
-        patch.cell(f"clkbuf_leaf_eco{made}_eclk", master, {"A": nearest["parent"], "Y": net}, middle)
+        net = f"clknet_leaf_eco{made}_{clock}"
+        patch.cell(f"clkbuf_leaf_eco{made}_{clock}", master, {"A": nearest["parent"], "Y": net}, middle)
         log(f"new eclk leaf {net} ({master}) beside {nearest['buffer']} ({nearest['master']}, "
             f"{nearest['loads']} sinks) for {len(group)} flops")
         for member, _ in group:
@@ -515,12 +562,11 @@ def lane_patch(args, cells, frozen, new, places):
     missing = sorted(name for name in frozen.insts if frozen.insts[name][0] in cells and frozen.sequential(name)
                      and name not in new.insts and not frozen.insts[name][0].startswith("ICG"))
     log(f"{len(added)} new registers, {len(missing)} frozen registers absent from the new netlist")
-    if missing:
-        raise PatchError(f"frozen registers absent from the new netlist: {missing[:5]}")
     tap = "u_window.row_hit_tap$_DFF_P_"
     counter = [name for name in added if name.startswith("u_registers.u_window_hits.")]
-    if sorted([tap] + counter) != added:
-        raise PatchError(f"unexpected new registers: {sorted(set(added) - set(counter) - {tap})}")
+    if tap not in added or not counter:
+        raise PatchError("the window-hit tap or its counter is missing from the new netlist")
+    added = sorted([tap] + counter)
 
     # Name the outputs of the new flops
     registers = {}
@@ -619,6 +665,7 @@ def lane_patch(args, cells, frozen, new, places):
         master = SCAN_FLOP[new.insts[name][0]]
         patch.cell(name, master, {"CLK": clocks[name], "D": data[name], "QN": patch.outputs[name],
                                   "SE": patch.scan[name]["SE"], "SI": patch.scan[name]["SI"]}, place)
+    general_pass(args, frozen, new, patch, values, ports, places, chains)
     write_chains(chains, args.chains_out)
     if verify(frozen, new, patch, values, ports):
         raise PatchError("the patched netlist differs from the new one")
@@ -666,10 +713,8 @@ def top_patch(args, cells, frozen, new, places):
     matcher = Matcher(frozen, new, frozen_values, {}, places)
     patch = Patch(frozen, places)
 
-    # The new netlist may add no register at the top
-    added = sorted(n for n in new.insts if new.insts[n][0] in cells and new.sequential(n) and n not in frozen.insts)
-    if added:
-        raise PatchError(f"the top's new netlist adds registers: {added[:5]}")
+    patch.scan, patch.outputs = {}, {}
+    chains = read_chains(args.chains)
 
     def output(base):
         pin, net = frozen.flop_output(register_named(frozen.insts, base))
@@ -755,38 +800,427 @@ def top_patch(args, cells, frozen, new, places):
                        places[gate])
             patch.rewire(gate, pin, gated)
         log(f"CONFIG bit 16 joins {gate} ({gate_master}) at C1 and C2, ahead of {source}")
-        if verify(frozen, new, patch, values, ports):
-            raise PatchError("the patched netlist differs from the new one")
-        return patch
-    read2 = patch.net("config_read_bit2")
-    patch.cell("eco_config_read_bit2", "AND2x2_ASAP7_75t_R", {"A": read, "B": bit2, "Y": read2}, flop_place)
-    patch.cell("eco_response_bit16", "OR2x2_ASAP7_75t_R", {"A": old, "B": read2, "Y": merged}, flop_place)
-    patch.rewire(flop, "D", merged)
+    else:
+        read2 = patch.net("config_read_bit2")
+        patch.cell("eco_config_read_bit2", "AND2x2_ASAP7_75t_R", {"A": read, "B": bit2, "Y": read2}, flop_place)
+        patch.cell("eco_response_bit16", "OR2x2_ASAP7_75t_R", {"A": old, "B": read2, "Y": merged}, flop_place)
+        patch.rewire(flop, "D", merged)
+    general_pass(args, frozen, new, patch, values, ports, places, chains)
+    write_chains(chains, args.chains_out)
     if verify(frozen, new, patch, values, ports):
         raise PatchError("the patched netlist differs from the new one")
     return patch
 
 
+def register_base(name):
+    return name.split("$")[0]
+
+
+def register_names(base_design, new):
+    """Registers of the new netlist by their name in the base netlist, matched on the RTL name"""
+    bases = {}
+    for name in base_design.insts:
+        if base_design.register(name):
+            bases.setdefault(register_base(name), []).append(name)
+    names, added = {}, []
+    for name in sorted(new.insts):
+        if not new.register(name):
+            continue
+        found = bases.get(register_base(name), [])
+        if len(found) > 1:
+            raise PatchError(f"{len(found)} registers of the frozen netlist are named {register_base(name)}")
+        if found:
+            names[name] = found[0]
+        else:
+            added.append(name)
+    kept = set(names.values())
+    dropped = sorted(name for name in base_design.insts if base_design.register(name) and name not in kept)
+    return names, added, dropped
+
+
+def endpoints(new, register_of):
+    """Every pin of the new netlist that ends a path, with the instance and pin that it is in the base netlist"""
+    for name, (master, pins) in sorted(new.insts.items()):
+        library = new.cells.get(master)
+        if library is not None and not library["seq"]:
+            continue
+        base_name = register_of.get(name, name)
+        for pin, net in sorted(pins.items()):
+            if library is None:
+                raise PatchError(f"{name}: no Liberty view of {master}")
+            direction = library["pins"].get(pin, (None,))[0]
+            if direction != "input" or pin in ("CLK", "SI", "SE") and library and "D" in pins:
+                continue
+            if master.startswith("ICG") and pin == "CLK":
+                continue
+            yield ("pin", base_name, pin, net)
+    # The RTL ties the scan outputs low, and the layout's chains drive them
+    for port in sorted(new.ports):
+        if port in new.driver and not port.startswith("scan_out"):
+            yield ("port", port, None, port)
+
+
+def clock_root(design, net):
+    """The port or clock gate from which a clock net comes, through buffers and inverters"""
+    for _ in range(40):
+        source = design.driver.get(net)
+        if source is None:
+            return ("port", net)
+        master, pins = design.insts[source[0]]
+        if master.startswith("ICG"):
+            return ("gate", source[0])
+        if not master.startswith(("BUF", "INV", "CKINV")):
+            raise PatchError(f"clock net {net} is driven by {source[0]} ({master})")
+        net = pins["A"]
+    raise PatchError(f"clock net {net} has no root within 40 stages")
+
+
+def clock_leaves(base_design, places, cluster, root):
+    """Clock nets that come from a root through buffers only and clock nothing but flops"""
+    leaves = []
+    for net, (instance, pin) in base_design.driver.items():
+        master = base_design.insts[instance][0]
+        if not master.startswith(("BUF", "ICG")):
+            continue
+        sinks = base_design.loads.get(net, [])
+        if not sinks or not all(base_design.insts[sink][0].startswith(("SDF", "DFF")) and sink_pin == "CLK"
+                                for sink, sink_pin in sinks):
+            continue
+        try:
+            found = clock_root(base_design, net)
+        except PatchError:
+            continue
+        if found != root:
+            continue
+        leaves.append({"net": net, "buffer": instance, "master": master,
+                       "parent": base_design.insts[instance][1].get("A"), "loads": len(sinks),
+                       "place": places.get(instance, centroid(places, [sink for sink, _ in sinks])),
+                       "spare": cluster - len(sinks)})
+    return leaves
+
+
+def logic_order(design):
+    """Combinational instances in evaluation order"""
+    logic = [name for name, (master, _) in design.insts.items()
+             if master in design.cells and not design.cells[master]["seq"]]
+    placed = set(logic)
+    order, state = [], {}
+    for root in logic:
+        stack = [(root, False)]
+        while stack:
+            name, done = stack.pop()
+            if done:
+                order.append(name)
+                continue
+            if name in state:
+                continue
+            state[name] = True
+            stack.append((name, True))
+            master, pins = design.insts[name]
+            for pin, net in pins.items():
+                if design.cells[master]["pins"].get(pin, (None,))[0] == "input":
+                    source = design.driver.get(net)
+                    if source and source[0] in placed and source[0] not in state:
+                        stack.append((source[0], False))
+    return order
+
+
+def evaluate_cell(design, name, values):
+    master, pins = design.insts[name]
+    library = design.cells[master]["pins"]
+    zero = np.zeros(WORDS, np.uint64)
+    inputs = {pin: values.get(net, zero) for pin, net in pins.items() if library.get(pin, (None,))[0] == "input"}
+    results = {}
+    for pin, (direction, function) in library.items():
+        if direction == "output" and function and pin in pins:
+            result = evaluate(function, inputs)
+            if not isinstance(result, np.ndarray):
+                result = ~zero if result else zero
+            results[pins[pin]] = result
+    return results
+
+
+def tie_constants(frozen, base_design, new, values, ports, patch, register_of, registers, new_values, least, places,
+                  dropped):
+    """Tie frozen nets to a constant where that mends many endpoints and breaks none. A flag that the new
+    design no longer needs, such as a queue's full guard, then costs one tie cell instead of a copy of
+    every register cone that it reaches."""
+    for round_number in range(8):
+        base_values = simulate(base_design, sources_for(base_design, values, ports))
+        targets = {}
+        for kind, name, pin, net in endpoints(new, register_of):
+            if name in registers:
+                continue
+            base_net = base_design.insts[name][1].get(pin) if kind == "pin" else name
+            targets.setdefault(base_net, []).append(new_values[net])
+        differ = [net for net, wanted in targets.items()
+                  if any(not np.array_equal(base_values.get(net, wanted[0] ^ 1), value) for value in wanted)]
+        if not differ:
+            return base_design
+        # Frozen gate outputs in the cones of the differing endpoints
+        cone, stack = set(), list(differ)
+        while stack:
+            net = stack.pop()
+            if net in cone:
+                continue
+            cone.add(net)
+            source = base_design.driver.get(net)
+            if source is None or base_design.sequential(source[0]):
+                continue
+            master, pins = base_design.insts[source[0]]
+            stack += [n for p, n in pins.items() if base_design.cells[master]["pins"].get(p, (None,))[0] == "input"]
+        order = {name: index for index, name in enumerate(logic_order(base_design))}
+        zero = np.zeros(WORDS, np.uint64)
+
+        def trial_of(settings):
+            trial = dict(settings)
+            gates, frontier = set(), list(settings)
+            while frontier and len(gates) < 20000:
+                net = frontier.pop()
+                for load, _ in base_design.loads.get(net, []):
+                    if load in order and load not in gates:
+                        gates.add(load)
+                        master, pins = base_design.insts[load]
+                        frontier += [n for p, n in pins.items()
+                                     if base_design.cells[master]["pins"].get(p, (None,))[0] == "output"]
+            for gate in sorted(gates, key=order.get):
+                trial.update(evaluate_cell(base_design, gate, _Overlay(trial, base_values)))
+            mended = broken = 0
+            for net, result in trial.items():
+                for wanted in targets.get(net, []):
+                    before = np.array_equal(base_values[net], wanted)
+                    after = np.array_equal(result, wanted)
+                    mended += after and not before
+                    broken += before and not after
+            return mended, broken
+
+        # Registers that the new design no longer has hold their reset value of 0
+        if round_number == 0 and dropped:
+            held = {}
+            for name in dropped:
+                pin, net = frozen.flop_output(name)
+                if any(p not in ("SI",) for _, p in base_design.loads.get(net, [])):
+                    held[net] = ~zero if pin == "QN" else zero
+            mended, broken = trial_of(held)
+            log(f"tie: {len(dropped)} registers absent from the new netlist held at 0 mend {mended} endpoints "
+                f"and break {broken}")
+            if mended >= least and not broken:
+                for net, value in sorted(held.items(), key=lambda item: item[0]):
+                    level = 1 if value[0] else 0
+                    loads = [(inst, pin) for inst, pin in base_design.loads.get(net, []) if pin not in ("SI", "SE", "CLK")]
+                    tie = patch.net(f"tie_{net}")
+                    patch.cell(f"eco_tie_{len(patch.cells)}", "TIEHIx1_ASAP7_75t_R" if level else "TIELOx1_ASAP7_75t_R",
+                               {("H" if level else "L"): tie}, centroid(places, [n for n, _ in loads]))
+                    for inst, pin in loads:
+                        patch.rewire(inst, pin, tie)
+                base_design = Netlist.patched(frozen, patch)
+                continue
+
+        best = None
+        for f in sorted(cone):
+            source = base_design.driver.get(f)
+            if source is None or source[0] not in order or source[0] not in frozen.insts:
+                continue
+            for level, value in ((0, zero), (1, ~zero)):
+                if np.array_equal(base_values[f], value):
+                    continue
+                trial = {f: value}
+                gates, frontier = set(), [f]
+                while frontier and len(gates) < 5000:
+                    net = frontier.pop()
+                    for load, _ in base_design.loads.get(net, []):
+                        if load in order and load not in gates:
+                            gates.add(load)
+                            master, pins = base_design.insts[load]
+                            frontier += [n for p, n in pins.items()
+                                         if base_design.cells[master]["pins"].get(p, (None,))[0] == "output"]
+                for gate in sorted(gates, key=order.get):
+                    trial.update(evaluate_cell(base_design, gate, _Overlay(trial, base_values)))
+                mended = broken = 0
+                for net, result in trial.items():
+                    for wanted in targets.get(net, []):
+                        before = np.array_equal(base_values[net], wanted)
+                        after = np.array_equal(result, wanted)
+                        mended += after and not before
+                        broken += before and not after
+                if not broken and mended >= least and (best is None or mended > best[0]):
+                    best = (mended, f, level)
+        if best is None:
+            return base_design
+        mended, f, level = best
+        tie = patch.net(f"tie_{f}")
+        master = "TIEHIx1_ASAP7_75t_R" if level else "TIELOx1_ASAP7_75t_R"
+        loads = [(inst, pin) for inst, pin in base_design.loads.get(f, []) if pin not in ("SI", "SE", "CLK")]
+        patch.cell(f"eco_tie_{len(patch.cells)}", master, {("H" if level else "L"): tie},
+                   centroid(places, [n for n, _ in loads]))
+        for inst, pin in loads:
+            patch.rewire(inst, pin, tie)
+        log(f"tie: {f} ({len(loads)} loads) tied to {level}, mending {mended} endpoints")
+        base_design = Netlist.patched(frozen, patch)
+    return base_design
+
+
+class _Overlay(dict):
+    """Trial values over the simulated ones"""
+
+    def __init__(self, trial, base):
+        super().__init__()
+        self.trial, self.base = trial, base
+
+    def get(self, key, default=None):
+        if key in self.trial:
+            return self.trial[key]
+        return self.base.get(key, default)
+
+
+def general_pass(args, frozen, new, patch, values, ports, places, chains, protected=()):
+    """Copy the new netlist's cones into every endpoint that still differs, and add its new registers"""
+    if args.no_general:
+        log("general: skipped")
+        return
+    base_design = Netlist.patched(frozen, patch)
+    base_values = simulate(base_design, sources_for(base_design, values, ports))
+    new_values = simulate(new, sources_for(new, values, ports))
+    register_of, added, dropped = register_names(base_design, new)
+    added = [name for name in added if name not in protected]
+    log(f"general: {len(register_of)} registers matched by name, {len(added)} new, {len(dropped)} of the frozen "
+        f"netlist absent from the new one")
+    for name in dropped[:40]:
+        log(f"general:   absent {name}")
+    places = dict(places)
+    for name, _, _, near in patch.cells:
+        places.setdefault(name, near)
+    matcher = Matcher(base_design, new, base_values, new_values, places)
+
+    # Place each new register at the registers of its own module
+    # Place each new register among the frozen registers that its data input reads, or else at the
+    # registers of its own module. The median keeps one far source from pulling it away.
+    def support(name):
+        found, seen, stack = set(), set(), [new.insts[name][1]["D"]]
+        while stack and len(seen) < 4000:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = new.driver.get(net)
+            if source is None:
+                continue
+            if new.sequential(source[0]):
+                start = register_of.get(source[0], source[0])
+                if start in places and start in base_design.insts:
+                    found.add(start)
+                continue
+            master, pins = new.insts[source[0]]
+            stack += [n for p, n in pins.items() if new.cells[master]["pins"].get(p, (None,))[0] == "input"]
+        return found
+
+    def home(name):
+        near = support(name)
+        if near:
+            xs = sorted(places[n][0] for n in near)
+            ys = sorted(places[n][1] for n in near)
+            return (xs[len(xs) // 2], ys[len(ys) // 2])
+        parts = register_base(name).split(".")
+        for depth in range(len(parts) - 1, 0, -1):
+            prefix = ".".join(parts[:depth]) + "."
+            near = [n for n in base_design.insts if n.startswith(prefix) and n in places and base_design.register(n)]
+            if near:
+                return centroid(places, near)
+        raise PatchError(f"no placed register near {name}")
+
+    registers, flops, data = {}, [], {}
+    for name in added:
+        master = new.insts[name][0]
+        if master not in SCAN_FLOP:
+            raise PatchError(f"new register {name} is a {master}, which has no scan twin here")
+        patch.outputs[name] = patch.net(name)
+        registers[name] = patch.outputs[name]
+        flops.append((name, home(name)))
+
+    # Tie the frozen flags that the new design holds constant, then rewire each endpoint that still differs
+    base_design = tie_constants(frozen, base_design, new, values, ports, patch, register_of, registers, new_values,
+                                args.least_mended, places, dropped)
+    base_values = simulate(base_design, sources_for(base_design, values, ports))
+    matcher = Matcher(base_design, new, base_values, new_values, places)
+    mapping = {}
+    changed = 0
+    for kind, name, pin, net in endpoints(new, register_of):
+        if name in registers:
+            continue
+        if kind == "pin":
+            if name not in base_design.insts:
+                raise PatchError(f"instance {name} of the new netlist is not in the frozen one")
+            base_net = base_design.insts[name][1].get(pin)
+        else:
+            base_net = name
+        ours = base_values.get(base_net)
+        theirs = new_values.get(net)
+        if theirs is None:
+            raise PatchError(f"{name} {pin or ''}: no value in the new netlist")
+        if ours is not None and np.array_equal(ours, theirs):
+            continue
+        changed += 1
+        near = places.get(name) or places.get(base_design.driver.get(base_net, (None,))[0]) or \
+            centroid(places, [n for n, _ in base_design.loads.get(base_net, [])])
+        cone = copy_cone(net, new, matcher, patch, mapping, near, registers, register_of)
+        if kind == "pin":
+            log(f"general: {name} {pin} takes {cone}")
+            patch.rewire(name, pin, cone)
+            continue
+        driver, driver_pin = base_design.driver[base_net]
+        if base_design.insts[driver][0].startswith("BUF"):
+            log(f"general: port {name} through {driver} takes {cone}")
+            patch.rewire(driver, "A", cone)
+        else:
+            log(f"general: port {name} takes {cone} through a new buffer")
+            patch.rewire(driver, driver_pin, patch.net(f"{name}_old"))
+            patch.cell(f"eco_port_{re.sub(r'[^A-Za-z0-9_]', '_', name)}", "BUFx4f_ASAP7_75t_R", {"A": cone, "Y": name},
+                       places[driver])
+    log(f"general: {changed} endpoints differ from the new netlist")
+
+    # Data of the new registers
+    for name, place in flops:
+        data[name] = copy_cone(new.insts[name][1]["D"], new, matcher, patch, mapping, place, registers, register_of)
+
+    # Clock each new register from a leaf of its own clock and stitch it into a chain of that clock
+    by_root = {}
+    for name, place in flops:
+        by_root.setdefault(clock_root(new, new.insts[name][1]["CLK"]), []).append((name, place))
+    clocks = {}
+    for root, group in sorted(by_root.items()):
+        base_root = root if root[0] == "port" else ("gate", root[1])
+        leaves = clock_leaves(base_design, places, args.cluster, base_root)
+        if not leaves:
+            raise PatchError(f"no clock leaf of {root} in the frozen netlist")
+        clocks.update(hook_clocks(group, leaves, patch, args.cluster, args.reach))
+        port = root[1] if root[0] == "port" else clock_root(base_design, base_design.insts[root[1]][1]["CLK"])[1]
+        stitch(chains, group, base_design, patch, places, port)
+    for name, place in flops:
+        master = SCAN_FLOP[new.insts[name][0]]
+        patch.cell(name, master, {"CLK": clocks[name], "D": data[name], "QN": patch.outputs[name],
+                                  "SE": patch.scan[name]["SE"], "SI": patch.scan[name]["SI"]}, place)
+    log(f"general: {len(flops)} new registers, {len(patch.cells)} cells and {len(patch.rewires)} rewired pins in the patch")
+
+
 def verify(frozen, new, patch, values, ports):
-    """Compare the next state of every register of the patched netlist with the new netlist's"""
+    """Compare every endpoint of the patched netlist with the new netlist's: registers, clock gates,
+    macro inputs and output ports"""
     patched = Netlist.patched(frozen, patch)
     patched_values = simulate(patched, sources_for(patched, values, ports))
     new_values = simulate(new, sources_for(new, values, ports))
-    compared, differ = 0, []
-    for name, (master, pins) in sorted(new.insts.items()):
-        if master not in new.cells or not new.sequential(name) or "D" not in pins:
+    register_of, added, _ = register_names(patched, new)
+    compared, differ = 0, [(f"{name} (missing)", BITS) for name in added]
+    for kind, name, pin, net in endpoints(new, register_of):
+        if name in added:
             continue
-        if name not in patched.insts:
-            raise PatchError(f"register {name} is missing from the patched netlist")
-        ours = patched_values.get(patched.insts[name][1].get("D"))
-        theirs = new_values.get(pins["D"])
+        ours = patched_values.get(patched.insts[name][1].get(pin) if kind == "pin" else name)
+        theirs = new_values.get(net)
         if ours is None or theirs is None:
-            raise PatchError(f"register {name}: its data input has no value")
+            raise PatchError(f"{name} {pin or ''}: no value to compare")
         compared += 1
         if not np.array_equal(ours, theirs):
-            differ.append((name, popcount(ours ^ theirs)))
-    log(f"check: next state of {compared} registers compared with the new netlist under {BITS} patterns, "
-        f"{len(differ)} differ")
+            differ.append((f"{name} {pin or ''}".strip(), popcount(ours ^ theirs)))
+    log(f"check: {compared} endpoints compared with the new netlist under {BITS} patterns, {len(differ)} differ")
     for name, count in differ[:20]:
         log(f"check:   {name} differs in {count} patterns")
     return differ
@@ -798,15 +1232,19 @@ def main():
     parser.add_argument("--frozen", required=True, help="netlist of the frozen routed layout")
     parser.add_argument("--frozen-def", required=True, help="DEF of the frozen routed layout")
     parser.add_argument("--new", required=True, help="netlist synthesized from the patched RTL")
-    parser.add_argument("--chains", help="scan chain report of the frozen layout (lane)")
-    parser.add_argument("--chains-out")
+    parser.add_argument("--chains", required=True, help="scan chain report of the frozen layout")
+    parser.add_argument("--chains-out", required=True)
+    parser.add_argument("--macro-lib", action="append", default=[], help="Liberty view of a macro")
+    parser.add_argument("--least-mended", type=int, default=8, help="endpoints that a tied net must mend")
+    parser.add_argument("--no-general", action="store_true",
+                        help="only the release's own edits, without copying the cones that still differ")
     parser.add_argument("--out", required=True, help="patch commands for the layout")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--cluster", type=int, default=24, help="sinks of a clock leaf at most")
     parser.add_argument("--reach", type=float, default=20.0, help="um from a new flop to a leaf buffer at most")
     args = parser.parse_args()
     try:
-        cells = read_liberty(args.platform)
+        cells = read_liberty(args.platform, args.macro_lib)
         frozen = Netlist(args.frozen, cells)
         new = Netlist(args.new, cells)
         places = read_def(args.frozen_def)

@@ -1,4 +1,4 @@
-# Carrollite-GDMA lane, release 1.2: the window-hit counter as an ECO on the routed lane of release 1.1
+# Carrollite-GDMA lane, release 1.2: the window-hit counter and the lane's mends as an ECO on the routed lane of release 1.1
 include = ["signoff/gdma_lane.limits.toml", "signoff/gdma_lane.power.toml", "signoff/gdma_lane.common.toml"]
 name = "gdma_lane_eco"
 design = "build/eco/gdma_lane.json"
@@ -7,13 +7,14 @@ design = "build/eco/gdma_lane.json"
 [frozen]
 start = "build/lane/final.def"
 keep = ["pins", "outline", "placement"]
-reason = "release 1.2 adds its cells to the routed lane of release 1.1 and moves none"
+reason = "release 1.2 adds its cells to the routed lane of release 1.1, moves none and routes the lane again"
 
-# 211 cells of the patch (35 scan flops, two clock leaves, the counter's logic, the tap and the read select)
-# and the repair's buffers (41 in the first build)
+# 2,876 cells of the patch (166 scan flops, nine clock leaves, the window-hit counter and its read select,
+# the null-row maps, the invalidate marks and the cones that they change) and the repair's buffers (1,000 in
+# run lane-13)
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 4000
 
 [[goal]]
 figure = "cells_moved"

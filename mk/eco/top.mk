@@ -27,10 +27,14 @@ $(ECO_TOP_SYNTH)/gdma.v: $(ECO_TOP_SYNTH)/inputs.sha
 	@grep "^synth:" $(ECO_TOP_SYNTH)/synth.log
 
 # Find what the patched netlist changes in the frozen routed top
-$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/patch.sha,$(FROZEN_TOP_BUILD)/final.def $(ECO_TOP_SYNTH)/gdma.v scripts/eco_patch.py,))
+# The macros' views give their pin directions. The frozen top's chain report comes from its placement.
+ECO_TOP_PATCH_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                     $(FROZEN_LANE_BUILD)/final_views/gdma_lane_SS.lib
+$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/patch.sha,$(FROZEN_TOP_BUILD)/final.def $(FROZEN_TOP_BUILD)/scan_chains.rpt $(ECO_TOP_SYNTH)/gdma.v scripts/eco_patch.py,))
 $(ECO_TOP_BUILD)/patch.tcl: $(ECO_TOP_BUILD)/patch.sha
 	python3 scripts/eco_patch.py --level top --frozen $(FROZEN_TOP_BUILD)/final.v --frozen-def $(FROZEN_TOP_BUILD)/final.def \
-	  --new $(ECO_TOP_SYNTH)/gdma.v --out $@ --platform $(PLATFORM_DIR) \
+	  --new $(ECO_TOP_SYNTH)/gdma.v --chains $(FROZEN_TOP_BUILD)/scan_chains.rpt --chains-out $(ECO_TOP_BUILD)/scan_chains.rpt \
+	  $(addprefix --macro-lib ,$(ECO_TOP_PATCH_LIBS)) --out $@ --platform $(PLATFORM_DIR) \
 	  > $(ECO_TOP_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/patch.log; exit 1; }
 	@grep "^eco:" $(ECO_TOP_BUILD)/patch.log | tail -6
 
