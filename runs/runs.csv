@@ -55,3 +55,9 @@ lane-12,2026-12-24,lane,eco final,31.6,0.0,8.9,1,0,5623,
 lane-12,2026-12-24,lane,sign-off,40.3,0.0,7.9,,0,5623,34584
 top-19,2026-12-24,top,eco final,6.0,0.0,9.5,0,0,16127,
 top-19,2026-12-24,top,sign-off,4.5,0.0,9.2,,0,16127,
+lane-13,2026-12-25,lane,eco global route,-22.0,,10.1,,,,
+lane-13,2026-12-25,lane,eco final,25.9,0.0,8.5,,0,,
+lane-14,2026-12-25,lane,eco global route,-5.6,,10.5,,,,
+lane-14,2026-12-25,lane,eco final,18.2,0.0,7.8,,0,,
+top-20,2026-12-25,top,eco final,0.4,0.0,9.6,44,0,,
+top-21,2026-12-25,top,eco final,-140.7,-3349.2,9.5,45,0,,

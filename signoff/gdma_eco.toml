@@ -1,4 +1,4 @@
-# Carrollite-GDMA top, release 1.2: the CONFIG revision and lane word 9 as an ECO on the routed top of release 1.1
+# Carrollite-GDMA top, release 1.2: the CONFIG revision, lane word 9 and the top's mends as an ECO on the routed top of release 1.1
 include = ["signoff/gdma.limits.toml", "signoff/gdma.common.toml"]
 name = "gdma_eco"
 design = "build/eco/gdma.json"
@@ -9,11 +9,12 @@ start = "build/top/final.def"
 keep = ["pins", "outline", "placement"]
 reason = "release 1.2 adds its cells to the routed top of release 1.1 on the ECO lane's views and moves none"
 
-# Nine cells for the word-9 term of the lane decode and the revision bit of CONFIG, and the buffers that
-# the repair puts on the ring address nets that they load (34 in the first build)
+# 132 cells of the patch (the word-9 term of the lane decode, the revision bit of CONFIG, the shared TLB's
+# 16 count flags, the ring stop's check state and the dealer's malformed term) and the repair's buffers on the
+# new nets (111 in run top-21)
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 400
 
 [[goal]]
 figure = "cells_moved"

@@ -83,6 +83,17 @@ $(ECO_LANE_BUILD)/patch.tcl: $(ECO_LANE_BUILD)/patch.sha
 	  > $(ECO_LANE_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/patch.log; exit 1; }
 	@grep "^eco:" $(ECO_LANE_BUILD)/patch.log | tail -4
 
+# Prove the patched netlist equal to the patched RTL before it is laid out
+# The patch's own check compares values under patterns, which a rare difference can pass.
+.PHONY: equiv-patch-lane-eco
+equiv-patch-lane-eco: $(ECO_LANE_BUILD)/patch.tcl
+	python3 scripts/eco_patch.py --level lane --frozen $(FROZEN_LANE_BUILD)/final.v --frozen-def $(FROZEN_LANE_BUILD)/final.def \
+	  --new $(ECO_LANE_SYNTH)/gdma_lane.v --chains $(FROZEN_LANE_BUILD)/scan_chains.rpt \
+	  --chains-out $(ECO_LANE_BUILD)/equiv-patch.chains --out $(ECO_LANE_BUILD)/equiv-patch.tcl --platform $(PLATFORM_DIR) \
+	  --netlist-out $(ECO_LANE_BUILD)/patched.v > $(ECO_LANE_BUILD)/equiv-patch.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/equiv-patch.log; exit 1; }
+	@cmp -s $(ECO_LANE_BUILD)/equiv-patch.tcl $(ECO_LANE_BUILD)/patch.tcl || { echo "equiv-patch-lane-eco: the patch changed"; exit 1; }
+	$(call prove_equivalence,$(ECO_LANE_BUILD)/equiv-patch,gdma_lane,$(ECO_LANE_RTL),$(ECO_LANE_BUILD)/patched.v,$(ECO_LANE_SYNTH)/stages,eclk mclk,scan_out,scan_en)
+
 # Show that the patch's check fails on a patch that leaves out the copied cones
 .PHONY: test-patch-lane-eco
 test-patch-lane-eco: $(ECO_LANE_SYNTH)/gdma_lane.v
