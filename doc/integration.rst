@@ -11,8 +11,10 @@ interface. The sizes, budgets and floorplan are derived in Carrollite-GDMA
 specification. These notes tell you what you receive, how to connect and time
 the block, and what is still open.
 
-These notes describe release 1.2, whose layouts are those of runs lane-12
-and top-19. Every measured figure below names the run that measured it, and
+These notes describe release 1.2. Its measured figures come from the
+layouts of the window-hit counter alone (runs lane-12 and top-19), because the
+layouts with the five mends below (runs lane-14 and top-21) are not closed yet
+(see Open items). Every measured figure below names the run that measured it, and
 every figure that rests on the SRAMs' timing views is an estimate. The lane's outline is that of Carrollite-GDMA specification, RTL
 freeze. The block is 0.8% wider than its frozen outline (548.05 um), within
 the 1% that the outline allows, because the tile stream's register slice
@@ -23,8 +25,13 @@ Changes in release 1.2
 
 Release 1.2 adds a window-hit counter to each lane (``WINDOW_HITS``) and a
 revision field to ``CONFIG``, as an ECO on the routed layouts of release 1.1
-(see Carrollite-GDMA interface). No start cell of either level moved, and
-nothing changes at the block's boundary.
+(see Carrollite-GDMA interface). It also mends five faults that software can
+see: null indices no longer lower the throughput, an invalidate waits only
+for reads under the translations that it removes, a ring request that
+``erst_n`` cuts off is answered with ``retry``, ``STLB_HITS`` and
+``STLB_MISSES`` count each lane request once, and a descriptor that ends a
+packet without ``idx_tlast`` sets ``STATUS.malformed``. No start cell of
+either level moved, and nothing changes at the block's boundary.
 
 .. list-table::
    :header-rows: 1
@@ -725,10 +732,13 @@ of them, and ``signoff/pending`` holds no row.
    * - item
      - state
    * - whole sign-off of release 1.2
-     - The ECO lane (run lane-12) ended in SIGNOFF PASS with the release bars.
-       The ECO top (run top-19) passed each check in one of three partial
-       runs of the working build, and the project's scripts passed on both ECO layouts. The clean
-       ``make signoff`` of release 1.2 has not run.
+     - The counter-only ECO lane (run lane-12) ended in SIGNOFF PASS with the
+       release bars, and the counter-only ECO top (run top-19) passed each
+       check in one of three partial runs. The layouts with the mends are not
+       closed: the lane (run lane-14) fails the sign-off's equivalence on 3
+       registers and one gate-level run, and the top (run top-21) misses setup
+       by 140.7 ps in its final report. The clean ``make signoff`` of release
+       1.2 has not run.
    * - release
      - Version 1.2 (runs lane-12 and top-19) is not signed off yet. Version
        1.1 (runs lane-11 and top-18) is the signed-off release, and its GDS

@@ -18,21 +18,28 @@ and 4.
 
 **Version 1.2, not yet signed off.** Release 1.2 adds a window-hit counter
 to each lane (`WINDOW_HITS`, lane offset 0x24) and a revision field to
-`CONFIG`, as a functional ECO on the routed layouts of release 1.1 (runs
-lane-12 and top-19): no start cell moved, and the pins, outline and
-placement of both levels are those of release 1.1. The RTL and testbench
+`CONFIG`, and mends five faults of the frozen RTL: null rows that cost a
+third of the throughput, an invalidate that waited for the replay of any
+fault, a ring access cut off by `erst_n` that could be answered as served,
+`STLB_MISSES` counting the repeats of one lookup, and a descriptor that ended
+a packet without `idx_tlast` and set no `STATUS.malformed`. All of it is a
+functional ECO on the routed layouts of release 1.1: the RTL and testbench
 changes stand as patches in `eco/`, which `make` applies to copies, so the
-frozen sources still rebuild release 1.1. The figures below come from the
-layouts of commit `7d2ac86`. On them the sign-off command gave the ECO lane
-SIGNOFF PASS with the release bars (29 checks), and each check of the ECO
-top passed in one of three partial runs (its layout and timing checks, its
-testbench, power and level checks, and its layout goals); every project
-script passed on the ECO layouts. `make handoff-eco` built the hand-off set
-(49 files, manifest from commit `2600808`) on the ECO layouts. One uninterrupted `make signoff` from a clean checkout, which
-rebuilds release 1.1, compares its GDS with the release record and signs off
-both ECO levels, has not been run yet, so version 1.1 (commit `c85422b`)
-stays the signed-off release. Every figure that rests on the SRAMs'
-typical-only timing views is an estimate.
+frozen sources still rebuild release 1.1 byte for byte (`make
+compare-release-1.1`). On the patched RTL every testbench run passes,
+1,024.00 bits a cycle with null indices among them.
+
+The layouts of the whole change are runs lane-14 and top-21 (commit
+`8f507f6`), and they are not closed. The lane's sign-off passed its timing, clock, layout and testbench
+checks, and failed equivalence on 3 of 8,278 registers and one gate-level
+run; the top's own final report misses setup by 140.7 ps on ring paths, and
+the top has no sign-off run (see Open items). The table below gives the
+figures of the counter-only ECO (runs lane-12 and top-19, layouts of commit
+`7d2ac86`), which the current patches no longer build; on those layouts the
+lane had SIGNOFF PASS with the release bars and each check of the top passed
+in one of three partial runs. Version 1.1 (commit `c85422b`) stays the
+signed-off release. Every figure that rests on the SRAMs' typical-only
+timing views is an estimate.
 
 ## Targets and results
 
@@ -84,10 +91,20 @@ sign-off did not need. The lane is that of release 1.0.
 ## Release 1.1 to 1.2
 
 Release 1.2 changes the function at both levels by an ECO and leaves every
-start cell in place. Sign-off figures come from the ECO configurations' runs,
-the others from the project's scripts.
+start cell in place. The table compares release 1.1 with the counter-only
+ECO and with the layouts of the whole change, which are not closed. Sign-off
+figures come from the ECO configurations' runs, the others from the
+project's scripts or the layout's final report.
 
-| figure | 1.1 (lane-11, top-18) | 1.2 (lane-12, top-19) |
+| figure | lane-14, top-21 (whole change) |
+|---|---|
+| cells added, lane / top | 4,082 (2,962 of the patch) / 243 (132 of the patch), none moved or removed |
+| lane setup and hold at SS (final report) | +18.2 ps, +7.8 ps; the sign-off's slack check passed |
+| lane clock, routing, DRC, LVS, crossings, frozen checks (sign-off) | passed |
+| lane equivalence with the synthesized netlist (sign-off) | 3 of 8,278 registers differ |
+| top setup and hold at SS (final report) | -140.7 ps, +9.5 ps |
+
+| figure | 1.1 (lane-11, top-18) | 1.2 counter-only (lane-12, top-19) |
 |---|---|---|
 | cells added, lane / top | | 252 / 43 (211 and 9 of the patches, the rest repair buffers), none moved or removed |
 | lane setup, SS (sign-off) | +40.3 ps | +40.3 ps |
@@ -106,28 +123,57 @@ the others from the project's scripts.
 
 ## Open items
 
-`signoff/pending` is empty. These items of release 1.2 are open:
+`signoff/pending` has one row: the sign-off's crossing check does not judge
+reconvergence, so it cannot check that the ring stop takes the register
+block's `acknowledge` and `link_active` in order. The ring stop's own
+testbench (`make bench-ring-stop-eco`) sweeps the skew between the two wires
+and both orders of resolution in its place; it fails on the ring stop of the
+counter-only ECO in 2 of its 10 cases and passes on the mended one.
 
-- The clean `make signoff` of release 1.2 has not run, so neither ECO
-  configuration has a whole run with the release bars on a clean build, and
-  the top's has no whole run at all: its checks passed in three partial runs
-  of the working build. The top's sign-off record holds only the figures of its
-  second run.
+These items of release 1.2 are open:
+
+- The lane ECO (run lane-14) fails the sign-off's `equiv` and `rtl` checks:
+  the next states of 3 of 8,278 registers (`u_read_issue.reads_retired[1]`,
+  `u_read_issue.u_order.fill[4]` and `[5]`) differ from the synthesized
+  netlist. The patch script compares its patched netlist with the new one
+  under 12,288 patterns, and a copied cone that reuses a frozen net equal to
+  the new one under every pattern but not in every state passes that check.
+  Run lane-13 had 81 such registers before the patterns were biased toward
+  whole words of 0 and of 1. `make equiv-patch-lane-eco` proves the patched
+  netlist before the layout, and the equivalence checker gives no verdict,
+  because it cannot pair the 31 registers of the null-row FIFO that the new
+  RTL drops.
+- The gate-level run `window,hits_evict` fails on the synthesized lane of the
+  patched RTL and on the ECO netlist from random starts (a lane counts 4
+  micro-TLB misses where the bench expects 3); it passes from all zeros in
+  Verilator. The four-state simulator showed the same miss on releases 1.1
+  and 1.2 before the mends. The cause was not traced.
+- The top ECO (run top-21) misses setup in its own final report by 140.7 ps
+  at SS, on paths from the ring stop's request address into the register
+  block. With the repair free to buffer frozen nets (run top-20, on the views
+  of lane-13) it met by 0.4 ps and added 2,795 buffers. No sign-off run of
+  the top was made on the current layouts.
+- The lane ECO adds 4,082 cells, 2,962 of them the patch's. The patch copies
+  whole cones where the new logic has no frozen net of equal value, for
+  example the 64 selects of a slot's window entry for the invalidate marks.
+- A read under the invalidated page itself can wait behind a tile that waits
+  for a replay, and the invalidate with it. The interface and integration
+  notes tell software to serve fault records while it polls `INV_STATUS`.
+- Under streaming traffic a context invalidate was done in 1,190 to 1,225
+  cycles on the mended RTL, against 560 to 1,225 before, in a throwaway probe
+  of six seeds; the cause was not traced.
+- The clean `make signoff` of release 1.2 has not run.
 - The counter's wrap is tested from a preloaded count in a build of its own
   (`make bench-wrap-eco`), since the preload names RTL registers that the
   netlists lack; the sign-off's bench does not run it.
-- The sign-off's mutant draw placed none of its mutants in the new logic.
-  Six mutants placed by hand in the tap, the counter, its reset, the word
-  decode and the revision were each caught by the new runs.
-- The ECO lane's mutant draw leaves one control survivor that the
-  specification does not list: `row_is_null` stuck at 1 in the staging
-  writer's `in_row` term. It has no test yet and was not analysed.
+- The ECO lane's mutant draw of the counter-only ECO left one control
+  survivor that the specification does not list: `row_is_null` stuck at 1 in
+  the staging writer's `in_row` term. It has no test yet.
 - The one-cycle lag of the registered tap is stated but not measured: a ring
   read cannot be tied to one `eclk` cycle.
-- In the four-state simulator (`make bench-poppy`) the `window` run of
-  release 1.1 fails on both releases (a lane counts 4 micro-TLB misses where
-  the bench expects 3); it passes in Verilator, which the sign-off runs. The
-  cause was not traced.
+- A ring access now takes one more `rclk` cycle, and a request that was
+  served in the last cycle before the link dropped is answered with
+  `retry`.
 
 These weaknesses of release 1.1 stand:
 
@@ -179,6 +225,8 @@ verdict SIGNOFF PASS counts as signed off.
 | `make final-lane-eco`, `make final-top-eco` | the release 1.2 ECO of either level on the routed layouts of release 1.1, from the patches in `eco/` |
 | `make compare-release-1.1` | the rebuilt GDS of both levels of release 1.1 against the checksums of its release build |
 | `make bench-eco`, `make bench-wrap-eco` | the testbench of release 1.2 on the patched RTL, and the counter's wrap from a preloaded count in a build of its own |
+| `make bench-ring-stop-eco` | the ring stop's own testbench, which cuts a ring access off with `erst_n` at skewed crossings |
+| `make equiv-patch-lane-eco`, `make test-patch-lane-eco` | the lane's ECO patch proved against the patched RTL before the layout, and its own check shown to fail on a patch without the copied cones |
 | `make flat-timing`, `make clock-report-flat`, `make hold-area-top`, `make hold-classes-top`, `make scan-sim-top`, `make xcheck` | the project's own scripts on the layouts of release 1.1; each has a twin ending in `-eco` for the ECO layouts, which `make signoff` runs |
 | `make cell-growth-top` | the top's cells from synthesis to the routed layout, by origin and by unit |
 | `make handoff`, `make handoff-eco` | the hand-off set for chip integration, with its manifest, in `build/handoff`, from the layouts of release 1.1 or of the ECO |
