@@ -53,3 +53,30 @@ The layout added 4,082 cells (1,120 of them by the repair). Global route read
 -5.6 ps setup and +10.5 ps hold after the repair, and the final report shows
 +18.2 ps setup and +7.8 ps hold at SS. The sign-off figures are in
 ``runs/runs.csv``.
+
+The sign-off of lane-14 measured setup +34.3 ps and hold +9.6 ps, 6,065 um2
+of cells (5,623 in lane-12), 9.04 mW on the workload (8.24) and 314,054 um of
+wire (208,564). The whole route on the held placement made half as much wire
+again as the lane's own flow, and the cause was not traced. These figures
+were not recorded in ``runs/signoff.csv``, since the run failed.
+
+Run lane-15: whole words with one bit set
+-----------------------------------------
+
+The sign-off of lane-14 ended in SIGNOFF FAIL with 25 checks passed, failing
+``equiv`` and ``rtl`` on three registers (``u_read_issue.reads_retired[1]``,
+``u_read_issue.u_order.fill[4]`` and ``[5]``) and ``gatesim`` on the run
+``window,hits_evict`` (see below). The three registers are counter bits,
+whose next state turns on a carry through every lower bit. In lane-15 a
+register word also has a single 1 in a tenth of the patterns and a single 0 in
+another tenth. Under these patterns 187 endpoints differ before the copy, and
+the patch has 2,969 cells. The layout added 4,101 cells (1,132 by the repair)
+and shows +6.9 ps setup and +9.1 ps hold at SS in its final report. The
+sign-off's ``equiv`` (5 of 5), ``rtl`` (6 of 6), ``slack`` (30 of 30) and
+``frozen`` (3 of 3) checks pass on it.
+
+The gate-level run ``window,hits_evict`` fails on lane-14 from the seeds 1
+and 2 and from all ones, on the synthesized netlist of the patched RTL as well
+as on the ECO netlist, with a lane counting 4 micro-TLB misses where the
+bench expects 3. It passes in the RTL simulation, which starts from zeros.
+The cause was not traced.

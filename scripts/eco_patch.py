@@ -456,10 +456,16 @@ def group_bias(values, rng):
     for members in words.values():
         if len(members) < 2:
             continue
+        # A word is all 0 in a fifth of the patterns, all 1 in a tenth, and has a single 1 or a single 0
+        # in a tenth each, for the decodes and the carries of counters
         mode = rng.random(BITS)
         zero, one = mode < 0.2, mode > 0.9
-        for name in members:
-            values[name] = (values[name] & ~zero) | one
+        single_one, single_zero = (mode >= 0.2) & (mode < 0.3), (mode >= 0.3) & (mode < 0.4)
+        pick = rng.integers(0, len(members), BITS)
+        for index, name in enumerate(members):
+            chosen = pick == index
+            values[name] = (values[name] & ~zero & ~single_one & ~single_zero) | one | (single_one & chosen) | \
+                (single_zero & ~chosen)
     return values
 
 
