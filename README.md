@@ -29,11 +29,12 @@ frozen sources still rebuild release 1.1 byte for byte (`make
 compare-release-1.1`). On the patched RTL every testbench run passes,
 1,024.00 bits a cycle with null indices among them.
 
-The layouts of the whole change are runs lane-14 and top-21 (commit
-`8f507f6`), and they are not closed. The lane's sign-off passed its timing, clock, layout and testbench
-checks, and failed equivalence on 3 of 8,278 registers and one gate-level
-run; the top's own final report misses setup by 140.7 ps on ring paths, and
-the top has no sign-off run (see Open items). The table below gives the
+The layouts of the whole change are runs lane-15 (commit `0a2f674`) and
+top-21 (commit `8f507f6`, on the views of lane-14), and they are not closed.
+On lane-15 the sign-off's equivalence, RTL, slack and frozen checks pass, and
+one gate-level run fails; the top's own final report misses setup by 140.7 ps
+from `top_active` to `reg_req_valid`, and the top has no sign-off run (see
+Open items). The table below gives the
 figures of the counter-only ECO (runs lane-12 and top-19, layouts of commit
 `7d2ac86`), which the current patches no longer build; on those layouts the
 lane had SIGNOFF PASS with the release bars and each check of the top passed
@@ -96,13 +97,12 @@ ECO and with the layouts of the whole change, which are not closed. Sign-off
 figures come from the ECO configurations' runs, the others from the
 project's scripts or the layout's final report.
 
-| figure | lane-14, top-21 (whole change) |
+| figure | lane-15, top-21 (whole change) |
 |---|---|
-| cells added, lane / top | 4,082 (2,962 of the patch) / 243 (132 of the patch), none moved or removed |
-| lane setup and hold at SS (final report) | +18.2 ps, +7.8 ps; the sign-off's slack check passed |
-| lane clock, routing, DRC, LVS, crossings, frozen checks (sign-off) | passed |
-| lane equivalence with the synthesized netlist (sign-off) | 3 of 8,278 registers differ |
-| top setup and hold at SS (final report) | -140.7 ps, +9.5 ps |
+| cells added, lane / top | 4,101 (2,969 of the patch) / 243 (132 of the patch), none moved or removed |
+| lane setup and hold at SS (final report) | +6.9 ps, +9.1 ps; the sign-off's slack check passed |
+| lane equivalence with the synthesized netlist and the RTL (sign-off) | passed |
+| top setup and hold at SS (final report, on the views of lane-14) | -140.7 ps, +9.5 ps |
 
 | figure | 1.1 (lane-11, top-18) | 1.2 counter-only (lane-12, top-19) |
 |---|---|---|
@@ -132,27 +132,29 @@ counter-only ECO in 2 of its 10 cases and passes on the mended one.
 
 These items of release 1.2 are open:
 
-- The lane ECO (run lane-14) fails the sign-off's `equiv` and `rtl` checks:
-  the next states of 3 of 8,278 registers (`u_read_issue.reads_retired[1]`,
-  `u_read_issue.u_order.fill[4]` and `[5]`) differ from the synthesized
-  netlist. The patch script compares its patched netlist with the new one
-  under 12,288 patterns, and a copied cone that reuses a frozen net equal to
-  the new one under every pattern but not in every state passes that check.
-  Run lane-13 had 81 such registers before the patterns were biased toward
-  whole words of 0 and of 1. `make equiv-patch-lane-eco` proves the patched
-  netlist before the layout, and the equivalence checker gives no verdict,
-  because it cannot pair the 31 registers of the null-row FIFO that the new
-  RTL drops.
+- The patch script compares its patched netlist with the new one under
+  12,288 patterns, so a copied cone that reuses a frozen net equal to the new
+  one under every pattern, but not in every state, passes its own check. The
+  sign-off's equivalence check found 81 such registers in run lane-13 and 3
+  in run lane-14, and none in run lane-15, after the patterns were biased
+  toward whole words of 0, of 1 and with one bit set. `make
+  equiv-patch-lane-eco` was meant to prove the patched netlist before the
+  layout, and the equivalence checker gives no verdict there, because it
+  cannot pair the 31 registers of the null-row FIFO that the new RTL drops.
 - The gate-level run `window,hits_evict` fails on the synthesized lane of the
   patched RTL and on the ECO netlist from random starts (a lane counts 4
   micro-TLB misses where the bench expects 3); it passes from all zeros in
   Verilator. The four-state simulator showed the same miss on releases 1.1
   and 1.2 before the mends. The cause was not traced.
-- The top ECO (run top-21) misses setup in its own final report by 140.7 ps
-  at SS, on paths from the ring stop's request address into the register
-  block. With the repair free to buffer frozen nets (run top-20, on the views
-  of lane-13) it met by 0.4 ps and added 2,795 buffers. No sign-off run of
-  the top was made on the current layouts.
+- The top ECO (run top-21, on the views of lane-14) misses setup in its own
+  final report by 140.7 ps at SS, from `top_active` to `reg_req_valid`, the
+  top's worst path of release 1.1, where the repair put a chain of buffers
+  and delay cells (from `load_slew226441` on) into the path; the cause was
+  not traced. Ring paths under the 1 ns crossing bound miss by up to
+  31.8 ps. With the repair free to buffer
+  frozen nets (run top-20, on the views of lane-13) it met by 0.4 ps and
+  added 2,795 buffers. The top was not built on the views of lane-15, and no
+  sign-off run of the top was made on the current layouts.
 - The lane ECO adds 4,082 cells, 2,962 of them the patch's. The patch copies
   whole cones where the new logic has no frozen net of equal value, for
   example the 64 selects of a slot's window entry for the invalidate marks.
