@@ -165,6 +165,9 @@ These items of release 1.2 are open:
   cycles on the mended RTL, against 560 to 1,225 before, in a throwaway probe
   of six seeds; the cause was not traced.
 - The clean `make signoff` of release 1.2 has not run.
+- The five mends change how the lane writes null rows and finishes an
+  invalidate, and they were not put through a design review of their own;
+  the design review page has no table for them.
 - The counter's wrap is tested from a preloaded count in a build of its own
   (`make bench-wrap-eco`), since the preload names RTL registers that the
   netlists lack; the sign-off's bench does not run it.
