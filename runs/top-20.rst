@@ -89,3 +89,31 @@ crossing's 1 ns bound, through frozen cells only (for example -31.8 ps into
 ``response_data[22]``). The router's incremental session left 45 edges over
 capacity before the repair. The cause of the miss on these frozen paths,
 which met in run top-20, was not traced, and no sign-off run was made.
+
+Run top-22: on the views of lane-15
+-----------------------------------
+
+With the views of lane-15 and the repair on the patch's nets only, the same
+patch of 132 cells added 344 cells (220 by the repair), and the final report
+shows -7.4 ps setup and +9.5 ps hold at SS. The path from ``top_active`` to
+``reg_req_valid``, which missed by 140.7 ps in top-21, meets. The paths that
+miss now are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - slack (ps)
+   * - ``u_shared_tlb.state[12]``
+     - the address of ways 1, 3 and 0 of the shared TLB
+     - -7.4, -6.8, -3.6
+   * - ``u_registers.reg_req_addr[3]``
+     - ``reg_req_addr[3]`` of lane 7
+     - -3.7
+   * - ``g_index[7].u_fifo.read_pointer``, ``g_index[5]...``
+     - the index inputs of lanes 7 and 5
+     - -3.4, -0.7
+
+The count flags of the shared TLB load the nets that write a request entry,
+which lie in the cone of the SRAM address. No sign-off run was made.

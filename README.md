@@ -30,11 +30,11 @@ compare-release-1.1`). On the patched RTL every testbench run passes,
 1,024.00 bits a cycle with null indices among them.
 
 The layouts of the whole change are runs lane-15 (commit `0a2f674`) and
-top-21 (commit `8f507f6`, on the views of lane-14), and they are not closed.
-On lane-15 the sign-off's equivalence, RTL, slack and frozen checks pass, and
-one gate-level run fails; the top's own final report misses setup by 140.7 ps
-from `top_active` to `reg_req_valid`, and the top has no sign-off run (see
-Open items). The table below gives the
+top-22 (the same commit, on the views of lane-15), and they are not closed.
+On lane-15 the sign-off's equivalence, RTL, slack, frozen, routing, LVS and
+testbench checks pass, and its electrical check fails on the slew of 15
+pins; the top's own final report misses setup by 7.4 ps at SS, and the top
+has no sign-off run (see Open items). The table below gives the
 figures of the counter-only ECO (runs lane-12 and top-19, layouts of commit
 `7d2ac86`), which the current patches no longer build; on those layouts the
 lane had SIGNOFF PASS with the release bars and each check of the top passed
@@ -97,12 +97,13 @@ ECO and with the layouts of the whole change, which are not closed. Sign-off
 figures come from the ECO configurations' runs, the others from the
 project's scripts or the layout's final report.
 
-| figure | lane-15, top-21 (whole change) |
+| figure | lane-15, top-22 (whole change) |
 |---|---|
-| cells added, lane / top | 4,101 (2,969 of the patch) / 243 (132 of the patch), none moved or removed |
+| cells added, lane / top | 4,101 (2,969 of the patch) / 344 (132 of the patch), none moved or removed |
 | lane setup and hold at SS (final report) | +6.9 ps, +9.1 ps; the sign-off's slack check passed |
 | lane equivalence with the synthesized netlist and the RTL (sign-off) | passed |
-| top setup and hold at SS (final report, on the views of lane-14) | -140.7 ps, +9.5 ps |
+| lane slew (sign-off) | 15 pins over 320 ps at SS, worst 371.8 ps |
+| top setup and hold at SS (final report) | -7.4 ps, +9.5 ps |
 
 | figure | 1.1 (lane-11, top-18) | 1.2 counter-only (lane-12, top-19) |
 |---|---|---|
@@ -141,21 +142,24 @@ These items of release 1.2 are open:
   equiv-patch-lane-eco` was meant to prove the patched netlist before the
   layout, and the equivalence checker gives no verdict there, because it
   cannot pair the 31 registers of the null-row FIFO that the new RTL drops.
-- The gate-level run `window,hits_evict` fails on the synthesized lane of the
+- The gate-level run `window,hits_evict` fails (run lane-14) on the synthesized lane of the
   patched RTL and on the ECO netlist from random starts (a lane counts 4
   micro-TLB misses where the bench expects 3); it passes from all zeros in
   Verilator. The four-state simulator showed the same miss on releases 1.1
   and 1.2 before the mends. The cause was not traced.
-- The top ECO (run top-21, on the views of lane-14) misses setup in its own
-  final report by 140.7 ps at SS, from `top_active` to `reg_req_valid`, the
-  top's worst path of release 1.1, where the repair put a chain of buffers
-  and delay cells (from `load_slew226441` on) into the path; the cause was
-  not traced. Ring paths under the 1 ns crossing bound miss by up to
-  31.8 ps. With the repair free to buffer
-  frozen nets (run top-20, on the views of lane-13) it met by 0.4 ps and
-  added 2,795 buffers. The top was not built on the views of lane-15, and no
-  sign-off run of the top was made on the current layouts.
-- The lane ECO adds 4,082 cells, 2,962 of them the patch's. The patch copies
+- The top ECO (run top-22, on the views of lane-15) misses setup in its own
+  final report by 7.4 ps at SS, into the shared TLB's SRAM address, where
+  the new count flags load the entry-write nets, and by up to 3.7 ps into
+  the inputs of lanes 7 and 5. On the views of lane-14 (run top-21) it
+  missed by 140.7 ps from `top_active` to `reg_req_valid`; the cause was not
+  traced. With the repair free to buffer frozen nets (run top-20, on the
+  views of lane-13) it met by 0.4 ps and added 2,795 buffers. No sign-off run
+  of the top was made on the current layouts.
+- The lane ECO (run lane-15) fails the sign-off's electrical check on the
+  slew of 15 pins of frozen cells (worst 371.8 ps at SS against 320 ps),
+  whose nets took loads of the copies; the routed repair held the frozen
+  nets.
+- The lane ECO adds 4,101 cells, 2,969 of them the patch's. The patch copies
   whole cones where the new logic has no frozen net of equal value, for
   example the 64 selects of a slot's window entry for the invalidate marks.
 - A read under the invalidated page itself can wait behind a tile that waits
