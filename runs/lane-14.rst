@@ -80,3 +80,21 @@ and 2 and from all ones, on the synthesized netlist of the patched RTL as well
 as on the ECO netlist, with a lane counting 4 micro-TLB misses where the
 bench expects 3. It passes in the RTL simulation, which starts from zeros.
 The cause was not traced.
+
+Run lane-16: the routed repair may buffer frozen nets
+-----------------------------------------------------
+
+The sign-off of lane-15 passed ``equiv``, ``rtl``, ``slack``, ``frozen``,
+``routing``, ``lvs`` and ``bench``, and failed ``electrical`` on the slew of
+15 pins of frozen cells (worst 371.8 ps at SS against 320 ps, at
+``_39936_/B``), whose nets took loads of the copies after the routed repair
+had held every frozen net. In lane-16 the routed repair may buffer frozen
+nets too, as the repair at global route already could. The layout added
+4,134 cells (1,165 by the repair), and its final report shows +7.0 ps setup
+and +10.1 ps hold at SS.
+
+A sign-off run limited to ``electrical``, ``slack``, ``clocks``, ``equiv``,
+``rtl``, ``frozen``, ``routing`` and ``goals`` passed all but ``goals``, whose
+outline figure comes from the size check that the run left out; the cell
+goals passed. It measured setup +39.2 ps and hold +9.9 ps, and 318,470 um of
+wire. The other checks were not run on lane-16.

@@ -63,3 +63,6 @@ top-20,2026-12-25,top,eco final,0.4,0.0,9.6,44,0,,
 top-21,2026-12-25,top,eco final,-140.7,-3349.2,9.5,45,0,,
 lane-15,2026-12-25,lane,eco final,6.9,0.0,9.1,,0,,
 top-22,2026-12-25,top,eco final,-7.4,-26.9,9.5,,0,,
+lane-16,2026-12-25,lane,eco final,7.0,0.0,10.1,,0,,
+lane-16,2026-12-25,lane,sign-off (part),39.2,0.0,9.9,,,,
+top-23,2026-12-25,top,eco final,-162.6,,9.5,,0,,

@@ -117,3 +117,13 @@ miss now are these:
 
 The count flags of the shared TLB load the nets that write a request entry,
 which lie in the cone of the SRAM address. No sign-off run was made.
+
+Run top-23: on the views of lane-16
+-----------------------------------
+
+The same ECO on the views of lane-16 added 265 cells (138 by the repair), and
+its final report misses setup by 162.6 ps at SS, from ``lane_active_q[0]``
+into the new count flag ``u_shared_tlb.uncounted[1]``, and by 135.1 ps from
+``top_active`` to ``reg_req_valid[6]`` again. The results of the top ECO move
+by over 100 ps between lane views that differ by a few picoseconds, and the
+cause was not traced.

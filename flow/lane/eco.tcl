@@ -56,11 +56,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Route in detail and repair what the extracted wires show
+# This repair may also buffer frozen nets, whose slew the copies' new loads can break (15 pins over
+# 320 ps at SS in run lane-15).
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $out/eco_route_drc.rpt -verbose 1
 set routed_repair_rounds 3
 set routed_setup_margin 45
 set routed_hold_margin $hold_margin
-eco_repair_new
+eco_hold_others 0
+source tools/routed_repair.tcl
+eco_release_others
 
 # Release the start cells and fill again
 eco_finish $filler_cells $out/eco_fillers_removed.txt
