@@ -29,12 +29,13 @@ frozen sources still rebuild release 1.1 byte for byte (`make
 compare-release-1.1`). On the patched RTL every testbench run passes,
 1,024.00 bits a cycle with null indices among them.
 
-The layouts of the whole change are runs lane-15 (commit `0a2f674`) and
-top-22 (the same commit, on the views of lane-15), and they are not closed.
-On lane-15 the sign-off's equivalence, RTL, slack, frozen, routing, LVS and
-testbench checks pass, and its electrical check fails on the slew of 15
-pins; the top's own final report misses setup by 7.4 ps at SS, and the top
-has no sign-off run (see Open items). The table below gives the
+The layouts of the whole change are runs lane-16 (commit `ef98cd2`) and
+top-22 (commit `0a2f674`, on the views of lane-15), and they are not closed.
+On lane-16 a sign-off run limited to the electrical, slack, clock,
+equivalence, RTL, frozen and routing checks passed them all; its other
+checks were last run on lane-15, where they passed but for electrical and
+one gate-level run. The top's own final report misses setup by 7.4 ps at SS,
+and the top has no sign-off run (see Open items). The table below gives the
 figures of the counter-only ECO (runs lane-12 and top-19, layouts of commit
 `7d2ac86`), which the current patches no longer build; on those layouts the
 lane had SIGNOFF PASS with the release bars and each check of the top passed
@@ -97,12 +98,12 @@ ECO and with the layouts of the whole change, which are not closed. Sign-off
 figures come from the ECO configurations' runs, the others from the
 project's scripts or the layout's final report.
 
-| figure | lane-15, top-22 (whole change) |
+| figure | lane-16, top-22 (whole change) |
 |---|---|
-| cells added, lane / top | 4,101 (2,969 of the patch) / 344 (132 of the patch), none moved or removed |
-| lane setup and hold at SS (final report) | +6.9 ps, +9.1 ps; the sign-off's slack check passed |
+| cells added, lane / top | 4,134 (2,969 of the patch) / 344 (132 of the patch), none moved or removed |
+| lane setup and hold (sign-off, part of the checks) | +39.2 ps, +9.9 ps |
 | lane equivalence with the synthesized netlist and the RTL (sign-off) | passed |
-| lane slew (sign-off) | 15 pins over 320 ps at SS, worst 371.8 ps |
+| lane electrical and clock checks (sign-off) | passed |
 | top setup and hold at SS (final report) | -7.4 ps, +9.5 ps |
 
 | figure | 1.1 (lane-11, top-18) | 1.2 counter-only (lane-12, top-19) |
@@ -155,11 +156,14 @@ These items of release 1.2 are open:
   traced. With the repair free to buffer frozen nets (run top-20, on the
   views of lane-13) it met by 0.4 ps and added 2,795 buffers. No sign-off run
   of the top was made on the current layouts.
-- The lane ECO (run lane-15) fails the sign-off's electrical check on the
-  slew of 15 pins of frozen cells (worst 371.8 ps at SS against 320 ps),
-  whose nets took loads of the copies; the routed repair held the frozen
-  nets.
-- The lane ECO adds 4,101 cells, 2,969 of them the patch's. The patch copies
+- Lane-16 had a sign-off run of seven checks only. Its layout differs
+  from lane-15 only by the routed repair, and on lane-15 the other checks
+  passed but for electrical (since mended) and one gate-level run. Both ECO
+  configurations still need whole sign-off runs. The top's results moved by
+  over 100 ps between the views of lane-14, lane-15 and lane-16 (runs top-21
+  to top-23); the cause was not traced.
+- The lane ECO adds 4,134 cells, 2,969 of them the patch's, and the whole
+  route made half as much wire again as the lane's own flow. The patch copies
   whole cones where the new logic has no frozen net of equal value, for
   example the 64 selects of a slot's window entry for the invalidate marks.
 - A read under the invalidated page itself can wait behind a tile that waits
