@@ -13,7 +13,7 @@ the block, and what is still open.
 
 These notes describe release 1.2. Its measured figures come from the
 layouts of the window-hit counter alone (runs lane-12 and top-19), because the
-layouts with the five mends below (runs lane-15 and top-22) are not closed yet
+layouts with the five mends below (runs lane-16 and top-22) are not closed yet
 (see Open items). Every measured figure below names the run that measured it, and
 every figure that rests on the SRAMs' timing views is an estimate. The lane's outline is that of Carrollite-GDMA specification, RTL
 freeze. The block is 0.8% wider than its frozen outline (548.05 um), within
@@ -735,9 +735,9 @@ of them, and ``signoff/pending`` holds no row.
      - The counter-only ECO lane (run lane-12) ended in SIGNOFF PASS with the
        release bars, and the counter-only ECO top (run top-19) passed each
        check in one of three partial runs. The layouts with the mends are not
-       closed: the lane (run lane-15) fails the sign-off's electrical check on
-       the slew of 15 pins, and the top (run top-22) misses setup by 7.4 ps
-       in its final report. The clean ``make signoff`` of release
+       closed: the lane (run lane-16) passed seven sign-off checks in a partial
+       run and has no whole run, and the top (run top-22) misses setup by
+       7.4 ps in its final report. The clean ``make signoff`` of release
        1.2 has not run.
    * - release
      - Version 1.2 (runs lane-12 and top-19) is not signed off yet. Version
