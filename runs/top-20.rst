@@ -127,3 +127,63 @@ into the new count flag ``u_shared_tlb.uncounted[1]``, and by 135.1 ps from
 ``top_active`` to ``reg_req_valid[6]`` again. The results of the top ECO move
 by over 100 ps between lane views that differ by a few picoseconds, and the
 cause was not traced.
+
+Run top-24: far reads through a buffer, and a last repair
+----------------------------------------------------------
+
+The cause of the swings is the placement of the copied cells. A copied gate
+is placed between its endpoint and its inputs' drivers, and it reads the copy
+of each input net nearest to its endpoint. In top-23 the AND gate
+``eco_054021`` was placed at (351.4, 122.9) um and read ``net176687``, a
+buffered copy of the ``top_active`` select whose nearest pin is at (293.8,
+180.1) um. That 115 um branch hung on the top's worst path (``top_active`` to
+``reg_req_valid``, +4.4 ps in release 1.1), and the repair buffered the
+touched net with five buffers in series, three of them ``HB1xp67``:
+
+.. code-block:: text
+
+   load_slew226452/Y (HB1xp67_ASAP7_75t_R)   38.9   863.8
+   load_slew226455/Y (HB1xp67_ASAP7_75t_R)   51.9   945.6
+   ...
+   u_registers.reg_req_valid[6]$_DFF_P_/D            -135.1 slack (VIOLATED)
+
+Whether the repair chose to do this depended on small differences in the
+lane views, hence the swings. The patch now reads a frozen net through a new
+``BUFx2`` beside that net's nearest pin wherever a new cell lies more than 15
+um from every pin of the net (48 nets, so the patch has 175 cells). The
+frozen net then gains one input pin and no long branch.
+
+The ECO on the views of lane-16 then missed setup by 6.9 ps at SS, into the
+shared TLB's SRAM address from ``u_shared_tlb.state[12]``. The path runs
+through frozen cells only, and its stages were 17 ps slower than in release
+1.1: the flop's clock leaf took a new count flag (+4.2 ps of latency), and its
+output net took the scan input of another (load 4.2 fF before, 8.2 fF after).
+A new stage on the routed ECO layout (``flow/top/functional_fix.tcl``) finds
+the nets of every path under the repair's setup margin of 10 ps, lets the
+repair buffer those nets alone, and keeps every cell as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup, hold at SS (final report)
+     - cells added
+   * - top-23
+     - -162.6 ps, +9.5 ps
+     - 265
+   * - top-24, ECO stage
+     - -6.9 ps, +9.5 ps
+     - 375 (200 by the repair)
+   * - top-24, last repair on the nets of the failing paths (122 nets)
+     - met (worst eclk endpoint +1.2 ps), +9.5 ps
+     - 407
+   * - top-24, last repair on the nets of paths under 10 ps (756 nets)
+     - met, +9.5 ps
+     - 454
+
+Flat timing of the second build missed by 0.9 ps at SS, from ``idx_tdata[193]``
+to ``u_dealer.in_data[193]``. The input's budget counts from the mean
+``eclk`` arrival, which takes in the lanes' registers and moved with the
+lane's tree, so the top's own report had 1.2 ps in hand there. The margin of
+the third build covers such paths. The layout of top-24 was not signed off,
+because the lane mend of run lane-17 followed.

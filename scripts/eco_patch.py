@@ -892,6 +892,8 @@ def top_patch(args, cells, frozen, new, places):
         patch.cell("eco_response_bit16", "OR2x2_ASAP7_75t_R", {"A": old, "B": read2, "Y": merged}, flop_place)
         patch.rewire(flop, "D", merged)
     general_pass(args, frozen, new, patch, values, ports, places, chains)
+    if args.far_read > 0:
+        buffer_far_reads(frozen, patch, places, args.far_read)
     write_chains(chains, args.chains_out)
     if verify(frozen, new, patch, values, ports):
         raise PatchError("the patched netlist differs from the new one")
@@ -1288,6 +1290,34 @@ def general_pass(args, frozen, new, patch, values, ports, places, chains, protec
     log(f"general: {len(flops)} new registers, {len(patch.cells)} cells and {len(patch.rewires)} rewired pins in the patch")
 
 
+def buffer_far_reads(frozen, patch, places, reach):
+    """Read each frozen net that a new cell takes from afar through a new buffer beside that net's
+    nearest pin, so the frozen net gains one input pin and no long branch"""
+    far = {}
+    for index, (name, master, pins, place) in enumerate(patch.cells):
+        library = frozen.cells[master]["pins"]
+        for pin, net in pins.items():
+            if library.get(pin, (None,))[0] != "input" or pin == "CLK" or net.startswith("eco_net_"):
+                continue
+            if net not in frozen.driver or net.startswith(("clknet", "eclk", "mclk", "1'b")):
+                continue
+            members = [frozen.driver[net][0]] + [instance for instance, _ in frozen.loads.get(net, [])]
+            spots = [places[member] for member in members if member in places]
+            if spots and min(distance(spot, place) for spot in spots) > reach:
+                far.setdefault(net, []).append((index, pin))
+    for count, (net, readers) in enumerate(sorted(far.items())):
+        points = [patch.cells[index][3] for index, _ in readers]
+        middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        members = [frozen.driver[net][0]] + [instance for instance, _ in frozen.loads.get(net, [])]
+        spot = min((places[member] for member in members if member in places), key=lambda p: (distance(p, middle), p))
+        buffered = patch.net(f"far_{net}")
+        for index, pin in readers:
+            name, master, pins, place = patch.cells[index]
+            patch.cells[index] = (name, master, dict(pins, **{pin: buffered}), place)
+        patch.cell(f"eco_far_read_{count}", "BUFx2_ASAP7_75t_R", {"A": net, "Y": buffered}, spot)
+    log(f"far reads: {len(far)} frozen nets read from over {reach:g} um, each through a new buffer beside it")
+
+
 def verify(frozen, new, patch, values, ports):
     """Compare every endpoint of the patched netlist with the new netlist's: registers, clock gates,
     macro inputs and output ports"""
@@ -1329,6 +1359,9 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--cluster", type=int, default=24, help="sinks of a clock leaf at most")
     parser.add_argument("--reach", type=float, default=20.0, help="um from a new flop to a leaf buffer at most")
+    parser.add_argument("--far-read", type=float, default=0.0,
+                        help="um from a new cell to the nearest pin of a frozen net that it reads, beyond which it reads "
+                             "the net through a new buffer (top only); 0 adds none")
     args = parser.parse_args()
     try:
         cells = read_liberty(args.platform, args.macro_lib)

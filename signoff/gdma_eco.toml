@@ -9,12 +9,13 @@ start = "build/top/final.def"
 keep = ["pins", "outline", "placement"]
 reason = "release 1.2 adds its cells to the routed top of release 1.1 on the ECO lane's views and moves none"
 
-# 132 cells of the patch (the word-9 term of the lane decode, the revision bit of CONFIG, the shared TLB's
-# 16 count flags, the ring stop's check state and the dealer's malformed term) and the repair's buffers on the
-# new nets (111 in run top-21)
+# 175 cells of the patch (the word-9 term of the lane decode, the revision bit of CONFIG, the shared TLB's
+# 16 count flags, the ring stop's check state, the dealer's malformed term and 48 buffers for frozen nets that
+# new cells read from afar), the repair's buffers on the new nets (200 in run top-24) and the last repair's
+# buffers on the nets of the paths under its margin
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 600
 
 [[goal]]
 figure = "cells_moved"

@@ -15,6 +15,7 @@ ECO_HANDOFF_STAMPS = $(LANE_SYNTH)/inputs.sha:$(LANE_SYNTH)/gdma_lane.v \
   $(ECO_LANE_BUILD)/final_views.sha:$(ECO_LANE_BUILD)/final_views/gdma_lane_FF.lib \
   $(ECO_TOP_SYNTH)/inputs.sha:$(ECO_TOP_SYNTH)/gdma.v \
   $(ECO_TOP_BUILD)/patch.sha:$(ECO_TOP_BUILD)/patch.tcl $(ECO_TOP_BUILD)/eco.sha:$(ECO_TOP_BUILD)/eco.odb \
+  $(ECO_TOP_BUILD)/fix.sha:$(ECO_TOP_BUILD)/fix.odb \
   $(ECO_TOP_BUILD)/final.sha:$(ECO_TOP_BUILD)/final.def
 ECO_HANDOFF_REPORTS = $(subst $(HANDOFF_WORK)/,build/handoff-work-eco/,$(subst build/reports/,build/reports-eco/,$(HANDOFF_REPORTS)))
 

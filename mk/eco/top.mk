@@ -28,13 +28,15 @@ $(ECO_TOP_SYNTH)/gdma.v: $(ECO_TOP_SYNTH)/inputs.sha
 
 # Find what the patched netlist changes in the frozen routed top
 # The macros' views give their pin directions. The frozen top's chain report comes from its placement.
+# A new cell more than 15 um from every pin of a frozen net that it reads takes that net through a new
+# buffer beside it, because a long new branch slows frozen paths that the repair may not buffer.
 ECO_TOP_PATCH_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                      $(FROZEN_LANE_BUILD)/final_views/gdma_lane_SS.lib
-$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/patch.sha,$(FROZEN_TOP_BUILD)/final.def $(FROZEN_TOP_BUILD)/scan_chains.rpt $(ECO_TOP_SYNTH)/gdma.v scripts/eco_patch.py,))
+$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/patch.sha,$(FROZEN_TOP_BUILD)/final.def $(FROZEN_TOP_BUILD)/scan_chains.rpt $(ECO_TOP_SYNTH)/gdma.v scripts/eco_patch.py mk/eco/top.mk,))
 $(ECO_TOP_BUILD)/patch.tcl: $(ECO_TOP_BUILD)/patch.sha
 	python3 scripts/eco_patch.py --level top --frozen $(FROZEN_TOP_BUILD)/final.v --frozen-def $(FROZEN_TOP_BUILD)/final.def \
 	  --new $(ECO_TOP_SYNTH)/gdma.v --chains $(FROZEN_TOP_BUILD)/scan_chains.rpt --chains-out $(ECO_TOP_BUILD)/scan_chains.rpt \
-	  $(addprefix --macro-lib ,$(ECO_TOP_PATCH_LIBS)) --out $@ --platform $(PLATFORM_DIR) \
+	  $(addprefix --macro-lib ,$(ECO_TOP_PATCH_LIBS)) --far-read 15 --out $@ --platform $(PLATFORM_DIR) \
 	  > $(ECO_TOP_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/patch.log; exit 1; }
 	@grep "^eco:" $(ECO_TOP_BUILD)/patch.log | tail -6
 
@@ -46,10 +48,17 @@ $(ECO_TOP_BUILD)/eco.odb: $(ECO_TOP_BUILD)/eco.sha
 	  $(LAYOUT) flow/top/functional_eco.tcl > $(ECO_TOP_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/eco.log; exit 1; }
 	@grep -E "^eco:" $(ECO_TOP_BUILD)/eco.log
 
+# Buffer the nets of the paths that still miss setup, on the routed ECO top
+$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/fix.sha,$(ECO_TOP_BUILD)/eco.odb $(TOP_SDC_FILES) $(ECO_LANE_VIEWS) $(TOP_LATE_SETTINGS) \
+  flow/top/functional_fix.tcl flow/eco_edit.tcl tools/routed_repair.tcl,eco))
+$(ECO_TOP_BUILD)/fix.odb: $(ECO_TOP_BUILD)/fix.sha
+	$(ECO_TOP_ENV) $(LAYOUT) flow/top/functional_fix.tcl > $(ECO_TOP_BUILD)/fix.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/fix.log; exit 1; }
+	@grep -E "^eco:" $(ECO_TOP_BUILD)/fix.log
+
 # Extract, time and write the ECO top as the frozen top's final stage does
-$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/final.sha,$(ECO_TOP_BUILD)/eco.odb $(TOP_SDC_FILES) $(ECO_LANE_VIEWS) $(TOP_LATE_SETTINGS) flow/top/final.tcl,eco))
+$(eval $(call eco_stamp,$(ECO_TOP_BUILD)/final.sha,$(ECO_TOP_BUILD)/fix.odb $(TOP_SDC_FILES) $(ECO_LANE_VIEWS) $(TOP_LATE_SETTINGS) flow/top/final.tcl,fix))
 $(ECO_TOP_BUILD)/final.def: $(ECO_TOP_BUILD)/final.sha
-	ROUTED_STAGE=eco $(ECO_TOP_ENV) $(LAYOUT) flow/top/final.tcl > $(ECO_TOP_BUILD)/final.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/final.log; exit 1; }
+	ROUTED_STAGE=fix $(ECO_TOP_ENV) $(LAYOUT) flow/top/final.tcl > $(ECO_TOP_BUILD)/final.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/final.log; exit 1; }
 	@grep -E "^final:|^(tns|wns|worst)" $(ECO_TOP_BUILD)/final.log
 
 # Merge the cells' and the ECO lane's layouts into the routed DEF

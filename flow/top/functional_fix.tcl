@@ -1,0 +1,75 @@
+# Top functional ECO, last setup misses
+
+source flow/top/corners.tcl
+source flow/top/settings.tcl
+source flow/top/route_settings.tcl
+source flow/eco_edit.tcl
+set out $::env(BUILD_DIR)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_db $out/eco.odb
+
+# Read the constraints against the built tree and the ECO lane's views, with scan_en free
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+
+# Hold every cell of the ECO layout and make room for buffers
+eco_hold_start
+remove_fillers
+
+# Find the nets of the paths that still miss setup or the repair's margin
+# Only these nets may take buffers. Every cell stays as it is, so the frozen cells keep their masters.
+# The margin covers flat timing, whose input budgets count from a mean eclk arrival that takes in the
+# lanes' registers and so moves with the lane's tree.
+extract_parasitics
+write_spef $out/fix_start.spef
+read_spef $out/fix_start.spef
+report_worst_slack -max -digits 1
+set block [ord::get_db_block]
+set freed [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max $routed_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    set split [string last / $name]
+    if {$split < 0} {
+      continue
+    }
+    set inst_name [string range $name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [eco_name $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    if {$net ne "NULL" && ![$net isSpecial] && ![string match clknet* [$net getName]]} {
+      dict set freed [$net getName] 1
+    }
+  }
+}
+set ::eco_touched_names [dict keys $freed]
+puts "eco: [llength $::eco_touched_names] nets on paths under $routed_setup_margin ps of setup slack are free to take buffers"
+
+# Buffer the freed nets on the extracted wires
+eco_hold_others
+uplevel #0 source tools/routed_repair.tcl
+eco_release_others
+
+# Release the cells and fill again
+eco_finish $filler_cells $out/fix_fillers_removed.txt
+check_placement -verbose
+detailed_route -check_only -output_drc $out/fix_check.rpt
+
+# Save the repaired layout
+write_db $out/fix.odb
+write_def $out/fix.def
+puts "eco: written $out/fix.odb"
