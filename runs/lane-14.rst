@@ -98,3 +98,67 @@ A sign-off run limited to ``electrical``, ``slack``, ``clocks``, ``equiv``,
 outline figure comes from the size check that the run left out; the cell
 goals passed. It measured setup +39.2 ps and hold +9.9 ps, and 318,470 um of
 wire. The other checks were not run on lane-16.
+
+Whole sign-off of lane-16
+-------------------------
+
+With the window run's fix to the testbench (below), a whole sign-off run of
+lane-16 passed 28 checks and failed ``record`` alone, on three figures that
+the whole change moves away from those recorded for the counter-only ECO
+(lane-12):
+
+.. code-block:: text
+
+   fail cell_area_um2: 6074.4, recorded as 5623.4 (within 112)
+   fail power_mw: 9.059, recorded as 8.2404 (within 0.165)
+   fail wire_length_um: 3.1847e+05, recorded as 2.0856e+05 (within 4.17e+03)
+
+The figures were not recorded again for lane-16, because the mend of the
+null-tile gaps (run lane-17) changed the lane once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - lane-12, counter only
+     - lane-16, whole change
+   * - setup slack, SS
+     - +40.3 ps
+     - +39.2 ps
+   * - hold slack, SS / TT / FF
+     - +30.2 / +14.9 / +7.9 ps
+     - +31.4 / +18.7 / +9.9 ps
+   * - cell area
+     - 5,623.4 um\ :sup:`2`
+     - 6,074.4 um\ :sup:`2`
+   * - wire length
+     - 208,564 um
+     - 318,473 um
+   * - power on the workload
+     - 8.24 mW
+     - 9.06 mW
+   * - mutants killed, all / control
+     - 90% / 85%
+     - 90% / 80%
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+
+The cause of the gate-level miss
+--------------------------------
+
+The run ``window,hits_evict`` failed from random starts because its
+expectation depended on the order of the walk responses. The run sends
+sixteen pages, uses pages 0 to 7 again with eight new pages, and expects the
+new pages to replace pages 0 to 7 in the micro-TLB, so that pages 8 to 15 hit
+afterwards. The micro-TLB fills in the order of the responses, and with the
+walk latency drawn from 1 to 6 ``hclk`` cycles the response for page 8 can
+come ahead of page 7's. Page 8 then takes entry 7, a new page replaces it, and
+the next gather counts 4 micro-TLB misses where the run expects 3. A trace of
+the RTL from random initial values showed exactly this order of fills in
+lane 0. The RTL of release 1.1 passed the same seeds because its responses
+came back in page order.
+
+The run now sends pages 0 to 7 and waits for them before it sends pages 8 to
+15. It passes from 8 random starts, from all ones and from all zeros on the
+patched RTL, and in the sign-off's gate-level runs on lane-16.
