@@ -8,8 +8,14 @@ at the block's ports and registers, and at the ports of the lane partition
 can meet on one address or resource, the outcome is stated, or it is stated
 that the order is free.
 
-This page describes release 1.2. Release 1.1 differs from it only in the
-registers that the tables mark as added in release 1.2 (see Registers).
+This page describes release 1.2. Release 1.1 differs from it in the
+registers that the tables mark as added in release 1.2 (see Registers) and in
+five behaviours that release 1.2 mends. In release 1.1 a null row waited
+behind every read row that had a beat waiting, an invalidate waited for every
+read issued before it, a ring access cut off by ``erst_n`` could be answered
+as served, ``STLB_MISSES`` counted each repeat of a lookup that found no free
+walk ID, and a descriptor that ended a packet without ``idx_tlast`` left
+``STATUS.malformed`` clear.
 
 All ports are active high unless the name ends in ``_n``. Every valid/ready
 pair follows the AXI4 rules: a source that asserts valid keeps it and its
@@ -753,9 +759,17 @@ invalidate is done. Software must release a context only when none of its
 gathers is in flight.
 
 A lane writes a row to staging only when the tile two before it has been
-written, so a read under an old translation can wait behind a tile that waits
-for a replay (see Faults and replay). The invalidate is then done only after
-that replay, so serve the fault records while you poll ``INV_STATUS``.
+written, and its reads return in issue order. A read under an old translation
+can therefore wait behind a tile that waits for a replay, itself or behind an
+earlier read of its lane (see Faults and replay). The invalidate is then done
+only after that replay, so serve the fault records while you poll
+``INV_STATUS``.
+
+Reads that a lane issued before ``erst_n`` are not covered. After ``erst_n``
+alone the context table is empty, so an invalidate reports done at once (with
+bit 2 set), while each memory port may still drain reads that were issued
+before the reset. Keep a frame that such reads may use until the memory
+controller has answered every read issued before the reset.
 
 Context numbers
 ---------------
@@ -1040,9 +1054,11 @@ Rules of the lane ports:
   cycle in which the lane applies a matching invalidate misses.
 * The lane answers each ``tlb_inv_valid`` with one ``tlb_inv_done`` once its
   micro-TLB and window hold no matching translation and every read that it
-  issued under a matching translation has returned or failed. Reads under
-  other translations do not delay it. The top sends the next invalidate only
-  after that.
+  issued under a matching translation has returned or failed. Reads return
+  in issue order, so a matching read also waits for every read that the lane
+  issued before it, whatever its translation. An earlier read whose words wait
+  for a buffer that a replay holds therefore delays ``tlb_inv_done`` too. The
+  top sends the next invalidate only after that.
 * A lane writes the 8 words of a row to one buffer. It marks word 7 with
   ``stg_row_done`` only if the row's read returned without error, or the row
   is null (all zeros). The top counts a row into its buffer on

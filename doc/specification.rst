@@ -11,9 +11,12 @@ and their behaviour are specified in Carrollite-GDMA interface, and this page
 does not repeat them.
 
 This page describes release 1.2, which adds a window-hit counter to each
-lane (see Coalescing window) and a revision field to ``CONFIG``. Release 1.1
-differs only in those two registers. The figures of synthesis, layout and
-sign-off on this page are those of release 1.1.
+lane (see Coalescing window) and a revision field to ``CONFIG``, and mends
+five behaviours of release 1.1: the order of null rows into staging, the reads
+that an invalidate waits for, the ring stop's answer to an access cut off by
+``erst_n``, the count of ``STLB_MISSES`` and the malformed flag of a packet
+that a descriptor ends. The figures of synthesis, layout and sign-off on this
+page are those of release 1.1.
 
 The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C). It is a top level that holds eight placed copies of one hardened lane.
@@ -158,7 +161,11 @@ made up. Three rules keep both SRAMs busy in steady state:
   newer tile. A null row of the newer tile waits until the older tile is
   written or a read of the newer tile heads the issue order, because the
   staging unit holds every word behind one for a buffer that the tile reader
-  has not released. The window never stalls for null rows.
+  has not released. The completion tracker counts a row two cycles after its
+  last word, so the writer takes the older tile as written from the last word
+  of its last good row. A newer tile of null rows then follows in the next
+  cycle, which keeps the rate where one lane's shard is padded for a long
+  stretch. The window never stalls for null rows.
 
 Two conditions keep these signals safe when the tile stream or the memory
 stalls, because a read could otherwise overtake its write, or a write its
@@ -663,9 +670,9 @@ RTL freeze
 
 The RTL is frozen. Later changes need a reason from a report, a review
 finding or a failing test, named in their commit. Release 1.2 changes the
-frozen RTL by one ECO, the window-hit counter of the lane and the revision
-field of ``CONFIG``. The outline follows from the frozen netlists at the
-starting utilization.
+frozen RTL by one ECO at both levels: the window-hit counter of the lane, the
+revision field of ``CONFIG`` and the five mends listed at the top of this page.
+The outline follows from the frozen netlists at the starting utilization.
 
 .. list-table::
    :header-rows: 1
