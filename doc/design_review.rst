@@ -322,3 +322,79 @@ below. No requirement was eased.
        flops on the chains, and 38 of 38 chains shift at the top (runs
        lane-12 and top-19)
 
+
+Release 1.2 mends
+-----------------
+
+The five mends of release 1.2 were reviewed after they were built, in two
+readings against the patched RTL, its testbench, the documents and the
+requirements: one of the null-row order (mend 1), one of the invalidate
+marks, the ring stop's check, the count flags and the malformed term (mends 2
+to 5). Each reading worked concrete cases through the RTL cycle by cycle and
+ran some of them in the testbench. They found no fault of function, and the
+findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - covered yet
+   * - M1
+     - A lane's part of a tile is all null and follows a tile with reads
+       (every second tile null, or lane 0 all null as for an empty shard).
+       The newer tile's null rows wait for the older tile's completion, which
+       the tracker reports two cycles after the last word, so the writer is
+       idle for 2 cycles at each such tile: 1,020.02 and 1,016.92 bits a
+       cycle.
+     - moderate
+     - The tracker also reports a tile that is one row short, and the writer
+       takes the older tile as written from the last word of its last good
+       row.
+     - testbench run ``workload_null_tiles`` (three patterns, each with a
+       pass mark of 1,024)
+     - passes on the patched RTL (1,024.00 in each); fails on the RTL before
+       the fix (1,020.02, 1,016.92 and 1,023.13)
+   * - M2
+     - As M1, but the newer tile keeps one read in slot 31, whose data come
+       after the older tile's words. The order-head term is registered from
+       the head as it was a cycle before, so the writer is idle for 1 cycle
+       at such a tile.
+     - minor
+     - The fix of M1 lets the newer null rows go one cycle earlier, which
+       covers this case.
+     - testbench run ``workload_null_tiles``, third pattern
+     - passes (1,024.00; 1,023.13 before the fix)
+   * - M3
+     - The specification and the interface said that release 1.2 differs
+       from 1.1 only in the two new register fields, while five behaviours
+       seen at the ports changed too (for example ``STLB_MISSES`` reads 16
+       where 1.1 reads 254).
+     - minor
+     - Both documents name the five changed behaviours.
+     - this page's release notes in both documents
+     - done
+   * - M4
+     - The lane port rule said that reads under other translations do not
+       delay ``tlb_inv_done``. Reads return in issue order, so a marked read
+       also waits behind an earlier read of its lane, for example one whose
+       words wait for a buffer that a replay holds.
+     - minor
+     - The rule and the invalidate sequence say so, and tell software to
+       serve fault records while it polls ``INV_STATUS``.
+     - Carrollite-GDMA interface, Lane partition and Invalidate
+     - done; not simulated
+   * - M5
+     - After ``erst_n`` alone the context table is empty, so an invalidate
+       reports done at once, while the memory ports still drain reads
+       issued before the reset (also true of release 1.1).
+     - minor
+     - No change to the design. The interface states that such reads are not
+       covered and that a frame must be kept until the memory controller has
+       answered them.
+     - Carrollite-GDMA interface, Invalidate
+     - done; not simulated

@@ -13,10 +13,18 @@ index 177705f..1ec378d 100644
                malformed <= 1'b1;
                if (in_last)
 diff --git rtl/gdma_lane.v rtl/gdma_lane.v
-index fedd18f..290dee9 100644
+index fedd18f..bc9ec91 100644
 --- rtl/gdma_lane.v
 +++ rtl/gdma_lane.v
-@@ -243,7 +243,6 @@ module gdma_lane #(
+@@ -168,6 +168,7 @@ module gdma_lane #(
+ 
+   // Form the row addresses
+   wire [1:0]  tile_complete;
++  wire [1:0]  tile_last_row;
+   wire        header_apply;
+   wire        header_buffer;
+   wire [5:0]  header_rows;
+@@ -243,7 +244,6 @@ module gdma_lane #(
    wire [4:0]   result_slot;
    wire [4:0]   result_entry;
    wire [4:0]   result_offset;
@@ -24,7 +32,7 @@ index fedd18f..290dee9 100644
    wire [N-1:0] ready_vector;
    wire [N-1:0] stale_vector;
    wire         need_valid;
-@@ -266,6 +265,9 @@ module gdma_lane #(
+@@ -266,6 +266,9 @@ module gdma_lane #(
    wire [3:0]   translation_fault_ctx;
    wire         utlb_miss;
    wire         inv_busy;
@@ -34,7 +42,7 @@ index fedd18f..290dee9 100644
  
    gdma_lane_window #(
      .WINDOW_ENTRIES (N)
-@@ -312,7 +314,6 @@ module gdma_lane #(
+@@ -312,7 +315,6 @@ module gdma_lane #(
      .result_slot    (result_slot),
      .result_entry   (result_entry),
      .result_offset  (result_offset),
@@ -42,7 +50,7 @@ index fedd18f..290dee9 100644
      .ready_vector   (ready_vector),
      .stale_vector   (stale_vector),
      .need_valid     (need_valid),
-@@ -327,11 +328,14 @@ module gdma_lane #(
+@@ -327,11 +329,14 @@ module gdma_lane #(
      .page_ctx       (page_ctx),
      .reads_issued   (reads_issued),
      .reads_retired  (reads_retired),
@@ -57,7 +65,7 @@ index fedd18f..290dee9 100644
      .checked        (eclk_checked)
    );
  
-@@ -345,6 +349,7 @@ module gdma_lane #(
+@@ -345,6 +350,7 @@ module gdma_lane #(
    wire         any_open;
    wire         issue_valid;
    wire [5:0]   issue_slot;
@@ -65,7 +73,7 @@ index fedd18f..290dee9 100644
  
    gdma_lane_completion u_completion (
      .clk           (eclk),
-@@ -361,6 +366,9 @@ module gdma_lane #(
+@@ -361,6 +367,9 @@ module gdma_lane #(
      .done_good     (done_good),
      .retire_all    (memory_reset),
      .replay        (replay),
@@ -75,7 +83,15 @@ index fedd18f..290dee9 100644
      .header_apply  (header_apply),
      .header_buffer (header_buffer),
      .header_rows   (header_rows),
-@@ -399,6 +407,7 @@ module gdma_lane #(
+@@ -370,6 +379,7 @@ module gdma_lane #(
+     .entry_table   (entry_table),
+     .offset_table  (offset_table),
+     .tile_complete (tile_complete),
++    .tile_last_row (tile_last_row),
+     .old_buffer    (old_buffer),
+     .any_open      (any_open)
+   );
+@@ -399,6 +409,7 @@ module gdma_lane #(
      .old_buffer    (old_buffer),
      .ready_vector  (ready_vector),
      .stale_vector  (stale_vector),
@@ -83,7 +99,7 @@ index fedd18f..290dee9 100644
      .issue_valid   (issue_valid),
      .issue_slot    (issue_slot),
      .issue_entry   (issue_entry),
-@@ -478,7 +487,6 @@ module gdma_lane #(
+@@ -478,7 +489,6 @@ module gdma_lane #(
    gdma_lane_staging_writer u_staging_writer (
      .clk          (eclk),
      .rst_n        (rst_n),
@@ -91,7 +107,7 @@ index fedd18f..290dee9 100644
      .top_seen     (top_seen),
      .memory_reset (memory_reset),
      .beat_valid   (beat_valid),
-@@ -490,8 +498,9 @@ module gdma_lane #(
+@@ -490,8 +500,10 @@ module gdma_lane #(
      .order_pop    (order_pop),
      .null_push    (result_valid & result_null),
      .null_slot    ({result_buffer, result_slot}),
@@ -99,10 +115,11 @@ index fedd18f..290dee9 100644
      .null_pending (null_pending),
 +    .old_buffer   (old_buffer),
 +    .old_complete (tile_complete[old_buffer]),
++    .old_last_row (tile_last_row[old_buffer]),
      .stg_valid    (stg_valid),
      .stg_buffer   (stg_buffer),
      .stg_addr     (stg_addr),
-@@ -526,6 +535,7 @@ module gdma_lane #(
+@@ -526,6 +538,7 @@ module gdma_lane #(
      .row_written           (done_valid & done_good),
      .row_read              (issue_valid),
      .utlb_miss             (utlb_miss),
@@ -111,7 +128,7 @@ index fedd18f..290dee9 100644
      .rows_lost             (memory_reset_start ? order_count : 6'd0),
      .memory_reset_start    (memory_reset_start),
 diff --git rtl/gdma_lane_completion.v rtl/gdma_lane_completion.v
-index b51825f..08406cf 100644
+index b51825f..b3ab706 100644
 --- rtl/gdma_lane_completion.v
 +++ rtl/gdma_lane_completion.v
 @@ -20,6 +20,10 @@ module gdma_lane_completion (
@@ -125,7 +142,15 @@ index b51825f..08406cf 100644
    input  wire         header_apply,
    input  wire         header_buffer,
    input  wire [5:0]   header_rows,
-@@ -39,6 +43,7 @@ module gdma_lane_completion (
+@@ -31,6 +35,7 @@ module gdma_lane_completion (
+   output wire [319:0] offset_table,
+ 
+   output wire [1:0]   tile_complete,
++  output wire [1:0]   tile_last_row,
+   output wire         old_buffer,
+   output wire         any_open
+ );
+@@ -39,6 +44,7 @@ module gdma_lane_completion (
    reg [63:0]      open;
    reg [63:0]      issued;
    reg [63:0]      held;
@@ -133,7 +158,7 @@ index b51825f..08406cf 100644
    reg [63:0][4:0] slot_entry;
    reg [63:0][4:0] slot_offset;
  
-@@ -76,6 +81,20 @@ module gdma_lane_completion (
+@@ -76,6 +82,20 @@ module gdma_lane_completion (
          end
        end
  
@@ -154,7 +179,7 @@ index b51825f..08406cf 100644
        always @(posedge clk) begin
          if (record_here) begin
            slot_entry[slot]  <= record_entry;
-@@ -92,6 +111,7 @@ module gdma_lane_completion (
+@@ -92,6 +112,7 @@ module gdma_lane_completion (
    assign issued_vector = issued;
    assign held_vector   = held;
    assign any_open      = |open;
@@ -162,6 +187,14 @@ index b51825f..08406cf 100644
  
    // Count the rows of each buffer's tile
    reg [1:0][5:0] rows_expected;
+@@ -116,6 +137,7 @@ module gdma_lane_completion (
+       end
+ 
+       assign tile_complete[buffer] = (rows_done[buffer] == rows_expected[buffer]);
++      assign tile_last_row[buffer] = (rows_done[buffer] + 6'd1 == rows_expected[buffer]);
+     end
+   endgenerate
+ 
 diff --git rtl/gdma_lane_read_issue.v rtl/gdma_lane_read_issue.v
 index 9b3fd8f..4cd0654 100644
 --- rtl/gdma_lane_read_issue.v
@@ -234,7 +267,7 @@ index e9fcdb1..9d8e672 100644
      endcase
    end
 diff --git rtl/gdma_lane_staging_writer.v rtl/gdma_lane_staging_writer.v
-index 9e4124a..64c6ff5 100644
+index 9e4124a..bc451e9 100644
 --- rtl/gdma_lane_staging_writer.v
 +++ rtl/gdma_lane_staging_writer.v
 @@ -3,7 +3,6 @@
@@ -245,7 +278,7 @@ index 9e4124a..64c6ff5 100644
    input  wire         top_seen,
    input  wire         memory_reset,
  
-@@ -18,9 +17,11 @@ module gdma_lane_staging_writer (
+@@ -18,9 +17,12 @@ module gdma_lane_staging_writer (
  
    input  wire         null_push,
    input  wire [5:0]   null_slot,
@@ -254,11 +287,12 @@ index 9e4124a..64c6ff5 100644
  
 +  input  wire         old_buffer,
 +  input  wire         old_complete,
++  input  wire         old_last_row,
 +
    output reg          stg_valid,
    output reg          stg_buffer,
    output reg  [7:0]   stg_addr,
-@@ -38,31 +39,27 @@ module gdma_lane_staging_writer (
+@@ -38,31 +40,27 @@ module gdma_lane_staging_writer (
    input  wire         checked
  );
  
@@ -311,7 +345,7 @@ index 9e4124a..64c6ff5 100644
  
    // Count staging credits
    reg       credit_in;
-@@ -76,25 +73,63 @@ module gdma_lane_staging_writer (
+@@ -76,25 +74,72 @@ module gdma_lane_staging_writer (
      end
    end
  
@@ -370,17 +404,35 @@ index 9e4124a..64c6ff5 100644
 +  // holds every word behind one for a buffer that is not open yet. This is
 +  // registered to keep the order queue off the row choice, so one null row
 +  // can still pass an older read that has just reached the head.
++  //
++  // The tracker counts a row two cycles after its last word. Take the older
++  // tile's last good row as written from that word on, so that a newer tile
++  // of null rows does not wait two idle cycles. From the last word to the
++  // cycle after it, stg_buffer holds the buffer of that row.
++  wire row_written  = emit & last_word & row_good;
++  wire old_row      = (stg_buffer == old_buffer);
++  wire old_finished = old_complete | (old_last_row & old_row & (row_written | stg_row_done));
++
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
 +      new_allowed <= 1'b0;
 +    end else begin
-+      new_allowed <= old_complete | (order_valid & (order_slot[5] != old_buffer));
++      new_allowed <= old_finished | (order_valid & (order_slot[5] != old_buffer));
 +    end
 +  end
  
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -159,9 +194,9 @@ module gdma_lane_staging_writer (
+@@ -131,7 +176,7 @@ module gdma_lane_staging_writer (
+       stg_row_done <= 1'b0;
+     end else begin
+       stg_valid    <= emit;
+-      stg_row_done <= emit & last_word & row_good;
++      stg_row_done <= row_written;
+     end
+   end
+ 
+@@ -159,9 +204,9 @@ module gdma_lane_staging_writer (
      done_entry <= order_entry;
    end
  

@@ -44,7 +44,7 @@ eco-tb: $(ECO_TB_DIR)/.patched
 # Describe each ECO design on the patched copies
 # The sign-off allows a bench twelve runs, so each new test runs after a related test of release 1.1 in one
 # simulation, from a fresh reset.
-ECO_BENCH_RUNS = workload,workload_null shapes,hits_null,malformed_descriptor faults,hits_fault,invalidate_fault \
+ECO_BENCH_RUNS = workload,workload_null,workload_null_tiles shapes,hits_null,malformed_descriptor faults,hits_fault,invalidate_fault \
                  invalidate,hits_invalidate ereset,hits_ereset mreset rreset backpressure,hits_stall window,hits_evict \
                  micro_tlb,window_hits,stlb_misses ring,revision latency
 ECO_DESIGNS = $(ECO_DIR)/gdma.json $(ECO_DIR)/gdma_lane.json
