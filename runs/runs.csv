@@ -66,3 +66,9 @@ top-22,2026-12-25,top,eco final,-7.4,-26.9,9.5,,0,,
 lane-16,2026-12-25,lane,eco final,7.0,0.0,10.1,,0,,
 lane-16,2026-12-25,lane,sign-off (part),39.2,0.0,9.9,,,,
 top-23,2026-12-25,top,eco final,-162.6,,9.5,,0,,
+lane-16,2026-12-25,lane,sign-off,39.2,0.0,9.9,,0,6074,38466
+top-24,2026-12-25,top,eco final,-6.9,-46.6,9.5,,0,,
+top-24,2026-12-25,top,eco last repair,0.0,0.0,9.5,,0,,
+lane-17,2026-12-25,lane,eco final,8.4,0.0,10.5,,0,,
+lane-17,2026-12-25,lane,sign-off,36.0,0.0,9.8,,0,6081,38570
+top-25,2026-12-25,top,eco final,2.7,0.0,9.4,,0,,

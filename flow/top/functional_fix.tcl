@@ -64,6 +64,52 @@ eco_hold_others
 uplevel #0 source tools/routed_repair.tcl
 eco_release_others
 
+# Swap the cells of the paths that still miss setup at SS to SLVT
+# A frozen buffer chain whose wire sets the delay gains nothing from more buffers. A swap of flavor keeps
+# the footprint, the place and the pins, so the frozen placement and wires stand.
+extract_parasitics
+write_spef $out/fix_repaired.spef
+read_spef $out/fix_repaired.spef
+set swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst_name [get_full_name [get_property $pin instance]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [eco_name $inst_name]]
+      }
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {![regexp {^(.*_ASAP7_75t)_(R|L)$} [[$inst getMaster] getName] -> base]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${base}_SL]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      lappend swapped "[$inst getName] [[$inst getMaster] getName]"
+      $inst swapMaster $faster
+      incr count
+    }
+  }
+  puts "eco: round $round swapped $count cells to SLVT"
+  report_worst_slack -max -digits 1
+  if {$count == 0} {
+    break
+  }
+}
+report_worst_slack -min -digits 1
+set channel [open $out/fix_swapped.txt w]
+puts $channel [join $swapped \n]
+close $channel
+
 # Release the cells and fill again
 eco_finish $filler_cells $out/fix_fillers_removed.txt
 check_placement -verbose

@@ -1,0 +1,83 @@
+lane-17 and top-25: the null-tile mend, and flavor swaps on the last top paths
+==============================================================================
+
+A review of the five mends found that a lane's newer tile of null rows still
+waited two idle cycles after the older tile's last word (finding M1 of the
+design review). Run lane-17 lays out the lane with that mend, and run top-25
+the top on its views. Both were built in the working build at 8 threads.
+
+Lane-17
+-------
+
+The mend changes the staging writer and the completion tracker of the lane.
+Under the patch script's 12,288 patterns 8,661 endpoints agree with the new
+netlist after the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-16
+     - lane-17
+   * - cells of the patch
+     - 2,969
+     - 3,112 (131 new flops)
+   * - cells added in all
+     - 4,134
+     - 4,238 (1,126 by the repair)
+   * - setup, hold at SS (final report)
+     - +7.0 ps, +10.1 ps
+     - +8.4 ps, +10.5 ps
+   * - sign-off verdict
+     - 28 checks pass, record fails on moved figures
+     - SIGNOFF PASS (with the figures recorded again)
+   * - setup; hold at SS, TT, FF (sign-off)
+     - +39.2 ps; +31.4, +18.7, +9.9 ps
+     - +36.0 ps; +31.4, +18.3, +9.8 ps
+   * - power on the workload, wire length
+     - 9.06 mW, 318,473 um
+     - 8.81 mW, 318,370 um
+
+The testbench run ``workload_null_tiles`` measures three patterns: every
+second tile null in every lane, lane 0 all null, and every second tile null
+but for a read in its slot 31. On the RTL before the mend it gives 1,020.02,
+1,016.92 and 1,023.13 bits a cycle, and 1,024.00 in each after it.
+
+Top-25
+------
+
+The top ECO on the views of lane-17 (197 patch cells, 47 of them buffers for
+far reads) missed setup by 97.2 ps before its repair and by 15.0 ps after it.
+The last repair on the nets of the 987 paths under 10 ps left 13.9 ps, into
+``u_lane5/idx_data[17]``:
+
+.. code-block:: text
+
+   g_index[5].u_fifo.read_pointer$_DFFE_PP_/CLK               415.6
+   load_slew209764/Y (BUFx2_ASAP7_75t_R)          51.5       1159.1
+   u_lane5/idx_data[17] (gdma_lane)                           1160.0
+   library setup time                              9.2       1146.1
+   slack (VIOLATED)                                            -13.9
+
+The path is a chain of frozen buffers across the top, whose wire sets its
+delay, so more buffers gained nothing. The lane's views ask for it about
+12 ps earlier than those of release 1.1 (setup at the pin -15.7 ps against
+-28.4 ps at the smallest slew), because the ECO lane was routed again as a
+whole. The last repair stage therefore also swaps every cell of a path that
+still misses at SS from RVT or LVT to the SLVT cell of the same footprint,
+which keeps its place and pins. One round swapped 16 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup, hold at SS (final report)
+     - cells added
+   * - top-25, ECO stage
+     - -15.0 ps, +9.4 ps
+     - 427 (230 by the repair)
+   * - top-25, last repair and 16 swaps
+     - +2.7 ps, +9.4 ps
+     - 588 (161 by the last repair)
+
+The sign-off figures of both runs are in ``runs/signoff.csv``.
