@@ -341,6 +341,37 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+def support(design, net, register_of, cache, limit=3000):
+    """Registers, ports and macro pins that a net reads through logic, or None past the limit"""
+    if net in cache:
+        return cache[net]
+    found, seen, stack = set(), set(), [net]
+    while stack:
+        current = stack.pop()
+        if current in seen or current in ("1'b0", "1'b1"):
+            continue
+        seen.add(current)
+        if len(seen) > limit:
+            cache[net] = None
+            return None
+        source = design.driver.get(current)
+        if source is None:
+            found.add(current)
+            continue
+        instance, pin = source
+        if design.sequential(instance):
+            if design.register(instance):
+                found.add((register_of or {}).get(instance, instance))
+            else:
+                found.add(f"{instance}/{pin}")
+            continue
+        master, pins = design.insts[instance]
+        library = design.cells[master]["pins"]
+        stack += [other for name, other in pins.items() if library.get(name, (None,))[0] == "input"]
+    cache[net] = frozenset(found)
+    return cache[net]
+
+
 class Matcher:
     """Finds nets of the frozen netlist that carry the value of a net of the new one"""
 
@@ -349,6 +380,9 @@ class Matcher:
         self.frozen_values, self.new_values = frozen_values, new_values
         self.places = places
         self.index = {}
+        self.register_of = None
+        self.new_supports, self.frozen_supports = {}, {}
+        self.rejected = self.unknown = 0
         for net, value in frozen_values.items():
             if net in frozen.driver and not net.startswith("1'b"):
                 self.index.setdefault(value.tobytes(), []).append(net)
@@ -361,6 +395,19 @@ class Matcher:
 
     def clock_net(self, net):
         return net.startswith("clknet") or net.startswith(("eclk", "mclk"))
+
+    def same_support(self, new_net, frozen_net):
+        """False where both nets' sources are known and differ, since such nets can agree under every
+        pattern and still differ in a state that the patterns miss"""
+        ours = support(self.new, new_net, self.register_of, self.new_supports)
+        theirs = support(self.frozen, frozen_net, None, self.frozen_supports)
+        if ours is None or theirs is None:
+            self.unknown += 1
+            return True
+        if ours != theirs:
+            self.rejected += 1
+            return False
+        return True
 
     def local(self, net, point):
         """The copy of a net, itself or a buffered one, whose driver is nearest to a point"""
@@ -402,6 +449,8 @@ def copy_cone(net, new, matcher, patch, mapping, near, new_registers, register_o
             raise PatchError(f"register {instance} is in neither netlist's patch")
         return mapping[net]
     found = matcher.matches(matcher.new_values[net])
+    if found and matcher.register_of is not None:
+        found = [candidate for candidate in found if matcher.same_support(net, candidate)]
     if found:
         mapping[net] = matcher.nearest(found, near)
         return mapping[net]
@@ -1230,6 +1279,8 @@ def general_pass(args, frozen, new, patch, values, ports, places, chains, protec
                                 args.least_mended, places, dropped)
     base_values = simulate(base_design, sources_for(base_design, values, ports))
     matcher = Matcher(base_design, new, base_values, new_values, places)
+    if args.support_check:
+        matcher.register_of = register_of
     mapping = {}
     changed = 0
     for kind, name, pin, net in endpoints(new, register_of):
@@ -1265,6 +1316,9 @@ def general_pass(args, frozen, new, patch, values, ports, places, chains, protec
             patch.cell(f"eco_port_{re.sub(r'[^A-Za-z0-9_]', '_', name)}", "BUFx4f_ASAP7_75t_R", {"A": cone, "Y": name},
                        places[driver])
     log(f"general: {changed} endpoints differ from the new netlist")
+    if args.support_check:
+        log(f"general: {matcher.rejected} matched nets refused for other sources, {matcher.unknown} with sources "
+            f"past the search limit")
 
     # Data of the new registers
     for name, place in flops:
@@ -1359,6 +1413,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--cluster", type=int, default=24, help="sinks of a clock leaf at most")
     parser.add_argument("--reach", type=float, default=20.0, help="um from a new flop to a leaf buffer at most")
+    parser.add_argument("--support-check", action="store_true",
+                        help="reuse a frozen net of equal value only if it reads the same registers and ports")
     parser.add_argument("--far-read", type=float, default=0.0,
                         help="um from a new cell to the nearest pin of a frozen net that it reads, beyond which it reads "
                              "the net through a new buffer (top only); 0 adds none")

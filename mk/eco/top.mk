@@ -29,14 +29,16 @@ $(ECO_TOP_SYNTH)/gdma.v: $(ECO_TOP_SYNTH)/inputs.sha
 # Find what the patched netlist changes in the frozen routed top
 # The macros' views give their pin directions. The frozen top's chain report comes from its placement.
 # A new cell more than 15 um from every pin of a frozen net that it reads takes that net through a new
-# buffer beside it, because a long new branch slows frozen paths that the repair may not buffer.
+# buffer beside it, because a long new branch slows frozen paths that the repair may not buffer. A frozen
+# net of equal value is reused only if it reads the same registers and ports, because two such nets agreed
+# under every pattern and differed in the sign-off's equivalence check.
 ECO_TOP_PATCH_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                      $(FROZEN_LANE_BUILD)/final_views/gdma_lane_SS.lib
 $(eval $(call eco_stamp,$(ECO_TOP_BUILD)/patch.sha,$(FROZEN_TOP_BUILD)/final.def $(FROZEN_TOP_BUILD)/scan_chains.rpt $(ECO_TOP_SYNTH)/gdma.v scripts/eco_patch.py mk/eco/top.mk,))
 $(ECO_TOP_BUILD)/patch.tcl: $(ECO_TOP_BUILD)/patch.sha
 	python3 scripts/eco_patch.py --level top --frozen $(FROZEN_TOP_BUILD)/final.v --frozen-def $(FROZEN_TOP_BUILD)/final.def \
 	  --new $(ECO_TOP_SYNTH)/gdma.v --chains $(FROZEN_TOP_BUILD)/scan_chains.rpt --chains-out $(ECO_TOP_BUILD)/scan_chains.rpt \
-	  $(addprefix --macro-lib ,$(ECO_TOP_PATCH_LIBS)) --far-read 15 --out $@ --platform $(PLATFORM_DIR) \
+	  $(addprefix --macro-lib ,$(ECO_TOP_PATCH_LIBS)) --support-check --far-read 15 --out $@ --platform $(PLATFORM_DIR) \
 	  > $(ECO_TOP_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_TOP_BUILD)/patch.log; exit 1; }
 	@grep "^eco:" $(ECO_TOP_BUILD)/patch.log | tail -6
 
