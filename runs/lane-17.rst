@@ -80,4 +80,42 @@ which keeps its place and pins. One round swapped 16 cells.
      - +2.7 ps, +9.4 ps
      - 588 (161 by the last repair)
 
-The sign-off figures of both runs are in ``runs/signoff.csv``.
+A whole sign-off run of top-25 was stopped after ``equiv`` and ``rtl`` failed
+on three registers:
+
+.. code-block:: text
+
+   fail registers: 3 of 21749 registers' next states differ from the synthesised
+   netlist: u_dealer.malformed, u_shared_tlb.uncounted[3], u_shared_tlb.uncounted[5]
+
+The copied cones of all three read ``_035551_``, a frozen net that agreed
+with the new netlist's net under all 12,288 patterns of the patch script but
+reads other registers. Its ``lock``, ``size``, ``structure``, ``design``,
+``bench``, ``coverage`` and ``frozen`` checks had passed.
+
+Top-26
+------
+
+The top's patch now reuses a frozen net of equal value only where it reads
+the same registers, ports and macro pins as the new net. Nine matches were
+refused, and ``net203399`` takes the place of ``_035551_`` (199 patch cells).
+The last stage's flavor swaps aim for 5 ps, since the sign-off read the top's
+setup 1.5 ps worse than its final report in run top-19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup, hold at SS (final report)
+     - cells added
+   * - top-26, ECO stage
+     - -62.4 ps before the repair; -13.4 ps after it
+     - 394 (195 by the repair)
+   * - top-26, last repair, swaps under 0 ps (7 cells)
+     - +0.9 ps, +9.5 ps
+     - 508
+   * - top-26, last repair, swaps under 5 ps (40 cells)
+     - +5.0 ps, +9.5 ps
+     - 508
+
+The sign-off figures are in ``runs/signoff.csv`` and in the README.

@@ -64,16 +64,18 @@ eco_hold_others
 uplevel #0 source tools/routed_repair.tcl
 eco_release_others
 
-# Swap the cells of the paths that still miss setup at SS to SLVT
+# Swap the cells of the paths under 5 ps of setup slack at SS to SLVT
 # A frozen buffer chain whose wire sets the delay gains nothing from more buffers. A swap of flavor keeps
-# the footprint, the place and the pins, so the frozen placement and wires stand.
+# the footprint, the place and the pins, so the frozen placement and wires stand. The sign-off read the
+# top's setup 1.5 ps worse than its final report did in run top-19, so the swaps keep 5 ps in hand.
+set swap_margin 5
 extract_parasitics
 write_spef $out/fix_repaired.spef
 read_spef $out/fix_repaired.spef
 set swapped {}
 for {set round 1} {$round <= 3} {incr round} {
   set count 0
-  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $swap_margin -group_path_count 100 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {
