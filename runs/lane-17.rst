@@ -117,5 +117,34 @@ setup 1.5 ps worse than its final report in run top-19.
    * - top-26, last repair, swaps under 5 ps (40 cells)
      - +5.0 ps, +9.5 ps
      - 508
+   * - top-26 as released: last repair also on the 31 nets over a limit,
+       swaps under 5 ps (45 cells), built at 8 threads
+     - +5.4 ps, +9.5 ps
+     - 592 (198 by the last repair)
 
-The sign-off figures are in ``runs/signoff.csv`` and in the README.
+A whole sign-off run of top-26 passed every check that it reached, among
+them ``equiv``, ``rtl``, ``bench``, ``gatesim``, ``mutants``, ``crossings``,
+``lvs``, ``drc``, ``slack`` (36 of 36) and ``corners``, and failed
+``electrical``:
+
+.. code-block:: text
+
+   fail slew/func/SS: 62 pins over; worst wire222698/A 0.3425 ns (at most 0.32),
+   u_lane4/stg_data[72] 0.3425 ns (at most 0.32)
+
+The ECO lane drives its staging outputs with a slower edge than the lane of
+release 1.1, into the same frozen top nets, and the top's ECO stages held
+those nets. Its view of ``stg_data[72]`` at SS rises in 281 ps into the
+lightest load of its table, against 198 ps in release 1.1's view, and its
+clock-to-output grew from 367 to 436 ps. The run was stopped there.
+
+Two tries followed on the routed top. With the nets of every pin over its
+slew or capacitance limit freed as well (31 nets), the repair put a
+``BUFx10`` about 6 um from each lane pin, and the pins stayed at 341.7 ps.
+With a ``BUFx2`` beside each pin, held at its size, they fell to 332.7 ps and
+no further, and setup missed by 4.1 ps, so that try was dropped. The limit
+cannot be met at the top: the lane's own output drive must grow, which needs
+another lane ECO. The misses stand in ``signoff/pending`` with their figures.
+The first of the two tries is kept, and the ECO and last stages were built
+again at 8 threads, the thread count of ``make signoff``, since the earlier
+builds ran at 10 and 12.

@@ -56,8 +56,41 @@ foreach path [find_timing_paths -path_delay max -slack_max $routed_setup_margin 
     }
   }
 }
+set setup_nets [dict size $freed]
+
+# Add the nets of the pins over their slew or capacitance limit
+# The ECO lane's outputs drive the top's frozen staging nets with a slower edge than release 1.1's lane did.
+report_check_types -max_slew -max_capacitance -violators > $out/fix_limits.rpt
+set limit_nets 0
+set channel [open $out/fix_limits.rpt]
+foreach line [split [read $channel] \n] {
+  if {![string match "*(VIOLATED)*" $line]} {
+    continue
+  }
+  set name [lindex $line 0]
+  set split [string last / $name]
+  if {$split < 0} {
+    continue
+  }
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [eco_name $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+  if {$net ne "NULL" && ![$net isSpecial] && ![string match clknet* [$net getName]] && ![dict exists $freed [$net getName]]} {
+    dict set freed [$net getName] 1
+    incr limit_nets
+  }
+}
+close $channel
+
 set ::eco_touched_names [dict keys $freed]
-puts "eco: [llength $::eco_touched_names] nets on paths under $routed_setup_margin ps of setup slack are free to take buffers"
+puts "eco: $setup_nets nets on paths under $routed_setup_margin ps of setup slack and $limit_nets nets over a slew or capacitance limit are free to take buffers"
 
 # Buffer the freed nets on the extracted wires
 eco_hold_others
