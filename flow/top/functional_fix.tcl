@@ -33,25 +33,37 @@ write_spef $out/fix_start.spef
 read_spef $out/fix_start.spef
 report_worst_slack -max -digits 1
 set block [ord::get_db_block]
+
+# Find the signal net of a pin named instance/pin, or NULL for a port, a supply or a clock
+proc pin_signal_net {block name} {
+  set split [string last / $name]
+  if {$split < 0} {
+    return NULL
+  }
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [eco_name $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$term eq "NULL"} {
+    return NULL
+  }
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [string match clknet* [$net getName]]} {
+    return NULL
+  }
+  return $net
+}
+
 set freed [dict create]
 foreach path [find_timing_paths -path_delay max -slack_max $routed_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
-    set name [get_full_name [get_property $point pin]]
-    set split [string last / $name]
-    if {$split < 0} {
-      continue
-    }
-    set inst_name [string range $name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [eco_name $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
-    set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
-    if {$net ne "NULL" && ![$net isSpecial] && ![string match clknet* [$net getName]]} {
+    set net [pin_signal_net $block [get_full_name [get_property $point pin]]]
+    if {$net ne "NULL"} {
       dict set freed [$net getName] 1
     }
   }
@@ -67,22 +79,8 @@ foreach line [split [read $channel] \n] {
   if {![string match "*(VIOLATED)*" $line]} {
     continue
   }
-  set name [lindex $line 0]
-  set split [string last / $name]
-  if {$split < 0} {
-    continue
-  }
-  set inst_name [string range $name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [eco_name $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
-  set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
-  if {$net ne "NULL" && ![$net isSpecial] && ![string match clknet* [$net getName]] && ![dict exists $freed [$net getName]]} {
+  set net [pin_signal_net $block [lindex $line 0]]
+  if {$net ne "NULL" && ![dict exists $freed [$net getName]]} {
     dict set freed [$net getName] 1
     incr limit_nets
   }
