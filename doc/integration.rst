@@ -12,9 +12,8 @@ specification. These notes tell you what you receive, how to connect and time
 the block, and what is still open.
 
 These notes describe release 1.2. Its measured figures come from the
-layouts of the window-hit counter alone (runs lane-12 and top-19), because the
-layouts with the five mends below (runs lane-16 and top-22) are not closed yet
-(see Open items). Every measured figure below names the run that measured it, and
+layouts of runs lane-17 and top-26, which carry the window-hit counter and the
+five mends below. Every measured figure below names the run that measured it, and
 every figure that rests on the SRAMs' timing views is an estimate. The lane's outline is that of Carrollite-GDMA specification, RTL
 freeze. The block is 0.8% wider than its frozen outline (548.05 um), within
 the 1% that the outline allows, because the tile stream's register slice
@@ -42,16 +41,17 @@ either level moved, and nothing changes at the block's boundary.
      - none: the lane's abstract has the same 750 pins and 806 shapes, and
        the block's pins, outline and placement are frozen
    * - lane GDS and Liberty views (SS, TT, FF)
-     - rebuilt from the ECO lane (run lane-12), with 252 more cells; the
-       timing arcs move by a few picoseconds, for example the setup of
-       ``reg_req_addr[3]`` at SS by +1.9 ps
+     - rebuilt from the ECO lane (run lane-17), with 4,238 more cells and
+       its signal wires routed again; the timing arcs move, for example the
+       setup of ``idx_data[17]`` at SS by +12.6 ps at the smallest slew
    * - scan chains
-     - each lane's ``eclk`` chains hold 1,920, 1,920 and 1,919 flops (1,908
-       each before), and chain 2 of every lane now shifts out inverted; the
-       top's own chains are unchanged
+     - each lane's ``eclk`` chains hold 1,964, 1,963 and 1,963 flops (1,908
+       each before), and chains 1 and 2 of every lane now shift out
+       inverted; the top's ``eclk`` chains hold 16 more flops, and its chain
+       32 now shifts out inverted
    * - block GDS, netlist and SPEF
-     - rebuilt from the ECO top (run top-19), with 43 more cells in the
-       register block and on the ring's address nets
+     - rebuilt from the ECO top (run top-26), with 592 more cells and 45
+       cells swapped to SLVT in place
    * - software
      - ``CONFIG`` bits 23:16 read 1; lane offset 0x24 (top addresses 0x424
        to 0x5E4) answers without error
@@ -145,7 +145,7 @@ arrival. Balance your side of each synchronous interface against the mean.
 The trees were built to the limits in Carrollite-GDMA specification, Clock
 trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
 
-.. list-table:: Insertion delay on the layout of run top-19, timed flat (``make clock-report-flat-eco``)
+.. list-table:: Insertion delay on the layout of run top-26, timed flat (``make clock-report-flat-eco``)
    :header-rows: 1
 
    * - clock
@@ -154,23 +154,23 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - TT, min / mean / max (ps)
      - FF, min / mean / max (ps)
    * - ``eclk``
-     - 67,288
-     - 329.8 / 363.8 / 411.2
-     - 250.1 / 274.8 / 312.1
-     - 205.1 / 225.1 / 257.5
+     - 68,632
+     - 329.8 / 377.7 / 411.4
+     - 250.2 / 286.5 / 312.2
+     - 205.1 / 235.5 / 257.6
    * - ``hclk``
      - 104
-     - 520.5 / 534.4 / 541.8
-     - 389.6 / 401.3 / 407.5
-     - 316.0 / 326.4 / 331.9
+     - 520.4 / 534.3 / 541.7
+     - 389.5 / 401.2 / 407.4
+     - 316.0 / 326.3 / 331.9
    * - ``mclk``
      - 19,184
-     - 241.8 / 247.0 / 251.5
-     - 183.2 / 188.8 / 193.0
-     - 149.9 / 156.1 / 160.5
+     - 244.7 / 253.6 / 261.6
+     - 185.5 / 193.5 / 200.8
+     - 151.8 / 159.7 / 166.7
    * - ``rclk``
      - 172
-     - 149.1 / 153.8 / 160.6
+     - 149.2 / 153.8 / 160.7
      - 114.4 / 118.3 / 125.0
      - 95.1 / 98.8 / 105.1
 
@@ -270,10 +270,10 @@ which the constraints take from the timer. On the layout of run top-18, whose tr
 latches lie 14.6 to 18.7 ps after the lanes' registers at SS and 3.5 to
 7.3 ps after them at FF, as ``make flat-timing`` reads them.
 
-The mean ``mclk`` arrival at a lane's registers is 247.0 ps at SS, 188.8 ps
-at TT and 156.1 ps at FF over all lanes. The mean ``eclk`` arrival at the
+The mean ``mclk`` arrival at a lane's registers is 253.6 ps at SS, 193.5 ps
+at TT and 159.7 ps at FF over all lanes. The mean ``eclk`` arrival at the
 top's own registers and SRAMs is 367.2 ps at SS, 278.5 ps at TT and 229.4 ps
-at FF (``make clock-report-flat-eco`` on the layout of run top-19).
+at FF (``make clock-report-flat-eco`` on the layout of run top-26).
 
 Walk port
 ^^^^^^^^^
@@ -380,7 +380,7 @@ flops of one clock only. Each lane chain leaves its lane through a lockup
 latch (``DLLx1``) on the chain's own clock, which the top adds between the
 lane's ``scan_out`` pin and the port.
 
-.. list-table:: Scan chains of the layout of run top-19
+.. list-table:: Scan chains of the layout of run top-26
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -390,19 +390,19 @@ lane's ``scan_out`` pin and the port.
    * - 4L to 4L+2
      - chains 0 to 2 of lane L
      - ``eclk``
-     - 1,920, 1,920 and 1,919 (chain 2 shifts out inverted)
+     - 1,964, 1,963 and 1,963 (chains 1 and 2 shift out inverted)
    * - 4L+3
      - chain 3 of lane L
      - ``mclk``
      - 2,398
-   * - 32 to 34
+   * - 32
      - top
      - ``eclk``
-     - 5,364 each
-   * - 35
+     - 5,369 (shifts out inverted)
+   * - 33 to 35
      - top
      - ``eclk``
-     - 5,365
+     - 5,368 each
    * - 36
      - top
      - ``hclk``
@@ -412,11 +412,11 @@ lane's ``scan_out`` pin and the port.
      - ``rclk``
      - 172
 
-The longest chain takes 5,365 shift cycles, 53.7 us at 100 MHz. The top's
+The longest chain takes 5,369 shift cycles, 53.7 us at 100 MHz. The top's
 chains are ordered by clock leaf after the trees are built, and the chain
 report in the build folder gives that order. ``make scan-sim-top`` shifts a
 pattern through all 38 chains of the routed netlist and compares each with
-the report. In run top-19 all 38 chains passed at their reported lengths.
+the report. In run top-26 all 38 chains passed at their reported lengths.
 No test patterns are delivered.
 
 Power
@@ -433,8 +433,8 @@ its M7 straps and assumes no bump pitch, so the drop from the chip's own bumps
 and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
-and 2% at the top. The sign-off analysis measured 0.28% in the lane (run
-lane-12) and 0.87% at the top (run top-19). The
+and 2% at the top. The sign-off analysis measured 0.31% in the lane (run
+lane-17) and 0.87% at the top (run top-19). The
 analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
 specification, Power, states. Replace these with your memory compiler's
@@ -724,7 +724,9 @@ Open items
 ----------
 
 These items stand against the hand-off. The sign-off command reports none
-of them, and ``signoff/pending`` holds no row.
+of them, and ``signoff/pending`` holds one row, on a check that the command
+does not make (the order of the ring stop's two synchronized inputs, which
+the ring stop's own testbench covers).
 
 .. list-table::
    :header-rows: 1
@@ -732,19 +734,18 @@ of them, and ``signoff/pending`` holds no row.
    * - item
      - state
    * - whole sign-off of release 1.2
-     - The counter-only ECO lane (run lane-12) ended in SIGNOFF PASS with the
-       release bars, and the counter-only ECO top (run top-19) passed each
-       check in one of three partial runs. The layouts with the mends are not
-       closed: the lane (run lane-16) passed seven sign-off checks in a partial
-       run and has no whole run, and the top (run top-22) misses setup by
-       7.4 ps in its final report. The clean ``make signoff`` of release
-       1.2 has not run.
+     - The ECO lane (run lane-17) ended in SIGNOFF PASS. The top (run top-26)
+       fails the sign-off's ``electrical`` check on the slew of the ECO lane's
+       staging outputs (62 pins, worst 342.5 ps against 320 ps at SS), which
+       only a stronger output drive in the lane can mend; its other checks
+       passed where they were run. The clean ``make signoff`` of release 1.2
+       has not run.
    * - release
-     - Version 1.2 (runs lane-12 and top-19) is not signed off yet. Version
+     - Version 1.2 (runs lane-17 and top-26) is not signed off yet. Version
        1.1 (runs lane-11 and top-18) is the signed-off release, and its GDS
        files are recorded by checksum.
    * - hold cells at the top
-     - 3.16% of the standard-cell area (run top-18). The 3,238 memory-port
+     - 3.20% of the standard-cell area (run top-26). The 3,238 memory-port
        hold cells are more than any corner needs when timed alone.
    * - size of the top
      - 49,312 synthesized cells of its own against a first plan of 18,000 and

@@ -883,9 +883,9 @@ Mutants that the testbench lets through
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The sign-off command's mutant runs draw 30 mutants over all modules and 20
-more in control logic at each level. The testbench catches 26 of 30 and 15
-of 20 at the top, and 27 of 30 and 17 of 20 in the lane. The survivors
-fall into two groups.
+more in control logic at each level. The testbench catches 26 of 30 and 16
+of 20 at the top (run top-26), and 27 of 30 and 16 of 20 in the lane (run
+lane-17). The survivors fall into two groups.
 
 .. list-table:: Survivors that no legal input can show
    :header-rows: 1
@@ -926,6 +926,13 @@ fall into two groups.
        a memory-port reset (``gdma_lane_staging_writer.v``)
      - ``mrst_n`` asserted while a lane writes the words of a null row; the
        row then starts over and its words are written twice
+   * - bit 4 of the lane's issued-read count inverted in its increment
+       (``gdma_lane_read_issue.v``)
+     - an invalidate with reads under the invalidated page still in flight,
+       after more than 16 reads since reset, that checks ``INV_STATUS.done``
+       against the return of the last such read; the count feeds only the
+       invalidate's snapshot and the retired count after ``mrst_n``, so the
+       marks alone decide most cases
    * - bit 9 of context 2's PASID stuck at 0 in the context table's
        compare (``gdma_context_table.v``)
      - two PASIDs that differ only in bit 9, both mapped, with rows of the

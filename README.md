@@ -12,7 +12,7 @@ staging SRAMs (`fakeram_256x128`) and the four ways of a shared TLB
 
 <img src="doc/figures/top_routed.png" width="560" alt="routed top level">
 
-The routed top level (run top-19): the eight lanes along the south edge, each
+The routed top level (run top-26): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
@@ -27,48 +27,48 @@ functional ECO on the routed layouts of release 1.1: the RTL and testbench
 changes stand as patches in `eco/`, which `make` applies to copies, so the
 frozen sources still rebuild release 1.1 byte for byte (`make
 compare-release-1.1`). On the patched RTL every testbench run passes,
-1,024.00 bits a cycle with null indices among them.
+1,024.00 bits a cycle with null indices among them, also where a lane's
+whole part of a tile is null.
 
-The layouts of the whole change are runs lane-16 (commit `ef98cd2`) and
-top-22 (commit `0a2f674`, on the views of lane-15), and they are not closed.
-On lane-16 a sign-off run limited to the electrical, slack, clock,
-equivalence, RTL, frozen and routing checks passed them all; its other
-checks were last run on lane-15, where they passed but for electrical and
-one gate-level run. The top's own final report misses setup by 7.4 ps at SS,
-and the top has no sign-off run (see Open items). The table below gives the
-figures of the counter-only ECO (runs lane-12 and top-19, layouts of commit
-`7d2ac86`), which the current patches no longer build; on those layouts the
-lane had SIGNOFF PASS with the release bars and each check of the top passed
-in one of three partial runs. Version 1.1 (commit `c85422b`) stays the
-signed-off release. Every figure that rests on the SRAMs' typical-only
-timing views is an estimate.
+The layouts of the whole change are runs lane-17 and top-26, built from
+commit `892369e` (commit `4dcccfd` rebuilds the same layouts); the figures
+below come from them unless a row names another run. In the working build the lane's ECO configuration ended
+in SIGNOFF PASS on lane-17. The top's whole sign-off run on top-26 before
+its last repair of the slew limits passed every check that it reached but
+`electrical`, where 62 pins of the ECO lane's staging outputs are over the
+slew limit (two rows in `signoff/pending`); a whole run on the layout as
+released was still running at this landing, and every check that it had
+finished passed. The project's own scripts pass on both layouts. Release 1.2 is not signed off, because the clean `make
+signoff`, which rebuilds both levels from a checkout, has not run. Version
+1.1 (commit `c85422b`) stays the signed-off release. Every figure that rests
+on the SRAMs' typical-only timing views is an estimate.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput | 1,024 bits per eclk cycle | 1,024.00 | testbench run workload |
+| sustained throughput | 1,024 bits per eclk cycle | 1,024.00, also with null indices and null tiles | testbench runs workload, workload_null, workload_null_tiles |
 | miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
-| lane setup, SS, 1.0 GHz | slack >= 0 | +40.3 ps | lane sign-off lane-12, SIGNOFF PASS |
-| lane hold, SS / TT / FF, both modes | slack >= 0 | +30.2 / +14.9 / +7.9 ps | lane sign-off lane-12, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +4.5 ps at SS; worst hold +9.2 ps (lanes by their views) | top sign-off top-19, slack check passed |
-| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +4.5 ps at SS; hold +24.5 / +15.3 / +9.5 ps | `make flat-timing-eco`, top-19 |
-| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches; inputs' `-max` 415.3 to 419.4 ps at SS | `make flat-timing`, top-18 (top-19 unchanged) |
-| hold buffers and delay cells, lane | <= 8% of cell area | 3.14% | `make hold-area-lane-eco`, lane-12 |
-| hold buffers and delay cells, top | <= 10% of cell area | 3.17% | `make hold-area-top-eco`, top-19 |
-| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 411.2 / 251.5 / 541.8 ps, through the lanes | `make clock-report-flat-eco`, top-19 |
-| skew in a lane, across the block | 80 ps, 100 ps | 20.7 ps in a lane, 81.4 ps across the block (eclk, SS) | `make clock-report-flat-eco`, top-19 |
-| port registers' clock against their mean | 50 ps | 21.3 ps | top sign-off top-19 |
-| SLVT share | <= 25% | lane 3.33%, top 2.36% | `make hold-area-lane-eco`, `make hold-area-top-eco`, lane-12, top-19 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.28%, top 0.87% | sign-off runs lane-12, top-19 |
+| lane setup, SS, 1.0 GHz | slack >= 0 | +36.0 ps | lane sign-off lane-17, SIGNOFF PASS |
+| lane hold, SS / TT / FF, both modes | slack >= 0 | +31.4 / +18.3 / +9.8 ps | lane sign-off lane-17, SIGNOFF PASS |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +5.4 ps at SS, hold +9.5 ps (final report); the sign-off's slack check passed, 36 of 36, before the last slew repair | top-26 |
+| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +2.0 ps at SS; hold +24.5 / +15.3 / +9.5 ps | `make flat-timing-eco`, top-26 |
+| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches (48 budgets, 0 off) | `make flat-timing-eco`, top-26 |
+| hold buffers and delay cells, lane | <= 8% of cell area | 3.48% | `make hold-area-lane-eco`, lane-17 |
+| hold buffers and delay cells, top | <= 10% of cell area | 3.20% | `make hold-area-top-eco`, top-26 |
+| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 411.4 / 261.6 / 541.7 ps, through the lanes | `make clock-report-flat-eco`, top-26 |
+| skew in a lane, across the block | 80 ps, 100 ps | 38.6 ps in a lane, 81.6 ps across the block (eclk, SS) | `make clock-report-flat-eco`, top-26 |
+| port registers' clock against their mean | 50 ps | 21.3 ps on top-19; the clock check of top-26 had not finished at this landing | top sign-off top-19 |
+| SLVT share | <= 25% | lane 5.94%, top 2.50% | `make hold-area-lane-eco`, `make hold-area-top-eco`, lane-17, top-26 |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.31%; top 0.87% on top-19, not yet measured on top-26 | sign-off runs lane-17, top-19 |
 | utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-18 |
 | outline | within 1% of the frozen outline | lane 8,242 um2, top 193,495 um2 (548.32 x 352.89 um) | sign-off runs |
-| lane cells | about 27,000 (ceiling 54,000) | 28,931 synthesized (window of 16) | lane-12 |
+| lane cells | about 27,000 (ceiling 54,000) | 29,602 synthesized (window of 16) | lane-17 |
 | top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 49,312 synthesized, over the ceiling | top-18 |
 | routing layers | lane M1-M6, top M1-M7 | as required | sign-off runs |
-| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 85%, top 86.7% / 75% | sign-off runs lane-12, top-19 |
-| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top-eco`, top-19 |
-| coverage, lines and branches | 90% | 99.0% / 98.3% over all RTL (lane alone 99.4% / 99.2%) | sign-off runs lane-12, top-19 |
+| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 80%, top 86.7% / 80% | sign-off runs lane-17, top-26 |
+| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top-eco`, top-26 |
+| coverage, lines and branches | 90% | lane 99.4% / 99.3%; the top's check passed (3 of 3) | sign-off runs lane-17, top-26 |
 
 ## Release 1.0 to 1.1
 
@@ -94,34 +94,27 @@ sign-off did not need. The lane is that of release 1.0.
 
 Release 1.2 changes the function at both levels by an ECO and leaves every
 start cell in place. The table compares release 1.1 with the counter-only
-ECO and with the layouts of the whole change, which are not closed. Sign-off
-figures come from the ECO configurations' runs, the others from the
-project's scripts or the layout's final report.
+ECO (whose layouts the current patches no longer build) and with the layouts
+of the whole change. Sign-off figures come from the ECO configurations'
+runs, the others from the project's scripts.
 
-| figure | lane-16, top-22 (whole change) |
-|---|---|
-| cells added, lane / top | 4,134 (2,969 of the patch) / 344 (132 of the patch), none moved or removed |
-| lane setup and hold (sign-off, part of the checks) | +39.2 ps, +9.9 ps |
-| lane equivalence with the synthesized netlist and the RTL (sign-off) | passed |
-| lane electrical and clock checks (sign-off) | passed |
-| top setup and hold at SS (final report) | -7.4 ps, +9.5 ps |
-
-| figure | 1.1 (lane-11, top-18) | 1.2 counter-only (lane-12, top-19) |
-|---|---|---|
-| cells added, lane / top | | 252 / 43 (211 and 9 of the patches, the rest repair buffers), none moved or removed |
-| lane setup, SS (sign-off) | +40.3 ps | +40.3 ps |
-| lane hold, SS / TT / FF (sign-off) | +30.2 / +14.9 / +7.9 ps | +30.2 / +14.9 / +7.9 ps |
-| top setup, SS; worst hold (sign-off) | +4.5 ps; +9.2 ps | +4.5 ps; +9.2 ps |
-| flat setup, SS; `top_active` to `reg_req_valid[6]` | +4.4 ps | +4.5 ps |
-| flat hold, SS / TT / FF, both modes | +24.5 / +15.3 / +9.5 ps | +24.5 / +15.3 / +9.5 ps |
-| eclk skew, in a lane / across the block, SS | 20.7 / 81.4 ps | 20.7 / 81.4 ps |
-| insertion at SS, eclk / mclk / hclk | 411.2 / 251.5 / 541.8 ps | 411.2 / 251.5 / 541.8 ps |
-| hold cells, lane / top | 3.14% / 3.16% | 3.14% / 3.17% |
-| SLVT share, lane / top | 3.32% / 2.35% | 3.33% / 2.36% |
-| lane power on the workload (sign-off) | 8.18 mW | 8.24 mW |
-| static IR drop, lane / top | 0.28% / 0.88% | 0.28% / 0.87% |
-| lane scan chains on eclk | 1,908 each | 1,920 / 1,920 / 1,919 |
-| lane synthesized cells | 28,731 | 28,931 |
+| figure | 1.1 (lane-11, top-18) | 1.2 counter-only (lane-12, top-19) | 1.2 whole change (lane-17, top-26) |
+|---|---|---|---|
+| cells added, lane / top | | 252 / 43 | 4,238 (3,112 of the patch) / 592 (199 of the patch), none moved or removed; 45 top cells swapped to SLVT in place |
+| lane setup, SS (sign-off) | +40.3 ps | +40.3 ps | +36.0 ps |
+| lane hold, SS / TT / FF (sign-off) | +30.2 / +14.9 / +7.9 ps | +30.2 / +14.9 / +7.9 ps | +31.4 / +18.3 / +9.8 ps |
+| top setup, SS; worst hold (sign-off) | +4.5 ps; +9.2 ps | +4.5 ps; +9.2 ps | +5.4 ps; +9.5 ps (final report) |
+| flat setup, SS | +4.4 ps | +4.5 ps | +2.0 ps |
+| flat hold, SS / TT / FF, both modes | +24.5 / +15.3 / +9.5 ps | +24.5 / +15.3 / +9.5 ps | +24.5 / +15.3 / +9.5 ps |
+| eclk skew, in a lane / across the block, SS | 20.7 / 81.4 ps | 20.7 / 81.4 ps | 38.6 / 81.6 ps |
+| insertion at SS, eclk / mclk / hclk | 411.2 / 251.5 / 541.8 ps | 411.2 / 251.5 / 541.8 ps | 411.4 / 261.6 / 541.7 ps |
+| hold cells, lane / top | 3.14% / 3.16% | 3.14% / 3.17% | 3.48% / 3.20% |
+| SLVT share, lane / top | 3.32% / 2.35% | 3.33% / 2.36% | 5.94% / 2.50% |
+| lane power on the workload (sign-off) | 8.18 mW | 8.24 mW | 8.81 mW |
+| lane wire length (sign-off) | | 208,564 um | 318,370 um |
+| static IR drop, lane / top | 0.28% / 0.88% | 0.28% / 0.87% | 0.31% / not yet measured |
+| lane scan chains on eclk | 1,908 each | 1,920 / 1,920 / 1,919 | 1,964 / 1,963 / 1,963 |
+| lane synthesized cells | 28,731 | 28,931 | 29,602 |
 
 ## Open items
 
@@ -130,58 +123,54 @@ reconvergence, so it cannot check that the ring stop takes the register
 block's `acknowledge` and `link_active` in order. The ring stop's own
 testbench (`make bench-ring-stop-eco`) sweeps the skew between the two wires
 and both orders of resolution in its place; it fails on the ring stop of the
-counter-only ECO in 2 of its 10 cases and passes on the mended one.
+counter-only ECO in 2 of its 10 cases and passes on the mended one. The
+sign-off's help of version 1.6d still lists reconvergence as not judged.
 
 These items of release 1.2 are open:
 
+- The clean `make signoff` of release 1.2 has not run, so release 1.2 is
+  not signed off although both ECO configurations were run whole in the
+  working build (lane-17 and top-26).
 - The patch script compares its patched netlist with the new one under
-  12,288 patterns, so a copied cone that reuses a frozen net equal to the new
-  one under every pattern, but not in every state, passes its own check. The
-  sign-off's equivalence check found 81 such registers in run lane-13 and 3
-  in run lane-14, and none in run lane-15, after the patterns were biased
-  toward whole words of 0, of 1 and with one bit set. `make
-  equiv-patch-lane-eco` was meant to prove the patched netlist before the
-  layout, and the equivalence checker gives no verdict there, because it
-  cannot pair the 31 registers of the null-row FIFO that the new RTL drops.
-- The gate-level run `window,hits_evict` fails (run lane-14) on the synthesized lane of the
-  patched RTL and on the ECO netlist from random starts (a lane counts 4
-  micro-TLB misses where the bench expects 3); it passes from all zeros in
-  Verilator. The four-state simulator showed the same miss on releases 1.1
-  and 1.2 before the mends. The cause was not traced.
-- The top ECO (run top-22, on the views of lane-15) misses setup in its own
-  final report by 7.4 ps at SS, into the shared TLB's SRAM address, where
-  the new count flags load the entry-write nets, and by up to 3.7 ps into
-  the inputs of lanes 7 and 5. On the views of lane-14 (run top-21) it
-  missed by 140.7 ps from `top_active` to `reg_req_valid`; the cause was not
-  traced. With the repair free to buffer frozen nets (run top-20, on the
-  views of lane-13) it met by 0.4 ps and added 2,795 buffers. No sign-off run
-  of the top was made on the current layouts.
-- Lane-16 had a sign-off run of seven checks only. Its layout differs
-  from lane-15 only by the routed repair, and on lane-15 the other checks
-  passed but for electrical (since mended) and one gate-level run. Both ECO
-  configurations still need whole sign-off runs. The top's results moved by
-  over 100 ps between the views of lane-14, lane-15 and lane-16 (runs top-21
-  to top-23); the cause was not traced.
-- The lane ECO adds 4,134 cells, 2,969 of them the patch's, and the whole
+  12,288 patterns, so a copied cone can reuse a frozen net that equals the
+  new one under every pattern but not in every state. The sign-off's
+  equivalence check found such nets in the lane (runs lane-13 and lane-14)
+  and at the top (run top-25, three registers through one net). The lane's
+  patterns were biased, and the top's patch now also refuses a net that
+  reads other registers, ports or macro pins; lane-17 and top-26 pass the
+  check. `make equiv-patch-lane-eco` gives no verdict, because the
+  equivalence checker cannot pair the 31 registers of the null-row FIFO that
+  the new RTL drops.
+- The top ECO closes setup only with a last stage that buffers the nets of
+  the paths under 10 ps and swaps 45 cells of the paths under 5 ps to SLVT
+  (run top-26: +5.4 ps in its final report, +2.0 ps flat at SS). Its worst paths
+  are frozen buffer chains into the lanes' index inputs, whose setup the
+  re-routed ECO lane asks earlier than release 1.1's lane (12.6 ps earlier at
+  `idx_data[17]`).
+- The lane ECO adds 4,238 cells, 3,112 of them the patch's, and the whole
   route made half as much wire again as the lane's own flow. The patch copies
   whole cones where the new logic has no frozen net of equal value, for
   example the 64 selects of a slot's window entry for the invalidate marks.
-- A read under the invalidated page itself can wait behind a tile that waits
-  for a replay, and the invalidate with it. The interface and integration
-  notes tell software to serve fault records while it polls `INV_STATUS`.
+- The mends were reviewed after they were built (Carrollite-GDMA design
+  review, Release 1.2 mends). Findings M4 and M5 were answered in the
+  documents and were not simulated: a read under an invalidated page waits
+  behind every earlier read of its lane, and after `erst_n` alone an
+  invalidate reports done while the memory ports still drain older reads.
 - Under streaming traffic a context invalidate was done in 1,190 to 1,225
   cycles on the mended RTL, against 560 to 1,225 before, in a throwaway probe
   of six seeds; the cause was not traced.
-- The clean `make signoff` of release 1.2 has not run.
-- The five mends change how the lane writes null rows and finishes an
-  invalidate, and they were not put through a design review of their own;
-  the design review page has no table for them.
+- The testbench runs take 46 s in all in the lane's sign-off, over the 40 s
+  beyond which the sign-off warns that gate-level runs and mutants slow down.
+  CI, which runs the ECO configurations' bench and mutants, took 3,012 s at
+  the last landing and was not measured with the new run
+  `workload_null_tiles`.
 - The counter's wrap is tested from a preloaded count in a build of its own
   (`make bench-wrap-eco`), since the preload names RTL registers that the
   netlists lack; the sign-off's bench does not run it.
-- The ECO lane's mutant draw of the counter-only ECO left one control
-  survivor that the specification does not list: `row_is_null` stuck at 1 in
-  the staging writer's `in_row` term. It has no test yet.
+- Mutants that survive the lane's draw of run lane-17 are listed in
+  Carrollite-GDMA specification with the test that each would need; among
+  them `row_is_null` stuck at 1 in the staging writer's drop on `mrst_n`
+  and a bit of the lane's issued-read count, which have no test yet.
 - The one-cycle lag of the registered tap is stated but not measured: a ring
   read cannot be tied to one `eclk` cycle.
 - A ring access now takes one more `rclk` cycle, and a request that was
