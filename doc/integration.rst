@@ -736,7 +736,7 @@ the ring stop's own testbench covers).
    * - whole sign-off of release 1.2
      - The ECO lane (run lane-17) ended in SIGNOFF PASS. The top (run top-26)
        fails the sign-off's ``electrical`` check on the slew of the ECO lane's
-       staging outputs (62 pins, worst 342.5 ps against 320 ps at SS), which
+       staging outputs (62 pins, worst 339.8 ps against 320 ps at SS), which
        only a stronger output drive in the lane can mend; its other checks
        passed where they were run. The clean ``make signoff`` of release 1.2
        has not run.

@@ -148,3 +148,35 @@ another lane ECO. The misses stand in ``signoff/pending`` with their figures.
 The first of the two tries is kept, and the ECO and last stages were built
 again at 8 threads, the thread count of ``make signoff``, since the earlier
 builds ran at 10 and 12.
+
+A whole sign-off run of top-26 as released (with the two slew items in
+``signoff/pending``) was still running when these files were committed. The
+checks that it had finished:
+
+.. code-block:: text
+
+   PASS lock 2 of 2
+   PASS size 2 of 2
+   PASS structure 7 of 7
+   PASS design 14 of 14
+   PASS bench 17 of 17
+   PASS equiv 6 of 6
+   PASS rtl 6 of 6
+   PASS coverage 3 of 3
+   PASS frozen 3 of 3
+   PASS gatesim 24 of 24
+   PASS placement 4 of 4
+   PASS mutants 2 of 2
+   PASS lvs 7 of 7
+   PASS crossings 9 of 9
+   PASS drc 3 of 3
+   PASS power 5 of 5
+   PASS grid 7 of 7
+   OPEN electrical 11 of 13
+   PASS parasitics 3 of 3
+   PASS slack 36 of 36
+   PASS corners 11 of 11
+
+The electrical check reports the 62 pins as open, worst 339.8 ps at
+``u_lane1/stg_data[72]``. Its routing, IR-drop, clock, constraint, level and
+goal checks had not finished.

@@ -36,9 +36,11 @@ below come from them unless a row names another run. In the working build the la
 in SIGNOFF PASS on lane-17. The top's whole sign-off run on top-26 before
 its last repair of the slew limits passed every check that it reached but
 `electrical`, where 62 pins of the ECO lane's staging outputs are over the
-slew limit (two rows in `signoff/pending`); a whole run on the layout as
-released was still running at this landing, and every check that it had
-finished passed. The project's own scripts pass on both layouts. Release 1.2 is not signed off, because the clean `make
+slew limit (two rows in `signoff/pending`). A whole run on the layout as
+released was still running at this landing: 20 checks had passed, and
+`electrical` reported the same 62 pins as open (worst 339.8 ps against
+320 ps); its routing, IR-drop, clock, constraint and level checks had not
+finished. The project's own scripts pass on both layouts. Release 1.2 is not signed off, because the clean `make
 signoff`, which rebuilds both levels from a checkout, has not run. Version
 1.1 (commit `c85422b`) stays the signed-off release. Every figure that rests
 on the SRAMs' typical-only timing views is an estimate.
