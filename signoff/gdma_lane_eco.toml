@@ -9,9 +9,9 @@ start = "build/lane/final.def"
 keep = ["pins", "outline", "placement"]
 reason = "release 1.2 adds its cells to the routed lane of release 1.1, moves none and routes the lane again"
 
-# 2,962 cells of the patch (166 scan flops, nine clock leaves, the window-hit counter and its read select,
-# the null-row maps, the invalidate marks and the cones that they change) and the repair's buffers (1,120 in
-# run lane-14)
+# 3,112 cells of the patch (its scan flops, nine clock leaves, the window-hit counter and its read select,
+# the null-row maps, the invalidate marks and the cones that they change), the repair's buffers (1,126 in
+# run lane-17), and the last stage's buffers on the slow outputs with their repair (199 in run lane-18)
 [[goal]]
 figure = "cells_added"
 max = 4500

@@ -11,6 +11,7 @@ ECO_HANDOFF_STAMPS = $(LANE_SYNTH)/inputs.sha:$(LANE_SYNTH)/gdma_lane.v \
   $(ECO_DIR)/rtl.sha:$(ECO_RTL_DIR)/.patched \
   $(ECO_LANE_SYNTH)/inputs.sha:$(ECO_LANE_SYNTH)/gdma_lane.v \
   $(ECO_LANE_BUILD)/patch.sha:$(ECO_LANE_BUILD)/patch.tcl $(ECO_LANE_BUILD)/eco.sha:$(ECO_LANE_BUILD)/eco.odb \
+  $(ECO_LANE_BUILD)/fix.sha:$(ECO_LANE_BUILD)/fix.odb \
   $(ECO_LANE_BUILD)/final.sha:$(ECO_LANE_BUILD)/final.def \
   $(ECO_LANE_BUILD)/final_views.sha:$(ECO_LANE_BUILD)/final_views/gdma_lane_FF.lib \
   $(ECO_TOP_SYNTH)/inputs.sha:$(ECO_TOP_SYNTH)/gdma.v \

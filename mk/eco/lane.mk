@@ -58,10 +58,11 @@ ECO_LANE_SYNTH = build/synth-lane-eco
 ECO_LANE_BUILD = build/lane-eco
 ECO_LANE_ENV = BUILD_DIR=$(ECO_LANE_BUILD) NETLIST=$(ECO_LANE_SYNTH)/gdma_lane.v SDC_FILE=$(LANE_SDC)
 
-.PHONY: synth-lane-eco patch-lane-eco eco-lane final-lane-eco final-views-lane-eco signoff-lane-eco
+.PHONY: synth-lane-eco patch-lane-eco eco-lane fix-lane-eco final-lane-eco final-views-lane-eco signoff-lane-eco
 synth-lane-eco: $(ECO_LANE_SYNTH)/gdma_lane.v
 patch-lane-eco: $(ECO_LANE_BUILD)/patch.tcl
 eco-lane: $(ECO_LANE_BUILD)/eco.odb
+fix-lane-eco: $(ECO_LANE_BUILD)/fix.odb
 final-lane-eco: $(ECO_LANE_BUILD)/final.gds
 
 # Synthesize the patched lane with the frozen lane's settings
@@ -115,10 +116,17 @@ $(ECO_LANE_BUILD)/eco.odb: $(ECO_LANE_BUILD)/eco.sha
 	  $(LAYOUT) flow/lane/eco.tcl > $(ECO_LANE_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/eco.log; exit 1; }
 	@grep -E "^eco:" $(ECO_LANE_BUILD)/eco.log
 
+# Buffer the outputs whose edge is slow, on the routed ECO lane
+$(eval $(call eco_stamp,$(ECO_LANE_BUILD)/fix.sha,$(ECO_LANE_BUILD)/eco.odb $(LANE_SDC) $(LANE_LATE_SETTINGS) \
+  flow/lane/functional_fix.tcl flow/eco_edit.tcl tools/eco_route.tcl tools/routed_repair.tcl,eco))
+$(ECO_LANE_BUILD)/fix.odb: $(ECO_LANE_BUILD)/fix.sha
+	$(ECO_LANE_ENV) $(LAYOUT) flow/lane/functional_fix.tcl > $(ECO_LANE_BUILD)/fix.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/fix.log; exit 1; }
+	@grep -E "^eco:" $(ECO_LANE_BUILD)/fix.log
+
 # Extract, time and write the ECO lane as the frozen lane's final stage does
-$(eval $(call eco_stamp,$(ECO_LANE_BUILD)/final.sha,$(ECO_LANE_BUILD)/eco.odb $(LANE_SDC) $(LANE_LATE_SETTINGS) flow/lane/final.tcl,eco))
+$(eval $(call eco_stamp,$(ECO_LANE_BUILD)/final.sha,$(ECO_LANE_BUILD)/fix.odb $(LANE_SDC) $(LANE_LATE_SETTINGS) flow/lane/final.tcl,fix))
 $(ECO_LANE_BUILD)/final.def: $(ECO_LANE_BUILD)/final.sha
-	ROUTED_STAGE=eco $(ECO_LANE_ENV) $(LAYOUT) flow/lane/final.tcl > $(ECO_LANE_BUILD)/final.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/final.log; exit 1; }
+	ROUTED_STAGE=fix $(ECO_LANE_ENV) $(LAYOUT) flow/lane/final.tcl > $(ECO_LANE_BUILD)/final.log 2>&1 || { tail -20 $(ECO_LANE_BUILD)/final.log; exit 1; }
 	@grep -E "^final:|^(tns|wns|worst)" $(ECO_LANE_BUILD)/final.log
 
 $(ECO_LANE_BUILD)/final.gds: $(ECO_LANE_BUILD)/final.def flow/gds.py
