@@ -74,3 +74,6 @@ lane-17,2026-12-25,lane,sign-off,36.0,0.0,9.8,,0,6081,38570
 top-25,2026-12-25,top,eco final,2.7,0.0,9.4,,0,,
 top-26,2026-12-25,top,eco final,5.0,0.0,9.5,,0,,
 top-26,2026-12-25,top,eco last repair (8 threads),5.4,0.0,9.5,,0,,
+lane-18,2026-12-25,lane,eco final,6.8,0.0,10.5,,0,,
+lane-18,2026-12-25,lane,sign-off,35.5,0.0,9.7,,0,6103,38769
+top-27,2026-12-25,top,eco final,7.9,0.0,9.5,,0,,

@@ -38,16 +38,16 @@ gdma_lane,wire_length_um,205899
 gdma_lane_eco,bench_cycles,8192
 gdma_lane_eco,bench_miss_extra_cycles,5
 gdma_lane_eco,bench_row_bits_per_cycle,1024
-gdma_lane_eco,cell_area_um2,6080.56
+gdma_lane_eco,cell_area_um2,6103.38
 gdma_lane_eco,core_area_um2,7860.6
 gdma_lane_eco,die_area_um2,8242.25
 gdma_lane_eco,excepted_endpoints,748
 gdma_lane_eco,exceptions,16
-gdma_lane_eco,hold_slack_ns,0.009751
+gdma_lane_eco,hold_slack_ns,0.009745
 gdma_lane_eco,max_delays_ns,1
 gdma_lane_eco,period_ns,1
-gdma_lane_eco,power_mw,8.81043
-gdma_lane_eco,setup_slack_ns,0.035982
+gdma_lane_eco,power_mw,8.86948
+gdma_lane_eco,setup_slack_ns,0.035457
 gdma_lane_eco,synth_cells,29602
 gdma_lane_eco,timed_endpoints,33738
-gdma_lane_eco,wire_length_um,318370
+gdma_lane_eco,wire_length_um,318533
