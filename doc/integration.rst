@@ -12,7 +12,7 @@ specification. These notes tell you what you receive, how to connect and time
 the block, and what is still open.
 
 These notes describe release 1.2. Its measured figures come from the
-layouts of runs lane-17 and top-26, which carry the window-hit counter and the
+layouts of runs lane-18 and top-27, which carry the window-hit counter and the
 five mends below. Every measured figure below names the run that measured it, and
 every figure that rests on the SRAMs' timing views is an estimate. The lane's outline is that of Carrollite-GDMA specification, RTL
 freeze. The block is 0.8% wider than its frozen outline (548.05 um), within
@@ -41,16 +41,18 @@ either level moved, and nothing changes at the block's boundary.
      - none: the lane's abstract has the same 750 pins and 806 shapes, and
        the block's pins, outline and placement are frozen
    * - lane GDS and Liberty views (SS, TT, FF)
-     - rebuilt from the ECO lane (run lane-17), with 4,238 more cells and
+     - rebuilt from the ECO lane (run lane-18), with 4,437 more cells and
        its signal wires routed again; the timing arcs move, for example the
-       setup of ``idx_data[17]`` at SS by +12.6 ps at the smallest slew
+       setup of ``idx_data[17]`` at SS by +12.6 ps at the smallest slew, and
+       the slowest staging output's clock-to-output at SS from 430.0 to
+       513.7 ps at the lightest load
    * - scan chains
      - each lane's ``eclk`` chains hold 1,964, 1,963 and 1,963 flops (1,908
        each before), and chains 1 and 2 of every lane now shift out
        inverted; the top's ``eclk`` chains hold 16 more flops, and its chain
        32 now shifts out inverted
    * - block GDS, netlist and SPEF
-     - rebuilt from the ECO top (run top-26), with 592 more cells and 45
+     - rebuilt from the ECO top (run top-27), with 547 more cells and 18
        cells swapped to SLVT in place
    * - software
      - ``CONFIG`` bits 23:16 read 1; lane offset 0x24 (top addresses 0x424
@@ -145,7 +147,7 @@ arrival. Balance your side of each synchronous interface against the mean.
 The trees were built to the limits in Carrollite-GDMA specification, Clock
 trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
 
-.. list-table:: Insertion delay on the layout of run top-26, timed flat (``make clock-report-flat-eco``)
+.. list-table:: Insertion delay on the layout of run top-27, timed flat (``make clock-report-flat-eco``)
    :header-rows: 1
 
    * - clock
@@ -155,9 +157,9 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - FF, min / mean / max (ps)
    * - ``eclk``
      - 68,632
-     - 329.8 / 377.7 / 411.4
-     - 250.2 / 286.5 / 312.2
-     - 205.1 / 235.5 / 257.6
+     - 329.8 / 377.7 / 411.7
+     - 250.6 / 286.4 / 312.4
+     - 205.3 / 235.4 / 257.8
    * - ``hclk``
      - 104
      - 520.4 / 534.3 / 541.7
@@ -170,9 +172,9 @@ trees (590 ps for ``eclk`` and ``mclk``, 700 ps for ``hclk``, at SS).
      - 151.8 / 159.7 / 166.7
    * - ``rclk``
      - 172
-     - 149.2 / 153.8 / 160.7
-     - 114.4 / 118.3 / 125.0
-     - 95.1 / 98.8 / 105.1
+     - 149.2 / 153.8 / 160.8
+     - 114.4 / 118.3 / 125.1
+     - 95.1 / 98.8 / 105.2
 
 The skew of ``eclk`` is 81.4 ps across the block and at most 20.7 ps within a
 lane at SS, against limits of 100 ps and 80 ps. ``hclk`` arrives about 170 ps
@@ -272,8 +274,8 @@ latches lie 14.6 to 18.7 ps after the lanes' registers at SS and 3.5 to
 
 The mean ``mclk`` arrival at a lane's registers is 253.6 ps at SS, 193.5 ps
 at TT and 159.7 ps at FF over all lanes. The mean ``eclk`` arrival at the
-top's own registers and SRAMs is 367.2 ps at SS, 278.5 ps at TT and 229.4 ps
-at FF (``make clock-report-flat-eco`` on the layout of run top-26).
+top's own registers and SRAMs is 367.3 ps at SS, 278.6 ps at TT and 229.5 ps
+at FF (``make clock-report-flat-eco`` on the layout of run top-27).
 
 Walk port
 ^^^^^^^^^
@@ -380,7 +382,7 @@ flops of one clock only. Each lane chain leaves its lane through a lockup
 latch (``DLLx1``) on the chain's own clock, which the top adds between the
 lane's ``scan_out`` pin and the port.
 
-.. list-table:: Scan chains of the layout of run top-26
+.. list-table:: Scan chains of the layout of run top-27
    :header-rows: 1
 
    * - bits of ``scan_in`` and ``scan_out``
@@ -416,7 +418,7 @@ The longest chain takes 5,369 shift cycles, 53.7 us at 100 MHz. The top's
 chains are ordered by clock leaf after the trees are built, and the chain
 report in the build folder gives that order. ``make scan-sim-top`` shifts a
 pattern through all 38 chains of the routed netlist and compares each with
-the report. In run top-26 all 38 chains passed at their reported lengths.
+the report. In run top-27 all 38 chains passed at their reported lengths.
 No test patterns are delivered.
 
 Power
@@ -433,8 +435,8 @@ its M7 straps and assumes no bump pitch, so the drop from the chip's own bumps
 and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
-and 2% at the top. The sign-off analysis measured 0.31% in the lane (run
-lane-17) and 0.87% at the top (run top-19). The
+and 2% at the top. The sign-off analysis measured 0.32% in the lane (run
+lane-18) and 0.87% at the top (run top-19). The
 analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
 specification, Power, states. Replace these with your memory compiler's
@@ -734,18 +736,17 @@ the ring stop's own testbench covers).
    * - item
      - state
    * - whole sign-off of release 1.2
-     - The ECO lane (run lane-17) ended in SIGNOFF PASS. The top (run top-26)
-       fails the sign-off's ``electrical`` check on the slew of the ECO lane's
-       staging outputs (62 pins, worst 339.8 ps against 320 ps at SS), which
-       only a stronger output drive in the lane can mend; its other checks
-       passed where they were run. The clean ``make signoff`` of release 1.2
-       has not run.
+     - The ECO lane (run lane-18) ended in SIGNOFF PASS. On the top (run
+       top-27) every item of the sign-off's ``electrical`` check and its
+       ``slack`` check passed in runs of those checks alone; its whole run
+       has not ended, and the clean ``make signoff`` of release 1.2 has not
+       completed.
    * - release
-     - Version 1.2 (runs lane-17 and top-26) is not signed off yet. Version
+     - Version 1.2 (runs lane-18 and top-27) is not signed off yet. Version
        1.1 (runs lane-11 and top-18) is the signed-off release, and its GDS
        files are recorded by checksum.
    * - hold cells at the top
-     - 3.20% of the standard-cell area (run top-26). The 3,238 memory-port
+     - 3.20% of the standard-cell area (run top-27). The 3,238 memory-port
        hold cells are more than any corner needs when timed alone.
    * - size of the top
      - 49,312 synthesized cells of its own against a first plan of 18,000 and

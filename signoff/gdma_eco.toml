@@ -9,10 +9,10 @@ start = "build/top/final.def"
 keep = ["pins", "outline", "placement"]
 reason = "release 1.2 adds its cells to the routed top of release 1.1 on the ECO lane's views and moves none"
 
-# 199 cells of the patch (the word-9 term of the lane decode, the revision bit of CONFIG, the shared TLB's
-# 16 count flags, the ring stop's check state, the dealer's malformed term and 47 buffers for frozen nets that
-# new cells read from afar), the repair's buffers on the new nets (195 in run top-26) and the last repair's
-# buffers on the nets of the paths under its margin and of the pins over a limit (198 in run top-26)
+# 204 cells of the patch (the word-9 term of the lane decode, the revision bit of CONFIG, the shared TLB's
+# 16 count flags, the ring stop's check state, the dealer's malformed term and 50 buffers for frozen nets that
+# new cells read from afar), the repair's buffers on the new nets (224 in run top-27) and the last repair's
+# buffers on the nets of the paths under its margin and of the pins over a limit (119 in run top-27)
 [[goal]]
 figure = "cells_added"
 max = 600

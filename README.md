@@ -12,7 +12,7 @@ staging SRAMs (`fakeram_256x128`) and the four ways of a shared TLB
 
 <img src="doc/figures/top_routed.png" width="560" alt="routed top level">
 
-The routed top level (run top-26): the eight lanes along the south edge, each
+The routed top level (run top-27): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
@@ -30,20 +30,17 @@ compare-release-1.1`). On the patched RTL every testbench run passes,
 1,024.00 bits a cycle with null indices among them, also where a lane's
 whole part of a tile is null.
 
-The layouts of the whole change are runs lane-17 and top-26, built from
-commit `892369e` (commit `4dcccfd` rebuilds the same layouts); the figures
-below come from them unless a row names another run. In the working build the lane's ECO configuration ended
-in SIGNOFF PASS on lane-17. The top's whole sign-off run on top-26 before
-its last repair of the slew limits passed every check that it reached but
-`electrical`, where 62 pins of the ECO lane's staging outputs are over the
-slew limit (two rows in `signoff/pending`). A whole run on the layout as
-released was still running at this landing: 20 checks had passed, and
-`electrical` reported the same 62 pins as open (worst 339.8 ps against
-320 ps); its routing, IR-drop, clock, constraint and level checks had not
-finished. The project's own scripts pass on both layouts. Release 1.2 is not signed off, because the clean `make
-signoff`, which rebuilds both levels from a checkout, has not run. Version
-1.1 (commit `c85422b`) stays the signed-off release. Every figure that rests
-on the SRAMs' typical-only timing views is an estimate.
+The layouts of the whole change are runs lane-18 and top-27, built from
+commit `d99edaf`; the figures below come from them unless a row names
+another run. The lane's ECO configuration ended in SIGNOFF PASS on lane-18
+in the working build. On top-27 every item of the top's `electrical`
+check passed (among them the slew of the lane's staging outputs, which
+failed on top-26), as did its `slack` check (36 of 36), in runs of those
+checks alone; its whole run has not ended. The project's own scripts pass on both layouts. Release 1.2 is not
+signed off, because the clean `make signoff`, which rebuilds both levels
+from a checkout, has not completed. Version 1.1 (commit `c85422b`) stays
+the signed-off release. Every figure that rests on the SRAMs' typical-only
+timing views is an estimate.
 
 ## Targets and results
 
@@ -51,26 +48,26 @@ on the SRAMs' typical-only timing views is an estimate.
 |---|---|---|---|
 | sustained throughput | 1,024 bits per eclk cycle | 1,024.00, also with null indices and null tiles | testbench runs workload, workload_null, workload_null_tiles |
 | miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
-| lane setup, SS, 1.0 GHz | slack >= 0 | +36.0 ps | lane sign-off lane-17, SIGNOFF PASS |
-| lane hold, SS / TT / FF, both modes | slack >= 0 | +31.4 / +18.3 / +9.8 ps | lane sign-off lane-17, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +5.4 ps at SS, hold +9.5 ps (final report); the sign-off's slack check passed, 36 of 36, before the last slew repair | top-26 |
-| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +2.0 ps at SS; hold +24.5 / +15.3 / +9.5 ps | `make flat-timing-eco`, top-26 |
-| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches (48 budgets, 0 off) | `make flat-timing-eco`, top-26 |
-| hold buffers and delay cells, lane | <= 8% of cell area | 3.48% | `make hold-area-lane-eco`, lane-17 |
-| hold buffers and delay cells, top | <= 10% of cell area | 3.20% | `make hold-area-top-eco`, top-26 |
-| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 411.4 / 261.6 / 541.7 ps, through the lanes | `make clock-report-flat-eco`, top-26 |
-| skew in a lane, across the block | 80 ps, 100 ps | 38.6 ps in a lane, 81.6 ps across the block (eclk, SS) | `make clock-report-flat-eco`, top-26 |
-| port registers' clock against their mean | 50 ps | 21.3 ps on top-19; the clock check of top-26 had not finished at this landing | top sign-off top-19 |
-| SLVT share | <= 25% | lane 5.94%, top 2.50% | `make hold-area-lane-eco`, `make hold-area-top-eco`, lane-17, top-26 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.31%; top 0.87% on top-19, not yet measured on top-26 | sign-off runs lane-17, top-19 |
+| lane setup, SS, 1.0 GHz | slack >= 0 | +35.5 ps | lane sign-off lane-18, SIGNOFF PASS |
+| lane hold, SS / TT / FF, both modes | slack >= 0 | +31.4 / +18.3 / +9.7 ps | lane sign-off lane-18, SIGNOFF PASS |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +6.8 ps at SS; hold +24.2 / +15.1 / +9.4 ps | top sign-off top-27, slack check (36 of 36 pass) |
+| flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +5.2 ps at SS; hold +24.5 / +15.3 / +9.5 ps | `make flat-timing-eco`, top-27 |
+| memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches (48 budgets, 0 off) | `make flat-timing-eco`, top-27 |
+| hold buffers and delay cells, lane | <= 8% of cell area | 3.47% | `make hold-area-lane-eco`, lane-18 |
+| hold buffers and delay cells, top | <= 10% of cell area | 3.20% | `make hold-area-top-eco`, top-27 |
+| insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 411.7 / 261.6 / 541.7 ps, through the lanes | `make clock-report-flat-eco`, top-27 |
+| skew in a lane, across the block | 80 ps, 100 ps | 38.7 ps in a lane, 81.8 ps across the block (eclk, SS) | `make clock-report-flat-eco`, top-27 |
+| port registers' clock against their mean | 50 ps | 21.3 ps on top-19; not yet measured on top-27 | top sign-off top-19 |
+| SLVT share | <= 25% | lane 6.23%, top 2.50% | `make hold-area-lane-eco`, `make hold-area-top-eco`, lane-18, top-27 |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.32%; top 0.87% on top-19, not yet measured on top-27 | sign-off runs lane-18, top-19 |
 | utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-18 |
 | outline | within 1% of the frozen outline | lane 8,242 um2, top 193,495 um2 (548.32 x 352.89 um) | sign-off runs |
-| lane cells | about 27,000 (ceiling 54,000) | 29,602 synthesized (window of 16) | lane-17 |
+| lane cells | about 27,000 (ceiling 54,000) | 29,602 synthesized (window of 16) | lane-18 |
 | top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 49,312 synthesized, over the ceiling | top-18 |
 | routing layers | lane M1-M6, top M1-M7 | as required | sign-off runs |
-| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 80%, top 86.7% / 80% | sign-off runs lane-17, top-26 |
-| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top-eco`, top-26 |
-| coverage, lines and branches | 90% | lane 99.4% / 99.3%; the top's check passed (3 of 3) | sign-off runs lane-17, top-26 |
+| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 80%, top 86.7% / 80% | sign-off runs lane-18, top-26 |
+| scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top-eco`, top-27 |
+| coverage, lines and branches | 90% | lane 99.4% / 99.3%; the top's check passed (3 of 3) | sign-off runs lane-18, top-26 |
 
 ## Release 1.0 to 1.1
 
@@ -100,21 +97,21 @@ ECO (whose layouts the current patches no longer build) and with the layouts
 of the whole change. Sign-off figures come from the ECO configurations'
 runs, the others from the project's scripts.
 
-| figure | 1.1 (lane-11, top-18) | 1.2 counter-only (lane-12, top-19) | 1.2 whole change (lane-17, top-26) |
+| figure | 1.1 (lane-11, top-18) | 1.2 counter-only (lane-12, top-19) | 1.2 whole change (lane-18, top-27) |
 |---|---|---|---|
-| cells added, lane / top | | 252 / 43 | 4,238 (3,112 of the patch) / 592 (199 of the patch), none moved or removed; 45 top cells swapped to SLVT in place |
-| lane setup, SS (sign-off) | +40.3 ps | +40.3 ps | +36.0 ps |
-| lane hold, SS / TT / FF (sign-off) | +30.2 / +14.9 / +7.9 ps | +30.2 / +14.9 / +7.9 ps | +31.4 / +18.3 / +9.8 ps |
-| top setup, SS; worst hold (sign-off) | +4.5 ps; +9.2 ps | +4.5 ps; +9.2 ps | +5.4 ps; +9.5 ps (final report) |
-| flat setup, SS | +4.4 ps | +4.5 ps | +2.0 ps |
+| cells added, lane / top | | 252 / 43 | 4,437 (3,112 of the patch) / 547 (204 of the patch), none moved or removed; 18 top cells swapped to SLVT in place |
+| lane setup, SS (sign-off) | +40.3 ps | +40.3 ps | +35.5 ps |
+| lane hold, SS / TT / FF (sign-off) | +30.2 / +14.9 / +7.9 ps | +30.2 / +14.9 / +7.9 ps | +31.4 / +18.3 / +9.7 ps |
+| top setup, SS; worst hold (sign-off) | +4.5 ps; +9.2 ps | +4.5 ps; +9.2 ps | +6.8 ps; +9.4 ps |
+| flat setup, SS | +4.4 ps | +4.5 ps | +5.2 ps |
 | flat hold, SS / TT / FF, both modes | +24.5 / +15.3 / +9.5 ps | +24.5 / +15.3 / +9.5 ps | +24.5 / +15.3 / +9.5 ps |
-| eclk skew, in a lane / across the block, SS | 20.7 / 81.4 ps | 20.7 / 81.4 ps | 38.6 / 81.6 ps |
-| insertion at SS, eclk / mclk / hclk | 411.2 / 251.5 / 541.8 ps | 411.2 / 251.5 / 541.8 ps | 411.4 / 261.6 / 541.7 ps |
-| hold cells, lane / top | 3.14% / 3.16% | 3.14% / 3.17% | 3.48% / 3.20% |
-| SLVT share, lane / top | 3.32% / 2.35% | 3.33% / 2.36% | 5.94% / 2.50% |
-| lane power on the workload (sign-off) | 8.18 mW | 8.24 mW | 8.81 mW |
-| lane wire length (sign-off) | | 208,564 um | 318,370 um |
-| static IR drop, lane / top | 0.28% / 0.88% | 0.28% / 0.87% | 0.31% / not yet measured |
+| eclk skew, in a lane / across the block, SS | 20.7 / 81.4 ps | 20.7 / 81.4 ps | 38.7 / 81.8 ps |
+| insertion at SS, eclk / mclk / hclk | 411.2 / 251.5 / 541.8 ps | 411.2 / 251.5 / 541.8 ps | 411.7 / 261.6 / 541.7 ps |
+| hold cells, lane / top | 3.14% / 3.16% | 3.14% / 3.17% | 3.47% / 3.20% |
+| SLVT share, lane / top | 3.32% / 2.35% | 3.33% / 2.36% | 6.23% / 2.50% |
+| lane power on the workload (sign-off) | 8.18 mW | 8.24 mW | 8.87 mW |
+| lane wire length (sign-off) | | 208,564 um | 318,533 um |
+| static IR drop, lane / top | 0.28% / 0.88% | 0.28% / 0.87% | 0.32% / not yet measured |
 | lane scan chains on eclk | 1,908 each | 1,920 / 1,920 / 1,919 | 1,964 / 1,963 / 1,963 |
 | lane synthesized cells | 28,731 | 28,931 | 29,602 |
 
@@ -130,27 +127,31 @@ sign-off's help of version 1.6d still lists reconvergence as not judged.
 
 These items of release 1.2 are open:
 
-- The clean `make signoff` of release 1.2 has not run, so release 1.2 is
-  not signed off although both ECO configurations were run whole in the
-  working build (lane-17 and top-26).
+- The clean `make signoff` of release 1.2 has not completed, so release
+  1.2 is not signed off. In the working build the lane's ECO configuration
+  was run whole (lane-18), and the top's in parts (top-27).
 - The patch script compares its patched netlist with the new one under
   12,288 patterns, so a copied cone can reuse a frozen net that equals the
   new one under every pattern but not in every state. The sign-off's
   equivalence check found such nets in the lane (runs lane-13 and lane-14)
   and at the top (run top-25, three registers through one net). The lane's
   patterns were biased, and the top's patch now also refuses a net that
-  reads other registers, ports or macro pins; lane-17 and top-26 pass the
-  check. `make equiv-patch-lane-eco` gives no verdict, because the
+  reads other registers, ports or macro pins; lane-18 and top-26 passed
+  the check, and it has not yet run on top-27. `make equiv-patch-lane-eco` gives no verdict, because the
   equivalence checker cannot pair the 31 registers of the null-row FIFO that
   the new RTL drops.
 - The top ECO closes setup only with a last stage that buffers the nets of
-  the paths under 10 ps and swaps 45 cells of the paths under 5 ps to SLVT
-  (run top-26: +5.4 ps in its final report, +2.0 ps flat at SS). Its worst paths
+  the paths under 10 ps and swaps 18 cells of the paths under 5 ps to SLVT
+  (run top-27: +7.9 ps in its final report, +5.2 ps flat at SS). Its worst paths
   are frozen buffer chains into the lanes' index inputs, whose setup the
   re-routed ECO lane asks earlier than release 1.1's lane (12.6 ps earlier at
   `idx_data[17]`).
-- The lane ECO adds 4,238 cells, 3,112 of them the patch's, and the whole
-  route made half as much wire again as the lane's own flow. The patch copies
+- The lane ECO adds 4,437 cells, 3,112 of them the patch's, and the whole
+  route made half as much wire again as the lane's own flow. It detours the
+  staging outputs round the crowded M5 columns, so a last stage buffers the
+  91 outputs whose edge was over 200 ps at SS halfway along their wires
+  (run lane-18); the lane's worst path in its final report is now such an
+  output, at +6.8 ps against the lane's derived output budget. The patch copies
   whole cones where the new logic has no frozen net of equal value, for
   example the 64 selects of a slot's window entry for the invalidate marks.
 - The mends were reviewed after they were built (Carrollite-GDMA design
