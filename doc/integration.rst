@@ -436,7 +436,7 @@ and grid comes on top of the figures below.
 
 Static IR drop is limited to 3% per rail in total, shared as 1% in each lane
 and 2% at the top. The sign-off analysis measured 0.32% in the lane (run
-lane-18) and 0.87% at the top (run top-19). The
+lane-18) and 0.88% at the top (run top-27). The
 analysis assumes 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeram7_128x64``, 70 mW for the 20 SRAMs, as Carrollite-GDMA
 specification, Power, states. Replace these with your memory compiler's
@@ -469,20 +469,20 @@ Timing at hand-off
      - top alone
      - flat across the hierarchy
    * - setup slack, SS, functional
-     - +40.3 ps (run lane-12, SIGNOFF PASS)
-     - +4.5 ps (run top-19, slack check)
-     - +4.5 ps (run top-19)
+     - +35.5 ps (run lane-18, SIGNOFF PASS)
+     - +6.8 ps (run top-27, slack check)
+     - +5.2 ps (run top-27)
    * - hold slack, SS / TT / FF, both modes
-     - +30.2 / +14.9 / +7.9 ps (run lane-12, SIGNOFF PASS)
-     - +24.2 / +15.1 / +9.2 ps (run top-19, slack check)
-     - +24.5 / +15.3 / +9.5 ps (run top-19)
+     - +31.4 / +18.3 / +9.7 ps (run lane-18, SIGNOFF PASS)
+     - +24.2 / +15.1 / +9.4 ps (run top-27, slack check)
+     - +24.5 / +15.3 / +9.5 ps (run top-27)
    * - hold buffers and delay cells, share of standard-cell area
-     - 3.14% (run lane-12)
-     - 3.17% (run top-19)
+     - 3.47% (run lane-18)
+     - 3.20% (run top-27)
      -
    * - SLVT share of cells
-     - 3.33% (run lane-12)
-     - 2.36% (run top-19)
+     - 6.23% (run lane-18)
+     - 2.50% (run top-27)
      -
 
 The lane's figures and the top-alone slacks come from the sign-off runs, the
@@ -736,11 +736,12 @@ the ring stop's own testbench covers).
    * - item
      - state
    * - whole sign-off of release 1.2
-     - The ECO lane (run lane-18) ended in SIGNOFF PASS. On the top (run
-       top-27) every item of the sign-off's ``electrical`` check and its
-       ``slack`` check passed in runs of those checks alone; its whole run
-       has not ended, and the clean ``make signoff`` of release 1.2 has not
-       completed.
+     - In a clean build of release 1.2 the ECO lane (run lane-18) ended in
+       SIGNOFF PASS under the release bars, and the project's own scripts
+       passed. The top's whole sign-off (run top-27) had passed 22 checks,
+       ``electrical``, ``slack``, ``ir``, ``drc`` and ``lvs`` among them,
+       with none failed, and its clock, constraint, routing, level and goal
+       checks had not ended when these notes were written.
    * - release
      - Version 1.2 (runs lane-18 and top-27) is not signed off yet. Version
        1.1 (runs lane-11 and top-18) is the signed-off release, and its GDS

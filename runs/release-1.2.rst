@@ -4,8 +4,10 @@ Release 1.2
 Version 1.2 adds the window-hit counter of each lane (``WINDOW_HITS``) and
 the revision field of ``CONFIG`` as a functional ECO on the routed layouts of
 release 1.1: run lane-12 on the lane of lane-11 and run top-19 on the top of
-top-18. It is not signed off yet: the uninterrupted clean ``make signoff``
-that the release needs has not run. Version 1.1 stays the signed-off
+top-18. The whole change, with the five mends of the frozen RTL, followed as
+runs lane-13 to lane-18 and top-20 to top-27. It is not signed off yet: the
+clean ``make signoff`` that the release needs has not completed at the top
+(see The clean build of the whole change). Version 1.1 stays the signed-off
 release.
 
 How the ECO is built
@@ -19,12 +21,20 @@ folder. Each level's ECO is a scripted stage on its routed database:
 
 #. The patched RTL is synthesized with the frozen level's settings.
 #. ``scripts/eco_patch.py`` finds what the new netlist adds or changes,
-   reusing frozen nets that carry the same value under 4,096 patterns, and
-   checks that every register's next state in the patched netlist equals the
-   new netlist's.
-#. The layout stage adds the new cells with every start cell held, places
-   and routes them in the router's edit session, repairs setup, hold, slew
-   and load on the new and touched nets only, and puts the fillers back.
+   reusing frozen nets that carry the same value under 12,288 patterns (at
+   the top only where they read the same registers, ports and macro pins),
+   and checks that every register's next state in the patched netlist
+   equals the new netlist's.
+#. The layout stage adds the new cells with every start cell held. At the
+   top it places and routes them in the router's edit session. The lane's
+   patch adds some thousand cells, so its whole lane is routed again on the
+   held placement. The stage repairs setup, hold, slew and load, buffering
+   frozen nets where the new loads need it, and puts the fillers back.
+#. A last stage on the routed layout mends what the extracted wires show.
+   In the lane it buffers each output whose edge is over 200 ps at SS
+   halfway along its wire. At the top it buffers the nets of the paths
+   under 10 ps of setup slack and of the pins over a limit, and swaps the
+   cells of the paths still under 5 ps to SLVT in place.
 #. The final stage extracts, times and writes the level as the frozen
    level's final stage does, and the lane's views are rebuilt from the ECO
    lane, one corner a session.
@@ -123,8 +133,86 @@ build: 49 files, their manifest from commit ``2600808``, every step passed
 shares). ``make bench-wrap-eco`` passed the counter's wrap from a preloaded
 count in a bench build of its own.
 
+The clean build of the whole change
+-----------------------------------
+
+``make signoff SIGNOFF_BARS=--release SIGNOFF_TOP_THREADS=12`` ran from a
+fresh clone of commit ``90275da`` into an empty build folder, with the
+locked files beside the clone. It rebuilt release 1.1 and the ECO of both
+levels (runs lane-18 and top-27). Both GDS files of release 1.1 equal the
+release record, and the ECO lane's DEF, GDS and views and the ECO top's DEF
+and GDS equal those of the working build byte for byte. Only the steps
+``final-top`` and ``final-top-eco`` changed stamps, each of its own level.
+
+.. list-table:: Steps of the first run, wall time in seconds
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - seconds
+     - threads
+   * - ``final-top``
+     - pass
+     - 847
+     - 8
+   * - ``compare-release-1.1``
+     - pass
+     - 0
+     - 1
+   * - ``signoff-lane-eco``
+     - pass (SIGNOFF PASS, release bars, 29 checks; record 18 of 18
+       figures within 2%)
+     - 2,889
+     - 4
+   * - ``final-top-eco``
+     - pass
+     - 686
+     - 8
+   * - ``signoff-top-eco``
+     - killed by the kernel for memory
+     - 1,107
+     - 12
+   * - the eleven project scripts
+     - pass (``flat-timing-eco`` 980 s, ``clock-report-flat-eco`` 479 s,
+       the others under 170 s)
+     -
+     - 2
+
+The top's sign-off was killed after 1,107 s, with 12 checks passed, when a
+partial sign-off run of the top in the working build (the checks that write
+its record) shared the machine's 47 GB. That partial run was stopped.
+
+The release bars compare the run's figures with the record, and the top's
+ECO configuration had none yet beyond its bench and power figures:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it
+   in a run of your own
+
+The top's step therefore ran again alone, in the same clone and build
+folder, with ``--record`` in place of the release bars
+(``make signoff-top-eco SIGNOFF_BARS=--record THREADS=12``). When this
+record was committed, after 8,232 s, it had passed 22 checks and failed
+none:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3947 s
+   PASS  slack        36 of 36 items passed, 3954 s
+   PASS  corners      11 of 11 items passed, 3954 s
+   PASS  grid         7 of 7 items passed, 4160 s
+   PASS  ir           2 of 2 items passed, 8232 s
+
+The others were lock, size, structure, design, equiv, bench, rtl, coverage,
+frozen, gatesim, mutants, placement, crossings, power, lvs, drc and
+parasitics. Its static IR drop is 0.88% on ``VDD`` and 0.86% on ``VSS``.
+The clock, constraint, exception, routing, level and goal checks and the
+record had not ended: the constraint audit of each mode takes about an hour
+at the top.
+
 Not done
 --------
 
-- The clean ``make signoff`` of release 1.2, and with it the top's whole run
-  with the release bars.
+- The top's whole run in the clean build with the release bars, and with it
+  an uninterrupted clean ``make signoff`` of release 1.2.

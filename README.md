@@ -32,14 +32,18 @@ whole part of a tile is null.
 
 The layouts of the whole change are runs lane-18 and top-27, built from
 commit `d99edaf`; the figures below come from them unless a row names
-another run. The lane's ECO configuration ended in SIGNOFF PASS on lane-18
-in the working build. On top-27 every item of the top's `electrical`
-check passed (among them the slew of the lane's staging outputs, which
-failed on top-26), as did its `slack` check (36 of 36), in runs of those
-checks alone; its whole run has not ended. The project's own scripts pass on both layouts. Release 1.2 is not
-signed off, because the clean `make signoff`, which rebuilds both levels
-from a checkout, has not completed. Version 1.1 (commit `c85422b`) stays
-the signed-off release. Every figure that rests on the SRAMs' typical-only
+another run. A clean `make signoff` of commit `90275da`, from a fresh clone
+into an empty build folder, rebuilt release 1.1 equal to its release record
+and both ECO layouts equal to the working build's, byte for byte. In it the
+lane's ECO configuration ended in SIGNOFF PASS under the release bars, and
+the project's own scripts passed. The top's sign-off step was killed by the
+kernel for memory, while another sign-off run shared the machine, and was
+started again alone in the same build folder. When these files were
+committed that run had passed 22 checks, `electrical`, `slack` (36 of 36),
+`ir`, `equiv`, `drc`, `lvs`, `mutants` and `gatesim` among them, and none
+had failed; its clock, constraint, routing, level and goal checks had not
+ended. Release 1.2 is therefore not signed off yet. Version 1.1 (commit `c85422b`) stays the
+signed-off release. Every figure that rests on the SRAMs' typical-only
 timing views is an estimate.
 
 ## Targets and results
@@ -59,7 +63,7 @@ timing views is an estimate.
 | skew in a lane, across the block | 80 ps, 100 ps | 38.7 ps in a lane, 81.8 ps across the block (eclk, SS) | `make clock-report-flat-eco`, top-27 |
 | port registers' clock against their mean | 50 ps | 21.3 ps on top-19; not yet measured on top-27 | top sign-off top-19 |
 | SLVT share | <= 25% | lane 6.23%, top 2.50% | `make hold-area-lane-eco`, `make hold-area-top-eco`, lane-18, top-27 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.32%; top 0.87% on top-19, not yet measured on top-27 | sign-off runs lane-18, top-19 |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.32%; top 0.88% | sign-off runs lane-18, top-27 (clean build) |
 | utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-18 |
 | outline | within 1% of the frozen outline | lane 8,242 um2, top 193,495 um2 (548.32 x 352.89 um) | sign-off runs |
 | lane cells | about 27,000 (ceiling 54,000) | 29,602 synthesized (window of 16) | lane-18 |
@@ -111,7 +115,7 @@ runs, the others from the project's scripts.
 | SLVT share, lane / top | 3.32% / 2.35% | 3.33% / 2.36% | 6.23% / 2.50% |
 | lane power on the workload (sign-off) | 8.18 mW | 8.24 mW | 8.87 mW |
 | lane wire length (sign-off) | | 208,564 um | 318,533 um |
-| static IR drop, lane / top | 0.28% / 0.88% | 0.28% / 0.87% | 0.32% / not yet measured |
+| static IR drop, lane / top | 0.28% / 0.88% | 0.28% / 0.87% | 0.32% / 0.88% |
 | lane scan chains on eclk | 1,908 each | 1,920 / 1,920 / 1,919 | 1,964 / 1,963 / 1,963 |
 | lane synthesized cells | 28,731 | 28,931 | 29,602 |
 
@@ -127,23 +131,25 @@ sign-off's help of version 1.6d still lists reconvergence as not judged.
 
 These items of release 1.2 are open:
 
-- The clean `make signoff` of release 1.2 has not completed, so release
-  1.2 is not signed off. In the working build the lane's ECO configuration
-  was run whole (lane-18), and the top's in parts (top-27).
+- The top's whole sign-off in the clean build of release 1.2 has not
+  ended, so release 1.2 is not signed off. Its run with the release bars
+  also needs a record of the top's figures first: the release bars refuse
+  to run without one, so the clean build's second top run writes it with
+  `--record` in their place.
 - The patch script compares its patched netlist with the new one under
   12,288 patterns, so a copied cone can reuse a frozen net that equals the
   new one under every pattern but not in every state. The sign-off's
   equivalence check found such nets in the lane (runs lane-13 and lane-14)
   and at the top (run top-25, three registers through one net). The lane's
   patterns were biased, and the top's patch now also refuses a net that
-  reads other registers, ports or macro pins; lane-18 and top-26 passed
-  the check, and it has not yet run on top-27. `make equiv-patch-lane-eco` gives no verdict, because the
-  equivalence checker cannot pair the 31 registers of the null-row FIFO that
-  the new RTL drops.
+  reads other registers, ports or macro pins; lane-18 and top-27 pass the
+  check in the clean build. `make equiv-patch-lane-eco` gives no verdict,
+  because the equivalence checker cannot pair the 31 registers of the
+  null-row FIFO that the new RTL drops.
 - The top ECO closes setup only with a last stage that buffers the nets of
   the paths under 10 ps and swaps 18 cells of the paths under 5 ps to SLVT
-  (run top-27: +7.9 ps in its final report, +5.2 ps flat at SS). Its worst paths
-  are frozen buffer chains into the lanes' index inputs, whose setup the
+  (run top-27: +7.9 ps in its final report, +5.2 ps flat at SS). Its worst
+  paths are frozen buffer chains into the lanes' index inputs, whose setup the
   re-routed ECO lane asks earlier than release 1.1's lane (12.6 ps earlier at
   `idx_data[17]`).
 - The lane ECO adds 4,437 cells, 3,112 of them the patch's, and the whole
@@ -151,8 +157,8 @@ These items of release 1.2 are open:
   staging outputs round the crowded M5 columns, so a last stage buffers the
   91 outputs whose edge was over 200 ps at SS halfway along their wires
   (run lane-18); the lane's worst path in its final report is now such an
-  output, at +6.8 ps against the lane's derived output budget. The patch copies
-  whole cones where the new logic has no frozen net of equal value, for
+  output, at +6.8 ps against the lane's derived output budget. The patch
+  copies whole cones where the new logic has no frozen net of equal value, for
   example the 64 selects of a slot's window entry for the invalidate marks.
 - The mends were reviewed after they were built (Carrollite-GDMA design
   review, Release 1.2 mends). Findings M4 and M5 were answered in the
@@ -162,11 +168,11 @@ These items of release 1.2 are open:
 - Under streaming traffic a context invalidate was done in 1,190 to 1,225
   cycles on the mended RTL, against 560 to 1,225 before, in a throwaway probe
   of six seeds; the cause was not traced.
-- The testbench runs take 46 s in all in the lane's sign-off, over the 40 s
+- The testbench runs take 47 s in all in the lane's sign-off, over the 40 s
   beyond which the sign-off warns that gate-level runs and mutants slow down.
-  CI, which runs the ECO configurations' bench and mutants, took 3,012 s at
-  the last landing and was not measured with the new run
-  `workload_null_tiles`.
+  CI, which runs the ECO configurations' bench and mutants, took 2,841 s on
+  commit `c58316f`, with the run `workload_null_tiles`, against its aim of
+  20 minutes.
 - The counter's wrap is tested from a preloaded count in a build of its own
   (`make bench-wrap-eco`), since the preload names RTL registers that the
   netlists lack; the sign-off's bench does not run it.
