@@ -738,10 +738,10 @@ the ring stop's own testbench covers).
    * - whole sign-off of release 1.2
      - In a clean build of release 1.2 the ECO lane (run lane-18) ended in
        SIGNOFF PASS under the release bars, and the project's own scripts
-       passed. The top's whole sign-off (run top-27) had passed 22 checks,
-       ``electrical``, ``slack``, ``ir``, ``drc`` and ``lvs`` among them,
-       with none failed, and its clock, constraint, routing, level and goal
-       checks had not ended when these notes were written.
+       passed. The top's whole sign-off (run top-27) had passed 27 checks,
+       ``electrical``, ``slack``, ``clocks``, ``ir``, ``drc`` and ``lvs``
+       among them, with none failed, and its routing, level and goal checks
+       had not ended when these notes were written.
    * - release
      - Version 1.2 (runs lane-18 and top-27) is not signed off yet. Version
        1.1 (runs lane-11 and top-18) is the signed-off release, and its GDS

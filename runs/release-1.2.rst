@@ -193,7 +193,7 @@ ECO configuration had none yet beyond its bench and power figures:
 The top's step therefore ran again alone, in the same clone and build
 folder, with ``--record`` in place of the release bars
 (``make signoff-top-eco SIGNOFF_BARS=--record THREADS=12``). When this
-record was committed, after 8,232 s, it had passed 22 checks and failed
+record was committed, after 11,331 s, it had passed 27 checks and failed
 none:
 
 .. code-block:: text
@@ -203,13 +203,17 @@ none:
    PASS  corners      11 of 11 items passed, 3954 s
    PASS  grid         7 of 7 items passed, 4160 s
    PASS  ir           2 of 2 items passed, 8232 s
+   PASS  exceptions   3 of 3 items passed, 11125 s
+   PASS  clocks       28 of 28 items passed, 11125 s
+   PASS  constrained  19 of 19 items passed, 11126 s
+   PASS  sdc          22 of 22 items passed, 11129 s
+   PASS  macros       15 of 15 items passed, 11331 s
 
 The others were lock, size, structure, design, equiv, bench, rtl, coverage,
 frozen, gatesim, mutants, placement, crossings, power, lvs, drc and
 parasitics. Its static IR drop is 0.88% on ``VDD`` and 0.86% on ``VSS``.
-The clock, constraint, exception, routing, level and goal checks and the
-record had not ended: the constraint audit of each mode takes about an hour
-at the top.
+The routing, level and goal checks and the record had not ended. The
+constraint audit of each mode took about an hour at the top.
 
 Not done
 --------

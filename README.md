@@ -39,10 +39,10 @@ lane's ECO configuration ended in SIGNOFF PASS under the release bars, and
 the project's own scripts passed. The top's sign-off step was killed by the
 kernel for memory, while another sign-off run shared the machine, and was
 started again alone in the same build folder. When these files were
-committed that run had passed 22 checks, `electrical`, `slack` (36 of 36),
-`ir`, `equiv`, `drc`, `lvs`, `mutants` and `gatesim` among them, and none
-had failed; its clock, constraint, routing, level and goal checks had not
-ended. Release 1.2 is therefore not signed off yet. Version 1.1 (commit `c85422b`) stays the
+committed that run had passed 27 checks, `electrical`, `slack` (36 of 36),
+`clocks` (28 of 28), `constrained`, `exceptions`, `ir`, `equiv`, `drc`,
+`lvs`, `mutants` and `gatesim` among them, and none had failed; its
+routing, level and goal checks and the record had not ended. Release 1.2 is therefore not signed off yet. Version 1.1 (commit `c85422b`) stays the
 signed-off release. Every figure that rests on the SRAMs' typical-only
 timing views is an estimate.
 
