@@ -18,7 +18,19 @@ gdma,wire_length_um,1.30362e+06
 gdma_eco,bench_cycles,8192
 gdma_eco,bench_miss_extra_cycles,5
 gdma_eco,bench_row_bits_per_cycle,1024
-gdma_eco,power_mw,220.998
+gdma_eco,cell_area_um2,16174.4
+gdma_eco,core_area_um2,191553
+gdma_eco,die_area_um2,193495
+gdma_eco,excepted_endpoints,864
+gdma_eco,exceptions,18
+gdma_eco,hold_slack_ns,0.009361
+gdma_eco,max_delays_ns,11
+gdma_eco,period_ns,1
+gdma_eco,power_mw,225.878
+gdma_eco,setup_slack_ns,0.00684
+gdma_eco,synth_cells,49406
+gdma_eco,timed_endpoints,102665
+gdma_eco,wire_length_um,1.32366e+06
 gdma_lane,bench_cycles,8192
 gdma_lane,bench_miss_extra_cycles,5
 gdma_lane,bench_row_bits_per_cycle,1024
