@@ -42,8 +42,8 @@ run again alone in the same build folder with `--record`, since the release
 bars need a record of the top's figures first. It ended in SIGNOFF PASS (30
 checks; power 225.9 mW). Both levels of release 1.2 are thus signed off in
 one clean build, though not in one uninterrupted run, and the top not under
-the release bars, which the committed record now allows. Version 1.1 (commit `c85422b`) stays the
-signed-off release. Every figure that rests on the SRAMs' typical-only
+the release bars, which the committed record now allows. Version 1.1
+(commit `c85422b`) stays the signed-off release. Every figure that rests on the SRAMs' typical-only
 timing views is an estimate.
 
 ## Targets and results
@@ -131,11 +131,10 @@ sign-off's help of version 1.6d still lists reconvergence as not judged.
 
 These items of release 1.2 are open:
 
-- The top's whole sign-off in the clean build of release 1.2 has not
-  ended, so release 1.2 is not signed off. Its run with the release bars
-  also needs a record of the top's figures first: the release bars refuse
-  to run without one, so the clean build's second top run writes it with
-  `--record` in their place.
+- Release 1.2 has no uninterrupted clean `make signoff` with the release
+  bars at both levels yet. The top's step of the clean build ran twice (the
+  first was killed for memory), and with `--record` in place of the release
+  bars, which refuse to run without a record of the top's figures.
 - The patch script compares its patched netlist with the new one under
   12,288 patterns, so a copied cone can reuse a frozen net that equals the
   new one under every pattern but not in every state. The sign-off's
