@@ -164,9 +164,18 @@ These items of release 1.2 are open:
   documents and were not simulated: a read under an invalidated page waits
   behind every earlier read of its lane, and after `erst_n` alone an
   invalidate reports done while the memory ports still drain older reads.
-- Under streaming traffic a context invalidate was done in 1,190 to 1,225
-  cycles on the mended RTL, against 560 to 1,225 before, in a throwaway probe
-  of six seeds; the cause was not traced.
+- Under streaming traffic a context invalidate is done about 1,290 cycles
+  after `INV_CMD` (a throwaway simulation of six seeds on the release 1.2
+  RTL; 1.1 gives the same without null rows). The shared TLB's sweep ends
+  last. It needs 144 accesses to the ways, through the round-robin arbiter
+  that it shares with the eight lanes, and the lanes' lookups on the
+  invalidated context miss, find no walk slot free because fills wait for
+  the sweep, and are looked up again. The sweep thus gets about one grant in
+  nine and takes about 1,280 cycles instead of 272, and no walk's
+  translation is filled meanwhile. Release 1.1 was faster only with null rows, whose
+  stall delayed the lanes' lookups. Holding a miss that finds no slot until
+  one frees, or giving the sweep priority, would shorten it; neither is
+  built.
 - The testbench runs take 47 s in all in the lane's sign-off, over the 40 s
   beyond which the sign-off warns that gate-level runs and mutants slow down.
   CI, which runs the ECO configurations' bench and mutants, took 2,841 s on
