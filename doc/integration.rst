@@ -718,6 +718,13 @@ Invalidate and release a context
    the invalidated translation can wait behind a tile that waits for a
    replay, and the invalidate is done only after that replay.
 
+Under full-rate traffic on the invalidated context, a context invalidate
+takes about 1,300 ``eclk`` cycles, against about 280 when the lanes make no
+lookups. The shared TLB's sweep shares the ways' port with the lanes'
+lookups, which miss on that context and are looked up again until the sweep
+ends, and no walk fills the TLBs meanwhile. Invalidate between gathers where
+you can.
+
 A second ``INV_CMD`` while one is busy is ignored, so wait for done before you
 start the next. Release a context only when none of its gathers is in flight,
 for example after the last tile of its last gather has been taken.
