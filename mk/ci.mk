@@ -8,9 +8,16 @@ CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
 # The ECO configurations' bench and mutants run on the patched copies, and the GDS compare of release 1.1
 # is shown to fail on a changed file.
 CI_ECO_CHECKS ?= lock,design,bench,mutants
-CI_STEPS ?= lock design-top design-lane eco-designs design-lane-eco design-top-eco test-compare-release-1.1 \
-            gpl-lane equiv-lane early-lane synth-top early-top \
-            check-floorplan-lane-gpl test-flow-checks scan-sim-lane-gpl test-scan-sim-gpl
+# The flow through global placement and its checks, one after another
+CI_FLOW_STEPS = test-compare-release-1.1 gpl-lane equiv-lane early-lane synth-top early-top \
+                check-floorplan-lane-gpl test-flow-checks scan-sim-lane-gpl test-scan-sim-gpl
+
+# Run the top's two bench and mutant runs side by side with the lane's, which the flow follows
+# Members joined by + share the cores by the weight after the colon. The top's mutant runs take about 2.5 times
+# as long as the lane's, so each gets twice the lane's share.
+comma = ,
+CI_GROUP = design-top:2+design-top-eco:2+design-lane-eco,$(subst $(eval) ,$(comma),$(strip $(CI_FLOW_STEPS))):1
+CI_STEPS ?= lock design-lane eco-designs $(CI_GROUP)
 
 .PHONY: ci
 ci:

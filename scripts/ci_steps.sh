@@ -3,9 +3,10 @@
 set -u
 log_dir=build/ci
 mkdir -p "$log_dir"
-rm -f "$log_dir/summary.txt"
+rm -f "$log_dir/summary.txt" "$log_dir"/*.verdict "$log_dir"/*.progress
 threads=${THREADS:-8}
 steps=(${CI_STEPS:?CI_STEPS must list the steps})
+step_count=$(echo "${steps[@]}" | sed 's/:[0-9]*//g' | tr ' +,' '\n\n\n' | grep -c .)
 passed=0
 failed=0
 failures=""
@@ -15,7 +16,7 @@ run_step() {
   local name="$1"
   shift
   local start=$(date +%s)
-  echo "ci: [$((passed + failed + 1))/${#steps[@]}] $name: $*"
+  echo "ci: [$((passed + failed + 1))/$step_count] $name: $*"
   if "$@" > "$log_dir/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "ci: $name passed in $(( $(date +%s) - start )) s"
@@ -64,7 +65,9 @@ lock_step() {
   [ "${PIPESTATUS[0]}" -eq 0 ] && grep -qx "LOCK PASS" "$log_dir/lock.txt"
 }
 
-for step in "${steps[@]}"; do
+# Run one step by name
+run_named() {
+  local step="$1"
   case "$step" in
     lock)        run_step lock lock_step ;;
     design-top)  run_step design-top signoff_step "$log_dir/signoff-design-top" signoff/gdma.toml --only "${CI_TOP_CHECKS:?}" ;;
@@ -79,6 +82,78 @@ for step in "${steps[@]}"; do
                        --only "${CI_ECO_CHECKS:?}" ;;
     *)           run_step "$step" make --no-print-directory "$step" ;;
   esac
+}
+
+# Run the members of a group side by side, sharing the machine's cores
+# A member is one step or a sequence of steps joined by commas, and may end in :WEIGHT for its share of the
+# cores. Each member runs in a subshell of its own and leaves its counts in a file, since a subshell cannot
+# count for the parent. The members' progress lines are printed in order once all have ended.
+run_group() {
+  local members=(${1//+/ })
+  local cores=${CI_GROUP_THREADS:-$(nproc)}
+  local member weight
+  local total_weight=0
+  for member in "${members[@]}"; do
+    weight=1
+    [[ "$member" == *:* ]] && weight=${member##*:}
+    total_weight=$((total_weight + weight))
+  done
+  local position=$((passed + failed))
+  local index=0
+  local weight_so_far=0
+  local threads_so_far=0
+  for member in "${members[@]}"; do
+    weight=1
+    [[ "$member" == *:* ]] && weight=${member##*:}
+    local sequence=(${member%%:*})
+    sequence=(${sequence[0]//,/ })
+
+    # Round the shares so that they add up to the cores
+    weight_so_far=$((weight_so_far + weight))
+    local member_threads=$((cores * weight_so_far / total_weight - threads_so_far))
+    threads_so_far=$((threads_so_far + member_threads))
+    [ "$member_threads" -ge 2 ] || member_threads=2
+    echo "ci: side by side with $member_threads threads: ${sequence[*]}"
+    (
+      threads=$member_threads
+      export THREADS=$member_threads
+      passed=$position
+      failed=0
+      failures=""
+      for step in "${sequence[@]}"; do
+        run_named "$step"
+      done > "$log_dir/group.$index.progress" 2>&1
+      echo "$((passed - position)) $failed$failures" > "$log_dir/group.$index.verdict"
+    ) &
+    position=$((position + ${#sequence[@]}))
+    index=$((index + 1))
+  done
+  wait
+  index=0
+  for member in "${members[@]}"; do
+    local sequence=(${member%%:*})
+    sequence=(${sequence[0]//,/ })
+    cat "$log_dir/group.$index.progress" 2>/dev/null
+    local member_passed member_failed member_failures
+    if [ -f "$log_dir/group.$index.verdict" ] && read -r member_passed member_failed member_failures < "$log_dir/group.$index.verdict"; then
+      passed=$((passed + member_passed))
+      failed=$((failed + member_failed))
+      [ -z "$member_failures" ] || failures="$failures $member_failures"
+    else
+      echo "ci: no verdict from ${sequence[*]}"
+      failed=$((failed + ${#sequence[@]}))
+      failures="$failures ${sequence[*]}"
+    fi
+    index=$((index + 1))
+  done
+}
+
+for step in "${steps[@]}"; do
+  if [[ "$step" == *+* ]]; then
+    run_group "$step"
+  else
+    run_named "$step"
+  fi
 done
 
 echo "ci: $(( $(date +%s) - start_all )) s in all, failed steps:${failures:- none}"
