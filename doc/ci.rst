@@ -8,10 +8,10 @@ placement, proves that netlist equal to the RTL, shifts its scan chains,
 signs off the constraints of both levels before routing and checks the
 design descriptions. It also applies the release 1.2 patches and runs the
 testbench and mutants of both ECO configurations, and shows that the compare
-of release 1.1's GDS fails on a changed file. It aims at 20 minutes, but with
-the ECO configurations' mutant runs it took 46 minutes with ``THREADS=8``
-(a run of ``.ci/run`` in a fresh clone of commit ``a1c76f2``), most of them in the
-three mutant runs.
+of release 1.1's GDS fails on a changed file. It aims at 20 minutes. A run of
+``.ci/run`` in a fresh clone of commit ``124abec`` took 1,462 s (24 minutes)
+with ``CI_GROUP_THREADS=14``, most of them in the top's two mutant runs,
+which ran side by side.
 
 Steps
 -----
@@ -19,6 +19,16 @@ Steps
 Every step runs, even after a failure, and prints its time. The run ends with
 the line ``N passed, N failed`` and exits non-zero if any step failed. Each
 step's log is ``build/ci/STEP.log``.
+
+Members joined by ``+`` in ``CI_STEPS`` run side by side and share the
+machine's cores (``CI_GROUP_THREADS``, by default all that ``nproc`` gives)
+by the weight after their colon. A member can be a sequence of steps joined
+by commas. After ``eco-designs``, the top's two runs of the testbench and
+its mutants (``design-top`` and ``design-top-eco``, weight 2 each) run beside
+the lane's (``design-lane-eco``, weight 1), which the flow steps from
+``test-compare-release-1.1`` on follow. The top's mutant runs take about
+2.5 times as long as the lane's. The progress lines of a group are printed
+when its last member ends.
 
 .. list-table::
    :header-rows: 1

@@ -178,9 +178,10 @@ These items of release 1.2 are open:
   built.
 - The testbench runs take 47 s in all in the lane's sign-off, over the 40 s
   beyond which the sign-off warns that gate-level runs and mutants slow down.
-  CI, which runs the ECO configurations' bench and mutants, took 2,841 s on
-  commit `c58316f`, with the run `workload_null_tiles`, against its aim of
-  20 minutes.
+  CI, which runs the bench and mutants of the top of release 1.1 and of
+  both ECO configurations side by side, took 1,462 s on commit `124abec`
+  with 14 cores (2,841 s with the runs one after another), against its aim
+  of 20 minutes.
 - The counter's wrap is tested from a preloaded count in a build of its own
   (`make bench-wrap-eco`), since the preload names RTL registers that the
   netlists lack; the sign-off's bench does not run it.
