@@ -656,8 +656,9 @@ The wall times of a clean rebuild are these.
   about 12 with the GDS merge (run top-14).
 * ``make handoff`` on built layouts: about 6 minutes at four threads.
 
-The top's sign-off run alone took about 3 hours with twelve threads (run
-top-14).
+``make signoff`` of release 1.2 from an empty build folder took 15,331 s,
+12,528 s of them in the top's sign-off at twelve threads, which needs about
+24 GB of memory.
 
 Set ``THREADS`` to what your machine can spare, for example ``make
 THREADS=4 handoff``.
@@ -742,17 +743,12 @@ the ring stop's own testbench covers).
 
    * - item
      - state
-   * - whole sign-off of release 1.2
-     - In a clean build of release 1.2 the ECO lane (run lane-18) ended in
-       SIGNOFF PASS under the release bars, and the project's own scripts
-       passed. The top's whole sign-off (run top-27) had passed 27 checks,
-       ``electrical``, ``slack``, ``clocks``, ``ir``, ``drc`` and ``lvs``
-       among them, with none failed, and its routing, level and goal checks
-       had not ended when these notes were written.
    * - release
-     - Version 1.2 (runs lane-18 and top-27) is not signed off yet. Version
-       1.1 (runs lane-11 and top-18) is the signed-off release, and its GDS
-       files are recorded by checksum.
+     - Version 1.2 (runs lane-18 and top-27) is signed off: one clean
+       ``make signoff`` with the release bars ended in SIGNOFF PASS at both
+       levels, and the project's own scripts passed. Version 1.1 (runs
+       lane-11 and top-18) is the previous release, and its GDS files are
+       recorded by checksum.
    * - hold cells at the top
      - 3.20% of the standard-cell area (run top-27). The 3,238 memory-port
        hold cells are more than any corner needs when timed alone.

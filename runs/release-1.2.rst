@@ -5,10 +5,10 @@ Version 1.2 adds the window-hit counter of each lane (``WINDOW_HITS``) and
 the revision field of ``CONFIG`` as a functional ECO on the routed layouts of
 release 1.1: run lane-12 on the lane of lane-11 and run top-19 on the top of
 top-18. The whole change, with the five mends of the frozen RTL, followed as
-runs lane-13 to lane-18 and top-20 to top-27. It is not signed off yet: the
-clean ``make signoff`` that the release needs has not completed at the top
-(see The clean build of the whole change). Version 1.1 stays the signed-off
-release.
+runs lane-13 to lane-18 and top-20 to top-27. Release 1.2 is signed off: one
+uninterrupted ``make signoff`` with the release bars, from a fresh clone of
+commit ``51380b1``, ended in SIGNOFF PASS at both levels (see The release
+build).
 
 How the ECO is built
 --------------------
@@ -58,42 +58,22 @@ Sign-off
 --------
 
 The ECO configurations include the locked limits and name their own goals:
-cells added at most 300 in the lane and 60 at the top, and no cell moved.
-
-.. list-table::
-   :header-rows: 1
-
-   * - configuration
-     - run
-     - verdict
-   * - ``gdma_lane_eco``, ``--record``
-     - whole, working build
-     - SIGNOFF PASS, 28 checks; the record's 16 figures written
-   * - ``gdma_lane_eco``, ``--release``
-     - whole, working build
-     - SIGNOFF PASS, 29 checks, the record among them (18 of 18 figures within 2%)
-   * - ``gdma_eco``, layout and timing checks
-     - ``--only``, working build
-     - 20 checks pass (slack 36 of 36, clocks 28 of 28, drc, lvs, routing,
-       frozen, equiv, rtl); power and ir stopped because the lane's report was
-       not written yet, and goals failed on 43 cells added against the first
-       goal of 40, which now reads 60
-   * - ``gdma_eco``, testbench, power and level checks, ``--record``
-     - ``--only``, working build, after the lane's run
-     - lock, design, bench (17 of 17), coverage, power, gatesim (24 of 24), ir, mutants and levels pass; goals could not judge the layout figures, which this run does not measure, and the record took its 4 figures
-
-A third run of ``gdma_eco`` with ``--only size,placement,frozen,goals``
-passed every layout goal (cells added 43, none moved); its goal on the
-throughput is measured by the bench run above. So each check of the ECO top
-passed in one of these runs, but none of them is a whole run.
+at most 4,500 cells added in the lane and 600 at the top, and no cell moved.
+The counter-only ECO (runs lane-12 and top-19) was judged against goals of
+300 and 60. Each configuration's record in ``runs/signoff.csv`` was written
+by a whole run with ``--record``: the lane's in the working build on
+lane-18, the top's in the first clean build of commit ``90275da``.
 
 The testbench of release 1.2 runs twelve runs, the sign-off's most: each new
 test runs after a related test of release 1.1 in one simulation, from a
-fresh reset of the design and the reference model. The twelve take 48 s
-together in the lane's sign-off, over the 40 s that the sign-off advises.
+fresh reset of the design and the reference model. They take 45 s together
+in the lane's sign-off and 57 s in the top's, over the 40 s that the
+sign-off advises.
 
 Project scripts on the ECO layouts
 ----------------------------------
+
+From the release build of commit ``51380b1`` (runs lane-18 and top-27).
 
 .. list-table::
    :header-rows: 1
@@ -101,28 +81,37 @@ Project scripts on the ECO layouts
    * - script
      - result
    * - ``make flat-timing-eco``
-     - setup +4.5 ps at SS; hold +24.5 / +15.3 / +9.5 ps in both modes
+     - setup +5.2 ps at SS; hold +24.5 / +15.3 / +9.5 ps at SS / TT / FF in
+       both modes
    * - ``make clock-report-flat-eco``
-     - eclk 329.8 to 411.2 ps (skew 81.4 ps), hclk 520.5 to 541.8 ps, mclk
-       241.8 to 251.5 ps at SS
+     - eclk 329.8 to 411.7 ps (skew 81.8 ps), hclk 520.4 to 541.7 ps, mclk
+       244.7 to 261.6 ps at SS
    * - ``make clock-report-lane-eco``
-     - eclk skew 20.7 / 15.7 / 13.9 ps at SS / TT / FF
+     - eclk skew 38.7 / 28.9 / 25.4 ps at SS / TT / FF
    * - ``make hold-area-lane-eco``, ``make hold-area-top-eco``
-     - 3.14% and 3.17%; SLVT 3.33% and 2.36%
+     - 3.47% and 3.20%; SLVT 6.23% and 2.50%
    * - ``make hold-classes-top-eco``
-     - 8,426 hold cells, 3,238 on memory-port paths
+     - 8,547 hold cells, 3,238 on memory-port paths
    * - ``make check-floorplan-lane-eco``
-     - passes; chains 1,920, 1,920, 1,919 and 2,398
-   * - ``make pins-lane-eco``, ``make test-pins-lane-eco``
-     - 750 pins and 806 shapes equal; a moved shape fails
+     - passes; chains 1,964, 1,963, 1,963 and 2,398
+   * - ``make pins-lane-eco``
+     - 750 pins and 806 shapes equal to release 1.1's
    * - ``make scan-sim-lane-eco``, ``make scan-sim-top-eco``
      - 4 of 4 and 38 of 38 chains shift
    * - ``make xcheck-eco``
-     - passes
-   * - the testbench on the patched RTL, in Verilator and in the four-state
-       simulator, outside ``make``
-     - the eight new tests pass in both simulators; the run of ``window``
-       fails in the four-state simulator on releases 1.1 and 1.2 alike
+     - no control output unknown after reset
+
+The sign-off runs the testbench in Verilator. Outside ``make``, the twelve
+runs of release 1.2 were also simulated in the four-state simulator with
+seed 1, from the release build's patched copies, and all pass. On release
+1.1, with the frozen RTL and testbench, the run ``window`` fails there with
+8 errors, one a lane, all in the test's step with freed entries:
+
+.. code-block:: text
+
+   ERROR at 3898.600 ns: window refill, freed entries: lane 0 counted 4 micro-TLB misses, expected 3
+
+Its cause was not traced. Other seeds were not simulated.
 
 Hand-off
 --------
@@ -133,18 +122,21 @@ build: 49 files, their manifest from commit ``2600808``, every step passed
 shares). ``make bench-wrap-eco`` passed the counter's wrap from a preloaded
 count in a bench build of its own.
 
-The clean build of the whole change
------------------------------------
+The release build
+-----------------
 
 ``make signoff SIGNOFF_BARS=--release SIGNOFF_TOP_THREADS=12`` ran from a
-fresh clone of commit ``90275da`` into an empty build folder, with the
-locked files beside the clone. It rebuilt release 1.1 and the ECO of both
-levels (runs lane-18 and top-27). Both GDS files of release 1.1 equal the
-release record, and the ECO lane's DEF, GDS and views and the ECO top's DEF
-and GDS equal those of the working build byte for byte. Only the steps
-``final-top`` and ``final-top-eco`` changed stamps, each of its own level.
+fresh clone of commit ``51380b1`` into an empty build folder, with the
+locked files beside the clone and nothing else on the machine, in one run of
+15,331 s. It rebuilt release 1.1 and the ECO of both levels (runs lane-18
+and top-27). Every step passed. Both GDS files of release 1.1 equal the
+release record, and the ECO lane's DEF, GDS, LEF and timing views and the
+ECO top's DEF and GDS equal those of the working build byte for byte. Both
+levels ended in SIGNOFF PASS under the release bars, each with its record
+check (18 of 18 figures equal to the record). ``runs/release-1.2-steps.tsv``
+is the step table that the run wrote.
 
-.. list-table:: Steps of the first run, wall time in seconds
+.. list-table:: Steps, wall time in seconds
    :header-rows: 1
 
    * - step
@@ -153,70 +145,41 @@ and GDS equal those of the working build byte for byte. Only the steps
      - threads
    * - ``final-top``
      - pass
-     - 847
+     - 530
      - 8
    * - ``compare-release-1.1``
      - pass
-     - 0
+     - 1
      - 1
    * - ``signoff-lane-eco``
-     - pass (SIGNOFF PASS, release bars, 29 checks; record 18 of 18
-       figures within 2%)
-     - 2,889
+     - pass (SIGNOFF PASS, 29 checks)
+     - 2,504
      - 4
    * - ``final-top-eco``
      - pass
-     - 686
+     - 517
      - 8
    * - ``signoff-top-eco``
-     - killed by the kernel for memory
-     - 1,107
+     - pass (SIGNOFF PASS, 31 checks)
+     - 12,528
      - 12
    * - the eleven project scripts
-     - pass (``flat-timing-eco`` 980 s, ``clock-report-flat-eco`` 479 s,
-       the others under 170 s)
+     - pass (``flat-timing-eco`` 910 s, ``clock-report-flat-eco`` 461 s,
+       the others 180 s or less)
      -
      - 2
 
-The top's sign-off was killed after 1,107 s, with 12 checks passed, when a
-partial sign-off run of the top in the working build (the checks that write
-its record) shared the machine's 47 GB. That partial run was stopped.
-
-The release bars compare the run's figures with the record, and the top's
-ECO configuration had none yet beyond its bench and power figures:
-
 .. code-block:: text
 
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it
-   in a run of your own
+   SIGNOFF PASS gdma_lane_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gdma_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The top's step therefore ran again alone, in the same clone and build
-folder, with ``--record`` in place of the release bars
-(``make signoff-top-eco SIGNOFF_BARS=--record THREADS=12``). When this
-record was committed, after 11,331 s, it had passed 27 checks and failed
-none:
+The top's constraint audit took about an hour a mode, and its routing check
+ended last, after 12,495 s. The top's sign-off used about 24 GB.
 
-.. code-block:: text
-
-   PASS  electrical   13 of 13 items passed, 3947 s
-   PASS  slack        36 of 36 items passed, 3954 s
-   PASS  corners      11 of 11 items passed, 3954 s
-   PASS  grid         7 of 7 items passed, 4160 s
-   PASS  ir           2 of 2 items passed, 8232 s
-   PASS  exceptions   3 of 3 items passed, 11125 s
-   PASS  clocks       28 of 28 items passed, 11125 s
-   PASS  constrained  19 of 19 items passed, 11126 s
-   PASS  sdc          22 of 22 items passed, 11129 s
-   PASS  macros       15 of 15 items passed, 11331 s
-
-The others were lock, size, structure, design, equiv, bench, rtl, coverage,
-frozen, gatesim, mutants, placement, crossings, power, lvs, drc and
-parasitics. Its static IR drop is 0.88% on ``VDD`` and 0.86% on ``VSS``.
-The routing, level and goal checks and the record had not ended. The
-constraint audit of each mode took about an hour at the top.
-
-Not done
---------
-
-- The top's whole run in the clean build with the release bars, and with it
-  an uninterrupted clean ``make signoff`` of release 1.2.
+An earlier clean build, of commit ``90275da``, gave the same layouts. Its
+top step was killed by the kernel for memory while a partial sign-off run of
+the top shared the machine, and the release bars then refused to run
+without a record of the top's figures. The top's step ran again alone in
+that build with ``--record``, ended in SIGNOFF PASS (30 checks) and wrote
+the record that this run compared.

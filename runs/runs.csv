@@ -78,3 +78,5 @@ lane-18,2026-12-25,lane,eco final,6.8,0.0,10.5,,0,,
 lane-18,2026-12-25,lane,sign-off,35.5,0.0,9.7,,0,6103,38769
 top-27,2026-12-25,top,eco final,7.9,0.0,9.5,,0,,
 release-1.2,2026-12-25,lane,sign-off (clean build; release bars),35.5,0.0,9.7,,0,6103,38769
+release-1.2,2026-12-26,lane,sign-off (release build; release bars),35.5,0.0,9.7,,0,6103,38769
+release-1.2,2026-12-26,top,sign-off (release build; release bars),6.8,0.0,9.4,,0,16174,100594

@@ -16,7 +16,7 @@ The routed top level (run top-27): the eight lanes along the south edge, each
 lane's staging pair above it, and the shared TLB's four ways above lanes 3
 and 4.
 
-**Version 1.2, signed off at both levels in a clean build.** Release 1.2 adds a window-hit counter
+**Version 1.2, signed off.** Release 1.2 adds a window-hit counter
 to each lane (`WINDOW_HITS`, lane offset 0x24) and a revision field to
 `CONFIG`, and mends five faults of the frozen RTL: null rows that cost a
 third of the throughput, an invalidate that waited for the replay of any
@@ -32,19 +32,14 @@ whole part of a tile is null.
 
 The layouts of the whole change are runs lane-18 and top-27, built from
 commit `d99edaf`; the figures below come from them unless a row names
-another run. A clean `make signoff` of commit `90275da`, from a fresh clone
-into an empty build folder, rebuilt release 1.1 equal to its release record
-and both ECO layouts equal to the working build's, byte for byte. In it the
-lane's ECO configuration ended in SIGNOFF PASS under the release bars, and
-the project's own scripts passed. The top's sign-off step was killed by the
-kernel for memory, while another sign-off run shared the machine, and was
-run again alone in the same build folder with `--record`, since the release
-bars need a record of the top's figures first. It ended in SIGNOFF PASS (30
-checks; power 225.9 mW). Both levels of release 1.2 are thus signed off in
-one clean build, though not in one uninterrupted run, and the top not under
-the release bars, which the committed record now allows. Version 1.1
-(commit `c85422b`) stays the signed-off release. Every figure that rests on the SRAMs' typical-only
-timing views is an estimate.
+another run. One uninterrupted `make signoff SIGNOFF_BARS=--release`, from a
+fresh clone of commit `51380b1` into an empty build folder with nothing else
+on the machine, rebuilt release 1.1 equal to its release record and both
+ECO layouts equal to the working build's, byte for byte, in 15,331 s. Both
+levels ended in SIGNOFF PASS under the release bars (the lane 29 checks, the
+top 31, each with its record check), and the project's eleven scripts
+passed. Every figure that rests on the SRAMs' typical-only timing views is
+an estimate.
 
 ## Targets and results
 
@@ -54,24 +49,24 @@ timing views is an estimate.
 | miss that hits the shared TLB | 7 eclk cycles | 5 extra cycles over a translated row (4.92, means over every phase of the read-issue cadence); the 7-cycle path is held by an RTL assertion | testbench run latency |
 | lane setup, SS, 1.0 GHz | slack >= 0 | +35.5 ps | lane sign-off lane-18, SIGNOFF PASS |
 | lane hold, SS / TT / FF, both modes | slack >= 0 | +31.4 / +18.3 / +9.7 ps | lane sign-off lane-18, SIGNOFF PASS |
-| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +6.8 ps at SS; hold +24.2 / +15.1 / +9.4 ps | top sign-off top-27, slack check (36 of 36 pass) |
+| top setup and hold, both modes, SS / TT / FF | slack >= 0 | setup +6.8 ps at SS; hold +24.2 / +15.1 / +9.4 ps | top sign-off top-27, SIGNOFF PASS |
 | flat setup and hold across the hierarchy, both modes | slack >= 0 | setup +5.2 ps at SS; hold +24.5 / +15.3 / +9.5 ps | `make flat-timing-eco`, top-27 |
 | memory-port budgets from the lanes' registers | 400 ps, minimum 0 | no easier than the specification's from the lanes' registers or the top's lockup latches (48 budgets, 0 off) | `make flat-timing-eco`, top-27 |
 | hold buffers and delay cells, lane | <= 8% of cell area | 3.47% | `make hold-area-lane-eco`, lane-18 |
 | hold buffers and delay cells, top | <= 10% of cell area | 3.20% | `make hold-area-top-eco`, top-27 |
 | insertion delay at SS, eclk / mclk / hclk | 590 / 590 / 700 ps | 411.7 / 261.6 / 541.7 ps, through the lanes | `make clock-report-flat-eco`, top-27 |
 | skew in a lane, across the block | 80 ps, 100 ps | 38.7 ps in a lane, 81.8 ps across the block (eclk, SS) | `make clock-report-flat-eco`, top-27 |
-| port registers' clock against their mean | 50 ps | 21.3 ps on top-19; not yet measured on top-27 | top sign-off top-19 |
+| port registers' clock against their mean | 50 ps | lane 12.9 ps, top 21.1 ps (eclk, SS) | sign-off runs lane-18, top-27 |
 | SLVT share | <= 25% | lane 6.23%, top 2.50% | `make hold-area-lane-eco`, `make hold-area-top-eco`, lane-18, top-27 |
-| static IR drop | 1% lane, 2% top (3% shared) | lane 0.32%; top 0.88% | sign-off runs lane-18, top-27 (clean build) |
+| static IR drop | 1% lane, 2% top (3% shared) | lane 0.32%; top 0.88% | sign-off runs lane-18, top-27 |
 | utilization at the first floorplan | 58% lane, 52% top | 58.00%, 52.00% | lane-11, top-18 |
 | outline | within 1% of the frozen outline | lane 8,242 um2, top 193,495 um2 (548.32 x 352.89 um) | sign-off runs |
 | lane cells | about 27,000 (ceiling 54,000) | 29,602 synthesized (window of 16) | lane-18 |
 | top cells of its own | about 18,000 (ceiling 36,000, checked at 54,000) | 49,312 synthesized, over the ceiling | top-18 |
 | routing layers | lane M1-M6, top M1-M7 | as required | sign-off runs |
-| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 80%, top 86.7% / 80% | sign-off runs lane-18, top-26 |
+| testbench mutants, lane / top | 85% of all, 70% of control | lane 90% / 80%, top 86.7% / 80% | sign-off runs lane-18, top-27 |
 | scan shift through all 38 chains | every chain shifts | 38 of 38 chains pass | `make scan-sim-top-eco`, top-27 |
-| coverage, lines and branches | 90% | lane 99.4% / 99.3%; the top's check passed (3 of 3) | sign-off runs lane-18, top-26 |
+| coverage, lines and branches | 90% | lane 99.4% / 99.3%, top 99.0% / 98.5% | sign-off runs lane-18, top-27 |
 
 ## Release 1.0 to 1.1
 
@@ -131,10 +126,6 @@ sign-off's help of version 1.6d still lists reconvergence as not judged.
 
 These items of release 1.2 are open:
 
-- Release 1.2 has no uninterrupted clean `make signoff` with the release
-  bars at both levels yet. The top's step of the clean build ran twice (the
-  first was killed for memory), and with `--record` in place of the release
-  bars, which refuse to run without a record of the top's figures.
 - The patch script compares its patched netlist with the new one under
   12,288 patterns, so a copied cone can reuse a frozen net that equals the
   new one under every pattern but not in every state. The sign-off's
@@ -226,6 +217,10 @@ These weaknesses of release 1.1 stand:
 - The testbench's RTL runs start with every register at zero, so only the
   gate-level runs from random starts reach the walk port's power-up rule,
   and no mutant was drawn on it.
+- The testbench's run `window` fails in the four-state simulator on release
+  1.1, seed 1 (each lane counts 4 micro-TLB misses where 3 are expected
+  after entries are freed). It passes in Verilator, where the sign-off runs
+  it, and every run of release 1.2 passes in both. The cause was not traced.
 - The SRAMs have typical-only timing views, assumed power and no layout.
 
 ## Using the repository
