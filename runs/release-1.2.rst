@@ -116,10 +116,12 @@ Its cause was not traced. Other seeds were not simulated.
 Hand-off
 --------
 
-``make handoff-eco`` built the hand-off set on the ECO layouts in the working
-build: 49 files, their manifest from commit ``2600808``, every step passed
-(level hold reports, flat timing, the flat clock report and both hold-cell
-shares). ``make bench-wrap-eco`` passed the counter's wrap from a preloaded
+``make handoff-eco`` built the hand-off set on the ECO layouts in the release
+build after its ``make signoff``: 49 files, their manifest from commit
+``51380b1``, every step passed (level hold reports, flat timing, the flat
+clock report and both hold-cell shares), and no layout stage ran again. The
+worst hold in its level reports is +10.5 ps in the lane and +9.5 ps at the
+top, at FF in both modes. ``make bench-wrap-eco`` passed the counter's wrap from a preloaded
 count in a bench build of its own.
 
 The release build
