@@ -92,8 +92,8 @@ sign-off did not need. The lane is that of release 1.0.
 
 Release 1.2 changes the function at both levels by an ECO and leaves every
 start cell in place. The table compares release 1.1 with the counter-only
-ECO (whose layouts the current patches no longer build) and with the layouts
-of the whole change. Sign-off figures come from the ECO configurations'
+ECO (whose layouts the current patches no longer build; `make` at commit
+`2f82f88` builds them) and with the layouts of the whole change. Sign-off figures come from the ECO configurations'
 runs, the others from the project's scripts.
 
 | figure | 1.1 (lane-11, top-18) | 1.2 counter-only (lane-12, top-19) | 1.2 whole change (lane-18, top-27) |
